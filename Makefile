@@ -1,0 +1,16 @@
+# Salamanca-SGU build
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+export TMPDIR := /tmp
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@echo "make bench          testbench runs on the RTL (Verilator)"
+	@echo "make model          Murphi models of the scoreboard (rumur)"
+	@echo "make slice-place    slice flow through global placement"
+	@echo "make top-place      top flow through global placement"
+	@echo "make check          the CI test command"
