@@ -1,0 +1,5 @@
+# CI test command
+
+.PHONY: check
+check:
+	scripts/ci_check.sh
