@@ -1,0 +1,163 @@
+Design review
+=============
+
+This table keeps the faults that the reviews of the plan showed with a failing
+case, each with its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Two descriptors back to back with different start rows. No start row
+       reaches a slice, so the second descriptor's lines land where the first
+       left the pointers.
+     - serious
+     - The start rows ride the bus sideband with each descriptor's first line
+       to a slice, and the top keeps a descriptor's fields until its last line
+       is released.
+     - back_to_back, read through all four ports
+   * - DR-2
+     - The oldest slot returns last. Its row is written at the edge at which
+       the release reads it, and the release gets the line of 64 requests
+       earlier.
+     - serious
+     - A slot is releasable only in the cycle after its write. A separate state
+       serves the duplicate check.
+     - pipeline model (make model), workload with data checked
+   * - DR-3
+     - All tiles of a block row go to one slice, which is then written every
+       cycle. A read waits about 17 cycles and the release stops 9 cycles in
+       28, about 670 lines per 1000 cycles.
+     - serious
+     - Tiles are dealt round robin. A waiting read sends a gap request west and
+       the top leaves one release cycle empty for it. The one-slice rate is
+       stated.
+     - workload, one_slice (rate and longest read wait)
+   * - DR-4
+     - Two index lines released less than 8 cycles apart. The staging register
+       still drains the first, and every data line behind the second waits,
+       857 lines per 1000 cycles on a block-diagonal matrix of one-line tiles.
+     - serious
+     - The fetcher is granted at most once in 8 cycles.
+     - block_diagonal
+   * - DR-5
+     - A slot turns around in the latency plus 4 cycles and in-order release
+       holds it as long as the slowest older slot. At 60 cycles all 64 slots
+       are busy, and 48 slots give about 750 lines per 1000 cycles.
+     - serious
+     - The turnaround is written out cycle by cycle, the depth is 64 to 96,
+       and the depth is not used to chase size.
+     - workload (at least 990), latency60, cell counts at synthesis and
+       placement
+   * - DR-6
+     - ``rst_n`` falls just after an edge with ``desc_valid`` and
+       ``desc_ready`` at 1. The synchronously reset ready is still 1 at the
+       next edge, so a descriptor is taken and cleared at once (the same on
+       ``mret_*``, ``rd*_*`` and APB).
+     - serious
+     - Ready and valid outputs are gated by their domain's raw reset, a listed
+       exception. A read accepted before a reset is lost, as specified.
+     - reset_main, reset_apb
+   * - DR-7
+     - A descriptor with no rows or no tiles releases no line, so its
+       ``desc_done`` never comes and software takes the next pulse as its own.
+     - serious
+     - Each descriptor leaves a done token in order, and one without lines
+       retires as soon as it is the oldest.
+     - back_to_back with empty descriptors between normal ones
+   * - DR-8
+     - A slice 100 um tall leaves a 16 um strip under the 84 um macros
+       (2,080 um2) for a pipeline that needs 3,600 um2 at 52%.
+     - serious
+     - The slice is 129.6 um wide and 103.95 um tall, and the pipeline fills a
+       full-height column beside the macro row.
+     - slice floorplan and placement, floorplan check
+   * - DR-9
+     - Sign-off holds port registers within 5% of the period of their mean,
+       while the plan let flops spread 100 ps.
+     - serious
+     - Each level's port registers are built to one target latency within a
+       30 ps window, and the 100 ps covers the rest.
+     - signoff timing (clocks) at both levels, flat skew and insertion script
+   * - DR-10
+     - The SRAMs alone draw about 2 W/mm2, and an ASAP7 mesh fed at a 50 um
+       pitch drops about 1.3% at 1.6 W/mm2, so a 1.4% share for the top cannot
+       close while the slice's 0.6% goes unused.
+     - serious
+     - The split is 0.4% for the slice and 1.6% for the top, and the bump pitch
+       is a stated assumption checked by a first IR run.
+     - IR run on the floorplan, signoff ir at both levels
+   * - DR-11
+     - The arbiter loads tag 63 into the request register while slot 63 is
+       still free and grants it again in the next cycle, so two requests share
+       a tag.
+     - moderate
+     - The slot is allocated at the grant.
+     - mreq_stall
+   * - DR-12
+     - The kit's SRAM models OR a write into the old word, and the register
+       file models have one address and one clock, so a reused slot or a
+       wrapped row reads corrupt data.
+     - moderate
+     - Each wrapper carries the project's own overwriting model with the
+       macro's real ports.
+     - wrap, workload (slot reuse)
+   * - DR-13
+     - The index bank wraps after 256 line records while 2:4 lines fill the
+       value banks only after 512.
+     - moderate
+     - The slice capacity is stated as 256 lines.
+     - wrap, in 2:4 with both formats
+   * - DR-14
+     - The plan's utilization leaves the macros out and sign-off's counts them
+       (about 77% for the same layout).
+     - minor
+     - The definition is named and both figures are reported.
+     - floorplan check
+   * - DR-15
+     - The corridor was drawn under the whole die while the top region is full
+       height.
+     - minor
+     - The corridor runs under the slices only.
+     - floorplan check
+   * - DR-16
+     - Two index lines released back to back, the second returned first. The
+       second overwrites the staging register before the first is written.
+     - serious
+     - An index line is held at the head of the release until the staging
+       register is free.
+     - block_diagonal, pipeline model
+   * - DR-17
+     - A short descriptor after a long one completes first, and ``desc_done``
+       pulses for it before the earlier one.
+     - serious
+     - Descriptors complete strictly in acceptance order.
+     - back_to_back
+   * - DR-18
+     - Gap requests from ordinary short waits cost one release cycle each. With
+       each slice written one cycle in four, the rate w solves
+       w = (1 - w/16)^4, about 810 lines per 1000 cycles.
+     - serious
+     - A read requests a gap only after 8 cycles of waiting.
+     - workload (at least 990)
+   * - DR-19
+     - Two descriptor entries held until release leave bubbles between short
+       descriptors.
+     - moderate
+     - Four contexts, and the shortest full-rate descriptor is stated (45 lines
+       at latencies up to 56).
+     - back_to_back at the shortest full-rate length
+   * - DR-20
+     - Index records written in pairs lose the last record of an odd line
+       count.
+     - none
+     - Not applicable. Records are one per 128-bit row and written on every
+       line, and the index space then holds 256 line records, the stated slice
+       capacity.
+     - wrap, with odd line counts
