@@ -1,0 +1,70 @@
+# Slice partition sign-off configuration
+include = "signoff/sgu_slice.limits.toml"
+design = "designs/sgu_slice.json"
+
+[files]
+synth = "build/slice/results/asap7/sgu_slice/base/1_synth.v"
+odb = "build/slice/results/asap7/sgu_slice/base/6_final.odb"
+gds = "build/slice/results/asap7/sgu_slice/base/6_final.gds"
+
+# Scratchpad banks, with the project's overwriting model
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/sgu_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/sgu_slice_shift.sdc"]
+
+# Port budgets of the slice, derived in the specification
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "bin_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "bout_*"
+modes = ["func"]
+output_ns = [0.0, 0.435]
+
+[[timing.port]]
+name = "gap_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.435]
+
+[[timing.port]]
+name = "rd_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis; functional mode holds scan_en low"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the slice's own reset synchronizer"
