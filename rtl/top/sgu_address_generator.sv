@@ -1,43 +1,43 @@
 // Address generator
-module sgu_address_generator (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+module sgu_address_generator #(
+  parameter int CONTEXTS = 8,
+  localparam int INDEX_BITS = $clog2(CONTEXTS)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
-  // tiles dealt by the index reader
-  input  logic             tile_push,
-  input  logic [33:0]      tile_column,
-  input  logic [11:0]      tile_row,
-  input  logic [3:0]       tile_lines_minus_one,
-  input  logic [1:0]       tile_context,
-  input  logic             tile_first_desc,
-  output logic             queue_full,
-
-  // data base of every context
-  input  logic [3:0][33:0] data_line,
+  // tiles dealt by the index reader, with the data base already added
+  input  logic                  tile_push,
+  input  logic [33:0]           tile_addr,
+  input  logic [11:0]           tile_row,
+  input  logic [3:0]            tile_lines_minus_one,
+  input  logic [INDEX_BITS-1:0] tile_context,
+  input  logic                  tile_first_desc,
+  output logic                  queue_full,
 
   // line request toward the arbiter
-  output logic             line_valid,
-  output logic [33:0]      line_addr,
-  output logic [1:0]       line_context,
-  output logic [11:0]      line_row,
-  output logic [3:0]       line_index,
-  output logic             line_first_desc,
-  output logic             line_last_in_tile,
-  input  logic             line_grant
+  output logic                  line_valid,
+  output logic [33:0]           line_addr,
+  output logic [INDEX_BITS-1:0] line_context,
+  output logic [11:0]           line_row,
+  output logic [3:0]            line_index,
+  output logic                  line_first_desc,
+  output logic                  line_last_in_tile,
+  input  logic                  line_grant
 );
 
-  logic [1:0]       queue_count;
-  logic             write_pointer;
-  logic             read_pointer;
-  logic [1:0][33:0] queue_column;
-  logic [1:0][11:0] queue_row;
-  logic [1:0][3:0]  queue_lines_minus_one;
-  logic [1:0][1:0]  queue_context;
-  logic [1:0]       queue_first_desc;
+  localparam int ENTRY_BITS = 51 + INDEX_BITS;
 
-  logic [33:0]      head_column;
-  logic [1:0]       head_context;
+  logic [1:0]                       queue_count;
+  logic                             write_pointer;
+  logic                             read_pointer;
+  logic [1:0][33:0]                 queue_addr;
+  logic [1:0][11:0]                 queue_row;
+  logic [1:0][3:0]                  queue_lines_minus_one;
+  logic [1:0][INDEX_BITS-1:0]       queue_context;
+  logic [1:0]                       queue_first_desc;
+
   logic             queue_empty;
   logic             tile_load;
   logic             line_advance;
@@ -46,8 +46,8 @@ module sgu_address_generator (
 
   // Hold two tiles in the queue
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic        entry_clk;
-    logic [52:0] stored;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] stored;
 
     sgu_clock_gate u_entry_gate (
       .clk         (clk),
@@ -57,20 +57,18 @@ module sgu_address_generator (
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= {tile_first_desc, tile_context, tile_lines_minus_one, tile_row, tile_column};
+      stored <= {tile_first_desc, tile_context, tile_lines_minus_one, tile_row, tile_addr};
     end
 
-    assign queue_column[entry] = stored[33:0];
+    assign queue_addr[entry] = stored[33:0];
     assign queue_row[entry] = stored[45:34];
     assign queue_lines_minus_one[entry] = stored[49:46];
-    assign queue_context[entry] = stored[51:50];
-    assign queue_first_desc[entry] = stored[52];
+    assign queue_context[entry] = stored[50 +: INDEX_BITS];
+    assign queue_first_desc[entry] = stored[ENTRY_BITS-1];
   end
 
   assign queue_full = queue_count == 2'd2;
   assign queue_empty = queue_count == 2'd0;
-  assign head_column = queue_column[read_pointer];
-  assign head_context = queue_context[read_pointer];
 
   // Load the next tile when the current one ends
   assign line_last_in_tile = line_index == lines_minus_one;
@@ -109,11 +107,11 @@ module sgu_address_generator (
 
   always_ff @(posedge current_clk) begin
     if (tile_load) begin
-      line_addr <= data_line[head_context] + head_column;
+      line_addr <= queue_addr[read_pointer];
       line_index <= 4'd0;
       lines_minus_one <= queue_lines_minus_one[read_pointer];
       line_row <= queue_row[read_pointer];
-      line_context <= head_context;
+      line_context <= queue_context[read_pointer];
       line_first_desc <= queue_first_desc[read_pointer];
     end else if (line_advance) begin
       line_addr <= line_addr + 34'd1;

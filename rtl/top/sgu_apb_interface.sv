@@ -32,24 +32,14 @@ module sgu_apb_interface (
 
   apb_state_t state;
 
-  logic main_released;
   logic main_alive;
   logic ack_seen;
 
-  // See every main reset in the pclk domain, however short
+  // See the main reset in the pclk domain at once, and its end two pclk edges after the main domain leaves it
   sgu_reset_sync u_main_reset_capture (
     .clk         (pclk),
     .async_rst_n (main_rst_n),
-    .sync_rst_n  (main_released)
-  );
-
-  sgu_sync #(
-    .WIDTH (1)
-  ) u_main_alive_sync (
-    .clk      (pclk),
-    .rst_n    (rst_n),
-    .async_in (main_released),
-    .sync_out (main_alive)
+    .sync_rst_n  (main_alive)
   );
 
   sgu_sync #(
@@ -61,7 +51,7 @@ module sgu_apb_interface (
     .sync_out (ack_seen)
   );
 
-  // Forward each access, or finish it at once with an error while the main domain is in reset
+  // Forward each access, or finish it with an error while the main domain is in reset, even over a pending acknowledge
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       state <= APB_IDLE;
@@ -71,6 +61,7 @@ module sgu_apb_interface (
       apb_rdata <= 32'd0;
     end else begin
       apb_ready <= 1'b0;
+      apb_slverr <= 1'b0;
       case (state)
         APB_IDLE: begin
           if (apb_sel && !apb_ready) begin
@@ -85,16 +76,16 @@ module sgu_apb_interface (
           end
         end
         APB_WAIT_ACK: begin
-          if (ack_seen) begin
-            apb_ready <= 1'b1;
-            apb_slverr <= access_error;
-            apb_rdata <= access_rdata;
-            access_request <= 1'b0;
-            state <= APB_WAIT_LOW;
-          end else if (!main_alive) begin
+          if (!main_alive) begin
             apb_ready <= 1'b1;
             apb_slverr <= 1'b1;
             apb_rdata <= 32'd0;
+            access_request <= 1'b0;
+            state <= APB_WAIT_LOW;
+          end else if (ack_seen) begin
+            apb_ready <= 1'b1;
+            apb_slverr <= access_error;
+            apb_rdata <= access_rdata;
             access_request <= 1'b0;
             state <= APB_WAIT_LOW;
           end

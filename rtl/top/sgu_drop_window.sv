@@ -7,14 +7,14 @@ module sgu_drop_window (
 
   logic [8:0] remaining;
 
-  // Count 256 cycles from the end of the reset
+  // Stay active for 256 edges after the first edge out of reset, so that returns at the next 256 edges are dropped
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= 9'd256;
       active <= 1'b1;
     end else if (active) begin
       remaining <= remaining - 9'd1;
-      active <= remaining != 9'd1;
+      active <= remaining != 9'd0;
     end
   end
 

@@ -1,37 +1,41 @@
 // Index reader
-module sgu_index_reader (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+module sgu_index_reader #(
+  parameter int CONTEXTS = 8,
+  localparam int INDEX_BITS = $clog2(CONTEXTS)
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // descriptor contexts
-  input  logic [2:0]       tail_pointer,
-  output logic [2:0]       reader_pointer,
-  input  logic [3:0][11:0] context_rows,
-  input  logic [3:0][15:0] context_tiles,
-  input  logic [3:0][3:0]  context_shift,
-  input  logic [3:0][3:0]  context_lines_minus_one,
+  input  logic [INDEX_BITS:0]       tail_pointer,
+  output logic [INDEX_BITS:0]       reader_pointer,
+  input  logic [CONTEXTS-1:0][33:0] context_data_line,
+  input  logic [CONTEXTS-1:0][11:0] context_rows,
+  input  logic [CONTEXTS-1:0][15:0] context_tiles,
+  input  logic [CONTEXTS-1:0][3:0]  context_shift,
+  input  logic [CONTEXTS-1:0][3:0]  context_lines_minus_one,
 
   // ring lines written by staging
-  input  logic             fill,
-  input  logic             fill_ring,
-  input  logic [2:0]       fill_line,
-  output logic             row_line_freed,
-  output logic             column_line_freed,
+  input  logic                      fill,
+  input  logic                      fill_ring,
+  input  logic [2:0]                fill_line,
+  output logic                      row_line_freed,
+  output logic                      column_line_freed,
 
   // index buffer read port
-  output logic             buffer_read_enable,
-  output logic [6:0]       buffer_read_addr,
-  input  logic [63:0]      buffer_read_data,
+  output logic                      buffer_read_enable,
+  output logic [6:0]                buffer_read_addr,
+  input  logic [63:0]               buffer_read_data,
 
   // tiles toward the address generators
-  input  logic [3:0]       queue_full,
-  output logic [3:0]       tile_push,
-  output logic [33:0]      tile_column,
-  output logic [11:0]      tile_row,
-  output logic [3:0]       tile_lines_minus_one,
-  output logic [1:0]       tile_context,
-  output logic             tile_first_desc
+  input  logic [3:0]                queue_full,
+  output logic [3:0]                tile_push,
+  output logic [33:0]               tile_addr,
+  output logic [11:0]               tile_row,
+  output logic [3:0]                tile_lines_minus_one,
+  output logic [INDEX_BITS-1:0]     tile_context,
+  output logic                      tile_first_desc
 );
 
   typedef enum logic [1:0] {
@@ -47,7 +51,8 @@ module sgu_index_reader (
   logic [15:0] tiles;
   logic [3:0]  shift;
   logic [3:0]  lines_minus_one;
-  logic [1:0]  context_index;
+  logic [33:0] data_base;
+  logic [INDEX_BITS-1:0] context_index;
 
   logic        start;
   logic        skip;
@@ -102,7 +107,7 @@ module sgu_index_reader (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= READER_IDLE;
-      reader_pointer <= 3'd0;
+      reader_pointer <= '0;
     end else begin
       case (state)
         READER_IDLE: begin
@@ -113,7 +118,7 @@ module sgu_index_reader (
         READER_LOAD: begin
           if (rows == 12'd0 || tiles == 16'd0) begin
             state <= READER_IDLE;
-            reader_pointer <= reader_pointer + 3'd1;
+            reader_pointer <= reader_pointer + 1'b1;
           end else begin
             state <= READER_RUN;
           end
@@ -126,7 +131,7 @@ module sgu_index_reader (
         default: begin
           if (row_done && column_done) begin
             state <= READER_IDLE;
-            reader_pointer <= reader_pointer + 3'd1;
+            reader_pointer <= reader_pointer + 1'b1;
           end
         end
       endcase
@@ -135,11 +140,12 @@ module sgu_index_reader (
 
   always_ff @(posedge clk) begin
     if (state == READER_IDLE) begin
-      rows <= context_rows[reader_pointer[1:0]];
-      tiles <= context_tiles[reader_pointer[1:0]];
-      shift <= context_shift[reader_pointer[1:0]];
-      lines_minus_one <= context_lines_minus_one[reader_pointer[1:0]];
-      context_index <= reader_pointer[1:0];
+      rows <= context_rows[reader_pointer[INDEX_BITS-1:0]];
+      tiles <= context_tiles[reader_pointer[INDEX_BITS-1:0]];
+      shift <= context_shift[reader_pointer[INDEX_BITS-1:0]];
+      lines_minus_one <= context_lines_minus_one[reader_pointer[INDEX_BITS-1:0]];
+      data_base <= context_data_line[reader_pointer[INDEX_BITS-1:0]];
+      context_index <= reader_pointer[INDEX_BITS-1:0];
     end
   end
 
@@ -276,7 +282,8 @@ module sgu_index_reader (
     assign tile_push[slice] = deal & (tile[1:0] == 2'(slice));
   end
 
-  assign tile_column = column_next;
+  // Add the data base once here, so that a generator loads a tile without a context mux or an adder
+  assign tile_addr = data_base + column_next;
   assign tile_row = in_row ? row : row + 12'd1;
   assign tile_lines_minus_one = lines_minus_one;
   assign tile_context = context_index;

@@ -19,7 +19,7 @@ module sgu_registers #(
   output logic [6:0]  slot_limit,
 
   // status and events
-  input  logic [2:0]  contexts_in_use,
+  input  logic [3:0]  contexts_in_use,
   input  logic [6:0]  outstanding,
   input  logic        drop_window,
   input  logic        idle,
@@ -98,21 +98,26 @@ module sgu_registers #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_ack <= 1'b0;
-      access_rdata <= 32'd0;
       access_error <= 1'b0;
     end else if (perform) begin
       access_ack <= 1'b1;
-      access_rdata <= (mapped && !access_write) ? read_value : 32'd0;
       access_error <= ~mapped;
     end else if (!request_seen) begin
       access_ack <= 1'b0;
     end
   end
 
+  // Keep the read data through a main reset, because the APB side can still complete on an acknowledge it saw before the reset
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      access_rdata <= (mapped && !access_write) ? read_value : 32'd0;
+    end
+  end
+
   // Build the read value
   always_comb begin
     status = 32'd0;
-    status[2:0] = contexts_in_use;
+    status[3:0] = contexts_in_use;
     status[14:8] = outstanding;
     status[16] = drop_window;
     status[17] = idle;

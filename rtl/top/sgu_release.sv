@@ -1,47 +1,51 @@
 // Release register toward slice 0
-module sgu_release (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            scan_en,
+module sgu_release #(
+  parameter int CONTEXTS = 8,
+  localparam int INDEX_BITS = $clog2(CONTEXTS),
+  localparam int INFO_BITS = 21 + INDEX_BITS
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // line read from the reorder store at the last edge
-  input  logic            release_strobe,
-  input  logic            release_index,
-  input  logic [22:0]     release_info,
-  input  logic [511:0]    release_data,
+  input  logic                        release_strobe,
+  input  logic                        release_index,
+  input  logic [INFO_BITS-1:0]        release_info,
+  input  logic [511:0]                release_data,
 
   // descriptor fields by context
-  input  logic [3:0]      context_format,
-  input  logic [3:0]      context_mode,
-  input  logic [3:0][7:0] context_value_row,
-  input  logic [3:0][7:0] context_index_row,
+  input  logic [CONTEXTS-1:0]         context_format,
+  input  logic [CONTEXTS-1:0]         context_mode,
+  input  logic [CONTEXTS-1:0][7:0]    context_value_row,
+  input  logic [CONTEXTS-1:0][7:0]    context_index_row,
 
   // gap requests from slice 0
-  input  logic            gap_in,
-  output logic            gap_hold,
+  input  logic                        gap_in,
+  output logic                        gap_hold,
 
   // release events
-  output logic            data_released,
-  output logic            tile_released,
-  output logic [1:0]      released_context,
+  output logic                        data_released,
+  output logic                        tile_released,
+  output logic [INDEX_BITS-1:0]       released_context,
 
   // return bus
-  output logic            bus_valid,
-  output logic [1:0]      bus_hop,
-  output logic            bus_format,
-  output logic            bus_mode,
-  output logic            bus_first_desc,
-  output logic            bus_first_tile,
-  output logic [11:0]     bus_row,
-  output logic [3:0]      bus_line,
-  output logic [7:0]      bus_value_row,
-  output logic [7:0]      bus_index_row,
-  output logic [511:0]    bus_data
+  output logic                        bus_valid,
+  output logic [1:0]                  bus_hop,
+  output logic                        bus_format,
+  output logic                        bus_mode,
+  output logic                        bus_first_desc,
+  output logic                        bus_first_tile,
+  output logic [11:0]                 bus_row,
+  output logic [3:0]                  bus_line,
+  output logic [7:0]                  bus_value_row,
+  output logic [7:0]                  bus_index_row,
+  output logic [511:0]                bus_data
 );
 
   logic       data_release;
   logic       bus_clk;
-  logic [1:0] info_context;
+  logic [INDEX_BITS-1:0] info_context;
   logic [1:0] info_slice;
   logic       info_first_desc;
   logic       info_last_in_tile;
@@ -49,7 +53,7 @@ module sgu_release (
   logic [3:0] info_line;
 
   // Unpack the slot sideband
-  assign info_context = release_info[21:20];
+  assign info_context = release_info[20 +: INDEX_BITS];
   assign info_slice = release_info[19:18];
   assign info_first_desc = release_info[17];
   assign info_last_in_tile = release_info[16];

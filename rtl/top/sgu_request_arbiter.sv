@@ -1,38 +1,44 @@
 // Request arbiter and request queue
-module sgu_request_arbiter (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+module sgu_request_arbiter #(
+  parameter int CONTEXTS = 8,
+  localparam int INDEX_BITS = $clog2(CONTEXTS),
+  localparam int INFO_BITS = 21 + INDEX_BITS
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // address generators
-  input  logic [3:0]       line_valid,
-  input  logic [3:0][33:0] line_addr,
-  input  logic [3:0][1:0]  line_context,
-  input  logic [3:0][11:0] line_row,
-  input  logic [3:0][3:0]  line_index,
-  input  logic [3:0]       line_first_desc,
-  input  logic [3:0]       line_last_in_tile,
-  output logic [3:0]       line_grant,
+  input  logic [3:0]                     line_valid,
+  input  logic [3:0][33:0]               line_addr,
+  input  logic [3:0][INDEX_BITS-1:0]     line_context,
+  input  logic [3:0][11:0]               line_row,
+  input  logic [3:0][3:0]                line_index,
+  input  logic [3:0]                     line_first_desc,
+  input  logic [3:0]                     line_last_in_tile,
+  output logic [3:0]                     line_grant,
 
   // index fetcher
-  input  logic             fetch_valid,
-  input  logic [33:0]      fetch_addr,
-  input  logic             fetch_ring,
-  input  logic [2:0]       fetch_ring_line,
-  output logic             fetch_grant,
+  input  logic                           fetch_valid,
+  input  logic [33:0]                    fetch_addr,
+  input  logic                           fetch_ring,
+  input  logic [2:0]                     fetch_ring_line,
+  output logic                           fetch_grant,
 
   // scoreboard
-  input  logic             slot_available,
-  input  logic             drop_window,
-  input  logic [6:0]       allocate_tag,
-  output logic             allocate,
-  output logic [22:0]      allocate_info,
+  input  logic                           slot_available,
+  input  logic                           drop_window,
+  input  logic [6:0]                     allocate_tag,
+  output logic                           allocate,
+  output logic [INFO_BITS-1:0]           allocate_info,
+  output logic                           issue,
+  output logic [6:0]                     issue_tag,
 
   // memory request port
-  output logic             request_valid,
-  input  logic             request_ready,
-  output logic [33:0]      request_addr,
-  output logic [6:0]       request_tag
+  output logic                           request_valid,
+  input  logic                           request_ready,
+  output logic [33:0]                    request_addr,
+  output logic [6:0]                     request_tag
 );
 
   logic [4:0]  requests;
@@ -44,7 +50,7 @@ module sgu_request_arbiter (
   logic [4:0]  last_grant;
   logic        grant_enable;
   logic [33:0] grant_addr;
-  logic [22:0] grant_info;
+  logic [INFO_BITS-1:0] grant_info;
 
   logic        head_clk;
   logic        spare_clk;
@@ -86,17 +92,19 @@ module sgu_request_arbiter (
   // Select the granted address and build the slot sideband
   always_comb begin
     grant_addr = fetch_addr & {34{grant[4]}};
-    grant_info = {1'b1, 2'd0, 2'd0, 1'b0, 1'b0, 8'd0, fetch_ring, fetch_ring_line, 4'd0} & {23{grant[4]}};
+    grant_info = {1'b1, INDEX_BITS'(0), 2'd0, 1'b0, 1'b0, 8'd0, fetch_ring, fetch_ring_line, 4'd0} & {INFO_BITS{grant[4]}};
     for (int slice = 0; slice < 4; slice++) begin
       grant_addr = grant_addr | (line_addr[slice] & {34{grant[slice]}});
-      grant_info = grant_info | ({1'b0, line_context[slice], 2'(slice), line_first_desc[slice], line_last_in_tile[slice], line_row[slice], line_index[slice]} & {23{grant[slice]}});
+      grant_info = grant_info | ({1'b0, line_context[slice], 2'(slice), line_first_desc[slice], line_last_in_tile[slice], line_row[slice], line_index[slice]} & {INFO_BITS{grant[slice]}});
     end
   end
 
   assign allocate_info = grant_info;
 
-  // Keep mreq_* on the head register, with one spare entry behind it
+  // Keep mreq_* on the head register, with one spare entry behind it, and report the tag that leaves
   assign pop = request_valid & request_ready;
+  assign issue = pop;
+  assign issue_tag = request_tag;
   assign head_load = allocate & (~request_valid | pop) & ~spare_valid | (pop & spare_valid);
   assign spare_load = allocate & request_valid & ~pop;
 

@@ -1,35 +1,41 @@
 // Reorder scoreboard
 module sgu_scoreboard #(
-  parameter int DEPTH = 64
+  parameter int DEPTH = 64,
+  parameter int CONTEXTS = 8,
+  localparam int INFO_BITS = 21 + $clog2(CONTEXTS)
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // allocation at the grant
-  input  logic [6:0]   slot_limit,
-  output logic         slot_available,
-  input  logic         allocate,
-  input  logic [22:0]  allocate_info,
-  output logic [6:0]   allocate_tag,
-  output logic [6:0]   outstanding,
+  input  logic [6:0]           slot_limit,
+  output logic                 slot_available,
+  input  logic                 allocate,
+  input  logic [INFO_BITS-1:0] allocate_info,
+  output logic [6:0]           allocate_tag,
+  output logic [6:0]           outstanding,
+
+  // request handshake on mreq_*
+  input  logic                 issue,
+  input  logic [6:0]           issue_tag,
 
   // memory return
-  input  logic         drop_window,
-  output logic         return_ready,
-  input  logic         return_valid,
-  input  logic [6:0]   return_tag,
-  input  logic [511:0] return_data,
-  output logic         error_unknown,
-  output logic         error_duplicate,
-  output logic [6:0]   error_tag,
+  input  logic                 drop_window,
+  output logic                 return_ready,
+  input  logic                 return_valid,
+  input  logic [6:0]           return_tag,
+  input  logic [511:0]         return_data,
+  output logic                 error_unknown,
+  output logic                 error_duplicate,
+  output logic [6:0]           error_tag,
 
   // in-order release
-  input  logic         gap_hold,
-  output logic         release_strobe,
-  output logic         release_index,
-  output logic [22:0]  release_info,
-  output logic [511:0] release_data
+  input  logic                 gap_hold,
+  output logic                 release_strobe,
+  output logic                 release_index,
+  output logic [INFO_BITS-1:0] release_info,
+  output logic [511:0]         release_data
 );
 
   localparam int STORE_ADDR_BITS = (DEPTH > 64) ? 7 : 6;
@@ -42,21 +48,23 @@ module sgu_scoreboard #(
   logic [6:0]                  captured_tag;
   logic [511:0]                captured_data;
 
-  logic [DEPTH-1:0]            requested;
+  logic [DEPTH-1:0]            granted;
+  logic [DEPTH-1:0]            issued;
   logic [DEPTH-1:0]            written;
   logic [DEPTH-1:0]            index_kind;
-  logic [DEPTH-1:0][22:0]      info_table;
+  logic [DEPTH-1:0][INFO_BITS-1:0] info_table;
 
   logic [6:0]                  allocate_pointer;
   logic [6:0]                  release_pointer;
   logic [6:0]                  released_pointer;
   logic [DEPTH-1:0]            allocate_select;
   logic [DEPTH-1:0]            tag_select;
+  logic [DEPTH-1:0]            issue_select;
   logic [DEPTH-1:0]            release_select;
   logic [DEPTH-1:0]            released_select;
 
   logic                        check;
-  logic                        tag_requested;
+  logic                        tag_issued;
   logic                        tag_written;
   logic                        store_write;
   logic                        head_written;
@@ -99,17 +107,18 @@ module sgu_scoreboard #(
     for (int slot = 0; slot < DEPTH; slot++) begin
       allocate_select[slot] = allocate_pointer == 7'(slot);
       tag_select[slot] = captured_tag == 7'(slot);
+      issue_select[slot] = issue_tag == 7'(slot);
       release_select[slot] = release_pointer == 7'(slot);
       released_select[slot] = released_pointer == 7'(slot);
     end
   end
 
-  // Check the tag of the captured return
-  assign tag_requested = |(tag_select & requested);
+  // Take a return only for an issued slot, and drop it as unknown for a free or granted slot
+  assign tag_issued = |(tag_select & issued);
   assign tag_written = |(tag_select & written);
   assign check = captured_valid & ~captured_drop;
-  assign store_write = check & tag_requested;
-  assign error_unknown = check & ~tag_requested & ~tag_written;
+  assign store_write = check & tag_issued;
+  assign error_unknown = check & ~tag_issued & ~tag_written;
   assign error_duplicate = check & tag_written;
   assign error_tag = captured_tag;
 
@@ -128,18 +137,23 @@ module sgu_scoreboard #(
     end
   end
 
-  // Track the state of every slot
+  // Track every slot through FREE, GRANTED, ISSUED and RETURNED
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      requested <= '0;
+      granted <= '0;
+      issued <= '0;
       written <= '0;
     end else begin
       for (int slot = 0; slot < DEPTH; slot++) begin
         if (allocate && allocate_select[slot]) begin
-          requested[slot] <= 1'b1;
+          granted[slot] <= 1'b1;
+        end
+        if (issue && issue_select[slot]) begin
+          issued[slot] <= 1'b1;
         end
         if (store_write && tag_select[slot]) begin
-          requested[slot] <= 1'b0;
+          granted[slot] <= 1'b0;
+          issued[slot] <= 1'b0;
           written[slot] <= 1'b1;
         end
         if (release_now && release_select[slot]) begin
@@ -180,7 +194,7 @@ module sgu_scoreboard #(
   // Write each slot's sideband at its grant
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic        info_clk;
-    logic [22:0] info;
+    logic [INFO_BITS-1:0] info;
 
     sgu_clock_gate u_info_gate (
       .clk         (clk),
@@ -194,18 +208,18 @@ module sgu_scoreboard #(
     end
 
     assign info_table[slot] = info;
-    assign index_kind[slot] = info[22];
+    assign index_kind[slot] = info[INFO_BITS-1];
   end
 
   // Read the sideband of the slot released at the last edge
   always_comb begin
     release_info = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      release_info = release_info | (info_table[slot] & {23{released_select[slot]}});
+      release_info = release_info | (info_table[slot] & {INFO_BITS{released_select[slot]}});
     end
   end
 
-  assign release_index = release_info[22];
+  assign release_index = release_info[INFO_BITS-1];
 
   // Reorder store, row = slot
   sgu_reorder_store #(
@@ -222,13 +236,19 @@ module sgu_scoreboard #(
 
   // Slot invariants
   a_allocate_free: assert property (@(posedge clk) disable iff (!rst_n)
-    !allocate || (slot_available && !(|(allocate_select & (requested | written)))));
+    !allocate || (slot_available && !(|(allocate_select & (granted | written)))));
+
+  a_issue_granted: assert property (@(posedge clk) disable iff (!rst_n)
+    !issue || (|(issue_select & granted & ~issued)));
+
+  a_issued_granted: assert property (@(posedge clk) disable iff (!rst_n)
+    (issued & ~granted) == '0);
 
   a_release_written: assert property (@(posedge clk) disable iff (!rst_n)
-    !release_now || (|(release_select & written & ~requested)));
+    !release_now || (|(release_select & written & ~granted)));
 
-  a_write_requested: assert property (@(posedge clk) disable iff (!rst_n)
-    !store_write || !(|(tag_select & written)));
+  a_write_issued: assert property (@(posedge clk) disable iff (!rst_n)
+    !store_write || !(|(tag_select & (written | ~issued))));
 
   a_outstanding_bound: assert property (@(posedge clk) disable iff (!rst_n)
     outstanding <= 7'(DEPTH));

@@ -74,6 +74,10 @@ module sgu_top #(
   output logic [20:0]  scan_out
 );
 
+  localparam int DESC_CONTEXTS = 8;
+  localparam int CONTEXT_BITS = $clog2(DESC_CONTEXTS);
+  localparam int INFO_BITS = 21 + CONTEXT_BITS;
+
   logic             main_rst_n;
   logic             apb_rst_n;
 
@@ -93,20 +97,20 @@ module sgu_top #(
   logic [31:0]      access_rdata;
   logic             access_error;
 
-  logic [2:0]       tail_pointer;
-  logic [2:0]       reader_pointer;
-  logic [2:0]       contexts_in_use;
-  logic             done_pending;
-  logic [3:0][33:0] context_list_line;
-  logic [3:0][33:0] context_data_line;
-  logic [3:0][11:0] context_rows;
-  logic [3:0][15:0] context_tiles;
-  logic [3:0][3:0]  context_shift;
-  logic [3:0][3:0]  context_lines_minus_one;
-  logic [3:0]       context_format;
-  logic [3:0]       context_mode;
-  logic [3:0][7:0]  context_value_row;
-  logic [3:0][7:0]  context_index_row;
+  logic [CONTEXT_BITS:0]             tail_pointer;
+  logic [CONTEXT_BITS:0]             reader_pointer;
+  logic [CONTEXT_BITS:0]             contexts_in_use;
+  logic                              done_pending;
+  logic [DESC_CONTEXTS-1:0][33:0]    context_list_line;
+  logic [DESC_CONTEXTS-1:0][33:0]    context_data_line;
+  logic [DESC_CONTEXTS-1:0][11:0]    context_rows;
+  logic [DESC_CONTEXTS-1:0][15:0]    context_tiles;
+  logic [DESC_CONTEXTS-1:0][3:0]     context_shift;
+  logic [DESC_CONTEXTS-1:0][3:0]     context_lines_minus_one;
+  logic [DESC_CONTEXTS-1:0]          context_format;
+  logic [DESC_CONTEXTS-1:0]          context_mode;
+  logic [DESC_CONTEXTS-1:0][7:0]     context_value_row;
+  logic [DESC_CONTEXTS-1:0][7:0]     context_index_row;
 
   logic             fetch_valid;
   logic [33:0]      fetch_addr;
@@ -128,15 +132,15 @@ module sgu_top #(
 
   logic [3:0]       queue_full;
   logic [3:0]       tile_push;
-  logic [33:0]      tile_column;
+  logic [33:0]      tile_addr;
   logic [11:0]      tile_row;
   logic [3:0]       tile_lines_minus_one;
-  logic [1:0]       tile_context;
+  logic [CONTEXT_BITS-1:0] tile_context;
   logic             tile_first_desc;
 
   logic [3:0]       line_valid;
   logic [3:0][33:0] line_addr;
-  logic [3:0][1:0]  line_context;
+  logic [3:0][CONTEXT_BITS-1:0] line_context;
   logic [3:0][11:0] line_row;
   logic [3:0][3:0]  line_index;
   logic [3:0]       line_first_desc;
@@ -145,8 +149,10 @@ module sgu_top #(
 
   logic             slot_available;
   logic             allocate;
-  logic [22:0]      allocate_info;
+  logic [INFO_BITS-1:0] allocate_info;
   logic [6:0]       allocate_tag;
+  logic             issue;
+  logic [6:0]       issue_tag;
   logic [6:0]       outstanding;
   logic             error_unknown;
   logic             error_duplicate;
@@ -155,11 +161,11 @@ module sgu_top #(
   logic             gap_hold;
   logic             release_strobe;
   logic             release_index;
-  logic [22:0]      release_info;
+  logic [INFO_BITS-1:0] release_info;
   logic [511:0]     release_data;
   logic             data_released;
   logic             tile_released;
-  logic [1:0]       released_context;
+  logic [CONTEXT_BITS-1:0] released_context;
 
   logic             bus0_valid;
   logic [1:0]       bus0_hop;
@@ -269,7 +275,7 @@ module sgu_top #(
     .contexts_in_use (contexts_in_use),
     .outstanding     (outstanding),
     .drop_window     (drop_window),
-    .idle            ((contexts_in_use == 3'd0) & (outstanding == 7'd0) & ~done_pending),
+    .idle            ((contexts_in_use == '0) & (outstanding == 7'd0) & ~done_pending),
     .error_unknown   (error_unknown),
     .error_duplicate (error_duplicate),
     .error_tag       (error_tag),
@@ -284,7 +290,9 @@ module sgu_top #(
   );
 
   // Descriptor contexts
-  sgu_context_table u_contexts (
+  sgu_context_table #(
+    .CONTEXTS (DESC_CONTEXTS)
+  ) u_contexts (
     .clk              (clk),
     .rst_n            (main_rst_n),
     .scan_en          (scan_en),
@@ -313,7 +321,9 @@ module sgu_top #(
   );
 
   // Index list fetch, buffer and reader
-  sgu_index_fetcher u_fetcher (
+  sgu_index_fetcher #(
+    .CONTEXTS (DESC_CONTEXTS)
+  ) u_fetcher (
     .clk               (clk),
     .rst_n             (main_rst_n),
     .tail_pointer      (tail_pointer),
@@ -355,12 +365,15 @@ module sgu_top #(
     .fill_line    (fill_line)
   );
 
-  sgu_index_reader u_reader (
+  sgu_index_reader #(
+    .CONTEXTS (DESC_CONTEXTS)
+  ) u_reader (
     .clk                     (clk),
     .rst_n                   (main_rst_n),
     .scan_en                 (scan_en),
     .tail_pointer            (tail_pointer),
     .reader_pointer          (reader_pointer),
+    .context_data_line       (context_data_line),
     .context_rows            (context_rows),
     .context_tiles           (context_tiles),
     .context_shift           (context_shift),
@@ -375,7 +388,7 @@ module sgu_top #(
     .buffer_read_data        (buffer_read_data),
     .queue_full              (queue_full),
     .tile_push               (tile_push),
-    .tile_column             (tile_column),
+    .tile_addr               (tile_addr),
     .tile_row                (tile_row),
     .tile_lines_minus_one    (tile_lines_minus_one),
     .tile_context            (tile_context),
@@ -383,18 +396,19 @@ module sgu_top #(
   );
 
 
-  sgu_address_generator u_generator0 (
+  sgu_address_generator #(
+    .CONTEXTS (DESC_CONTEXTS)
+  ) u_generator0 (
     .clk                  (clk),
     .rst_n                (main_rst_n),
     .scan_en              (scan_en),
     .tile_push            (tile_push[0]),
-    .tile_column          (tile_column),
+    .tile_addr            (tile_addr),
     .tile_row             (tile_row),
     .tile_lines_minus_one (tile_lines_minus_one),
     .tile_context         (tile_context),
     .tile_first_desc      (tile_first_desc),
     .queue_full           (queue_full[0]),
-    .data_line            (context_data_line),
     .line_valid           (line_valid[0]),
     .line_addr            (line_addr[0]),
     .line_context         (line_context[0]),
@@ -405,18 +419,19 @@ module sgu_top #(
     .line_grant           (line_grant[0])
   );
 
-  sgu_address_generator u_generator1 (
+  sgu_address_generator #(
+    .CONTEXTS (DESC_CONTEXTS)
+  ) u_generator1 (
     .clk                  (clk),
     .rst_n                (main_rst_n),
     .scan_en              (scan_en),
     .tile_push            (tile_push[1]),
-    .tile_column          (tile_column),
+    .tile_addr            (tile_addr),
     .tile_row             (tile_row),
     .tile_lines_minus_one (tile_lines_minus_one),
     .tile_context         (tile_context),
     .tile_first_desc      (tile_first_desc),
     .queue_full           (queue_full[1]),
-    .data_line            (context_data_line),
     .line_valid           (line_valid[1]),
     .line_addr            (line_addr[1]),
     .line_context         (line_context[1]),
@@ -427,18 +442,19 @@ module sgu_top #(
     .line_grant           (line_grant[1])
   );
 
-  sgu_address_generator u_generator2 (
+  sgu_address_generator #(
+    .CONTEXTS (DESC_CONTEXTS)
+  ) u_generator2 (
     .clk                  (clk),
     .rst_n                (main_rst_n),
     .scan_en              (scan_en),
     .tile_push            (tile_push[2]),
-    .tile_column          (tile_column),
+    .tile_addr            (tile_addr),
     .tile_row             (tile_row),
     .tile_lines_minus_one (tile_lines_minus_one),
     .tile_context         (tile_context),
     .tile_first_desc      (tile_first_desc),
     .queue_full           (queue_full[2]),
-    .data_line            (context_data_line),
     .line_valid           (line_valid[2]),
     .line_addr            (line_addr[2]),
     .line_context         (line_context[2]),
@@ -449,18 +465,19 @@ module sgu_top #(
     .line_grant           (line_grant[2])
   );
 
-  sgu_address_generator u_generator3 (
+  sgu_address_generator #(
+    .CONTEXTS (DESC_CONTEXTS)
+  ) u_generator3 (
     .clk                  (clk),
     .rst_n                (main_rst_n),
     .scan_en              (scan_en),
     .tile_push            (tile_push[3]),
-    .tile_column          (tile_column),
+    .tile_addr            (tile_addr),
     .tile_row             (tile_row),
     .tile_lines_minus_one (tile_lines_minus_one),
     .tile_context         (tile_context),
     .tile_first_desc      (tile_first_desc),
     .queue_full           (queue_full[3]),
-    .data_line            (context_data_line),
     .line_valid           (line_valid[3]),
     .line_addr            (line_addr[3]),
     .line_context         (line_context[3]),
@@ -472,7 +489,9 @@ module sgu_top #(
   );
 
   // Request arbiter and scoreboard
-  sgu_request_arbiter u_arbiter (
+  sgu_request_arbiter #(
+    .CONTEXTS (DESC_CONTEXTS)
+  ) u_arbiter (
     .clk               (clk),
     .rst_n             (main_rst_n),
     .scan_en           (scan_en),
@@ -494,6 +513,8 @@ module sgu_top #(
     .allocate_tag      (allocate_tag),
     .allocate          (allocate),
     .allocate_info     (allocate_info),
+    .issue             (issue),
+    .issue_tag         (issue_tag),
     .request_valid     (mreq_valid_register),
     .request_ready     (mreq_ready),
     .request_addr      (mreq_addr),
@@ -501,7 +522,8 @@ module sgu_top #(
   );
 
   sgu_scoreboard #(
-    .DEPTH (SCOREBOARD_DEPTH)
+    .DEPTH    (SCOREBOARD_DEPTH),
+    .CONTEXTS (DESC_CONTEXTS)
   ) u_scoreboard (
     .clk             (clk),
     .rst_n           (main_rst_n),
@@ -512,6 +534,8 @@ module sgu_top #(
     .allocate_info   (allocate_info),
     .allocate_tag    (allocate_tag),
     .outstanding     (outstanding),
+    .issue           (issue),
+    .issue_tag       (issue_tag),
     .drop_window     (drop_window),
     .return_ready    (mret_ready_register),
     .return_valid    (mret_valid),
@@ -528,7 +552,9 @@ module sgu_top #(
   );
 
   // Release register at the head of the return bus
-  sgu_release u_release (
+  sgu_release #(
+    .CONTEXTS (DESC_CONTEXTS)
+  ) u_release (
     .clk               (clk),
     .rst_n             (main_rst_n),
     .scan_en           (scan_en),
