@@ -42,6 +42,7 @@ step top-early make top-early
 
 # Floorplan and scan targets of the placed slice
 step slice-floorplan-targets make slice-targets
+step slice-targets-fault make slice-targets-fault
 
 echo "check: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
