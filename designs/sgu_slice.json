@@ -14,6 +14,7 @@
   "rtl/slice/sgu_slice_shift_level.sv",
   "rtl/slice/sgu_slice_shift_low.sv",
   "rtl/slice/sgu_slice_station.sv",
+  "rtl/slice/sgu_slice_at_least.sv",
   "rtl/slice/sgu_slice_top_two.sv",
   "rtl/slice/sgu_slice_writer.sv"
  ],

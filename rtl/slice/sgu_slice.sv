@@ -47,14 +47,15 @@ module sgu_slice
   line_info_t        keep_info;
   logic [511:0]      keep_data;
   logic [63:0]       keep_lanes;
+  logic [15:0][2:0]  keep_quad_count;
   line_index_t       keep_index;
   logic              prefix_valid;
   line_info_t        prefix_info;
   logic [511:0]      prefix_data;
   logic [63:0]       prefix_lanes;
   line_index_t       prefix_index;
-  logic [2:0][4:0]   prefix_block_count;
-  logic [63:0][3:0]  prefix_block_position;
+  logic [5:0]        prefix_half_count;
+  logic [63:0][4:0]  prefix_half_position;
   logic              low_valid;
   line_info_t        low_info;
   logic [511:0]      low_data;
@@ -122,54 +123,56 @@ module sgu_slice
   assign bout_data = station_data;
 
   sgu_slice_keep u_keep (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .scan_en   (scan_en),
-    .in_valid  (station_valid),
-    .in_info   (station_info),
-    .in_data   (station_data),
-    .out_valid (keep_valid),
-    .out_info  (keep_info),
-    .out_data  (keep_data),
-    .out_lanes (keep_lanes),
-    .out_index (keep_index)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .in_valid       (station_valid),
+    .in_info        (station_info),
+    .in_data        (station_data),
+    .out_valid      (keep_valid),
+    .out_info       (keep_info),
+    .out_data       (keep_data),
+    .out_lanes      (keep_lanes),
+    .out_quad_count (keep_quad_count),
+    .out_index      (keep_index)
   );
 
   sgu_slice_prefix u_prefix (
-    .clk                (clk),
-    .rst_n              (reset_n),
-    .scan_en            (scan_en),
-    .in_valid           (keep_valid),
-    .in_info            (keep_info),
-    .in_data            (keep_data),
-    .in_lanes           (keep_lanes),
-    .in_index           (keep_index),
-    .out_valid          (prefix_valid),
-    .out_info           (prefix_info),
-    .out_data           (prefix_data),
-    .out_lanes          (prefix_lanes),
-    .out_index          (prefix_index),
-    .out_block_count    (prefix_block_count),
-    .out_block_position (prefix_block_position)
-  );
-
-  sgu_slice_shift_low u_shift_low (
     .clk               (clk),
     .rst_n             (reset_n),
     .scan_en           (scan_en),
-    .in_valid          (prefix_valid),
-    .in_info           (prefix_info),
-    .in_data           (prefix_data),
-    .in_lanes          (prefix_lanes),
-    .in_index          (prefix_index),
-    .in_block_count    (prefix_block_count),
-    .in_block_position (prefix_block_position),
-    .out_valid         (low_valid),
-    .out_info          (low_info),
-    .out_data          (low_data),
-    .out_lanes         (low_lanes),
-    .out_index         (low_index),
-    .out_distance      (low_distance)
+    .in_valid          (keep_valid),
+    .in_info           (keep_info),
+    .in_data           (keep_data),
+    .in_lanes          (keep_lanes),
+    .in_quad_count     (keep_quad_count),
+    .in_index          (keep_index),
+    .out_valid         (prefix_valid),
+    .out_info          (prefix_info),
+    .out_data          (prefix_data),
+    .out_lanes         (prefix_lanes),
+    .out_index         (prefix_index),
+    .out_half_count    (prefix_half_count),
+    .out_half_position (prefix_half_position)
+  );
+
+  sgu_slice_shift_low u_shift_low (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .in_valid         (prefix_valid),
+    .in_info          (prefix_info),
+    .in_data          (prefix_data),
+    .in_lanes         (prefix_lanes),
+    .in_index         (prefix_index),
+    .in_half_count    (prefix_half_count),
+    .in_half_position (prefix_half_position),
+    .out_valid        (low_valid),
+    .out_info         (low_info),
+    .out_data         (low_data),
+    .out_lanes        (low_lanes),
+    .out_index        (low_index),
+    .out_distance     (low_distance)
   );
 
   sgu_slice_shift_high u_shift_high (

@@ -2,17 +2,18 @@
 module sgu_slice_keep
   import sgu_slice_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         in_valid,
-  input  line_info_t   in_info,
-  input  logic [511:0] in_data,
-  output logic         out_valid,
-  output line_info_t   out_info,
-  output logic [511:0] out_data,
-  output logic [63:0]  out_lanes,
-  output line_index_t  out_index
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  line_info_t       in_info,
+  input  logic [511:0]     in_data,
+  output logic             out_valid,
+  output line_info_t       out_info,
+  output logic [511:0]     out_data,
+  output logic [63:0]      out_lanes,
+  output logic [15:0][2:0] out_quad_count,
+  output line_index_t      out_index
 );
 
   logic [63:0]      fp8_nonzero;
@@ -26,6 +27,7 @@ module sgu_slice_keep
   logic [3:0]       fp8_group_live;
   logic [1:0]       bf16_group_live;
   logic [63:0]      lanes;
+  logic [15:0][2:0] quad_count;
   line_index_t      index;
   logic             gated_clk;
 
@@ -99,6 +101,27 @@ module sgu_slice_keep
     end
   end
 
+  // Count kept lanes in each group of four from the selection itself, which is
+  // shallower than counting the expanded mask
+  for (genvar q = 0; q < 16; q++) begin : g_quad
+    logic first_kept;
+    logic second_kept;
+
+    assign first_kept = bf16_keep[q/2][2*(q%2)];
+    assign second_kept = bf16_keep[q/2][2*(q%2)+1];
+
+    always_comb begin
+      case ({in_info.mode, in_info.format})
+        2'b00:   quad_count[q] = {first_kept & second_kept, first_kept ^ second_kept, 1'b0};
+        2'b01:   quad_count[q] = 3'd2;
+        2'b10:   quad_count[q] = {bf16_group_live[q/8], 2'b00};
+        default: quad_count[q] = {fp8_group_live[q/4], 2'b00};
+      endcase
+    end
+
+    quad_count_matches: assert property (@(posedge clk) disable iff (!rst_n) !in_valid || (int'(quad_count[q]) == $countones(lanes[4*q +: 4])));
+  end
+
   // Build the index fields
   always_comb begin
     index = '0;
@@ -145,6 +168,7 @@ module sgu_slice_keep
     out_info <= in_info;
     out_data <= in_data;
     out_lanes <= lanes;
+    out_quad_count <= quad_count;
     out_index <= index;
   end
 

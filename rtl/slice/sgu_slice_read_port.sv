@@ -32,7 +32,7 @@ module sgu_slice_read_port (
   logic            push;
   logic            pop;
   logic [1:0]      stored_next;
-  logic [2:0]      next_age;
+  logic [2:0]      promoted_age;
   logic            own_request;
   logic            bank_read;
   logic            bank_read_index;
@@ -60,7 +60,7 @@ module sgu_slice_read_port (
   assign push = accept & ~bypass;
   assign pop = (stored != 2'd0) & ~blocked;
   assign stored_next = stored + 2'(push) - 2'(pop);
-  assign next_age = (entry_age[1] == 3'd7) ? 3'd7 : entry_age[1] + 3'd1;
+  assign promoted_age = (entry_age[1] == 3'd7) ? 3'd7 : entry_age[1] + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,7 +76,7 @@ module sgu_slice_read_port (
   always_ff @(posedge clk) begin
     if (pop) begin
       entry_addr[0] <= (stored == 2'd2) ? entry_addr[1] : rd_addr;
-      entry_age[0] <= (stored == 2'd2) ? next_age : 3'd0;
+      entry_age[0] <= (stored == 2'd2) ? promoted_age : 3'd0;
     end else if ((stored == 2'd0) & push) begin
       entry_addr[0] <= rd_addr;
       entry_age[0] <= 3'd0;

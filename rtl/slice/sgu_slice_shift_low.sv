@@ -10,8 +10,8 @@ module sgu_slice_shift_low
   input  logic [511:0]     in_data,
   input  logic [63:0]      in_lanes,
   input  line_index_t      in_index,
-  input  logic [2:0][4:0]  in_block_count,
-  input  logic [63:0][3:0] in_block_position,
+  input  logic [5:0]       in_half_count,
+  input  logic [63:0][4:0] in_half_position,
   output logic             out_valid,
   output line_info_t       out_info,
   output logic [511:0]     out_data,
@@ -23,21 +23,19 @@ module sgu_slice_shift_low
   logic [3:0][63:0]      level_valid;
   logic [3:0][511:0]     level_data;
   logic [3:0][63:0][5:0] level_distance;
-  logic [3:0][5:0]       block_base;
   logic [63:0][5:0]      position;
   logic [63:0][2:0]      high_distance;
   logic                  gated_clk;
 
-  // Add the 16-lane block bases here: the whole 64-lane sum in the prefix stage
-  // misses the clock period, and only the low distance bits are needed early.
-  assign block_base[0] = 6'd0;
-  assign block_base[1] = 6'(in_block_count[0]);
-  assign block_base[2] = 6'(in_block_count[0]) + 6'(in_block_count[1]);
-  assign block_base[3] = 6'(in_block_count[0]) + 6'(in_block_count[1]) + 6'(in_block_count[2]);
-
-  // Finish the prefix sum and turn it into a downward distance
+  // Add the lower half count to the upper half here: the whole 64-lane sum in
+  // the prefix stage misses the clock period, and only the low distance bits are
+  // needed early.
   for (genvar i = 0; i < 64; i++) begin : g_distance
-    assign position[i] = block_base[i/16] + 6'(in_block_position[i]);
+    if (i < 32) begin : g_lower
+      assign position[i] = 6'(in_half_position[i]);
+    end else begin : g_upper
+      assign position[i] = in_half_count + 6'(in_half_position[i]);
+    end
     assign level_distance[0][i] = 6'(i) - position[i];
     assign high_distance[i] = level_distance[3][i][5:3];
   end

@@ -18,12 +18,12 @@ module sgu_slice_top_two #(
   logic            wins_23;
 
   // Compare every pair, the lower position wins a tie
-  assign wins_01 = magnitude[0] >= magnitude[1];
-  assign wins_02 = magnitude[0] >= magnitude[2];
-  assign wins_03 = magnitude[0] >= magnitude[3];
-  assign wins_12 = magnitude[1] >= magnitude[2];
-  assign wins_13 = magnitude[1] >= magnitude[3];
-  assign wins_23 = magnitude[2] >= magnitude[3];
+  sgu_slice_at_least #(.WIDTH(WIDTH)) u_compare_01 (.a(magnitude[0]), .b(magnitude[1]), .at_least(wins_01));
+  sgu_slice_at_least #(.WIDTH(WIDTH)) u_compare_02 (.a(magnitude[0]), .b(magnitude[2]), .at_least(wins_02));
+  sgu_slice_at_least #(.WIDTH(WIDTH)) u_compare_03 (.a(magnitude[0]), .b(magnitude[3]), .at_least(wins_03));
+  sgu_slice_at_least #(.WIDTH(WIDTH)) u_compare_12 (.a(magnitude[1]), .b(magnitude[2]), .at_least(wins_12));
+  sgu_slice_at_least #(.WIDTH(WIDTH)) u_compare_13 (.a(magnitude[1]), .b(magnitude[3]), .at_least(wins_13));
+  sgu_slice_at_least #(.WIDTH(WIDTH)) u_compare_23 (.a(magnitude[2]), .b(magnitude[3]), .at_least(wins_23));
 
   // List who beats each element
   assign beaten[0] = {~wins_03, ~wins_02, ~wins_01};

@@ -21,17 +21,21 @@ module sgu_slice_writer
   logic [7:0]      index_start;
   logic [7:0]      next_row;
   logic [3:0][1:0] granule;
+  logic [3:0]      wrap;
 
   // Load the start rows on the first line of a descriptor
   assign value_start = in_info.first_desc ? {in_info.value_row, 2'b00} : value_pointer;
   assign index_start = in_info.first_desc ? in_info.index_row : index_pointer;
   assign next_row = value_start[9:2] + 8'd1;
 
+  // Banks below the start bank take the next row
+  assign wrap = 4'((5'd1 << value_start[1:0]) - 5'd1);
+
   // Rotate granule g to bank (start + g) mod 4
   for (genvar b = 0; b < 4; b++) begin : g_value_bank
     assign granule[b] = 2'(b) - value_start[1:0];
     assign bank_write[b] = in_valid & ({1'b0, granule[b]} < in_index.granules);
-    assign bank_row[b] = (2'(b) < value_start[1:0]) ? next_row : value_start[9:2];
+    assign bank_row[b] = wrap[b] ? next_row : value_start[9:2];
     assign bank_data[b] = in_data[128*granule[b] +: 128];
   end
 
