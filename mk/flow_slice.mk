@@ -1,0 +1,88 @@
+# Slice partition flow
+
+SLICE_BUILD   := build/slice
+SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/sgu_slice/base
+
+# The platform sets DONT_USE_CELLS, so only make's command line can add DFFHQx4, which has no scan twin
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# Map to LVT and RVT only in synthesis and leave SLVT to timing repair, which swaps it in by slack
+# ABC maps for delay and took SLVT for 46% of the cells, over the specification's 35%.
+SLICE_SYNTH_DONT_USE := $(SLICE_DONT_USE) *_ASAP7_75t_SL
+
+# The slice RTL, package first; a frozen copy can be named on the command line
+SLICE_RTL ?= $(wildcard rtl/slice/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/slice/*.sv))
+
+SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
+  PROJECT_ROOT=$(CURDIR) \
+  SLICE_RTL='$(abspath $(SLICE_RTL))' \
+  WORK_HOME=$(CURDIR)/$(SLICE_BUILD) \
+  NUM_CORES=6 \
+  DONT_USE_CELLS='$(SLICE_DONT_USE)'
+
+# Stage inputs
+SLICE_SYNTH_INPUTS = flow/slice/config.mk flow/sdc/sgu_slice_func.sdc \
+  $(SLICE_RTL) rtl/common/sgu_clock_gate.sv rtl/common/sgu_reset_sync.sv \
+  rtl/common/sgu_sync.sv rtl/common/sgu_sram_256x128.sv
+SLICE_FLOORPLAN_INPUTS = flow/slice/floorplan.tcl flow/slice/outline.tcl flow/slice/macros.tcl \
+  flow/slice/pdn.tcl flow/slice/pins.tcl flow/common/scan_replace.tcl
+SLICE_PLACE_INPUTS = flow/slice/global_place.tcl flow/slice/detail_place.tcl \
+  flow/common/scan_stitch.tcl flow/common/check_placed.tcl flow/sdc/sgu_slice_shift.sdc
+SLICE_EARLY_INPUTS = signoff/sgu_slice.toml flow/sdc/sgu_slice_func.sdc flow/sdc/sgu_slice_shift.sdc
+SLICE_SYNTH_SETTINGS = $(SLICE_SYNTH_DONT_USE)
+SLICE_FLOORPLAN_SETTINGS = $(SLICE_DONT_USE)
+SLICE_PLACE_SETTINGS = $(SLICE_PLACE_STAGE)
+
+# Placement runs through detailed placement; SLICE_PLACE_STAGE=3_3_place_gp stops after global placement
+SLICE_PLACE_STAGE ?= 3_5_place_dp
+SLICE_PLACE_STEPS = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
+  $(if $(filter 3_5_place_dp,$(SLICE_PLACE_STAGE)),3_4_place_resized 3_5_place_dp)
+
+# Fingerprint each stage's inputs; the file changes only with their content, so make reruns on content
+# The stages run through ORFS's do- targets, which ignore its own file dates.
+$(SLICE_BUILD)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SLICE_$(call slice_upper,$*)_INPUTS) > $@.new
+	@echo "settings: $(SLICE_$(call slice_upper,$*)_SETTINGS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "slice: $* inputs changed"; fi
+
+slice_upper = $(shell echo $(1) | tr a-z A-Z)
+
+.PHONY: FORCE slice-synth slice-floorplan slice-place slice-early
+FORCE:
+
+slice-synth: $(SLICE_BUILD)/synth.done
+$(SLICE_BUILD)/synth.done: $(SLICE_BUILD)/synth.sha256
+	$(SLICE_ORFS) clean_synth
+	$(SLICE_ORFS) DONT_USE_CELLS='$(SLICE_SYNTH_DONT_USE)' synth
+	touch $@
+
+slice-floorplan: $(SLICE_BUILD)/floorplan.done
+$(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/synth.done $(SLICE_BUILD)/floorplan.sha256
+	$(SLICE_ORFS) clean_floorplan
+	$(SLICE_ORFS) do-floorplan
+	touch $@
+
+slice-place: $(SLICE_BUILD)/place.done
+$(SLICE_BUILD)/place.done: $(SLICE_BUILD)/floorplan.done $(SLICE_BUILD)/place.sha256
+	$(SLICE_ORFS) clean_place
+	$(SLICE_ORFS) $(addprefix do-,$(SLICE_PLACE_STEPS))
+	touch $@
+
+# The integrator's configuration judges the placed database
+slice-early: $(SLICE_BUILD)/early.done
+$(SLICE_BUILD)/early.done: $(SLICE_BUILD)/place.done $(SLICE_BUILD)/early.sha256
+	signoff run signoff/sgu_slice.toml --early $(SLICE_RESULTS)/$(SLICE_PLACE_STAGE).odb
+	touch $@
+
+# Layout picture of the placed slice
+SLICE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef)
+
+.PHONY: slice-picture
+slice-picture: $(SLICE_BUILD)/sgu_slice_placed.png
+$(SLICE_BUILD)/sgu_slice_placed.png: $(SLICE_BUILD)/place.done flow/common/layout_picture.py
+	$(SLICE_ORFS) $(SLICE_PLACE_STAGE).odb.def
+	$(PYTHON_EXE) flow/common/layout_picture.py $@ $(SLICE_RESULTS)/$(SLICE_PLACE_STAGE).odb.def $(SLICE_LEFS)
