@@ -3,7 +3,7 @@ include = "signoff/sgu_slice.limits.toml"
 design = "designs/sgu_slice.json"
 
 [files]
-synth = "build/slice/results/asap7/sgu_slice/base/1_synth.v"
+synth = "build/slice/results/asap7/sgu_slice/base/1_2_yosys.v"
 odb = "build/slice/results/asap7/sgu_slice/base/6_final.odb"
 gds = "build/slice/results/asap7/sgu_slice/base/6_final.gds"
 
@@ -50,7 +50,20 @@ input_ns = [0.0, 0.330]
 output_ns = [0.0, 0.375]
 
 [[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+# Scan ports stay timed in func mode at half the period, so that the flow repairs shift paths too
+[[timing.port]]
 name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+
+# Shift mode, half the 10 ns shift period on every port
+[[timing.port]]
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]

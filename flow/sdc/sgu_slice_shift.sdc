@@ -47,21 +47,6 @@ set_output_delay {*}$outside -max 5000 $quiet_out
 set_output_delay {*}$outside -min 0 $quiet_out
 
 # Reset
-# rst_n comes from the top's reset tree, which is given 200 ps; the bounds below count from there.
-set_input_delay {*}$outside -max 200 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set reset_clear [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"] -filter "name == RESETN"]
-set reset_gated [get_ports {rd_ready rd_rvalid}]
-
-# rst_n is asserted asynchronously and released through the reset synchronizer, so its way to the
-# synchronizer's clear pins needs only a bound. It stays at the functional period, the longest
-# set_max_delay that the specification allows.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to $reset_clear
-# The synchronizer retimes the release, so the clear pins have no hold check against rst_n
-set_false_path -hold -from [get_ports rst_n] -to $reset_clear
-
-# The raw rst_n also gates rd_ready and rd_rvalid, so that no handshake completes on the first edge of
-# a reset. The gate keeps its functional bound, less the output budget that still applies at the port.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated
-# The assertion is asynchronous, so the gated outputs have no hold check against rst_n
-set_false_path -hold -from [get_ports rst_n] -to $reset_gated
+# rst_n is held high while a pattern shifts, so its paths to the synchronizer and to the gated
+# outputs are not timed in this mode; the functional mode bounds them.
+set_case_analysis 1 [get_ports rst_n]
