@@ -1,8 +1,9 @@
 Design review
 =============
 
-This table keeps the faults that the reviews of the plan showed with a failing
-case, each with its fix and the test or run that covers it.
+This table keeps the faults that the reviews of the plan and the model checking
+showed with a failing case, each with its fix and the test or run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +76,8 @@ case, each with its fix and the test or run that covers it.
      - A slice 100 um tall leaves a 16 um strip under the 84 um macros
        (2,080 um2) for a pipeline that needs 3,600 um2 at 52%.
      - serious
-     - The slice is 129.6 um wide and 103.95 um tall, and the pipeline fills a
-       full-height column beside the macro row.
+     - The slice is at most 104 um tall, and the pipeline fills a full-height
+       column beside the macro row (width as placed in DR-26).
      - slice floorplan and placement, floorplan check
    * - DR-9
      - Sign-off holds port registers within 5% of the period of their mean,
@@ -115,8 +116,8 @@ case, each with its fix and the test or run that covers it.
      - The slice capacity is stated as 256 lines.
      - wrap, in 2:4 with both formats
    * - DR-14
-     - The plan's utilization leaves the macros out and sign-off's counts them
-       (about 77% for the same layout).
+     - The plan's utilization leaves the macros out and sign-off's counts them,
+       which gives a much higher figure for the same layout.
      - minor
      - The definition is named and both figures are reported.
      - floorplan check
@@ -132,7 +133,8 @@ case, each with its fix and the test or run that covers it.
      - serious
      - An index line is held at the head of the release until the staging
        register is free.
-     - block_diagonal, pipeline model
+     - block_diagonal, mreq_stall (index lines returned in swapped pairs),
+       pipeline model
    * - DR-17
      - A short descriptor after a long one completes first, and ``desc_done``
        pulses for it before the earlier one.
@@ -150,9 +152,9 @@ case, each with its fix and the test or run that covers it.
      - Two descriptor entries held until release leave bubbles between short
        descriptors.
      - moderate
-     - Four contexts, and the shortest full-rate descriptor is stated (45 lines
-       at latencies up to 56).
-     - back_to_back at the shortest full-rate length
+     - Descriptor contexts held from acceptance to retirement, eight of them
+       (DR-21), and the shortest full-rate descriptor is stated.
+     - back_to_back
    * - DR-20
      - Index records written in pairs lose the last record of an odd line
        count.
@@ -161,3 +163,97 @@ case, each with its fix and the test or run that covers it.
        line, and the index space then holds 256 line records, the stated slice
        capacity.
      - wrap, with odd line counts
+   * - DR-21
+     - Four contexts held from acceptance to the last release cannot hold the
+       rate with descriptors of fewer than about 48 lines at the workload's
+       latencies (2 tiles of 16 lines reach 798 lines per 1000 cycles).
+     - serious
+     - Eight contexts. The specification derives the shortest full-rate
+       descriptor, and the workload uses descriptors of at least 64 lines.
+     - back_to_back (26-line descriptors at least 990), workload
+   * - DR-22
+     - A descriptor with rows = 4095 and one tile makes the fetcher request 257
+       index lines, one every 8 cycles, and the unit idles for about 2,000
+       cycles.
+     - moderate
+     - None in hardware. The specification states the index fetch bound, and
+       completion counts index lines.
+     - modes (a descriptor of 2,100 block rows)
+   * - DR-23
+     - A descriptor with rows = 4095, 2,048 tiles and one line a tile needs 384
+       index lines, 3,072 fetcher cycles for 2,048 data lines, and the rate was
+       not stated.
+     - minor
+     - None in hardware. The same bound is stated, and such descriptors are kept
+       out of the workload.
+     - block_diagonal (400 one-line tiles with 51 index lines)
+   * - DR-24
+     - A descriptor with 1,028 tiles of one line puts 257 lines into slice 0,
+       and its last record overwrites its first before ``desc_done``, with no
+       error.
+     - moderate
+     - None in hardware. The interface states the limits for software (256
+       lines and 1024 value granules of a descriptor in one slice).
+     - wrap (a descriptor of 64 tiles of 16 lines puts exactly 256 lines into
+       each slice)
+   * - DR-25
+     - With the clock split at the corridor's west end, slice 3's tap runs the
+       corridor out and back and reaches 570 to 730 ps before the 600 ps limit,
+       with the top's flops 130 to 240 ps early.
+     - moderate
+     - The split is placed near the middle of the slice row, between slices 1
+       and 2, a rule for the clock tree that the specification states, and the
+       slice taps are padded to the top's root.
+     - top clock-tree run and the flat skew and insertion script (not yet run)
+   * - DR-26
+     - The pipeline column needs about 43 um at 52%, which leaves about 3 um of
+       a 130 um slice for the pin channels of five macros.
+     - moderate
+     - The slice is 148.176 um wide as placed, with 46.5 um for the station and
+       pipeline and two 8.64 um channels, and the die is derived again.
+     - slice flow run 4 (floorplan and placement)
+   * - DR-27
+     - In the two cycles after raw ``rst_n`` rises, a ready register reset to 1
+       is passed by the reset gate while the synchronized reset still holds the
+       logic, so a read is accepted and lost.
+     - minor
+     - Fixed. Every ready and valid register resets to 0 and rises only after
+       its own level's synchronized reset has released.
+     - reset_main, reset_apb (a transfer in the first cycle after each reset)
+   * - DR-28
+     - An APB read whose acknowledge is captured just before a main reset
+       completes OKAY with the cleared data, because the pclk view of the reset
+       comes through a plain synchronizer.
+     - minor
+     - Fixed. The pclk view of the main reset asserts at once, and
+       ``apb_slverr`` wins over a pending acknowledge.
+     - reset_main (an APB read pending at each reset)
+   * - DR-29
+     - A new error and its write-1-to-clear at one edge, and ``DONE_COUNT``
+       counting at retirement or at ``desc_done``, had no stated outcome.
+     - minor
+     - Settled in the interface specification. The new error wins, and
+       ``DONE_COUNT`` counts with ``desc_done``.
+     - apb (the collision of an error with its clear in one cycle is not
+       driven)
+   * - DR-30
+     - The run of one long block row into one slice cannot be built, because
+       tiles are dealt to all four slices, so no run drives the gap path to its
+       bound.
+     - minor
+     - The one-slice run is defined as back-to-back one-tile descriptors, which
+       all go to slice 0, with slice 0 read whenever it is ready.
+     - one_slice (rate and longest read wait)
+   * - MC-1
+     - A return with the tag of a request that is still in the request queue is
+       taken as its line, and the real line is later dropped as a duplicate.
+     - moderate
+     - Fixed. A slot is GRANTED at the grant and ISSUED when its request
+       completes, and a return is taken only for an ISSUED slot.
+     - messages model run, bad_tags
+   * - MC-2
+     - A stray return captured on the edge that grants its tag is written into
+       the new slot's row.
+     - moderate
+     - Fixed by the ISSUED state of MC-1.
+     - pipeline-stray-at-grant and messages model runs, bad_tags

@@ -10,4 +10,5 @@ ASAP7 for a 943 ps clock as one top level and four hardened slices.
    specification
    interface
    integration
+   model_checking
    design_review

@@ -1,8 +1,8 @@
 Integration
 ===========
 
-You integrate ``sgu_top`` as one hard block, 649.728 by 109.89 um, with its
-four slices inside. It sits between the shader core's L1, which its west edge
+You integrate ``sgu_top`` as one hard block, 723.654 by 111.572 um (an estimate
+until the top is placed), with its four slices inside. It sits between the shader core's L1, which its west edge
 faces, and the tensor cores, which read it through the four ports on its north
 edge. This document lists what you must provide and what you may assume. The
 ports, their budgets and their behaviour are in the interface specification.
@@ -11,10 +11,10 @@ Clock
 -----
 
 ``clk`` enters on the east edge at the south-east corner, at the height of the
-clock corridor (below 5.94 um). Drive it from the core's spine tap at that
+clock corridor (below 5.952 um). Drive it from the core's spine tap at that
 corner. The port budgets count from the mean clock arrival at the block's port
-registers, which the block builds to one target latency (about 470 ps from the
-port, an estimate until the first clock-tree run, and at most 600 ps). Balance
+registers, which the block builds to one target latency (430 to 580 ps from the
+port in the estimate, fixed by the first clock-tree run, and at most 600 ps). Balance
 the spine tap so that the L1's and the tensor cores' registers are clocked at
 that same time. The hand-off Liberty and SDC give the target.
 
@@ -35,8 +35,8 @@ of its request's acceptance. At a longer latency L it runs at 64/(L+4) of a line
 a cycle.
 
 After a main reset, the L1 must return every line requested before the reset
-while the block is in its 256-cycle drop window, that is at the latest 255
-cycles after ``mret_ready`` rises again, or never. The block drops returns in
+while the block is in its 256-cycle drop window, that is at the latest at the
+256th edge after ``mret_ready`` rises again, or never. The block drops returns in
 the window and issues no request, and a late return could be taken for a new
 request with the same tag.
 
@@ -51,17 +51,18 @@ bound in the interface specification.
 
 Scratchpad space is managed by software. The block never waits for the tensor
 core, and it overwrites rows at its pointers whether or not they have been read.
-Software chooses each descriptor's value and index start rows, keeps at most 256
-lines of a slice between reuses of the same space, and reads a descriptor's data
-after its ``desc_done``.
+Software chooses each descriptor's value and index start rows, keeps to the
+limits for software in the interface specification, and reads a descriptor's
+data after its ``desc_done``.
 
 Software
 --------
 
 Software issues descriptors on ``desc_*`` and counts ``desc_done`` pulses, which
 come in acceptance order. A descriptor stream sustains the full rate only with
-descriptors of at least 45 lines, index lines included, at return latencies up
-to 56 cycles (48 lines at 60). It can stop the descriptor port with
+descriptors of at least 23 lines, index lines included, at return latencies up
+to 56 cycles (24 lines at 60), and with at least 8 lines for each list line. It
+can stop the descriptor port with
 ``CTRL.DESC_ENABLE``, limit the outstanding lines with ``SLOT_LIMIT``, and read
 errors from ``ERROR``.
 
@@ -86,15 +87,15 @@ period. The hand-off gives each chain's length and inversion parity.
 Power
 -----
 
-The block draws about 290 mW, 4 W/mm2 over its area (an estimate, with 6 mW for
+The block draws about 290 mW, 3.6 W/mm2 over its area (an estimate, with 6 mW for
 each ``fakeram_256x128`` and 3 mW for each register file). The top carries power
 on an M8 and M9 mesh and signals on M1 to M7.
 
 The IR budget of 2% a rail is shared as 1.6% for the top and 0.4% for each
 slice. The top's share assumes M9 bumps for each rail at a 50 um pitch, with
 pads of 16 um. That is an assumption, checked by a first IR run on the
-floorplan. Scaled from a mesh of this kind, 4 W/mm2 may need a denser M8 and M9
-mesh or a bump pitch of about 35 um, and the IR run states which you must
+floorplan. Scaled from a mesh of this kind, 3.6 W/mm2 may need a denser M8 and
+M9 mesh or a bump pitch of about 37 um, and the IR run states which you must
 provide.
 
 Hand-off views

@@ -266,24 +266,23 @@ Ports of sgu_slice
 The four instances are identical. Slice s gets ``bin_*`` from slice s-1's
 ``bout_*`` (slice 0 from the top's release register), slice 3's ``bout_*`` is
 left open, slice 3's ``gap_in`` is tied to 0, and slice 0's ``gap_out`` goes to
-the top. Minimum budgets are given after the maximum, for hold.
+the top. The budgets of these ports and their derivation are in the
+specification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 19 6 6 8 7 12 42
+   :widths: 20 7 7 12 8 46
 
    * - Name
      - Width
      - Dir
      - Edge
      - Clock
-     - Budget
      - Meaning
    * - ``clk``
      - 1
      - in
      - south
-     -
      -
      - main clock, from the slice's tap
    * - ``rst_n``
@@ -291,105 +290,90 @@ the top. Minimum budgets are given after the maximum, for hold.
      - in
      - south
      - async
-     - 943 max
      - main reset, synchronized in the slice
    * - ``scan_en``
      - 1
      - in
      - south
      - clk
-     - 5,250 (shift)
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - 4
      - in, out
      - north
      - clk
-     - 5,050, -20 (shift)
      - the slice's four chains
    * - ``bin_valid``
      - 1
      - in
      - west
      - clk
-     - 530, -25
      - the cycle carries a line
    * - ``bin_hop``
      - 2
      - in
      - west
      - clk
-     - 530, -25
      - stations still to pass. The slice takes a line with hop 0
    * - ``bin_format``
      - 1
      - in
      - west
      - clk
-     - 530, -25
      - 0 BF16, 1 FP8 E4M3
    * - ``bin_mode``
      - 1
      - in
      - west
      - clk
-     - 530, -25
      - 0 2:4, 1 zero-group
    * - ``bin_first_desc``
      - 1
      - in
      - west
      - clk
-     - 530, -25
      - first line of its descriptor for this slice
    * - ``bin_first_tile``
      - 1
      - in
      - west
      - clk
-     - 530, -25
      - first line of a tile
    * - ``bin_row``
      - 12
      - in
      - west
      - clk
-     - 530, -25
      - block row
    * - ``bin_line``
      - 4
      - in
      - west
      - clk
-     - 530, -25
      - line index in the tile
    * - ``bin_value_row``
      - 8
      - in
      - west
      - clk
-     - 530, -25
      - value start row, meaningful with ``bin_first_desc``
    * - ``bin_index_row``
      - 8
      - in
      - west
      - clk
-     - 530, -25
      - index start row, meaningful with ``bin_first_desc``
    * - ``bin_data``
      - 512
      - in
      - west
      - clk
-     - 530, -25
      - line
    * - ``bout_*``
      - as ``bin_*``
      - out
      - east, at the heights of ``bin_*``
      - clk
-     - 440, -25
      - the station's register. ``bout_valid`` = valid and hop not 0,
        ``bout_hop`` = hop - 1, the other fields as received
    * - ``gap_out``
@@ -397,67 +381,61 @@ the top. Minimum budgets are given after the maximum, for hold.
      - out
      - west
      - clk
-     - 490, -25
      - register, ``gap_in`` or the slice's own gap request
    * - ``gap_in``
      - 1
      - in
      - east
      - clk
-     - 480, -25
      - gap requests from the slices to the east
    * - ``rd_valid``
      - 1
      - in
      - north
      - clk
-     - 355, -20
      - as ``rd<s>_valid``
    * - ``rd_ready``
      - 1
      - out
      - north
      - clk
-     - 400, -20
      - as ``rd<s>_ready``
    * - ``rd_addr``
      - 9
      - in
      - north
      - clk
-     - 355, -20
      - as ``rd<s>_addr``
    * - ``rd_rvalid``
      - 1
      - out
      - north
      - clk
-     - 400, -20
      - as ``rd<s>_rvalid``
    * - ``rd_rdata``
      - 512
      - out
      - north
      - clk
-     - 400, -20
      - as ``rd<s>_rdata``
 
 The station registers ``bin_*`` at every edge. It has no handshake and never
 stalls. A line that the slice takes appears on ``bout_data`` too, with
 ``bout_valid`` = 0. A line taken at station edge S is written into the banks at
-edge S+6. A read is served at the first edge at which no write touches its
-banks. When the read at the head of the queue was accepted 8 or more edges ago
-and is still blocked, ``gap_out`` is asserted for one cycle, once for that
-read.
+edge S+6. A read accepted at edge h that is the blocked head of the queue after
+edge h+7 raises the slice's own gap request, so ``gap_out`` is asserted for one
+cycle at h+8, or at the first later edge after which it is the blocked head.
+Each read raises at most one request.
 
 Descriptors
 -----------
 
 A descriptor is accepted at an edge where ``desc_valid`` and ``desc_ready`` are
 both 1, and ``desc_data`` is sampled only then. ``desc_ready`` is 1 when one of
-the four descriptor contexts is free, ``CTRL.DESC_ENABLE`` is 1 and the main
+the eight descriptor contexts is free, ``CTRL.DESC_ENABLE`` is 1 and the main
 domain is out of reset. A context is held from acceptance until the descriptor
-retires.
+retires, which needs all its data lines released and all its list lines
+requested, returned and read.
 
 .. list-table:: ``desc_data``
    :header-rows: 1
@@ -507,9 +485,11 @@ indices ``col[0..tiles-1]`` start at the next line boundary,
 ``ceil((rows+1)/16) + ceil(tiles/16)`` list lines for a descriptor with lines.
 
 Tile t gets block row r by a forward walk. r starts at 0, and before each tile t
-it is incremented while r < rows-1 and
-``t >= (row_ptr[r+1] - row_ptr[0]) mod 2^32``. Empty rows are skipped, and a
-tile beyond ``row_ptr[rows] - row_ptr[0]`` stays in row rows-1.
+it is incremented while r < rows-1 and ``t >= min(d, 65536)``, where
+``d = (row_ptr[r+1] - row_ptr[0]) mod 2^32``. Empty rows are skipped, and a
+tile beyond ``row_ptr[rows] - row_ptr[0]`` stays in row rows-1. Because d
+saturates, a list whose pointers decrease puts the rest of the tiles in the
+row before the decrease.
 
 Line l (0 to lines-1) of tile t is requested at
 ``(data_line + (col[t] << shift) + l) mod 2^34``. Tile t goes to slice t mod 4,
@@ -519,9 +499,31 @@ A descriptor with rows = 0 or tiles = 0 requests nothing and completes in
 order.
 
 Each descriptor has exactly one ``desc_done`` pulse. Pulses come strictly in
-acceptance order, at most one a cycle. Once ``desc_done`` is seen, every line of
-that descriptor is in its bank, so a read accepted in the same cycle or later
+acceptance order, at most one a cycle. ``desc_done`` is asserted 13 edges after
+the release read of the descriptor's last line at the earliest, two edges after
+the bank write of that line in slice 3. Once ``desc_done`` is seen, every line
+of that descriptor is in its bank, so a read accepted in the same cycle or later
 returns it unless a later descriptor has overwritten it.
+
+The unit checks none of the following limits, and a descriptor that breaks one
+is carried out with the outcome given.
+
+.. list-table:: Limits for software
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Limit
+     - Outcome when broken
+   * - at most 256 lines of one descriptor into one slice, that is
+       ``ceil((tiles - s)/4) * lines <= 256`` for slice s
+     - The slice's index pointer wraps before ``desc_done``, and the later
+       records overwrite the descriptor's first ones without notice.
+   * - at most 1024 value granules of one descriptor into one slice (always
+       met within 256 lines, since a line keeps at most 4)
+     - The value pointer wraps and overwrites the descriptor's first granules.
+   * - at least 8 cycles of the descriptor stream for each list line,
+       ``ceil((rows+1)/16) + ceil(tiles/16)`` list lines a descriptor
+     - The index fetcher limits the rate, as the specification derives.
 
 Memory request and return
 -------------------------
@@ -533,10 +535,12 @@ is outstanding from its grant until its line has been released, and its tag is
 not used again in that time. ``SCOREBOARD_DEPTH`` is 64, so tags are 0 to 63.
 
 ``mret_ready`` is 1 whenever the main domain is out of reset, so every cycle with
-``mret_valid`` = 1 is a return. Lines can return in any order, one a cycle. The
-unit accepts lines at this full rate for any latency, and it sustains one
-request a cycle up to a latency of 60 cycles, from the edge at which a request
-completes to the edge at which its return completes.
+``mret_valid`` = 1 is a return. Lines can return in any order, one a cycle. A
+return is taken only for a request that has completed on ``mreq_*``, at the
+same edge as the return or earlier. The unit accepts lines at this full rate for
+any latency, and it sustains one request a cycle up to a latency of 60 cycles,
+from the edge at which a request completes to the edge at which its return
+completes.
 
 Read port
 ---------
@@ -559,17 +563,17 @@ carries ``rd_rdata``. The port has no backpressure on read data.
      - index record in row ``rd_addr[7:0]`` of bank 4 on bits 127:0, bits
        511:128 zero
 
-A read reads the banks at the first edge, from its acceptance edge on, at
-which it is at the head of the queue and not blocked. ``rd_rvalid`` is asserted
-two edges later, so an unblocked read accepted at edge a has ``rd_rvalid`` at
-a+2. A read returns the banks' content after every write at earlier edges. A
-value read is blocked at any edge at which the slice writes one of the value
-banks, and an index read at any edge at which it writes bank 4 (every line
-writes bank 4).
+A read is issued at the first edge, from its acceptance edge on, at which it is
+at the head of the queue and not blocked. ``rd_rvalid`` is asserted two edges
+later, so an unblocked read accepted at edge h has ``rd_rvalid`` at h+2. A read
+returns the banks' content after every write at earlier edges. A value read is
+blocked at any edge at which the slice loads a write for one of the value
+banks, and an index read at any edge at which it loads one for bank 4 (every
+line writes bank 4).
 
-In slice s a read accepted at edge a reads the banks at the latest at edge
-a+18+2s, or at edge p+11+2s if it reaches the head of the queue at edge p later
-than a+7, so ``rd_rvalid`` comes two edges after that.
+A blocked read is served through a gap request. In slice s, ``rd_rvalid``
+comes at most 19+2s cycles after acceptance for a read that enters an empty
+queue, and at most 28+4s cycles after acceptance for any read.
 
 Data and compaction
 -------------------
@@ -631,10 +635,11 @@ APB
 The APB port follows APB3 with PREADY and PSLVERR. Registers are 32 bits at
 word addresses. An access is a setup phase (``apb_sel`` = 1, ``apb_enable`` = 0)
 followed by an access phase (``apb_enable`` = 1) that lasts until ``apb_ready``
-is 1. The access is performed in the main domain through a four-phase
-handshake, so the access phase has 3 to 8 wait states, depending on the clocks'
-phases and on how recently the previous access ended. A testbench must wait for
-``apb_ready`` and must not count cycles.
+is 1. The unit forwards the access from its setup phase and does not use
+``apb_enable``. The access is performed in the main domain through a four-phase
+handshake, so the number of wait states depends on the clocks' phases and on how
+recently the previous access ended. A testbench must wait for ``apb_ready`` and
+must not count cycles. ``apb_ready`` and ``apb_slverr`` are one-cycle pulses.
 
 An unmapped or unaligned address (``apb_addr[1:0]`` not 0) gives
 ``apb_slverr`` = 1 and no effect, after the handshake. A write to a read-only
@@ -664,12 +669,13 @@ register or field is ignored without an error. Reads of reserved bits return 0.
      - RW
      - DEPTH (64)
      - [6:0] most outstanding lines. 0 stops new requests, and values above
-       ``SCOREBOARD_DEPTH`` act as it. Reads return the value written
+       ``SCOREBOARD_DEPTH`` act as it. Reads return the value written. A write
+       takes effect one cycle after it is performed
    * - 0x00C
      - STATUS
      - RO
      -
-     - [2:0] contexts in use, [14:8] outstanding lines, [16] drop window
+     - [3:0] contexts in use (0 to 8), [14:8] outstanding lines, [16] drop window
        active, [17] idle (no context in use, no line outstanding, no
        ``desc_done`` pending)
    * - 0x010
@@ -687,7 +693,7 @@ register or field is ignored without an error. Reads of reserved bits return 0.
      - LINE_COUNT
      - RO
      - 0
-     - data lines released, mod 2^32
+     - data lines released, counted when the release register loads, mod 2^32
 
 A register write takes effect at one main-domain edge while the access is
 pending, and a read samples the register at one such edge.
@@ -703,22 +709,37 @@ Where requests meet
      - Outcome
    * - a read and a write on one bank at one edge
      - The write wins and the read waits for an edge without a write to its
-       banks, at most 18+2s edges in slice s.
+       banks, within the bounds under Read port.
    * - a return and the release of one slot
      - Cannot meet. A slot is released only after its line has been written,
        and a return for it then is a duplicate.
    * - a return whose tag is 64 or more, or whose slot is free
      - Dropped. UNKNOWN_TAG is set and ERROR[14:8] takes the tag.
-   * - a second return for a slot before its release (also in the next cycle)
-     - Dropped. DUPLICATE_TAG is set and ERROR[14:8] takes the tag.
-   * - a return for a slot that has been released and granted again
-     - Taken as the new request's line. The L1 must return each request once.
    * - a return for a slot granted but still in the request queue
-     - Taken as its line, and the real return later is a duplicate.
+     - Dropped as UNKNOWN_TAG, because its tag has not been sent. The real
+       return later is taken.
+   * - a return at the edge at which its request completes on ``mreq_*``
+     - Taken as its line.
+   * - a second return that completes before the release read of its slot
+     - Dropped. DUPLICATE_TAG is set and ERROR[14:8] takes the tag.
+   * - a second return that completes at the edge of the release read of its
+       slot, or later while the slot is free
+     - Dropped as UNKNOWN_TAG, because the error type follows the slot's state
+       in the cycle the tag is checked.
+   * - a return for a slot that has been released and granted again
+     - Dropped as UNKNOWN_TAG while the new request waits in the request queue,
+       and taken as the new request's line once that request has completed.
+       The L1 must return each request once.
    * - a return in the drop window after a reset
      - Dropped without an error.
    * - an error and a write that clears it at one edge
-     - The error stays set and ERROR[14:8] takes the new tag.
+     - The new error wins. The flag stays set and ERROR[14:8] takes the new
+       tag.
+   * - an APB read of ``DONE_COUNT`` or ``LINE_COUNT`` at an edge at which it
+       counts
+     - The order is free. The read returns the value before or after the
+       count. ``DONE_COUNT`` counts at the edge at which ``desc_done`` is
+       asserted.
    * - gap requests from several slices at once or overlapping
      - Merged in the gap lane. Requests that reach the top in one cycle give one
        empty release cycle, which serves every one of them, and requests in
@@ -732,8 +753,8 @@ Where requests meet
        slice reloads both pointers. An earlier ``desc_done`` does not protect
        data from a later descriptor.
    * - ``SLOT_LIMIT`` lowered below the outstanding count
-     - No grant until the count is below the new limit. Outstanding lines
-       complete normally.
+     - From the cycle after the write, no grant until the count is below the
+       new limit. Outstanding lines complete normally.
    * - ``DESC_ENABLE`` cleared
      - ``desc_ready`` is 0 from the second edge after the write takes effect.
        Accepted descriptors run to completion.
@@ -748,10 +769,13 @@ Resets
 reset synchronizer in each level (the top has one for each, and every slice has
 its own for ``rst_n``). ``desc_ready``, ``mret_ready``, ``mreq_valid``,
 ``rd<s>_ready`` and ``rd<s>_rvalid`` are ANDed with the raw ``rst_n`` (in a slice
-with its own ``rst_n`` input), and ``apb_ready`` with the raw ``presetn``. No
-transfer completes on any edge while a reset is low, the first one included.
-Each reset must be held low for at least 4 ``pclk`` cycles with both clocks
-running.
+with its own ``rst_n`` input), and ``apb_ready`` with the raw ``presetn``. Every
+ready and valid register resets to 0 and rises only after its own level's
+synchronized reset has released, so no port accepts a transfer in the two
+cycles in which the raw reset is high and the synchronized reset still holds
+the logic. No transfer completes on any edge while a reset is low, the first
+one included. Each reset must be held low for at least 4 ``pclk`` cycles with
+both clocks running.
 
 Main reset alone
 ~~~~~~~~~~~~~~~~
@@ -763,17 +787,33 @@ write falls on the first edge of the reset may or may not be written. The
 scratchpad contents are kept. Registers return to their reset values.
 ``desc_done`` is 0 from the first edge of the reset.
 
-Let E be the first edge at which a level is out of reset, the second or third
-edge after ``rst_n`` rises. The top and every slice find E on their own, so the
-five can differ by one edge. ``desc_ready``, ``mret_ready`` and the level's
-``rd<s>_ready`` are asserted at E, so the first transfer can complete at E+1.
+Let r be the first edge after ``rst_n`` rises. The first edge at which a level
+is out of reset is E = r+2, or r+3 when the first synchronizer stage resolves
+late. The top and every slice find E on their own, so the five can differ by
+one edge. ``desc_ready``, ``mret_ready`` and the level's ``rd<s>_ready`` are
+asserted at E, so the first descriptor, return or read can complete at E+1.
 
-The top is then in its drop window, with ``STATUS[16]`` = 1 until edge E+255.
-Returns that complete at edges E+1 to E+255 are dropped without an error, and
-no request is issued. The first grant can come at edge E+256, with
-``mreq_valid`` asserted then, so the first request completes at E+257 at the
-earliest. A descriptor accepted during the window starts
-after it, and one without lines completes after it too.
+.. list-table:: Edges after the main reset (top)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Event
+   * - E
+     - ``desc_ready`` and ``mret_ready`` asserted, drop window open
+       (``STATUS[16]`` = 1)
+   * - E+1
+     - first descriptor accepted at the earliest
+   * - E+1 to E+256
+     - returns that complete are dropped without an error (256 edges)
+   * - E+257
+     - first return whose tag is checked, first grant, with ``mreq_valid``
+       asserted
+   * - E+258
+     - first request completes at the earliest
+
+A descriptor accepted during the window starts after it, and one without lines
+completes after it too.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -789,14 +829,17 @@ access drops.
 APB access during the main reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The APB interface sees the main reset through a synchronizer on ``pclk``, within
-3 ``pclk`` cycles of ``rst_n`` falling, and sees its end within 3 ``pclk``
-cycles of the main domain leaving reset. An access that begins while it sees
-the reset completes in its first access cycle with ``apb_slverr`` = 1,
-``apb_rdata`` = 0 and no effect. An access that is pending when ``rst_n`` falls
-completes either normally, when the main domain performed it first, or with
-``apb_slverr`` = 1 and no effect within 4 ``pclk`` cycles. An access that begins
-after the interface sees the end of the reset completes normally.
+The APB interface sees the main reset through a reset synchronizer on ``pclk``
+whose input is the main domain's synchronized reset. It sees the assertion at
+once, and the end two ``pclk`` edges after the main domain's synchronized reset
+releases. An access that begins while it sees the reset completes in its first
+access cycle with ``apb_slverr`` = 1, ``apb_rdata`` = 0 and no effect. For an
+access that is pending when ``rst_n`` falls, the reset takes priority over an
+acknowledge still on its way, and the access completes with ``apb_slverr`` = 1
+and no effect within 4 ``pclk`` cycles. Only an access whose acknowledge the
+APB side had already seen before the reset completes normally, with the data
+read before the reset. An access that begins after the interface sees the end
+of the reset completes normally.
 
 Modes and scan
 --------------

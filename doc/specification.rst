@@ -21,8 +21,8 @@ Conventions
 
 Edges, cycles and transfers are counted as in the interface specification.
 
-All figures in this document are derivations from the design's own rules or
-estimates. Timing of the SRAMs rests on the kit's abstract models, which have a
+Every figure in this document is a derivation from the design's own rules, an
+estimate, or the result of the run that it names. Timing of the SRAMs rests on the kit's abstract models, which have a
 typical view only (218 ps clock to output, 50 ps setup and hold), so every
 figure that depends on it is marked as an estimate.
 
@@ -39,7 +39,7 @@ Units
      - APB3 slave on ``pclk``. Accesses cross to the main domain by a four-phase
        handshake, and the registers live in the main domain.
    * - Descriptor contexts
-     - Four contexts. A descriptor holds one from acceptance until it retires.
+     - Eight contexts. A descriptor holds one from acceptance until it retires.
    * - Index fetcher
      - Requests each context's row-pointer and column-index lines, in
        acceptance order, into two rings of the index buffer.
@@ -81,7 +81,7 @@ Units
    * - Keep mask
      - Builds the 64-lane keep mask and the kept granule count.
    * - Prefix sum
-     - Exclusive prefix sum of the byte-lane keep mask.
+     - Exclusive prefix sum of the byte-lane keep mask, over two stages.
    * - Shift network
      - Moves the survivors down in two stages (shifts of 1, 2 and 4 lanes, then
        8, 16 and 32).
@@ -115,7 +115,7 @@ Top pipeline
 Descriptors and index lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A descriptor waits in one of the four contexts from its acceptance until it
+A descriptor waits in one of the eight contexts from its acceptance until it
 retires. One accepted during the drop window after a reset starts when the
 window ends.
 
@@ -126,17 +126,20 @@ the grant and given back when the reader has consumed or skipped it. The fetcher
 moves on to the next context as soon as the current one's lines are all
 requested. It is granted at most once in 8 cycles.
 
-Index lines use slots and are released in request order like data lines. The
-release puts an index line into the staging register, which writes word j of
-the line into the buffer at the (j+1)-th edge after it is loaded. The staging
-register takes the next index line at the edge at which it writes its last
-word, and the release holds an index line at the head of the slots until then.
-Index lines therefore leave the release at least 8 cycles apart, which the
-fetcher's rate limit already provides in steady operation.
+Index lines use slots and are released in request order like data lines. An
+index line read from the reorder store at edge E is loaded into the staging
+register at E+1, and its eight 64-bit words are written into the buffer at
+edges E+2 to E+9. The ring line counts as filled at E+9. The release holds the
+next index line at the head of the slots until edge E+8, so that its load at
+E+9 coincides with the last word. Index lines released back to back therefore
+leave the release exactly 8 cycles apart, which the fetcher's rate limit
+already provides in steady operation.
 
 The reader keeps the current 64-bit word of each ring, so it can deal one tile a
 cycle. It waits when the target generator's two-entry tile queue is full, and it
-skips the rest of a descriptor's ring lines at its end.
+skips the rest of a descriptor's ring lines at its end. A skipped line is given
+back only once it has been filled, so the reader finishes a descriptor only
+after every one of its index lines has been released and written.
 
 Requests and the scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,9 +151,10 @@ the allocation pointer, and the slot's sideband (data or index, context, slice,
 first line flags, block row, line, ring and ring line) is written at the same
 edge.
 
-A slot goes through the following cycle by cycle. L is the return latency, the
-number of cycles from the edge at which ``mreq_*`` completes to the edge at
-which ``mret_*`` completes.
+A slot is FREE, GRANTED, ISSUED or RETURNED. The table follows one line
+through them. L is the return latency, the number of cycles from the edge at
+which ``mreq_*`` completes to the edge at which ``mret_*`` completes, and R is
+the edge at which the return completes.
 
 .. list-table:: Slot turnaround
    :header-rows: 1
@@ -159,24 +163,32 @@ which ``mret_*`` completes.
    * - Edge
      - Event
    * - g
-     - Grant. The slot is allocated (REQUESTED) and the request enters the
-       request queue. ``mreq_valid`` is asserted.
+     - Grant. The slot becomes GRANTED, its sideband is written and the request
+       enters the request queue. ``mreq_valid`` is asserted at g when the
+       queue was empty.
    * - g+1
-     - ``mreq_*`` completes (``mreq_ready`` = 1).
-   * - g+1+L
-     - ``mret_*`` completes. The return register captures tag and data.
-   * - g+2+L
-     - The tag has been checked. The line is written into row tag of the eight
-       macros and the slot becomes RETURNED.
-   * - g+3+L
-     - The slot is releasable since the previous edge. If it is the oldest, the
-       release reads it and the slot is free.
-   * - g+4+L
-     - The slot can be granted again.
+     - Earliest completion of ``mreq_*``. The slot becomes ISSUED at the edge at
+       which its request completes.
+   * - R
+     - ``mret_*`` completes, L edges after the request. The return register
+       captures tag and data.
+   * - R+1
+     - The tag is checked. The line is written into row tag of the eight macros,
+       the slot becomes RETURNED, and an error is registered if the return is
+       dropped.
+   * - R+2
+     - Earliest release read of the row (edge 0 of the return path). The slot
+       is FREE.
+   * - R+3
+     - Release register and bus valid (edge 1), ``LINE_COUNT`` counts. The slot
+       can be granted again.
+   * - R+4
+     - The context retires if this was its last line.
 
-A slot is releasable only in the cycle after its write because a 1R1W macro
-returns the old word when it is read on the edge that writes it. A slot
-therefore serves one line every L+4 cycles. Release is in order, so every slot
+One RETURNED flag serves both the duplicate check and the release. The earliest
+release read is one edge after the write, because a 1R1W macro returns the old
+word when it is read on the edge that writes it. A slot therefore serves one
+line every L+4 cycles. Release is in order, so every slot
 is held until the slowest older slot has been released, and at one grant a
 cycle every slot is held for the largest latency in flight plus 4. One line a
 cycle needs ``SCOREBOARD_DEPTH >= Lmax + 4``. With 64 slots this holds up to
@@ -187,8 +199,12 @@ Returns and release
 ~~~~~~~~~~~~~~~~~~~
 
 ``mret_ready`` is 1 whenever the main domain is out of reset, so returns are
-always taken at full rate. A return whose tag is ``SCOREBOARD_DEPTH`` or more,
-or whose slot is not REQUESTED, is dropped and recorded in ``ERROR``.
+always taken at full rate. A return is accepted only for a slot that is ISSUED
+in the cycle its tag is checked. A return for a FREE or GRANTED slot, or with a
+tag of ``SCOREBOARD_DEPTH`` or more, is dropped as UNKNOWN_TAG, and one for a
+RETURNED slot is dropped as DUPLICATE_TAG. A return for a slot whose request
+is still in the request queue is therefore never taken, because its tag has
+not been sent.
 
 The release reads the oldest slot at each edge at which it is releasable. The
 read frees the slot. A data line goes into the release register with its
@@ -199,9 +215,11 @@ registered copy of slice 0's ``gap_out`` is 1.
 Done tokens
 ~~~~~~~~~~~
 
-A descriptor is complete when all its lines are granted and released. Contexts
-retire strictly in acceptance order, at most one an edge. The release of a
-line is counted at the edge after its release read, and the oldest context
+A descriptor is complete when all its data lines have been released and the
+reader has finished with all its index lines. Index lines count, so a context
+is never freed while lines of its list are still on their way into a ring.
+Contexts retire strictly in acceptance order, at most one an edge. The release
+of a line is counted at the edge after its release read, and the oldest context
 retires at the next edge once its last line is counted, that is two edges after
 its last release read, or at the edge after its predecessor retires, whichever
 is later. A descriptor without lines retires as soon as it is the oldest, but
@@ -281,9 +299,10 @@ store samples the read address, and slice s has its station at edge S = 2+s.
    * - 6 (S+1)
      - keep mask and kept count
    * - 7 (S+2)
-     - exclusive prefix sum
+     - prefix sum within each 32-lane half, kept count of the lower half
    * - 8 (S+3)
-     - shift network, shifts of 1, 2 and 4
+     - lower half's count added to the upper half, shift network, shifts of 1,
+       2 and 4
    * - 9 (S+4)
      - shift network, shifts of 8, 16 and 32
    * - 10 (S+5)
@@ -309,7 +328,11 @@ ORs the non-sign bits of 16 elements. It also counts the kept granules.
 The survivors' places come from the running count of survivors that the
 reference thesis, Section 3.3.7, describes for its CSR compaction. The slice
 takes it for all 64 byte lanes at once, as an exclusive prefix sum of the keep
-mask. A survivor in lane i moves down by i less its prefix sum. The shift network
+mask. Stage S+2 registers each lane's prefix within its 32-lane half and the
+kept count of the lower half, and the count is added to the upper half's
+prefixes at the start of S+3, which keeps the adder chain of each stage short
+without adding a cycle. A survivor in lane i moves down by i less its prefix
+sum. The shift network
 moves it through shifts of 1, 2, 4, 8, 16 and 32 lanes in that order, which
 cannot collide, in two pipeline stages.
 
@@ -323,8 +346,10 @@ keeps no granule.
 The index space holds 256 line records, and a slice holds 256 lines before its
 index pointer wraps. That is the slice capacity. The value space holds 1024
 granules, which is 256 lines of four granules or 512 lines of 2:4, so it never
-fills before the index space. The unit never waits for the tensor core, and
-software manages the scratchpad space.
+fills before the index space. In 2:4 mode the records that still exist
+therefore cover at most half of the value space. The unit never waits for the
+tensor core and never checks these limits, so software must keep to the limits
+that the interface specification gives for each descriptor.
 
 Read port
 ---------
@@ -332,31 +357,33 @@ Read port
 The tensor core reads each slice on its own port, whose data layout the
 interface specification gives. The banks are single-port and a write always
 wins. Reads are served in order from a two-entry queue, which a read bypasses
-when the queue is empty. An unblocked read accepted at edge a reads the banks at
-edge a itself, and its data is in the output register at a+2. The bank's 218 ps
-access (estimate) leaves most of the cycle for the select between bank 0 and
-bank 4 ahead of the output register. Because of the bypass, ``rd_valid`` and
-``rd_addr`` reach the banks' pins in the cycle of acceptance, so the bank clock
-pins count as port registers in the clock plan.
+when the queue is empty. A read is issued by loading the bank address register
+at an edge at which the writer (stage S+5) loads no write for the banks the read
+needs. An unblocked read accepted at edge h is loaded into the bank register at
+h itself, the bank samples it at h+1, and the output register and
+``rd_rvalid`` are loaded at h+2. The bank's 218 ps access (estimate) leaves
+most of the cycle for the select between bank 0 and bank 4 ahead of the output
+register. Because of the bypass, ``rd_valid`` and ``rd_addr`` reach the bank
+register in the cycle of acceptance.
 
 A read can wait as long as its slice is written every cycle. When the read at
-the head of the queue was accepted 8 or more edges ago and is still blocked, the
-slice raises its own gap request for one cycle, once for that read. Each slice's
-``gap_out`` register is ``gap_in | own request``, so the request travels west one
-slice a cycle, and the top leaves one release cycle empty for it. The empty
-cycle then travels east with the bus and reaches every slice's bank stage as an
-edge without a write, where the read is served.
+the head of the queue has waited 8 cycles since its acceptance and is still
+blocked, the slice raises its own gap request for one cycle, once for that
+read. Each slice's ``gap_out`` register is ``gap_in | own request``, so the
+request travels west one slice a cycle, and the top leaves one release cycle
+empty for it. The empty cycle then travels east with the bus and reaches every
+slice's write stage as an edge without a write, where the read is issued.
 
 For a read accepted at edge h into an empty queue of slice s, the bound follows
 from the registers on the way.
 
-.. list-table:: Longest read wait
+.. list-table:: Longest wait of a read at the head
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - Event
      - Edge
-   * - blocked at h to h+7, own request raised
+   * - own gap request raised
      - cycle before h+8
    * - ``gap_out`` of slice s
      - h+8
@@ -364,23 +391,48 @@ from the registers on the way.
      - h+8+s
    * - gap register in the top
      - h+9+s
-   * - empty release (no reorder read)
+   * - empty reorder read (edge 0 of the return path)
      - h+10+s
-   * - empty cycle at slice s's bank stage (s+8 later), read served
+   * - read loaded into the bank register (S+5 = 7+s edges later)
+     - h+17+2s
+   * - bank samples the read
      - h+18+2s
-   * - ``rd_rvalid``
-     - h+20+2s
+   * - output register and ``rd_rvalid``
+     - h+19+2s
 
-A read is therefore blocked at most 18+2s edges, that is 18, 20, 22 and 24 for
-slices 0 to 3, and its data comes at most 20+2s cycles after acceptance, against
-2 when it is not blocked. A read queued behind another counts its 8 edges from
-its own acceptance. If it has waited that long when it reaches the head at edge
-p, it requests at once and is served at most at edge p+11+2s. Requests from
-several slices merge in the gap lane, and one empty cycle serves all of them,
-because it passes every bank stage at each slice's own fixed time.
+A read queued behind a blocked head also counts its wait from its own
+acceptance, so it has waited more than 8 cycles when the head is issued. It
+raises its request in the next cycle and is issued 10+2s edges after the head.
+In the worst case it was accepted at h+1 and is issued at h+27+4s.
 
-The read-wait figures depend on the exact edges of the wait counter, and the
-one-slice run measures them.
+.. list-table:: Read wait bounds, cycles from acceptance to ``rd_rvalid``
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Read
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+   * - not blocked
+     - 2
+     - 2
+     - 2
+     - 2
+   * - at the head of an empty queue, 19+2s
+     - 19
+     - 21
+     - 23
+     - 25
+   * - queued behind a blocked read, 28+4s
+     - 28
+     - 32
+     - 36
+     - 40
+
+Requests from several slices merge in the gap lane, and one empty cycle serves
+all of them, because it passes every write stage at each slice's own fixed
+time.
 
 Throughput
 ----------
@@ -402,44 +454,75 @@ return and ends at the last request. The specification requires at least 990.
 Shortest full-rate descriptor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A descriptor holds a context from acceptance until it retires. With four
-contexts, descriptor i+4 can be accepted only after descriptor i retires, and
-its first data line must be granted before descriptors i+1 to i+3 run out of
-lines. Let N be the lines of a descriptor, index lines included, and D the
-release delay from grant to release read (L+3 for the slowest line in flight).
+A descriptor holds a context from acceptance until it retires. With eight
+contexts, descriptor i+8 can be accepted only after descriptor i retires, and
+its first data line must be granted before descriptors i+1 to i+7 run out of
+lines. Let N be the lines of a descriptor, index lines included, D the delay
+from a grant to its release read (L+3 for the slowest line in flight), and G
+the edge at which the last data line of descriptor i is granted. The figures
+below assume one row-pointer line and one column-index line a descriptor, and
+edges are counted from the RTL's registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 60 40
 
    * - Step
      - Edge
-   * - first data grant of descriptor i
-     - s
    * - last release read of descriptor i
-     - s+N-1+D
-   * - retirement of i, context free
-     - s+N+D+1
-   * - descriptor i+4 accepted
-     - s+N+D+2
-   * - its row-pointer line granted
-     - s+N+D+3
+     - G+D
+   * - retirement of i, context free, ``desc_ready`` asserted
+     - G+D+2
+   * - descriptor i+8 accepted
+     - G+D+3
+   * - its row-pointer line granted (fetcher counts, places and loads its
+       request)
+     - G+D+8
    * - its column-index line granted (8 later)
-     - s+N+D+11
-   * - that line released
-     - s+N+2D+11
-   * - its first data line granted (5 later)
-     - s+N+2D+16
+     - G+D+16
+   * - that line's release read
+     - G+2D+16
+   * - ring line filled by the staging register
+     - G+2D+25
+   * - its first data line granted (reader 4 edges, generator and arbiter 2)
+     - G+2D+31
 
-The grants of four descriptors take 4N cycles, so full rate needs
-4N >= N+2D+16, that is N >= (2D+16)/3. For the workload (latency up to 56,
-D = 59) the shortest full-rate descriptor is 45 lines, for example one block
-row with 11 tiles of 4 lines (44 data lines and 2 index lines). At 60 cycles of
-latency (D = 63) it is 48 lines. A shorter descriptor stream runs at
-4N/(N+2D+16) lines a cycle. The 5 cycles from the release of a column-index
-line to the first data grant (staging, reader, tile queue and generator) are
-the RTL's, and the back_to_back run checks the length at which the rate
-holds.
+Each of the two index grants can also wait up to 4 cycles for its turn in the
+round robin, so the first data grant comes at G+2D+31+w with w at most 8. At
+full rate every descriptor takes N grant cycles, so G lies N-1 cycles after the
+first data grant of descriptor i, and full rate needs N-1+2D+31+w <= 8N, that
+is 7N >= 2D+30+w.
+
+.. list-table:: Shortest full-rate descriptor (derived)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Latency
+     - D
+     - N, worst round robin (without waits)
+   * - up to 56 (workload)
+     - 59
+     - 23 lines (22)
+   * - 60
+     - 63
+     - 24 lines (23)
+
+A descriptor of 23 lines is, for example, one block row with 7 tiles of 3 lines
+(21 data lines and 2 index lines). A shorter descriptor stream runs at
+8N/(N+2D+30+w) lines a cycle. These lengths are a derivation. The back_to_back
+run holds descriptors of 26 lines to at least 990 lines per 1000 cycles.
+
+Index fetch bound
+~~~~~~~~~~~~~~~~~
+
+A descriptor has ceil((rows+1)/16) + ceil(tiles/16) index lines, and the
+fetcher is granted at most once in 8 cycles, so it needs at least 8 cycles for
+each index line. It moves on to the next descriptor only when all lines of the
+current one are requested. A stream of descriptors with I index lines and N
+lines in all therefore runs at most at N/(8I) lines a cycle. A descriptor with
+rows = 4095 and one tile, for example, has 257 index lines and holds the
+fetcher for 2,056 cycles, during which the index lines of later descriptors
+wait. Descriptors meant to run at full rate need N >= 8I.
 
 Expected rates of the bench runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,45 +542,49 @@ Expected rates of the bench runs
      - the same with every latency 60
      - 1000 less one line for each release bubble, since no slot is spare
    * - one_slice
-     - one-tile descriptors of 16 lines (all go to slice 0), latency 16,
-       a value read on port 0 whenever ``rd0_ready`` is 1
-     - about 909 to 1000 lines per 1000 cycles (estimate), a read blocked at
-       most 18 edges
+     - back-to-back one-tile descriptors of 16 lines (all go to slice 0),
+       latency 16, a value read on port 0 whenever ``rd0_ready`` is 1
+     - 900 to 1000 lines per 1000 cycles (estimate), no read longer than the
+       bound for slice 0
 
 In the workload, the 60-cycle turnaround at a latency of 56 leaves 4 of the 64
 slots spare. Gap requests are rare, because tiles are dealt round robin and
-each slice is written about one cycle in four, so a read is seldom blocked at
-8 edges in a row. Index lines are granted at least 8 cycles apart and keep that
+each slice is written about one cycle in four, so a read is seldom blocked for
+8 cycles in a row. Index lines are granted at least 8 cycles apart and keep that
 spacing at the release. The rate is therefore expected at the full 1000 less a
 few lines.
 
 Tiles are dealt round robin within each descriptor, so a stream reaches a
 single slice only as a series of one-tile descriptors, which all go to slice 0.
-Such a descriptor has 18 lines and sustains full supply only while
-2D+16 <= 54, that is up to a latency of 16. With every data line going to
-slice 0, a read port that always has a second read queued is served only by gap
-cycles. The second read has waited 8 edges by the time it reaches the head, so it
-requests its gap at once and is served 11 edges later. Each such read costs one
-release cycle, so a stream into one slice runs at one line a cycle less one for
-each read of that slice that needs a gap, at worst 10/11 of full rate (909 lines
-per 1000 cycles) for slice 0. The two index lines of each one-tile descriptor
-leave two cycles in 18 without a write in slice 0, which serve some reads
-without a gap, so the one_slice run is expected between about 909 and 1000. The
-run states the figure.
+Such a descriptor has 18 lines, and with eight contexts it keeps full supply
+while 7 x 18 >= 2D+38, that is up to a latency of 41. With every data line
+going to slice 0, a read port that always has a second read queued is served
+only by gap cycles and by the release cycles of index lines. Each read is then
+issued 10 edges after the one before it, and each one issued by a gap costs one
+release cycle, so a stream into one slice runs at worst at 9/10 of full rate
+(900 lines per 1000 cycles). The two index lines of each descriptor leave two
+cycles in 18 without a write in slice 0, which serve some reads without a gap,
+so the one_slice run is expected between 900 and 1000. The run states the
+figure.
 
 Clock plan
 ----------
 
 ``clk`` enters at the south-east corner, farthest from the scoreboard. A
-corridor of standard-cell rows, 5.94 um high, runs under the slices from the top
-region's east edge to the die's east edge. It carries a placed trunk on M6, at
-double width and spacing, west to a balanced split under slice 1 at about
-x = 335 um. The split feeds five taps, the clock pins of the four slices in the
-middle of their south edges and the root of the top's own tree at the top
-region's south-east corner. The split sits where the two longest branches, to
-slice 3 and to the top's root, are equal at about 250 um, and the shorter
-branches are padded to the same delay. SRAM clock pins are connected to the
-register tree after it is built, so that they are balanced with the flops.
+corridor of standard-cell rows runs under the slices from the top region's east
+edge to the die's east edge. It carries a placed trunk on M6, at double width
+and spacing, west to a balanced split that feeds five taps: the clock pins of
+the four slices in the middle of their south edges and the root of the top's
+own tree at the top region's south-east corner. SRAM clock pins are connected
+to the register tree after it is built, so that they are balanced with the
+flops.
+
+The split must be placed near the middle of the slice row, in the channel
+between slices 1 and 2, and the clock tree must not move it to the corridor's
+west end. From a split at the west end, slice 3's tap would run the length of
+the corridor and back, about 1,200 um, which exceeds the insertion budget
+before the slice's own tree. From the middle, the longest branch is the one to
+the top's root, and the four slice taps are padded to its delay.
 
 .. list-table:: Clock budgets
    :header-rows: 1
@@ -520,6 +607,10 @@ period of their mean arrival. The 30 ps window keeps every level inside it with
 margin, and the 100 ps covers the other registers. Each slice tap gets the delay
 that puts its port registers on the common target.
 
+The estimate below uses the die of the floorplan section, with the split at
+about x = 410 um, and a chain of ``BUFx12f`` cells on M6 at SS, which costs
+about 0.40 ps/um with LVT and 0.48 ps/um with RVT.
+
 .. list-table:: Insertion delay estimate (SS)
    :header-rows: 1
    :widths: 60 40
@@ -528,83 +619,87 @@ that puts its port registers on the common target.
      - Delay
    * - port buffer
      - 20 ps
-   * - trunk, 315 um, BUFx12f about every 100 um
-     - 100 ps
-   * - branch, about 250 um
-     - 90 ps
-   * - slice tree, about 3,500 flops, clock gates included
-     - 250 ps
-   * - total, and the common target latency
-     - 460 ps, target 470 ps
+   * - trunk from the corner to the split, about 314 um
+     - 126 to 151 ps
+   * - branch to the top's root, about 326 um
+     - 130 to 156 ps
+   * - tree of the level, clock gates included
+     - 150 to 250 ps
+   * - total
+     - 426 to 577 ps
 
-The estimate leaves 130 ps of the 600 ps budget. The first clock-tree run fixes
-the target. Clock gates are ``ICGx*`` cells behind the project's wrapper, with
-their test enable on ``scan_en``, and gate every pipeline stage, the release
-register and the read output registers.
+The estimate stays within the 600 ps budget. The first clock-tree run fixes the
+common target. Clock gates are ``ICGx*`` cells behind the project's wrapper,
+with their test enable on ``scan_en``, and gate every pipeline stage, the
+release register and the read output registers.
 
 Floorplan
 ---------
 
 The die is a long rectangle set by the L1 on one side and the tensor cores on
 the other. The top region is at the west end, full height, with the descriptor,
-memory and APB ports on its west edge. The four slices stand in a row to its east, each on the
-north edge of the corridor, with a channel between each pair and between the
-top region and slice 0.
+memory and APB ports on its west edge. The four slices stand in a row to its
+east, each on the north edge of the corridor, with a channel between each pair
+and between the top region and slice 0.
 
-Grid
-~~~~
+Grid and die
+~~~~~~~~~~~~
 
-Rows are 0.27 um and sites 0.054 um. The vertical layers have pitches of
-0.036 um (M1, M3), 0.048 um (M5) and 0.064 um (M7). All four slice origins lie
-on the 1.728 um grid common to these pitches and the site, so one set of track
-offsets serves all four instances. The slice's M4 and M6 track offsets are set
-so that its tracks coincide with the top's at its placed height.
+Rows are 0.27 um and sites 0.054 um. The slices stand on a grid of 0.432 um,
+which is whole sites and whole tracks of M1 and M3 (0.036 um) and M5
+(0.048 um), and their south edges are raised to whole M6 tracks (0.064 um), so
+the pins of all four instances meet the top's tracks. The slice is the one
+placed by slice flow run 4. The die follows from it and is an estimate until
+the top is placed.
 
 .. list-table:: Derived sizes
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 30 25 45
 
    * - Item
      - Size
      - Derivation
    * - slice
-     - 129.6 x 103.95 um
-     - 2400 sites (75 x 1.728 um), 385 rows
+     - 148.176 x 104.0 um
+     - slice flow run 4
    * - corridor
-     - 5.94 um high
-     - 22 rows
+     - 5.952 um
+     - 22 rows (5.94 um), raised to 93 M6 tracks
+   * - rows north of the slices
+     - 1.62 um
+     - 6 rows for the read-port buffers
    * - die height
-     - 109.89 um
-     - 407 rows, slice and corridor
-   * - slice pitch
-     - 139.968 um
-     - 81 x 1.728 um, the largest that keeps the channel at 12 um or less
-   * - channel
-     - 10.368 um
-     - pitch less slice width
+     - 111.572 um
+     - corridor, slice and north rows
    * - top region
-     - 89.856 x 109.89 um
-     - slice 0 at x = 100.224 um (58 x 1.728 um)
-   * - die
-     - 649.728 x 109.89 um
-     - slice 3's east edge at the die's east edge
+     - about 84 um wide
+     - about 3,300 um2 of cells at 50% and 2,154 um2 of macros with 30% for
+       their channels, over the die height (estimate)
+   * - slice pitch
+     - 159.84 um
+     - 370 x 0.432 um, the largest with a channel of at most 12 um
+   * - channel
+     - 11.664 um
+     - pitch less slice width
    * - slice s origin
-     - (100.224 + 139.968 s, 5.94) um
-     - 100.224, 240.192, 380.16 and 520.128 um
+     - (95.904 + 159.84 s, 5.952) um
+     - slice 0 at 222 x 0.432 um, 11.88 um east of the top region
+   * - die
+     - 723.654 x 111.572 um
+     - slice 3's east edge at 723.6 um, plus one site
 
 Slice
 ~~~~~
 
-Five scratchpads (16.72 x 84 um) stand upright in a row along the north edge,
-under the read port, flush with it. The strip under them is therefore 19.9 um
-high. Its 1,840 um2 cannot hold the compaction pipeline (about 1,850 um2 of
-cells, which needs about 3,600 um2 at 52%). The station therefore sits at the
-west edge and the pipeline fills a full-height column between it and the macro
-row. The column has 3,435 um2 (54% for the pipeline), and the writer's bank
-control spills into the strip, which also holds the read queue and the gap
-logic.
+The slice as placed has a core of 147.744 x 103.68 um (384 rows), 0.216 um
+inside the die at the west and east edges and one row above its south edge.
+Five scratchpads (16.72 x 84 um) stand upright in a row along the north edge of
+the core, flush with it, under the read port. The strip under them holds
+19.7 um of rows. The station sits at the west edge and the compaction pipeline
+fills a full-height column between it and the macro row. The strip also holds
+the writer's bank control, the read queue and the gap logic.
 
-.. list-table:: Slice columns, west to east
+.. list-table:: Slice columns, west to east (slice flow run 4)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -612,50 +707,45 @@ logic.
      - x (um)
      - Width (um)
      - Orientation, pin side
-   * - station
-     - 0
-     - 4.32
-     - ``bin_*`` and ``gap_out`` on the west edge
-   * - pipeline column
-     - 4.32
-     - 33.04
-     - full height
+   * - station and pipeline column
+     - 0.216
+     - 46.52
+     - full height, ``bin_*`` and ``gap_out`` on the west edge
    * - bank 4 (index)
-     - 37.36
+     - 46.736
      - 16.72
      - R0, pins west into the pipeline column
    * - bank 0
-     - 54.08
+     - 63.456
      - 16.72
      - MY, pins east into channel A
    * - channel A
-     - 70.80
-     - 4.32
+     - 80.176
+     - 8.64
      - output registers of banks 0 and 1
    * - bank 1
-     - 75.12
+     - 88.816
      - 16.72
      - R0, pins west into channel A
    * - bank 2
-     - 91.84
+     - 105.536
      - 16.72
      - MY, pins east into channel B
    * - channel B
-     - 108.56
-     - 4.32
+     - 122.256
+     - 8.64
      - output registers of banks 2 and 3
    * - bank 3
-     - 112.88
+     - 130.896
      - 16.72
-     - R0, pins west into channel B, back at the east edge
+     - R0, pins west into channel B, at the east edge
 
-Positions are snapped to the M4 track and site grids by the floorplan script.
-Each value bank lies under its quarter of ``rd_rdata``, bank b under bits
-128b+127:128b, with the quarters in ascending order from west to east. The
-macros' M4 pins face the pipeline column or a channel, and two macros stand
-back to back between channels. Every macro input needs about 50 ps of hold at
-each corner (estimate from the typical view), and the channels leave room for
-about five hold buffers an input.
+Every bank stands at y = 19.92 um. Positions are snapped to the M4 track and
+site grids by the floorplan script. Each value bank lies under its quarter of
+``rd_rdata``, bank b under bits 128b+127:128b, with the quarters in ascending
+order from west to east. Every macro input needs about 50 ps of hold at each
+corner (estimate from the typical view), and the channels leave room for about
+five hold buffers an input.
 
 ``bin_*`` on the west edge and ``bout_*`` on the east edge are at the same
 heights, so each channel crossing is straight. Over the macro row only M6 is
@@ -663,7 +753,7 @@ free for horizontal wires, so the bus is split between M6 there and M4 in the
 strip. The table counts the horizontal wires at the cut over bank 4, the
 busiest one, with about 10% of M6 taken by the power straps.
 
-.. list-table:: Horizontal tracks at the cut over bank 4
+.. list-table:: Horizontal tracks at the cut over bank 4 (estimate)
    :header-rows: 1
    :widths: 45 25 30
 
@@ -676,14 +766,14 @@ busiest one, with about 10% of M6 taken by the power straps.
      - 934 of 1,180 tracks, 79%
    * - bus data 255:0 and the 39 sideband bits
      - M4 in the strip
-     - 295 of 415 tracks, 71%
+     - 295 of 409 tracks, 72%
    * - index read data from bank 4 to channel A
      - M6 in the strip
-     - 128 of 311 tracks, 41%
+     - 128 of 307 tracks, 42%
 
 The station's flops sit at the heights of their pins, those of the strip's bits
 partly in the foot of the pipeline column. The bus needs no repeater inside a
-slice, because each station drives about 142 um of wire to the next one.
+slice, because each station drives about 160 um of wire to the next one.
 
 ``clk``, ``rst_n`` and ``scan_en`` are on the south edge, over the corridor. The
 read port and the four scan chains are on the north edge, straight under the
@@ -705,24 +795,28 @@ Utilization
 
 Utilization is the standard-cell area, taps included and fill left out, over
 the core area less the macros' area, on the scan-inserted netlist at the
-floorplan. The slice outline is set at RTL freeze to give 52%.
+floorplan. The floorplan script sets the slice's width for 52% on the 0.432 um
+grid, counting the taps generously, so the figure comes out just under 52%.
+Sign-off's own figure also counts the macros.
 
-.. list-table:: Slice utilization at the estimate
+.. list-table:: Slice utilization (slice flow run 4)
    :header-rows: 1
    :widths: 55 45
 
    * - Item
      - Value
    * - core area
-     - 13,472 um2
+     - 15,318 um2
    * - macro area, five banks
      - 7,022 um2
    * - core less macros
-     - 6,450 um2
-   * - standard cells at 52%
-     - 3,354 um2 (24,000 cells at 0.14 um2, estimate)
-   * - sign-off's figure, macros counted
-     - 77%
+     - 8,296 um2
+   * - at the floorplan, plan's definition
+     - 51.6%
+   * - at the floorplan, macros counted
+     - 73.8%
+   * - placed, plan's definition (macros counted)
+     - 51.0% (73.4%)
 
 The README names the definition and gives both figures.
 
@@ -749,17 +843,17 @@ it between bumps 50 um apart.
      - 120 mW
    * - ``fakeregfile_64x64`` and ``fakeregfile_128x64``, 9 at 3 mW
      - 27 mW
-   * - SRAMs over the die (0.0714 mm2)
-     - 2.1 W/mm2
+   * - SRAMs over the die (0.0807 mm2)
+     - 1.8 W/mm2
    * - logic, about 110,000 cells (estimate)
      - about 140 mW
    * - whole die
-     - about 290 mW, 4 W/mm2
+     - about 290 mW, 3.6 W/mm2
 
 The SRAM powers are the ones the specification sets for the IR analysis. An
 ASAP7 mesh to M9 fed at bumps 50 um apart drops about 1.3% at 1.6 W/mm2, which
-scales to about 3.3% at 4 W/mm2. The top's mesh must therefore be about twice as
-dense in M8 and M9 as such a mesh, or the bumps closer (about 35 um). The
+scales to about 2.9% at 3.6 W/mm2. The top's mesh must therefore be about twice
+as dense in M8 and M9 as such a mesh, or the bumps closer (about 37 um). The
 first IR run on the floorplan decides which, and its figure is an estimate until
 the SRAMs have real power views.
 
@@ -767,114 +861,75 @@ Slice port budgets
 ------------------
 
 The slice is closed alone against these budgets and then in flat timing across
-both levels on extracted parasitics. Budgets count from the mean clock arrival at
-the slice's registers, in ps of the 943 ps period. The maximum is the input or
-output delay for setup and the minimum the one for hold. They rest on the
-following estimates at SS with 5% OCV.
+both levels on extracted parasitics. Budgets are the input and output delays of
+the slice's SDC, in ps from the mean clock arrival at the slice's registers.
+Every minimum is 0, and hold across the boundary is closed in the flat timing.
+A bus path between neighbours has 943 - 28 = 915 ps: about 480 ps in the
+driving slice from its station register across the slice to its east pin,
+20 ps in a channel of at most 12 um, and 415 ps in the receiving slice from its
+west pin to its register.
 
-.. list-table:: Delay estimates
+.. list-table:: Budgets, func mode
    :header-rows: 1
-   :widths: 60 40
-
-   * - Item
-     - Estimate
-   * - flop clock to output (SDFH, LVT)
-     - 90 ps
-   * - driver of a 142 um line (BUFx8)
-     - 45 ps
-   * - 130 um across a slice, M6 (11.9 ohm/um) or M4 (20.3 ohm/um), about
-       0.18 fF/um
-     - 25 ps
-   * - channel, 10.4 um
-     - 5 ps
-   * - input pin to flop, one hold buffer
-     - 30 ps
-   * - setup
-     - 30 ps
-   * - setup uncertainty
-     - 28 ps
-   * - skew between port registers of two levels (30 ps window, 20 ps taps)
-     - 50 ps
-
-A path between two levels has T - U - skew - channel = 943 - 28 - 50 - 5 =
-860 ps for the driver's and the receiver's own delays. Each side gets its own
-estimate plus half the slack. A budget pair is consistent when the output
-budget of the driver and the input budget of the receiver add up to at least
-T - U + channel + skew = 970 ps.
-
-.. list-table:: Budgets
-   :header-rows: 1
-   :widths: 20 10 10 10 50
+   :widths: 28 8 10 54
 
    * - Port
      - Dir
      - Max
-     - Min
      - Derivation
-   * - ``bout_*``
-     - out
-     - 440
-     - -25
-     - driver 90 + 45 + 25 = 160 ps, plus 320 ps of slack, leaves 943 - 28 -
-       480 = 435 ps outside
-   * - ``bin_*``
+   * - ``bin_*``, ``gap_in``
      - in
-     - 530
-     - -25
-     - receiver 30 + 30 = 60 ps, plus 320 ps, leaves 943 - 28 - 380 = 535 ps
-       outside, and 440 + 530 = 970
-   * - ``gap_out``
+     - 500
+     - the neighbour's register and its crossing of the slice (480) plus the
+       channel (20)
+   * - ``bout_*``, ``gap_out``
      - out
-     - 490
-     - -25
-     - driver 90 + 30 = 120 ps, plus 310 ps of slack, leaves 943 - 28 -
-       430 = 485 ps outside
-   * - ``gap_in``
-     - in
-     - 480
-     - -25
-     - receiver 130 um, OR gate and setup, 120 ps, plus 310 ps, leaves
-       485 ps outside, and 490 + 480 = 970
+     - 435
+     - the channel (20) plus the neighbour from pin to register (415), so
+       480 + 20 + 415 = 943 - 28
    * - ``rd_valid``, ``rd_addr``
      - in
-     - 355
-     - -20
-     - top's 330 ps, plus 5 ps of stub to the die pin and 20 ps of offset
-       between the top's mean arrival and the slice's
+     - 330
+     - the top's budget, because the slice's pins lie straight under the die's
    * - ``rd_ready``, ``rd_rvalid``, ``rd_rdata``
      - out
-     - 400
-     - -20
-     - top's 375 ps, plus the same 25 ps
-   * - ``scan_in``, ``scan_out`` (shift)
+     - 375
+     - the top's budget, as above
+   * - ``scan_en``, ``scan_in``, ``scan_out``
      - both
-     - 5,050
-     - -20
-     - top's 5,000 ps of the 10 ns shift period, plus 50 ps
-   * - ``scan_en`` (shift)
-     - in
-     - 5,250
-     - 0
-     - top's 5,000 ps, plus about 250 ps along the corridor
+     - 471
+     - half the period, so that the flow also times and repairs the shift paths
    * - ``rst_n``
      - in
-     - 943
-     - none
-     - asynchronous, a maximum delay of one period to the reset synchronizer
-       and the output gates, without hold
+     - 200
+     - the top's reset tree
 
-The hold budgets share the 50 ps of skew. The driver guarantees at least
-8 + 25 = 33 ps from its clock to the pin, and the receiver adds 25 ps beyond its
-own hold, which covers 50 ps of skew and 8 ps of uncertainty with 8 ps to spare
-for the difference between flat and block-level hold. The top holds its release
-register outputs to the ``bout_*`` budget and its gap register input to the
-``gap_in`` budget.
+In shift mode the period is 10 ns and every port has 5,000 ps, half the period,
+with ``scan_en`` and ``rst_n`` held at 1 by case analysis. ``rst_n`` is asserted
+asynchronously, so its paths to the reset synchronizer's clear pins and to the
+gates on ``rd_ready`` and ``rd_rvalid`` have a maximum delay of one period and
+no hold check.
 
 Threshold voltage
 -----------------
 
 SLVT cells may be at most 35% of the standard cells at each level, taps and fill
-left out. LVT and RVT are unrestricted. Flops and clock buffers use LVT.
+left out, and LVT and RVT are unrestricted. Synthesis maps to LVT and RVT cells
+only, because with SLVT open to it, ABC took SLVT for 46% of the slice's cells.
+Repair after synthesis may add SLVT cells within the limit.
+
+.. list-table:: Slice threshold voltages after placement (slice flow run 4)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Vt
+     - Share of cells
+   * - LVT
+     - 62.8%
+   * - RVT
+     - 37.2%
+   * - SLVT
+     - 0%
 
 Size
 ----
@@ -898,3 +953,24 @@ Cells are counted at the first synthesis and again as placed, since the tree,
 scan and repair add 8 to 24%. ``SCOREBOARD_DEPTH`` is then set within 64 to 96
 to bring the total nearest the estimate. It moves only about 2,500 cells over
 that range, so a larger miss is corrected in the planned size.
+
+.. list-table:: Cell counts as built
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Count
+     - Cells
+     - Source
+   * - slice, flat synthesis by yosys
+     - 21,240
+     - yosys on the RTL
+   * - slice, synthesis in the flow
+     - 33,821
+     - slice flow run 4
+   * - slice, placed (4,951 flops)
+     - 32,023 and 2,363 taps
+     - slice flow run 4
+   * - top without slices and macros, flat synthesis by yosys (6,520 flops,
+       97 clock gates)
+     - 18,556
+     - yosys on the RTL
