@@ -62,13 +62,13 @@ module sgu_apb_interface (
     end else begin
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
+      apb_rdata <= 32'd0;
       case (state)
         APB_IDLE: begin
           if (apb_sel && !apb_ready) begin
             if (!main_alive) begin
               apb_ready <= 1'b1;
               apb_slverr <= 1'b1;
-              apb_rdata <= 32'd0;
             end else begin
               access_request <= 1'b1;
               state <= APB_WAIT_ACK;
@@ -79,7 +79,6 @@ module sgu_apb_interface (
           if (!main_alive) begin
             apb_ready <= 1'b1;
             apb_slverr <= 1'b1;
-            apb_rdata <= 32'd0;
             access_request <= 1'b0;
             state <= APB_WAIT_LOW;
           end else if (ack_seen) begin
