@@ -23,3 +23,8 @@ slice-targets-fault: slice-place
 	@grep -q 'FAIL  macro .* orientation: R180' build/ci/targets_fault.txt || { echo "targets: FAIL, turned bank not found"; exit 1; }
 	@grep -q 'FAIL  bus pins level' build/ci/targets_fault.txt || { echo "targets: FAIL, moved pin not found"; exit 1; }
 	@echo "targets: the check fails on the damaged slice, as it must"
+
+# Early checks of the top on its synthesized netlist, since CI places only the slice
+.PHONY: top-early-synth
+top-early-synth: top-synth
+	signoff run signoff/sgu_top.toml --early build/top/results/asap7/sgu_top/base/1_2_yosys.v --out build/signoff/sgu_top.early-synth

@@ -38,7 +38,7 @@ step slice-place make slice-place
 
 # Constraints and taps before routing, every level
 step slice-early make slice-early
-step top-early make top-early
+step top-early make top-early-synth
 
 # Floorplan and scan targets of the placed slice
 step slice-floorplan-targets make slice-targets
