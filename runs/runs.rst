@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is a run that decided something; its record is beside this table. Timing is at SS with
+5% derates and 28 ps of setup uncertainty. Flow runs before routing use placement parasitics and
+ideal clocks, so hold, overflow and DRC are not measured yet (shown as --).
+
+=========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================
+run        level    stage          WNS (ps)    TNS (ps)    hold    overflow    DRC    area                                    record
+=========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================
+slice 1    slice    synthesis      --          --          --      --          --     31,936 cells, 46.3% SLVT                slice-01-synthesis-vt.rst
+slice 2    slice    3_5 placed     +15.9       0           --      --          --     30,600 cells, 51.2%                     slice-02-placement.rst
+slice 3    slice    3_5 placed     +6.9        0           --      --          --     32,096 cells, 51.0%                     slice-02-placement.rst
+slice 4    slice    3_5 placed     +77.9       0           --      --          --     32,023 cells and 2,363 taps, 51.0%      slice-02-placement.rst
+top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
+model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
+bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
+=========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================
