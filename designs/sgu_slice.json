@@ -34,6 +34,8 @@
  "bench": {
   "top": "sgu_tb",
   "files": [
+   "models/fakeregfile_128x64.sv",
+   "models/fakeregfile_64x64.sv",
    "rtl/common/sgu_regfile_128x64.sv",
    "rtl/common/sgu_regfile_64x64.sv",
    "rtl/common/sgu_sync.sv",
