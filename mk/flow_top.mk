@@ -76,7 +76,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement through detailed placement, which ends on the placement check
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call top_stamp,$(TOP_STAMPS)/floorplan flow/top/pins.tcl flow/top/place_check.tcl flow/common/check_placed.tcl $(TOP_CHECK_SDC))
+	$(call top_stamp,$(TOP_STAMPS)/floorplan flow/top/pins.tcl flow/top/global_place.tcl flow/top/detail_place.tcl flow/top/place_check.tcl flow/common/check_placed.tcl $(TOP_CHECK_SDC))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 	$(TOP_ORFS) CHECK_SDC_FILES="$(TOP_CHECK_SDC)" do-place

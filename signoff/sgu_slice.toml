@@ -43,16 +43,18 @@ modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.435]
 
+# The top's read-port budgets less 40 ps for its port buffers
 [[timing.port]]
 name = "rd_*"
 modes = ["func"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.375]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.415]
 
+# The top's reset corridor to slice 3
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [0.0, 0.350]
 
 # Scan ports stay timed in func mode at half the period, so that the flow repairs shift paths too
 [[timing.port]]

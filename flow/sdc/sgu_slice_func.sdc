@@ -3,7 +3,8 @@
 # Main clock
 set clk_period 943
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup 28 [get_clocks clk]
+set setup_uncertainty 28
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # On-chip variation
@@ -46,11 +47,13 @@ set_output_delay {*}$outside -max 435 [get_ports gap_out]
 set_output_delay {*}$outside -min 0 [get_ports gap_out]
 
 # Read port
+# The top's read-port budgets are 330 ps in and 375 ps out at its own ports. Each side here takes
+# 40 ps more, which the top keeps for its port buffer and the short wire down to the slice pin.
 set read_in [get_ports {rd_valid rd_addr[*]}]
 set read_out [get_ports {rd_ready rd_rvalid rd_rdata[*]}]
-set_input_delay {*}$outside -max 330 $read_in
+set_input_delay {*}$outside -max 370 $read_in
 set_input_delay {*}$outside -min 0 $read_in
-set_output_delay {*}$outside -max 375 $read_out
+set_output_delay {*}$outside -max 415 $read_out
 set_output_delay {*}$outside -min 0 $read_out
 
 # Scan ports, half the period
@@ -62,8 +65,9 @@ set_output_delay {*}$outside -max 471 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset
-# rst_n comes from the top's reset tree, which is given 200 ps; the bounds below count from there.
-set_input_delay {*}$outside -max 200 [get_ports rst_n]
+# rst_n crosses the top's corridor from the west edge to every slice, about 650 um to slice 3, which
+# takes the top 350 ps with repeaters. The bounds below count from there.
+set_input_delay {*}$outside -max 350 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set reset_clear [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"] -filter "name == RESETN"]
 set reset_gated [get_ports {rd_ready rd_rvalid}]
@@ -75,7 +79,8 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $res
 set_false_path -hold -from [get_ports rst_n] -to $reset_clear
 
 # The raw rst_n also gates rd_ready and rd_rvalid, so that no handshake completes on the first edge of
-# a reset. The gate is bounded by the period, less the output budget that still applies at the port.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated
+# a reset. The top times this path as a clocked one, so the bound is the period less the setup
+# uncertainty, and the input and output budgets still apply. That leaves 150 ps inside the slice.
+set_max_delay [expr {$clk_period - $setup_uncertainty}] -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated
 # The assertion is asynchronous, so the gated outputs have no hold check against rst_n
 set_false_path -hold -from [get_ports rst_n] -to $reset_gated

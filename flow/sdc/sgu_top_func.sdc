@@ -87,10 +87,20 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Resets
-# Each reset gets a zero input delay on its own domain's clock. The handshake outputs
-# that it gates are then timed to their budgets like any other port path.
+# rst_n gets a zero input delay on clk, and every path from it is bounded below. presetn comes from
+# the APB side's reset register and gets 250 ps, which leaves most of its 943 ps bound to the
+# synchronizer inside and over 2 ns for the gate on apb_ready.
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
+set_input_delay {*}[at_mean_arrival pclk] -max 250 [get_ports presetn]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports presetn]
+
+# The raw rst_n also gates the main domain's handshake outputs (inside the slices for the read
+# ports), so that no handshake completes on the first edge of a reset. The assertion is
+# asynchronous, so the gate is bounded by the period less the setup uncertainty, with the output
+# budget still applying at the port, and has no hold check against rst_n.
+set main_gated [get_ports {desc_ready mret_ready mreq_valid rd*_ready rd*_rvalid}]
+set_max_delay 915 -ignore_clock_latency -from [get_ports rst_n] -to $main_gated
+set_false_path -hold -from [get_ports rst_n] -to $main_gated
 
 # rst_n is asserted asynchronously at the reset synchronizers of the top and of every
 # slice, and released through them. A bound of one clk period makes the assertion reach

@@ -29,36 +29,20 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Descriptor
+# Functional ports, quiet while shifting and held to half the period
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 380 [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$outside -max 380 [get_ports {desc_ready desc_done}]
-set_output_delay {*}$outside -min 0 [get_ports {desc_ready desc_done}]
+set quiet_in [get_ports {desc_valid desc_data[*] mreq_ready mret_valid mret_tag[*] mret_data[*] rd*_valid rd*_addr[*]}]
+set quiet_out [get_ports {desc_ready desc_done mreq_valid mreq_addr[*] mreq_tag[*] mret_ready rd*_ready rd*_rvalid rd*_rdata[*]}]
+set_input_delay {*}$outside -max 5000 $quiet_in
+set_input_delay {*}$outside -min 0 $quiet_in
+set_output_delay {*}$outside -max 5000 $quiet_out
+set_output_delay {*}$outside -min 0 $quiet_out
 
-# Memory request
-set_input_delay {*}$outside -max 425 [get_ports mreq_ready]
-set_input_delay {*}$outside -min 0 [get_ports mreq_ready]
-set_output_delay {*}$outside -max 425 [get_ports {mreq_valid mreq_addr[*] mreq_tag[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {mreq_valid mreq_addr[*] mreq_tag[*]}]
-
-# Memory return
-set_input_delay {*}$outside -max 470 [get_ports {mret_valid mret_tag[*] mret_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {mret_valid mret_tag[*] mret_data[*]}]
-set_output_delay {*}$outside -max 470 [get_ports mret_ready]
-set_output_delay {*}$outside -min 0 [get_ports mret_ready]
-
-# Tensor core read ports
-set_input_delay {*}$outside -max 330 [get_ports {rd*_valid rd*_addr[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rd*_valid rd*_addr[*]}]
-set_output_delay {*}$outside -max 375 [get_ports {rd*_ready rd*_rvalid rd*_rdata[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {rd*_ready rd*_rvalid rd*_rdata[*]}]
-
-# APB, half the pclk period
+# APB, quiet while shifting
 set outside [at_mean_arrival pclk]
-set_input_delay {*}$outside -max 2500 [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+set_input_delay {*}$outside -max 5000 [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
-set_output_delay {*}$outside -max 2500 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_output_delay {*}$outside -max 5000 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 set_output_delay {*}$outside -min 0 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 
 # Scan chains, half the shift period: chain 4 and its ports are on pclk, the rest on clk
@@ -87,23 +71,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Resets
-# Each reset gets a zero input delay on its own domain's clock. The handshake outputs
-# that it gates are then timed to their budgets like any other port path.
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
-
-# rst_n is asserted asynchronously at the reset synchronizers of the top and of every
-# slice, and released through them. A bound of one clk period makes the assertion reach
-# every synchronizer within a cycle. The release is timed from the synchronizers'
-# outputs, so the assertion path has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
-set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
-
-# The slices synchronize rst_n inside, behind their own reset pins.
-set_max_delay 943 -ignore_clock_latency -to [get_pins {u_slice*/rst_n}]
-set_false_path -hold -to [get_pins {u_slice*/rst_n}]
-
-# presetn is asserted asynchronously at the APB domain's synchronizer and released
-# through it, so it gets the same bound as rst_n.
-set_max_delay 943 -ignore_clock_latency -from [get_ports presetn] -to [all_registers -async_pins]
-set_false_path -hold -from [get_ports presetn] -to [all_registers -async_pins]
+# rst_n and presetn are held high while a pattern shifts, so their paths to the synchronizers and
+# to the gated handshake outputs are not timed in this mode; the functional mode bounds them.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]

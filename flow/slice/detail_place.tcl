@@ -1,5 +1,12 @@
 # Slice detailed placement hook
 
+# Repair setup on the legal placement
+# The port budgets leave 150 ps for rst_n to rd_ready and rd_rvalid, which needs sized drivers
+# across the slice. Hold waits for the clock tree, since the clocks are still ideal here.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
+
 # Report the placed timing at the slow corner
 report_worst_slack -max
 report_tns

@@ -53,4 +53,5 @@ export PLACE_DENSITY = 0.60
 # Place by wire length: the timing-driven rebuffering stops with RSZ-2008 (wire step
 # options empty) on the buffer of rd3_valid, a port wired straight to a slice pin.
 export GPL_TIMING_DRIVEN = 0
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_check.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl

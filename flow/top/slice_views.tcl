@@ -26,4 +26,27 @@ if {$::env(VIEW_CORNER) eq "ss"} {
 }
 write_timing_model -library_name sgu_slice_$::env(VIEW_CORNER) -cell_name sgu_slice \
     $::env(VIEW_DIR)/sgu_slice_$::env(VIEW_CORNER).lib
+
+# Zero the model's clock tree paths while the slice's tree is not built
+# Until then they hold the raw clk net and its unbuffered clock gates (0.3 to 3.2 ns), which the
+# top, on ideal clocks, takes off every setup and clock-to-output arc at the slice's pins. The arcs
+# are written with the slice's flops on the ideal clock, which is where the top's flops are.
+set tree_built 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]]} { set tree_built 1; break }
+}
+if {!$tree_built} {
+    set view $::env(VIEW_DIR)/sgu_slice_$::env(VIEW_CORNER).lib
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}
+    set count [regsub -all $pattern $text {\10.0\20.0\3} text]
+    if {$count != 2} { error "slice views: found $count clock tree paths in $view, expected 2" }
+    set file [open $view w]
+    puts -nonewline $file $text
+    close $file
+    puts "slice views: clock tree paths set to 0 in [file tail $view], the slice's tree is not built"
+}
+
 puts "slice views: $::env(VIEW_CORNER) from [file tail $::env(VIEW_ODB)]"
