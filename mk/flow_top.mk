@@ -41,7 +41,7 @@ TOP_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CON
 	VIEW_SDC=$(TOP_SLICE_SDC) VIEW_DIR=$(TOP_ABSTRACT)
 
 $(TOP_STAMPS)/abstract: FORCE
-	$(call top_stamp,$(if $(TOP_SLICE_SOURCE),flow/top/slice_views.tcl $(TOP_SLICE_SOURCE) $(TOP_SLICE_SDC),flow/top/slice_abstract.tcl))
+	$(call top_stamp,$(if $(TOP_SLICE_SOURCE),flow/top/slice_views.tcl $(TOP_SLICE_SOURCE) $(TOP_SLICE_SDC),flow/top/slice_abstract.tcl),views ss ff tt)
 
 $(TOP_ABSTRACT)/sgu_slice.lef: $(TOP_STAMPS)/abstract
 	rm -rf $(TOP_ABSTRACT)
@@ -49,6 +49,7 @@ $(TOP_ABSTRACT)/sgu_slice.lef: $(TOP_STAMPS)/abstract
 ifneq ($(TOP_SLICE_SOURCE),)
 	$(TOP_VIEWS) CORNER=WC VIEW_CORNER=ss RUN_LOG_NAME_STEM=slice_views_ss
 	$(TOP_VIEWS) CORNER=BC VIEW_CORNER=ff RUN_LOG_NAME_STEM=slice_views_ff
+	$(TOP_VIEWS) CORNER=TC VIEW_CORNER=tt RUN_LOG_NAME_STEM=slice_views_tt
 else
 	tclsh flow/top/slice_abstract.tcl $(TOP_ABSTRACT)
 endif

@@ -24,9 +24,9 @@ model = ["models/fakeram_256x128.sv"]
 # Hardened slice
 [[macro]]
 name = "sgu_slice"
-lef = "build/slice/results/asap7/sgu_slice/base/sgu_slice.lef"
+lef = "build/top/abstract/sgu_slice.lef"
 gds = "build/slice/results/asap7/sgu_slice/base/6_final.gds"
-lib = { slow = "build/slice/views/sgu_slice_slow.lib", typical = "build/slice/views/sgu_slice_typical.lib", fast = "build/slice/views/sgu_slice_fast.lib" }
+lib = { slow = "build/top/abstract/sgu_slice_ss.lib", typical = "build/top/abstract/sgu_slice_tt.lib", fast = "build/top/abstract/sgu_slice_ff.lib" }
 
 # Modes
 [[mode]]
