@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something; its record is beside this table. Timing is at SS with
 5% derates and 28 ps of setup uncertainty. Flow runs before routing use placement parasitics and
-ideal clocks, so hold, overflow and DRC are not measured yet (shown as --).
+ideal clocks, so hold, overflow and DRC are not measured yet (shown as --). Top run 1 counts its
+4,530 taps among its cells; the later top rows leave them out.
 
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================
 run        level    stage          WNS (ps)    TNS (ps)    hold    overflow    DRC    area                                    record
@@ -12,7 +13,10 @@ slice 1    slice    synthesis      --          --          --      --          -
 slice 2    slice    3_5 placed     +15.9       0           --      --          --     30,600 cells, 51.2%                     slice-02-placement.rst
 slice 3    slice    3_5 placed     +6.9        0           --      --          --     32,096 cells, 51.0%                     slice-02-placement.rst
 slice 4    slice    3_5 placed     +77.9       0           --      --          --     32,023 cells and 2,363 taps, 51.0%      slice-02-placement.rst
+slice 5    slice    3_5 placed     +1.0        0           --      --          --     31,984 cells and taps, 4 SLVT           top-02-reset-corridor.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
+top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
+top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================

@@ -18,16 +18,35 @@ Clock trees, routing, GDS and the full sign-off run are not done yet; the misses
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Main clock at SS, placed | 943 ps, slack >= 0 | slice WNS +77.9 ps, TNS 0; top WNS RESULT_TOP | slice run 4, top TOP_RUN |
+| Main clock at SS, placed (ideal clocks) | 943 ps, slack >= 0 | slice WNS +1.0 ps, TNS 0; top WNS -22.4 ps, TNS -43 ps | slice run 5, top run 7 |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 | bench run workload |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 by construction, not yet measured in simulation | specification |
 | Slice utilization (cells and taps over core less macros) | 52% | 51.6% at the floorplan (73.8% counting macros) | slice run 4 |
 | Channels between slices | <= 12 um | 11.93 and 3 x 11.66 um | top run 1 |
-| SLVT share | <= 35% of cells | slice 0%, top 9.9% at synthesis | slice run 4, top run 1 |
+| SLVT share | <= 35% of cells | slice 4 cells, top 8.4% as placed | slice run 5, top run 7 |
 | Static IR drop, top share | <= 1.6% | 1.19% on VDD, 0.90% on VSS (estimate: placed cells, modelled bumps) | top run 1 |
 | Static IR drop, slice share | <= 0.4% | not run | |
 | Clock insertion delay, skew | <= 600 ps, <= 100 ps | no clock tree yet | |
-| Size | about 110,000 cells, 29 macros | 4 x 34,386 + 29,811 = 167,355 cells placed, 29 macros | slice run 4, top run 1 |
+| Size | about 110,000 cells, 29 macros | 4 x 34,347 + 29,752 = 167,140 cells placed with taps, 29 macros | slice run 5, top run 7 |
+
+Slice run 5 and top run 7 were made from the RTL, scripts and constraints of commit b253117, the
+bench figure from commit 5676c83, and the IR figure and channel widths from top run 1 (commit
+7ad0ff4). The records are in `runs/`.
+
+## What is closed and what is open
+
+Closed: the specification and its review table, the Murphi models of the scoreboard, the full-size
+RTL of both levels, the testbench with its reference model (all twelve runs pass and sign-off's
+mutant bars are met at both levels), the constraints of both modes at both levels, and both flows
+through detailed placement at 943 ps, where sign-off's early checks (lock, taps, sdc, constrained,
+exceptions) pass at both levels.
+
+Open, each listed in `signoff/pending`: the clock trees of both levels and the flat insertion and
+skew measurement, routing, GDS and the full sign-off run, flat timing across the levels, the scan
+shift simulation of the top's chains, the four-state reset simulation, the slice's IR drop, and
+coverage. The top misses placed timing by 22.4 ps on the reset's way to slice 3's read port. Size is
+about 52% over the 110,000-cell estimate at both levels; `doc/specification.rst` gives the counts by
+unit.
 
 ## Using the repository
 
