@@ -59,3 +59,8 @@ bench: $(BENCH_BINARY)
 	  printf 'bench: FAIL, %d of %d runs failed, %.1f s together\n' $$failed $(words $(BENCH_RUNS)) $$seconds; \
 	  exit 1; \
 	fi
+
+# Return path latency, reorder store read to bank write, in simulation
+.PHONY: return-path
+return-path:
+	@scripts/return_path.sh

@@ -35,6 +35,9 @@ package sgu_apb_driver_pkg;
     bit hold_in_reset;
     bit abandon;
 
+    // Start no access before this pclk edge
+    longint unsigned hold_until;
+
     // Port values for the next cycle
     bit sel;
     bit enable;
@@ -50,6 +53,7 @@ package sgu_apb_driver_pkg;
       pclk_cycle = 0;
       hold_in_reset = 0;
       abandon = 0;
+      hold_until = 0;
       sel = 0;
       enable = 0;
       write = 0;
@@ -105,7 +109,7 @@ package sgu_apb_driver_pkg;
 
       if (state == APB_IDLE) begin
         abandon = 0;
-        if (presetn && queue.size() > 0) begin
+        if (presetn && queue.size() > 0 && pclk_cycle >= hold_until) begin
           active = queue.pop_front();
           state = APB_SETUP;
           access_cycles = 0;

@@ -119,11 +119,16 @@ package sgu_mem_responder_pkg;
     endfunction
 
     function void inject(int tag, logic [511:0] data);
+      inject_at(tag, data, cycle);
+    endfunction
+
+    // A bad return driven after the edge due, so that it completes at the edge after due
+    function void inject_at(int tag, logic [511:0] data, longint unsigned due);
       return_t entry;
       entry.tag = tag;
       entry.address = 0;
       entry.request_cycle = cycle;
-      entry.due = cycle;
+      entry.due = due;
       entry.order = 0;
       entry.owner = -1;
       entry.index_line = 0;
@@ -260,7 +265,7 @@ package sgu_mem_responder_pkg;
       release_holds();
       if (reserved.exists(cycle)) reserved.delete(cycle);
       // A bad return goes first and moves the line due in its cycle back by one
-      if (!presenting && injections.size() > 0) begin
+      if (!presenting && injections.size() > 0 && injections[0].due <= cycle) begin
         current = injections.pop_front();
         presenting = 1;
       end

@@ -174,6 +174,14 @@ module sgu_tb;
   bit previous_mreq_pending = 0;
   logic [33:0] previous_mreq_addr = '0;
   logic [6:0] previous_mreq_tag = '0;
+  longint unsigned window_start = 0;
+  longint unsigned first_grant_cycle = 0;
+  bit expect_prompt_grant = 0;
+  longint unsigned injected_at [$];
+  longint unsigned desc_ready_fall = 0;
+  bit duplicate_probe = 0;
+  int duplicate_tag = -1;
+  longint unsigned duplicate_return = 0;
 
   // Clocks
   initial begin : main_clock
@@ -349,6 +357,7 @@ module sgu_tb;
   function automatic void handle_return(return_t entry);
     if (entry.injected) begin
       injected_returns++;
+      injected_at.push_back(cycle);
       return;
     end
     if (entry.stale) begin
@@ -357,6 +366,15 @@ module sgu_tb;
     end
     returns_total++;
     if (first_return_cycle == 0) first_return_cycle = cycle;
+
+    // Return the line twice more, at the edge before its release read and at that read
+    if (duplicate_probe && !entry.index_line) begin
+      duplicate_probe = 0;
+      duplicate_tag = entry.tag;
+      duplicate_return = cycle;
+      responder.inject_at(entry.tag, '0, cycle);
+      responder.inject_at(entry.tag, '0, cycle + 1);
+    end
     return_cycle_of[entry.address] = cycle;
     last_progress_cycle = cycle;
     if (entry.owner >= 0 && job_table.exists(entry.owner)) begin
@@ -510,8 +528,28 @@ module sgu_tb;
         release_cycle = cycle;
         reset_edges = 0;
         first_accept_after_reset = 0;
+        window_start = 0;
+        first_grant_cycle = 0;
       end
     end
+
+    // Edge E is the one that asserted desc_ready first, and the first grant is the edge that asserted mreq_valid
+    if (rst_n && high_edges > 0 && window_start == 0 && desc_ready) begin
+      window_start = cycle - 1;
+      if (window_start != release_cycle + 2 && window_start != release_cycle + 3) begin
+        fail($sformatf("desc_ready asserted %0d edges after rst_n rose, expected 2 or 3", window_start - release_cycle + 1));
+      end
+    end
+    if (rst_n && window_start > 0 && first_grant_cycle == 0 && mreq_valid) begin
+      first_grant_cycle = cycle - 1;
+      if (first_grant_cycle < window_start + DROP_WINDOW + 1) begin
+        fail($sformatf("first grant at E+%0d, inside the drop window", first_grant_cycle - window_start));
+      end else if (expect_prompt_grant && first_grant_cycle != window_start + DROP_WINDOW + 1) begin
+        fail($sformatf("first grant at E+%0d with a descriptor waiting since E+1, expected E+%0d",
+                       first_grant_cycle - window_start, DROP_WINDOW + 1));
+      end
+    end
+    if (rst_n && desc_ready_fall == 0 && window_start > 0 && !desc_ready) desc_ready_fall = cycle - 1;
 
     // Handshakes of the cycle that ends at this edge
     if (desc_valid && desc_ready && rst_n) accept_descriptor();
@@ -587,7 +625,7 @@ module sgu_tb;
     case (address)
       CTRL_ADDRESS: return 32'h0000_0001;
       SLOT_LIMIT_ADDRESS: return 32'h0000_007f;
-      STATUS_ADDRESS: return 32'h0003_7f07;
+      STATUS_ADDRESS: return 32'h0003_7f0f;
       ERROR_ADDRESS: return 32'h0000_7f03;
       default: return 32'hffff_ffff;
     endcase
@@ -784,7 +822,7 @@ module sgu_tb;
   task automatic check_idle_registers();
     expect_register(DONE_COUNT_ADDRESS, 32'hffff_ffff, done_count, "DONE_COUNT");
     expect_register(LINE_COUNT_ADDRESS, 32'hffff_ffff, 32'(data_lines_done), "LINE_COUNT");
-    expect_register(STATUS_ADDRESS, 32'h0003_7f07, 32'h0002_0000, "STATUS when idle");
+    expect_register(STATUS_ADDRESS, 32'h0003_7f0f, 32'h0002_0000, "STATUS when idle");
     expect_register(ERROR_ADDRESS, 32'h0000_0003, expected_error, "ERROR");
   endtask
 
@@ -1083,6 +1121,10 @@ module sgu_tb;
     wait_all_done();
     note($sformatf("block_diagonal: %0d lines per 1000 cycles with one-line tiles over %0d cycles after the first descriptor",
                    rate_per_kcycle(), rate_window()));
+
+    // Every tile opens a new block row, so full rate needs the reader to deal a tile a cycle across row ends
+    if (rate_per_kcycle() < 950) fail($sformatf("one-line tiles in their own rows ran at %0d lines per 1000 cycles, expected at least 950",
+                                               rate_per_kcycle()));
     finish_run();
   endtask
 
@@ -1186,7 +1228,25 @@ module sgu_tb;
     expect_register(ERROR_ADDRESS, 32'h3, 32'h0, "ERROR after clearing DUPLICATE_TAG");
 
     wait_all_done();
-    if (injected_returns != 6) fail($sformatf("%0d bad returns were taken, expected 6", injected_returns));
+
+    // With one line outstanding, a data line is released at R+2: a copy at R+1 finds it RETURNED, one at R+2 FREE
+    set_reads(0);
+    set_slot_limit(1);
+    injected_at.delete();
+    duplicate_probe = 1;
+    submit(factory.make(1, 4, 2, 1'b0, 1'b0, 128, 128));
+    wait_all_done();
+    wait_injected();
+    if (duplicate_tag < 0 || injected_at.size() != 2 || injected_at[0] != duplicate_return + 1 ||
+        injected_at[1] != duplicate_return + 2) begin
+      fail("the copies of a returned line did not complete at R+1 and R+2");
+    end
+    note($sformatf("bad_tags: tag %0d returned again at R+1 and at R+2, its release read", duplicate_tag));
+    expect_error(32'h3, duplicate_tag, "copies of a line at R+1 and R+2");
+    write_register(ERROR_ADDRESS, 32'h3);
+    expect_register(ERROR_ADDRESS, 32'h3, 32'h0, "ERROR after clearing both flags");
+    set_slot_limit(depth);
+    if (injected_returns != 8) fail($sformatf("%0d bad returns were taken, expected 8", injected_returns));
     finish_run();
   endtask
 
@@ -1212,7 +1272,8 @@ module sgu_tb;
   endtask
 
   // rst_n alone, asserted at a phase of the clock in mid-traffic
-  task automatic main_reset_at(input real phase, input bit zero_first);
+  task automatic main_reset_at(input real phase, input bit zero_first, input bit ack_in_flight, input int probe_tag,
+                               input int probe_edge);
     logic [31:0] value;
     bit slverr;
     int access_cycles;
@@ -1232,9 +1293,14 @@ module sgu_tb;
     stale_before = stale_returns;
 
     // An APB read pending, and a descriptor offered to a free context, when rst_n falls
+    while (offering || offer_queue.size() > 0) @(posedge clk);
     id = apb.submit(0, ID_ADDRESS, '0);
     while (apb.state != APB_ACCESS) @(posedge pclk);
-    while (offering || offer_queue.size() > 0) @(posedge clk);
+
+    // Fall between the second and third pclk edges of the request, while its acknowledge crosses to pclk
+    if (ack_in_flight) #(PCLK_PERIOD_NS * 1.4 - 2.5 * period_ns);
+    @(posedge clk);
+    #(period_ns * 0.5);
     submit(stream_job(CONTEXTS, 8, 32, 16, 16, 8, 8));
     @(posedge clk);
     #(period_ns * phase);
@@ -1252,6 +1318,7 @@ module sgu_tb;
     end
 
     while (!apb.results.exists(id)) @(posedge pclk);
+    if (ack_in_flight && !apb.results[id].slverr) fail("APB read with its acknowledge in flight at the main reset answered without slverr");
     if (apb.results[id].aborted) fail("APB read pending at the main reset was aborted");
     else if (apb.results[id].slverr ? apb.results[id].rdata != '0 : apb.results[id].rdata != ID_VALUE) begin
       fail($sformatf("APB read pending at the main reset answered slverr %0d with 0x%08h", apb.results[id].slverr,
@@ -1276,6 +1343,8 @@ module sgu_tb;
     reset_counters();
 
     // The waiting descriptor goes in the first cycle desc_ready is high again
+    expect_prompt_grant = 1;
+    while (high_edges < 2) @(posedge clk);
     while (first_accept_after_reset == 0) begin
       @(posedge clk);
       if (cycle > release_cycle + 4) begin
@@ -1283,14 +1352,34 @@ module sgu_tb;
         break;
       end
     end
+    if (window_start == 0 || first_accept_after_reset != window_start + 1) begin
+      fail($sformatf("the waiting descriptor was not accepted at E+1 (r %0d, E %0d, accepted %0d)", release_cycle,
+                     window_start, first_accept_after_reset));
+    end
+
+    // A bad return at an edge of the window's end, E+256 (the last one dropped) or E+257 (the grant of tag 0)
+    injected_at.delete();
+    responder.inject_at(probe_tag, '0, window_start + longint'(probe_edge) - 1);
     repeat (4) @(posedge pclk);
     read_register(STATUS_ADDRESS, value);
     if (cycle < release_cycle + 200 && !value[16]) fail("STATUS shows no drop window after the main reset");
-    while (cycle < release_cycle + DROP_WINDOW + 8) @(posedge clk);
+    while (cycle < window_start + DROP_WINDOW + 8) @(posedge clk);
+    expect_prompt_grant = 0;
     if (stale_returns == stale_before) fail("no line requested before the reset came back in the drop window");
+    if (first_grant_cycle == 0) fail("no grant after the drop window");
+    if (injected_at.size() != 1 || injected_at[0] != window_start + longint'(probe_edge)) begin
+      fail($sformatf("bad return of tag %0d did not complete at E+%0d (%0d returns, first at E+%0d)", probe_tag, probe_edge,
+                     injected_at.size(), injected_at.size() > 0 ? injected_at[0] - window_start : 0));
+    end
     expect_register(CTRL_ADDRESS, 32'hffff_ffff, 32'h1, "CTRL after a write during the main reset");
     expect_register(SLOT_LIMIT_ADDRESS, 32'hffff_ffff, depth, "SLOT_LIMIT after a write during the main reset");
-    expect_register(ERROR_ADDRESS, 32'hffff_ffff, 32'h0, "ERROR after the drop window");
+    if (probe_edge <= int'(DROP_WINDOW)) begin
+      expect_register(ERROR_ADDRESS, 32'hffff_ffff, 32'h0, $sformatf("ERROR after a bad return at E+%0d", probe_edge));
+    end else begin
+      expect_error(32'h1, probe_tag, $sformatf("ERROR after a bad return at E+%0d", probe_edge));
+      write_register(ERROR_ADDRESS, 32'h1);
+      expect_register(ERROR_ADDRESS, 32'h3, 32'h0, "ERROR after clearing UNKNOWN_TAG");
+    end
     wait_all_done();
     if (zero_first && zero_job.done_cycle <= release_cycle + DROP_WINDOW + 1) begin
       fail($sformatf("descriptor without lines accepted in the drop window completed %0d edges after rst_n rose",
@@ -1301,9 +1390,9 @@ module sgu_tb;
 
   task automatic test_reset_main();
     set_reads(25);
-    main_reset_at(0.15, 0);
-    main_reset_at(0.5, 1);
-    main_reset_at(0.85, 0);
+    main_reset_at(0.15, 0, 0, 101, DROP_WINDOW);
+    main_reset_at(0.5, 1, 1, 0, DROP_WINDOW + 1);
+    main_reset_at(0.85, 0, 1, 0, DROP_WINDOW);
 
     // Run on after the last reset
     for (int k = 0; k < 6; k++) submit(stream_job(k, 8, 32, 12, 16, 4, 8));
@@ -1390,7 +1479,7 @@ module sgu_tb;
     expect_register(ERROR_ADDRESS, 32'hffff_ffff, 32'h0, "ERROR reset value");
     expect_register(DONE_COUNT_ADDRESS, 32'hffff_ffff, 32'h0, "DONE_COUNT reset value");
     expect_register(LINE_COUNT_ADDRESS, 32'hffff_ffff, 32'h0, "LINE_COUNT reset value");
-    expect_register(STATUS_ADDRESS, 32'h0003_7f07, 32'h0002_0000, "STATUS after the drop window");
+    expect_register(STATUS_ADDRESS, 32'h0003_7f0f, 32'h0002_0000, "STATUS after the drop window");
 
     // CTRL stops and restarts the descriptor port
     set_enable(0);
@@ -1414,7 +1503,7 @@ module sgu_tb;
     wait_until_busy(3);
     read_register(STATUS_ADDRESS, status);
     if (status[14:8] > 4 || status[14:8] == 0) fail($sformatf("STATUS shows %0d outstanding lines with SLOT_LIMIT 4", status[14:8]));
-    if (status[2:0] == 0 || status[2:0] > 4) fail($sformatf("STATUS shows %0d contexts in use", status[2:0]));
+    if (status[3:0] == 0 || status[3:0] > 4) fail($sformatf("STATUS shows %0d contexts in use", status[3:0]));
     if (status[17]) fail("STATUS shows idle during traffic");
     wait_all_done();
     if (peak_outstanding != 4) fail($sformatf("peak of %0d lines outstanding with SLOT_LIMIT 4", peak_outstanding));
@@ -1425,9 +1514,16 @@ module sgu_tb;
     requests_before = requests_total;
     job = factory.make(2, 8, 4, 1'b0, 1'b1, 64, 64);
     submit(job);
+    for (int k = 1; k < CONTEXTS; k++) submit(factory.make(1, 4, 2, 1'(k % 2), 1'b0, 64 + 8 * k, 64 + 8 * k));
     wait_cycles(300);
     if (requests_total != requests_before) fail("request issued while SLOT_LIMIT is 0");
     if (!job.accepted) fail("descriptor not accepted while SLOT_LIMIT is 0");
+
+    // Every context held
+    if (inflight.size() != CONTEXTS) fail($sformatf("%0d descriptors accepted while SLOT_LIMIT is 0, expected %0d",
+                                                    inflight.size(), CONTEXTS));
+    if (desc_ready) fail("desc_ready high with every context in use");
+    expect_register(STATUS_ADDRESS, 32'h0003_7f0f, 32'h0000_0008, "STATUS with every context in use");
 
     // Values above the depth act as the depth
     limit_check = 0;
@@ -1443,7 +1539,7 @@ module sgu_tb;
     write_register(ID_ADDRESS, 32'h0);
     expect_register(ID_ADDRESS, 32'hffff_ffff, ID_VALUE, "ID after a write");
     write_register(STATUS_ADDRESS, 32'hffff_ffff);
-    expect_register(STATUS_ADDRESS, 32'h0003_7f07, 32'h0002_0000, "STATUS after a write");
+    expect_register(STATUS_ADDRESS, 32'h0003_7f0f, 32'h0002_0000, "STATUS after a write");
     write_register(DONE_COUNT_ADDRESS, 32'h0);
     expect_register(DONE_COUNT_ADDRESS, 32'hffff_ffff, done_count, "DONE_COUNT after a write");
     write_register(LINE_COUNT_ADDRESS, 32'h0);
@@ -1481,8 +1577,105 @@ module sgu_tb;
     write_register(ERROR_ADDRESS, 32'h1);
     expect_register(CTRL_ADDRESS, 32'hffff_ffff, 32'h1, "CTRL after unmapped and unaligned writes");
     expect_register(SLOT_LIMIT_ADDRESS, 32'hffff_ffff, depth, "SLOT_LIMIT after unmapped and unaligned writes");
-    if (injected_returns != 3) fail($sformatf("%0d bad returns were taken, expected 3", injected_returns));
+    error_against_clear();
+    if (injected_returns != 9) fail($sformatf("%0d bad returns were taken, expected 9", injected_returns));
     finish_run();
+  endtask
+
+  // Time of pclk edge n and the first clk edge after a time
+  function automatic real pclk_edge_time(longint unsigned n);
+    return PCLK_PERIOD_NS / 2.0 + PCLK_PERIOD_NS * real'(n - 1);
+  endfunction
+
+  function automatic longint unsigned clk_edge_after(real t);
+    real high_ns;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    return longint'($ceil((t - high_ns) / period_ns));
+  endfunction
+
+  function automatic real clk_margin(real t);
+    real high_ns;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    return high_ns + real'(clk_edge_after(t)) * period_ns - t;
+  endfunction
+
+  // Three bad returns on consecutive edges, the error of the last one registered at an edge
+  task automatic error_burst(input int first_tag, input longint unsigned last_edge);
+    for (int k = 0; k < 3; k++) responder.inject_at(first_tag + k, '0, last_edge - 4 + longint'(k));
+  endtask
+
+  // The register path is the same for every register, so a write whose request rises at the same clk phase takes
+  // effect the same number of edges later. CTRL shows its edge on desc_ready, which is registered from DESC_ENABLE
+  // and falls at the next edge.
+  task automatic error_against_clear();
+    longint unsigned start;
+    longint unsigned shift [3];
+    longint unsigned ctrl_edge;
+    longint unsigned clear_edge;
+    longint unsigned offset;
+    int id;
+    logic [31:0] value;
+
+    // Find a setup edge whose request edge is well clear of every clk edge, now and 43 and 86 pclk cycles later
+    start = apb.pclk_cycle + 20;
+    while (1) begin
+      bit clear;
+      clear = 1;
+      for (int m = 0; m < 3; m++) begin
+        real margin;
+        margin = clk_margin(pclk_edge_time(start + 1 + 43 * m));
+        if (margin < 0.15 || margin > period_ns - 0.15) clear = 0;
+      end
+      if (clear) break;
+      start++;
+    end
+    for (int m = 0; m < 3; m++) begin
+      shift[m] = clk_edge_after(pclk_edge_time(start + 1 + 43 * m)) - clk_edge_after(pclk_edge_time(start + 1));
+    end
+
+    // Calibrate on CTRL
+    ctrl_settled = 0;
+    apb.hold_until = start;
+    id = apb.submit(1, CTRL_ADDRESS, 32'h0);
+    desc_ready_fall = 0;
+    while (!apb.results.exists(id)) @(posedge pclk);
+    if (apb.results[id].start_cycle != start) fail("CTRL write did not start at its pclk edge");
+    wait_cycles(4);
+    if (desc_ready_fall == 0) begin
+      fail("desc_ready did not fall after DESC_ENABLE was cleared");
+      return;
+    end
+    ctrl_edge = desc_ready_fall - 1;
+    ctrl_enable = 0;
+    write_register(CTRL_ADDRESS, 32'h1);
+    ctrl_enable = 1;
+    wait_cycles(3);
+    ctrl_settled = 1;
+
+    // The last error one edge before the clear is cleared, one at the clear's edge stays
+    for (int m = 1; m < 3; m++) begin
+      clear_edge = ctrl_edge + shift[m];
+      offset = (m == 1) ? 1 : 0;
+      injected_at.delete();
+      error_burst(117 + 3 * m, clear_edge - offset);
+      apb.hold_until = start + 43 * m;
+      id = apb.submit(1, ERROR_ADDRESS, 32'h3);
+      while (!apb.results.exists(id)) @(posedge pclk);
+      if (apb.results[id].start_cycle != start + 43 * m) fail("ERROR write did not start at its pclk edge");
+      wait_injected();
+      if (injected_at.size() != 3 || injected_at[2] != clear_edge - offset - 1) begin
+        fail($sformatf("bad returns did not complete on time before the clear at edge %0d", clear_edge));
+      end
+      read_register(ERROR_ADDRESS, value);
+      note($sformatf("apb: last error %0d edges before the clear of ERROR, which then reads 0x%08h", offset, value));
+      if (value[1:0] != ((m == 1) ? 2'b00 : 2'b01) || int'(value[14:8]) != 119 + 3 * m) begin
+        fail($sformatf("ERROR reads 0x%08h after an error %0s the edge of its clear, expected flags %0d and tag %0d",
+                       value, (m == 1) ? "one edge before" : "at", (m == 1) ? 0 : 1, 119 + 3 * m));
+      end
+    end
+    apb.hold_until = 0;
+    write_register(ERROR_ADDRESS, 32'h1);
+    expect_register(ERROR_ADDRESS, 32'h3, 32'h0, "ERROR after clearing");
   endtask
 
   // ---------------------------------------------------------------------------
