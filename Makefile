@@ -11,6 +11,7 @@ include $(sort $(wildcard mk/*.mk))
 help:
 	@echo "make bench          testbench runs on the RTL (Verilator)"
 	@echo "make model          Murphi models of the scoreboard (rumur)"
+	@echo "make return-path    cycles from reorder read to bank write, in simulation"
 	@echo "make slice-place    slice flow through global placement"
 	@echo "make top-place      top flow through global placement"
 	@echo "make check          the CI test command"

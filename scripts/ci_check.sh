@@ -33,6 +33,9 @@ jobs="${CI_JOBS:-8}"
 step slice-function signoff run signoff/sgu_slice.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/slice-function
 step top-function signoff run signoff/sgu_top.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/top-function
 
+# Return path from the reorder read to each slice's bank write, at most 12 cycles
+step return-path make return-path
+
 # Slice flow through global placement, with its own end-of-stage checks
 step slice-place make slice-place
 

@@ -20,7 +20,7 @@ Clock trees, routing, GDS and the full sign-off run are not done yet; the misses
 |---|---|---|---|
 | Main clock at SS, placed (ideal clocks) | 943 ps, slack >= 0 | slice WNS +1.0 ps, TNS 0; top WNS -22.4 ps, TNS -43 ps | slice run 5, top run 7 |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 | bench run workload |
-| Return path, reorder read to farthest bank write | <= 12 cycles | 11 by construction, not yet measured in simulation | specification |
+| Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, workload traffic |
 | Slice utilization (cells and taps over core less macros) | 52% | 51.6% at the floorplan (73.8% counting macros) | slice run 4 |
 | Channels between slices | <= 12 um | 11.93 and 3 x 11.66 um | top run 1 |
 | SLVT share | <= 35% of cells | slice 4 cells, top 8.4% as placed | slice run 5, top run 7 |
@@ -57,9 +57,10 @@ need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs: sign-off's lock, design, bench and mutant checks at both levels, the slice flow through placement, sign-off's early checks of both levels, and the floorplan and scan target check |
+| `make check` | the test command that CI runs: sign-off's lock, design, bench and mutant checks at both levels, the return-path measurement, the slice flow through placement, sign-off's early checks of both levels, and the floorplan and scan target check |
 | `make bench` | the twelve testbench runs on the RTL (Verilator) |
 | `make model` | the two Murphi models of the scoreboard, with their planted faults |
+| `make return-path` | measures the cycles from each reorder read to its bank write in simulation |
 | `make slice-place`, `make top-place` | each level's flow through detailed placement |
 | `make slice-early`, `make top-early` | sign-off's constraint and tap checks on the placed database or netlist |
 
