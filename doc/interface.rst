@@ -419,7 +419,10 @@ specification.
      - clk
      - as ``rd<s>_rdata``
 
-The station registers ``bin_*`` at every edge. It has no handshake and never
+The station loads ``bin_valid`` at every edge and the rest of ``bin_*`` at each
+edge where ``bin_valid`` is 1. Its register is clock gated, so on a cycle without
+a line the other ``bout_*`` signals keep the last line loaded, and they are
+meaningful only while ``bout_valid`` is 1. The station has no handshake and never
 stalls. A line that the slice takes appears on ``bout_data`` too, with
 ``bout_valid`` = 0. A line taken at station edge S is written into the banks at
 edge S+6. A read accepted at edge h that is the blocked head of the queue after

@@ -83,3 +83,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the slice's own reset synchronizer"
+
+# The slice driven alone: compaction, pointers, read conflicts and resets
+[[extra_bench]]
+top = "sgu_slice_tb"
+files = ["tb/sgu_ref_model.sv", "tb/slice/sgu_slice_tb.sv"]
+plusargs = ["+test=compaction", "+test=pointers", "+test=read_conflict", "+test=reset"]

@@ -36,8 +36,8 @@ bench figure from commit 5676c83, and the IR figure and channel widths from top 
 ## What is closed and what is open
 
 Closed: the specification and its review table, the Murphi models of the scoreboard, the full-size
-RTL of both levels, the testbench with its reference model (all twelve runs pass and sign-off's
-mutant bars are met at both levels), the constraints of both modes at both levels, and both flows
+RTL of both levels, the top-level testbench with its reference model (all twelve runs pass), the slice's own
+testbench (four runs), sign-off's mutant bars met at both levels, the constraints of both modes at both levels, and both flows
 through detailed placement at 943 ps, where sign-off's early checks (lock, taps, sdc, constrained,
 exceptions) pass at both levels.
 
@@ -59,6 +59,7 @@ need the Debian package `rumur`.
 |---|---|
 | `make check` | the test command that CI runs: sign-off's lock, design, bench and mutant checks at both levels, the return-path measurement, the slice flow through placement, sign-off's early checks of both levels, and the floorplan and scan target check |
 | `make bench` | the twelve testbench runs on the RTL (Verilator) |
+| `make slice-bench` | the slice's own testbench, four runs with the slice driven alone |
 | `make model` | the two Murphi models of the scoreboard, with their planted faults |
 | `make return-path` | measures the cycles from each reorder read to its bank write in simulation |
 | `make slice-place`, `make top-place` | each level's flow through detailed placement |
