@@ -234,8 +234,7 @@ it.
      - minor
      - Settled in the interface specification. The new error wins, and
        ``DONE_COUNT`` counts with ``desc_done``.
-     - apb (the collision of an error with its clear in one cycle is not
-       driven)
+     - apb (an error and its clear at one edge)
    * - DR-30
      - The run of one long block row into one slice cannot be built, because
        tiles are dealt to all four slices, so no run drives the gap path to its
@@ -257,3 +256,14 @@ it.
      - moderate
      - Fixed by the ISSUED state of MC-1.
      - pipeline-stray-at-grant and messages model runs, bad_tags
+   * - DR-31
+     - The slice's own testbench, written from the interface specification,
+       expected the station to load every ``bin_*`` field at every edge, while
+       the station register is clock gated by ``bin_valid`` as the clock plan
+       gates every pipeline stage. On a cycle without a line ``bout_*`` kept
+       the last line's fields.
+     - minor
+     - Settled in the interface specification. The fields hold on a cycle
+       without a line and are meaningful only with ``bout_valid``. No design
+       change.
+     - slice bench, every run (the held fields are checked)
