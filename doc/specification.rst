@@ -9,9 +9,10 @@ scratchpads that the tensor cores read. It is built in ASAP7 for a 943 ps clock
 
 The design has two levels. ``sgu_top`` holds the shared logic and four instances
 of one hardened partition, ``sgu_slice`` (``u_slice0`` to ``u_slice3``). The
-whole design is about 110,000 cells and 29 macros as placed. The CSR list, the
-prescaled column index and the prefix-sum compaction follow the reference
-thesis, Sections 2.9, 3.3.3 and 3.3.7.
+whole design was planned at about 110,000 cells and 29 macros as placed. The CSR
+list, the prescaled column index and the prefix-sum compaction follow the
+reference thesis, *Spiking Transformer Acceleration on RISC-V Streaming
+Processors*, Sections 2.9, 3.3.3 and 3.3.7.
 
 The ports, handshakes, registers and the outcome of every collision are in the
 interface specification. This document gives the design behind them.
