@@ -86,3 +86,36 @@ slice-picture: $(SLICE_BUILD)/sgu_slice_placed.png
 $(SLICE_BUILD)/sgu_slice_placed.png: $(SLICE_BUILD)/place.done flow/common/layout_picture.py
 	$(SLICE_ORFS) $(SLICE_PLACE_STAGE).odb.def
 	$(PYTHON_EXE) flow/common/layout_picture.py $@ $(SLICE_RESULTS)/$(SLICE_PLACE_STAGE).odb.def $(SLICE_LEFS)
+
+# Clock tree, routing and GDS
+# These stages read late.mk, which includes config.mk and adds both corners and the tree's settings.
+SLICE_LATE_ORFS = $(SLICE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/late.mk NUM_CORES=8
+SLICE_CTS_INPUTS = flow/slice/late.mk flow/slice/cts_pre.tcl flow/slice/cts_post.tcl \
+  flow/common/macro_clock.tcl flow/sdc/sgu_slice_func.sdc
+SLICE_ROUTE_INPUTS = flow/slice/late.mk
+SLICE_FINAL_INPUTS = flow/slice/late.mk
+SLICE_CTS_SETTINGS = $(SLICE_DONT_USE)
+SLICE_ROUTE_SETTINGS = $(SLICE_DONT_USE)
+SLICE_FINAL_SETTINGS = $(SLICE_DONT_USE)
+
+.PHONY: slice-cts slice-route slice-final
+slice-cts: $(SLICE_BUILD)/cts.done
+$(SLICE_BUILD)/cts.done: $(SLICE_BUILD)/place.done $(SLICE_BUILD)/cts.sha256
+	rm -f $(SLICE_BUILD)/route.done $(SLICE_BUILD)/final.done
+	$(SLICE_LATE_ORFS) clean_cts
+	$(SLICE_LATE_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	touch $@
+
+# Global and detailed routing, then filler cells
+slice-route: $(SLICE_BUILD)/route.done
+$(SLICE_BUILD)/route.done: $(SLICE_BUILD)/cts.done $(SLICE_BUILD)/route.sha256
+	$(SLICE_LATE_ORFS) clean_route
+	$(SLICE_LATE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, final report, netlist and GDS
+slice-final: $(SLICE_BUILD)/final.done
+$(SLICE_BUILD)/final.done: $(SLICE_BUILD)/route.done $(SLICE_BUILD)/final.sha256
+	$(SLICE_LATE_ORFS) clean_finish
+	$(SLICE_LATE_ORFS) do-finish do-gds
+	touch $@

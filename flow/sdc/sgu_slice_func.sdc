@@ -79,8 +79,9 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $res
 set_false_path -hold -from [get_ports rst_n] -to $reset_clear
 
 # The raw rst_n also gates rd_ready and rd_rvalid, so that no handshake completes on the first edge of
-# a reset. The top times this path as a clocked one, so the bound is the period less the setup
-# uncertainty, and the input and output budgets still apply. That leaves 150 ps inside the slice.
-set_max_delay [expr {$clk_period - $setup_uncertainty}] -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated
+# a reset. The top times this path as a clocked one, from its reset register to the read port's
+# registers, so it stays timed here by the input and output budgets, which leave 150 ps inside the
+# slice. A set_max_delay -ignore_clock_latency would count the reference register's latency into the
+# arrival but not into the required time, and miss by that latency once the tree is built.
 # The assertion is asynchronous, so the gated outputs have no hold check against rst_n
 set_false_path -hold -from [get_ports rst_n] -to $reset_gated

@@ -6,19 +6,39 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 read_db $::env(VIEW_ODB)
-read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Estimate the wires once the cells are placed
+# Check whether the slice's tree is built
+set tree_built 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]]} { set tree_built 1; break }
+}
+
+# Read the functional constraints without their port driver
+# write_timing_model counts the clock port's driving cell into every arc, which would make the top
+# read hold at the slice's pins about 25 ps better than flat timing does.
+set file [open $::env(VIEW_SDC)]
+set text [read $file]
+close $file
+set count [regsub -all -line {^set_driving_cell .*$} $text {} text]
+if {$count != 1} { error "slice views: found $count set_driving_cell lines in $::env(VIEW_SDC), expected 1" }
+set view_sdc $::env(VIEW_DIR)/sgu_slice_views_$::env(VIEW_CORNER).sdc
+set file [open $view_sdc w]
+puts -nonewline $file $text
+close $file
+set ::clock_tree_built $tree_built
+read_sdc $view_sdc
+
+# Read the routed parasitics, or estimate the wires once the cells are placed
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { set placed 1; break }
 }
-if {$placed} { estimate_parasitics -placement }
-
-# Drive the clock port ideally, since the model would otherwise count its driving
-# cell into every arc
-set_input_transition 0 [get_ports clk]
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+} elseif {$placed} {
+    estimate_parasitics -placement
+}
 
 # Write the abstract once, from the slow session
 if {$::env(VIEW_CORNER) eq "ss"} {
@@ -31,10 +51,6 @@ write_timing_model -library_name sgu_slice_$::env(VIEW_CORNER) -cell_name sgu_sl
 # Until then they hold the raw clk net and its unbuffered clock gates (0.3 to 3.2 ns), which the
 # top, on ideal clocks, takes off every setup and clock-to-output arc at the slice's pins. The arcs
 # are written with the slice's flops on the ideal clock, which is where the top's flops are.
-set tree_built 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf* [$inst getName]]} { set tree_built 1; break }
-}
 if {!$tree_built} {
     set view $::env(VIEW_DIR)/sgu_slice_$::env(VIEW_CORNER).lib
     set file [open $view]

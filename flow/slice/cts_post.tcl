@@ -1,0 +1,33 @@
+# Slice clock tree, after the tree is built
+
+# Port budgets now count from the built tree's mean arrival: read the constraints again
+set ::clock_tree_built 1
+source $::env(SLICE_FUNC_SDC)
+estimate_parasitics -placement
+
+# Hang the banks' clock pins on the register tree at the registers' mean latency
+macro_clock_attach slow
+detailed_placement
+estimate_parasitics -placement
+
+# Leave scan_en out of setup repair in this mode
+# The functional mode keeps scan_en free only so that the shift paths get hold repair. It is held at 0
+# while the clock runs at speed and switches only in shift mode, whose own constraints time it at 10 ns.
+set_false_path -setup -from [get_ports scan_en]
+
+# Repair setup and hold on the built tree, at both corners, and legalize
+# The scan paths, flop to neighbouring flop, need hold buffers wherever the gated trees' arrivals
+# differ, which takes more than the default budget of buffers (a fifth of the instances).
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and the timing
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $::env(REPORTS_DIR)/4_slice_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $::env(REPORTS_DIR)/4_slice_hold.rpt
+global_connect
