@@ -30,8 +30,8 @@ step() {
 jobs="${CI_JOBS:-8}"
 
 # Function checks at both levels
-step slice-function signoff run signoff/sgu_slice.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/slice-function
-step top-function signoff run signoff/sgu_top.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/top-function
+step slice-function signoff run signoff/sgu_slice.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/slice-function
+step top-function signoff run signoff/sgu_top.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/top-function
 
 # Return path from the reorder read to each slice's bank write, at most 12 cycles
 step return-path make return-path

@@ -140,6 +140,8 @@ module sgu_tb;
   longint unsigned last_index_request_cycle = 0;
   bit index_spacing_check = 1;
   bit expected_index [longint unsigned];
+  longint unsigned index_request_cycles [int][$];
+  longint unsigned last_data_request_cycle [int];
 
   // Scoreboard state
   string test_name = "";
@@ -299,6 +301,8 @@ module sgu_tb;
       index_line = expected_index[address];
       job_table[owner].requests_seen++;
       if (!index_line && job_table[owner].first_data_request_cycle == 0) job_table[owner].first_data_request_cycle = cycle;
+      if (index_line) index_request_cycles[owner].push_back(cycle);
+      else last_data_request_cycle[owner] = cycle;
     end else begin
       fail($sformatf("request for line 0x%09h (tag %0d), which no accepted descriptor still needs", address, tag));
     end
@@ -943,6 +947,7 @@ module sgu_tb;
   task automatic test_modes();
     gather_job job;
     int tile_rows[$];
+    int late;
     set_reads(10);
     for (int format = 0; format < 2; format++) begin
       for (int mode = 0; mode < 2; mode++) begin
@@ -997,8 +1002,29 @@ module sgu_tb;
     job = make_with_rows(2100, tile_rows, 2, 1'b0, 1'b0, 220, 230);
     job.read_after_done = 1;
     submit(job);
-
     wait_all_done();
+
+    // Tiles in the first 3 of 300 rows, in an idle unit. The reader deals every tile while most row lines are
+    // still to be fetched, so it must skip them as they arrive. The next descriptor starts mid-ring.
+    tile_rows = '{0, 0, 1, 1, 1, 2};
+    job = make_with_rows(300, tile_rows, 2, 1'b0, 1'b1, 240, 245);
+    job.read_after_done = 1;
+    submit(job);
+    submit_read_back(factory.make(5, 20, 2, 1'b1, 1'b0, 250, 250));
+    wait_all_done();
+    late = 0;
+    foreach (index_request_cycles[job.id][i]) begin
+      if (index_request_cycles[job.id][i] > last_data_request_cycle[job.id]) late++;
+    end
+    note($sformatf("modes: %0d of the %0d row lines of %s requested after its last data line", late,
+                   job.row_lines(), job.describe()));
+
+    // Until the last tile is dealt the ring holds at most 8 row lines, and the fetcher can be granted twice
+    // more while the generators request the last tiles' lines
+    if (late < job.row_lines() - 10) begin
+      fail($sformatf("%0d of the %0d row lines of %s requested after its last data line, expected at least %0d",
+                     late, job.row_lines(), job.describe(), job.row_lines() - 10));
+    end
     finish_run();
   endtask
 

@@ -37,14 +37,14 @@ bench figure from commit 5676c83, and the IR figure and channel widths from top 
 
 Closed: the specification and its review table, the Murphi models of the scoreboard, the full-size
 RTL of both levels, the top-level testbench with its reference model (all twelve runs pass), the slice's own
-testbench (four runs), sign-off's mutant bars met at both levels, the constraints of both modes at both levels, and both flows
+testbench (four runs), sign-off's mutant and coverage bars met at both levels, the constraints of both modes at both levels, and both flows
 through detailed placement at 943 ps, where sign-off's early checks (lock, taps, sdc, constrained,
 exceptions) pass at both levels.
 
 Open, each listed in `signoff/pending`: the clock trees of both levels and the flat insertion and
 skew measurement, routing, GDS and the full sign-off run, flat timing across the levels, the scan
-shift simulation of the top's chains, the four-state reset simulation, the slice's IR drop, and
-coverage. The top misses placed timing by 22.4 ps on the reset's way to slice 3's read port. Size is
+shift simulation of the top's chains, the four-state reset simulation, and the slice's IR drop. The
+top misses placed timing by 22.4 ps on the reset's way to slice 3's read port. Size is
 about 52% over the 110,000-cell estimate at both levels; `doc/specification.rst` gives the counts by
 unit.
 
@@ -57,7 +57,7 @@ need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs: sign-off's lock, design, bench and mutant checks at both levels, the return-path measurement, the slice flow through placement, sign-off's early checks of both levels, and the floorplan and scan target check |
+| `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the return-path measurement, the slice flow through placement, sign-off's early checks of both levels, and the floorplan and scan target check |
 | `make bench` | the twelve testbench runs on the RTL (Verilator) |
 | `make slice-bench` | the slice's own testbench, four runs with the slice driven alone |
 | `make model` | the two Murphi models of the scoreboard, with their planted faults |
