@@ -890,26 +890,28 @@ west pin to its register.
        480 + 20 + 415 = 943 - 28
    * - ``rd_valid``, ``rd_addr``
      - in
-     - 330
-     - the top's budget, because the slice's pins lie straight under the die's
+     - 370
+     - the top's budget of 330 plus the 40 ps that the top keeps for its port
+       buffer and the short wire down to the slice's pin
    * - ``rd_ready``, ``rd_rvalid``, ``rd_rdata``
      - out
-     - 375
-     - the top's budget, as above
+     - 415
+     - the top's budget of 375 plus 40 ps, as above
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - both
      - 471
      - half the period, so that the flow also times and repairs the shift paths
    * - ``rst_n``
      - in
-     - 200
-     - the top's reset tree
+     - 350
+     - the top's reset corridor with its repeaters, about 650 um to slice 3
 
 In shift mode the period is 10 ns and every port has 5,000 ps, half the period,
 with ``scan_en`` and ``rst_n`` held at 1 by case analysis. ``rst_n`` is asserted
-asynchronously, so its paths to the reset synchronizer's clear pins and to the
-gates on ``rd_ready`` and ``rd_rvalid`` have a maximum delay of one period and
-no hold check.
+asynchronously, so its paths to the reset synchronizer's clear pins have a
+maximum delay of one period and no hold check. Its paths to the gates on
+``rd_ready`` and ``rd_rvalid`` have no hold check either, and are timed for
+setup by the input and output budgets, which leave 150 ps inside the slice.
 
 Threshold voltage
 -----------------

@@ -89,14 +89,26 @@ $(SLICE_BUILD)/sgu_slice_placed.png: $(SLICE_BUILD)/place.done flow/common/layou
 
 # Clock tree, routing and GDS
 # These stages read late.mk, which includes config.mk and adds both corners and the tree's settings.
-SLICE_LATE_ORFS = $(SLICE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/late.mk NUM_CORES=8
+# They also free the HB delay cells, which the platform's *xp* pattern bars, so that hold repair
+# uses one delay cell where it would otherwise chain plain buffers. The other xp cells stay barred.
+SLICE_XP_CELLS := A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 AOI222xp33 \
+  AOI22xp33 AOI22xp5 AOI311xp33 AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 AOI32xp33 AOI331xp33 \
+  AOI332xp33 AOI333xp33 AOI33xp33 HAxp5 INVxp33 INVxp67 MAJIxp5 NAND2xp33 NAND2xp5 NAND2xp67 \
+  NAND3xp33 NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 NOR3xp33 NOR4xp25 NOR4xp75 NOR5xp2 \
+  O2A1O1Ixp33 O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI21xp5 OAI221xp5 OAI222xp33 OAI22xp33 OAI22xp5 \
+  OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 \
+  OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
+SLICE_LATE_DONT_USE := *x1p*_ASAP7* DFFHQx4_ASAP7* $(addsuffix _ASAP7*,$(SLICE_XP_CELLS))
+SLICE_LATE_ORFS = $(SLICE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/late.mk NUM_CORES=8 \
+  DONT_USE_CELLS='$(SLICE_LATE_DONT_USE)'
+SLICE_ROUTE_ORFS = $(SLICE_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/route.mk
 SLICE_CTS_INPUTS = flow/slice/late.mk flow/slice/cts_pre.tcl flow/slice/cts_post.tcl \
   flow/common/macro_clock.tcl flow/sdc/sgu_slice_func.sdc
-SLICE_ROUTE_INPUTS = flow/slice/late.mk
-SLICE_FINAL_INPUTS = flow/slice/late.mk
-SLICE_CTS_SETTINGS = $(SLICE_DONT_USE)
-SLICE_ROUTE_SETTINGS = $(SLICE_DONT_USE)
-SLICE_FINAL_SETTINGS = $(SLICE_DONT_USE)
+SLICE_ROUTE_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/slice/global_route_pre.tcl
+SLICE_FINAL_INPUTS = flow/slice/late.mk flow/slice/route.mk
+SLICE_CTS_SETTINGS = $(SLICE_LATE_DONT_USE)
+SLICE_ROUTE_SETTINGS = $(SLICE_LATE_DONT_USE)
+SLICE_FINAL_SETTINGS = $(SLICE_LATE_DONT_USE)
 
 .PHONY: slice-cts slice-route slice-final
 slice-cts: $(SLICE_BUILD)/cts.done
@@ -109,13 +121,13 @@ $(SLICE_BUILD)/cts.done: $(SLICE_BUILD)/place.done $(SLICE_BUILD)/cts.sha256
 # Global and detailed routing, then filler cells
 slice-route: $(SLICE_BUILD)/route.done
 $(SLICE_BUILD)/route.done: $(SLICE_BUILD)/cts.done $(SLICE_BUILD)/route.sha256
-	$(SLICE_LATE_ORFS) clean_route
-	$(SLICE_LATE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_ROUTE_ORFS) clean_route
+	$(SLICE_ROUTE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Metal fill, final report, netlist and GDS
 slice-final: $(SLICE_BUILD)/final.done
 $(SLICE_BUILD)/final.done: $(SLICE_BUILD)/route.done $(SLICE_BUILD)/final.sha256
-	$(SLICE_LATE_ORFS) clean_finish
-	$(SLICE_LATE_ORFS) do-finish do-gds
+	$(SLICE_ROUTE_ORFS) clean_finish
+	$(SLICE_ROUTE_ORFS) do-finish do-gds
 	touch $@

@@ -79,6 +79,15 @@ proc macro_clock_chain {buffer} {
   return $chain
 }
 
+# The macro pin's arrival with its buffer fed from a net
+proc macro_clock_try {clock_buffer feed pin_name} {
+  [$clock_buffer findITerm A] connect $feed
+  estimate_parasitics -placement
+  set arrival [macro_clock_arrival $pin_name]
+  [$clock_buffer findITerm A] disconnect
+  return $arrival
+}
+
 # Give each macro a clock buffer of its own beside its clock pin, on the tree path of the nearest
 # leaf buffer. The buffer is fed from the net on that path at which the macro's clock arrives nearest
 # the registers' mean latency at the slow corner. A leaf net itself is too loaded, and too late, to
@@ -120,18 +129,28 @@ proc macro_clock_attach {corner {master BUFx12f_ASAP7_75t_L}} {
     $clock_buffer setLocation [expr {$px - [$buffer_master getWidth] / 2}] [expr {[$macro_box yMin] - [$buffer_master getHeight]}]
     $clock_buffer setPlacementStatus PLACED
 
-    # Try each net of the leaf's path, root first, and keep the one nearest the target
+    # Search the leaf's path, root first, for the net nearest the target
+    # The arrival grows along the path, so a bisection finds the first net at or past the target.
     set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
-    set chosen {}
-    foreach feed [macro_clock_chain $leaf_buffer] {
-      [$clock_buffer findITerm A] connect $feed
-      estimate_parasitics -placement
-      set arrival [macro_clock_arrival $pin_name]
-      set error [expr {abs($arrival - $target)}]
-      if {$chosen eq "" || $error < [lindex $chosen 1]} { set chosen [list $feed $error $arrival] }
-      [$clock_buffer findITerm A] disconnect
+    set chain [macro_clock_chain $leaf_buffer]
+    set low 0
+    set high [expr {[llength $chain] - 1}]
+    set arrivals {}
+    while {$low < $high} {
+      set middle [expr {($low + $high) / 2}]
+      set arrival [macro_clock_try $clock_buffer [lindex $chain $middle] $pin_name]
+      dict set arrivals $middle $arrival
+      if {$arrival < $target} { set low [expr {$middle + 1}] } else { set high $middle }
     }
-    lassign $chosen feed error arrival
+    set chosen $low
+    if {![dict exists $arrivals $low]} { dict set arrivals $low [macro_clock_try $clock_buffer [lindex $chain $low] $pin_name] }
+    if {$low > 0} {
+      set before [expr {$low - 1}]
+      if {![dict exists $arrivals $before]} { dict set arrivals $before [macro_clock_try $clock_buffer [lindex $chain $before] $pin_name] }
+      if {abs([dict get $arrivals $before] - $target) < abs([dict get $arrivals $low] - $target)} { set chosen $before }
+    }
+    set feed [lindex $chain $chosen]
+    set arrival [dict get $arrivals $chosen]
     [$clock_buffer findITerm A] connect $feed
     puts "Macro clocks: [$macro getName] on [$clock_buffer getName] from [$feed getName],\
       arrival [format %.1f $arrival] against [format %.1f $target]"

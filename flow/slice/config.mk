@@ -41,7 +41,9 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
 # Placement
-export PLACE_DENSITY         = 0.62
+# The pipeline's first stages gather at the west edge, where the bus enters: at 0.62 the west
+# 24 um reached 80 to 97% once the tree's hold buffers were in, and global routing overflowed
+export PLACE_DENSITY         = 0.56
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/detail_place.tcl
 export CHECK_SDC_FILES       = $(PROJECT_ROOT)/flow/sdc/sgu_slice_shift.sdc \

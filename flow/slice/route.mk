@@ -1,0 +1,14 @@
+# Slice partition flow settings from global routing on
+# The clock tree stage reads late.mk alone, so that a change here reruns only routing and after.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))late.mk
+
+# Global routing with a lighter derate, leaving the last overflow to detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route_pre.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Leave repair out of global routing
+# The incremental reroute after repair_design ran its own congestion iterations for over 20 minutes
+# on the bus crossing; the tree stage has already repaired setup and hold on estimated wires, and the
+# routed database is judged and repaired by ECO instead.
+export SKIP_INCREMENTAL_REPAIR = 1
