@@ -9,7 +9,9 @@ TOP_ABSTRACT = $(TOP_WORK)/abstract
 TOP_CONFIG = $(CURDIR)/flow/top/config.mk
 
 # Keep DFFHQx4 out: it has no scan twin. The platform overwrites the list, so it goes on the command line.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Synthesis also keeps the scan flops out. The floorplan swaps them in, and repair may size them later.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) SDF*
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) TOP_RTL=$(TOP_RTL) \
@@ -33,15 +35,16 @@ FORCE:
 # Slice views: from the slice flow's placed database, else its floorplan, else the
 # earliest abstract from the slice's pin plan and budgets
 TOP_SLICE_DATABASES = $(CURDIR)/build/slice/results/asap7/sgu_slice/base
-TOP_SLICE_SOURCE = $(firstword $(wildcard $(TOP_SLICE_DATABASES)/3_5_place_dp.odb $(TOP_SLICE_DATABASES)/2_floorplan.odb))
+TOP_SLICE_SOURCE = $(firstword $(wildcard $(TOP_SLICE_DATABASES)/6_final.odb $(TOP_SLICE_DATABASES)/3_5_place_dp.odb $(TOP_SLICE_DATABASES)/2_floorplan.odb))
+TOP_SLICE_SPEF = $(if $(filter %/6_final.odb,$(TOP_SLICE_SOURCE)),$(TOP_SLICE_DATABASES)/6_final.spef)
 TOP_SLICE_SDC = $(CURDIR)/flow/sdc/sgu_slice_func.sdc
 TOP_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK)/views SLICE_LEF= SLICE_LIB= NUM_CORES=4 run \
 	RUN_SCRIPT=$(CURDIR)/flow/top/slice_views.tcl VIEW_ODB=$(TOP_SLICE_SOURCE) \
-	VIEW_SDC=$(TOP_SLICE_SDC) VIEW_DIR=$(TOP_ABSTRACT)
+	VIEW_SDC=$(TOP_SLICE_SDC) VIEW_SPEF=$(TOP_SLICE_SPEF) VIEW_DIR=$(TOP_ABSTRACT)
 
 $(TOP_STAMPS)/abstract: FORCE
-	$(call top_stamp,$(if $(TOP_SLICE_SOURCE),flow/top/slice_views.tcl $(TOP_SLICE_SOURCE) $(TOP_SLICE_SDC),flow/top/slice_abstract.tcl),views ss ff tt)
+	$(call top_stamp,$(if $(TOP_SLICE_SOURCE),flow/top/slice_views.tcl $(TOP_SLICE_SOURCE) $(TOP_SLICE_SPEF) $(TOP_SLICE_SDC),flow/top/slice_abstract.tcl),views ss ff tt)
 
 $(TOP_ABSTRACT)/sgu_slice.lef: $(TOP_STAMPS)/abstract
 	rm -rf $(TOP_ABSTRACT)
@@ -58,17 +61,17 @@ top-abstract: $(TOP_ABSTRACT)/sgu_slice.lef
 
 # Synthesis
 $(TOP_STAMPS)/synth: $(TOP_ABSTRACT)/sgu_slice.lef FORCE
-	$(call top_stamp,$(TOP_RTL_FILES) $(TOP_CONFIG) flow/sdc/sgu_top_func.sdc $(TOP_STAMPS)/abstract,$(TOP_DONT_USE))
+	$(call top_stamp,$(TOP_RTL_FILES) $(TOP_CONFIG) flow/sdc/sgu_top_func.sdc $(TOP_STAMPS)/abstract,$(TOP_SYNTH_DONT_USE))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 	@grep -A40 "=== sgu_top ===" $(TOP_REPORTS)/synth_stat.txt | grep -m1 -i "cells"
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
 # Floorplan, macros, taps and power grid
 $(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb FORCE
-	$(call top_stamp,$(TOP_STAMPS)/synth $(addprefix flow/top/,outline.tcl slice_row.tcl macros.tcl pdn.tcl))
+	$(call top_stamp,$(TOP_STAMPS)/synth $(addprefix flow/top/,outline.tcl floorplan.tcl slice_row.tcl macros.tcl pdn.tcl) flow/common/scan_replace.tcl,$(TOP_DONT_USE))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	$(TOP_ORFS) do-floorplan
@@ -77,7 +80,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement through detailed placement, which ends on the placement check
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call top_stamp,$(TOP_STAMPS)/floorplan flow/top/pins.tcl flow/top/global_place.tcl flow/top/detail_place.tcl flow/top/place_check.tcl flow/common/check_placed.tcl $(TOP_CHECK_SDC))
+	$(call top_stamp,$(TOP_STAMPS)/floorplan flow/top/pins.tcl flow/top/global_place.tcl flow/top/detail_place.tcl flow/top/place_check.tcl flow/common/check_placed.tcl flow/common/scan_stitch_domains.tcl $(TOP_CHECK_SDC))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 	$(TOP_ORFS) CHECK_SDC_FILES="$(TOP_CHECK_SDC)" do-place
@@ -118,3 +121,66 @@ $(TOP_WORK)/sgu_top_place.png: $(TOP_STAMPS)/image
 	test -s $@
 
 top-image: $(TOP_WORK)/sgu_top_place.png
+
+# Scan chains of the placed top, traced from each scan output back to its scan input
+TOP_SCAN_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/scan_check.tcl
+
+.PHONY: top-scan-check top-scan-fault
+top-scan-check: $(TOP_RESULTS)/3_place.odb
+	$(TOP_SCAN_RUN) RUN_LOG_NAME_STEM=scan_check SCAN_ODB=$(TOP_RESULTS)/3_place.odb
+
+# Show that the chain check fails on damaged chains
+top-scan-fault: $(TOP_RESULTS)/3_place.odb
+	FAULT_IN=$(TOP_RESULTS)/3_place.odb FAULT_OUT=$(TOP_WORK)/scan_fault.odb \
+		openroad -no_init -exit -threads 1 tests/cases/scan_chain_fault.tcl
+	@if $(TOP_SCAN_RUN) RUN_LOG_NAME_STEM=scan_fault SCAN_ODB=$(TOP_WORK)/scan_fault.odb > $(TOP_WORK)/scan_fault.txt 2>&1; then \
+	  echo "scan: FAIL, the check passed damaged chains"; exit 1; \
+	fi
+	@grep -q 'ends on u_fault_sync.stage1, the first stage of a synchronizer' $(TOP_WORK)/scan_fault.txt || { echo "scan: FAIL, chain end not found"; exit 1; }
+	@grep -q "is clocked from 'clk', not pclk" $(TOP_WORK)/scan_fault.txt || { echo "scan: FAIL, wrong clock not found"; exit 1; }
+	@grep -q 'does not take scan_en on SE' $(TOP_WORK)/scan_fault.txt || { echo "scan: FAIL, open clock gate enable not found"; exit 1; }
+	@echo "scan: the check fails on the damaged chains, as it must"
+
+# Slice views from the slice's database with its clock tree built, for the top's tree and routing
+# The views carry the slice's own tree as its clock tree paths, which the taps allow for.
+TOP_SLICE_CLOCKED ?= $(TOP_SLICE_DATABASES)/4_cts.odb
+TOP_CLOCKED_ABSTRACT = $(TOP_WORK)/abstract-clocked
+TOP_CLOCKED_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+	WORK_HOME=$(TOP_WORK)/views SLICE_LEF= SLICE_LIB= NUM_CORES=4 run \
+	RUN_SCRIPT=$(CURDIR)/flow/top/slice_views_clocked.tcl VIEW_ODB=$(TOP_SLICE_CLOCKED) \
+	VIEW_SDC=$(TOP_SLICE_SDC) VIEW_DIR=$(TOP_CLOCKED_ABSTRACT)
+
+$(TOP_STAMPS)/abstract-clocked: FORCE
+	$(call top_stamp,flow/top/slice_views.tcl flow/top/slice_views_clocked.tcl flow/top/clock_arrival.tcl $(TOP_SLICE_CLOCKED) $(TOP_SLICE_SDC),views ss ff)
+
+$(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib: $(TOP_STAMPS)/abstract-clocked
+	rm -rf $(TOP_CLOCKED_ABSTRACT)
+	mkdir -p $(TOP_CLOCKED_ABSTRACT)
+	$(TOP_CLOCKED_VIEWS) CORNER=WC VIEW_CORNER=ss RUN_LOG_NAME_STEM=slice_views_clocked_ss
+	$(TOP_CLOCKED_VIEWS) CORNER=BC VIEW_CORNER=ff RUN_LOG_NAME_STEM=slice_views_clocked_ff
+
+# Clock tree and global routing
+# These stages read late.mk, which includes config.mk and adds both corners and the tree's settings.
+TOP_LATE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/late.mk \
+	SLICE_LIB=$(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib
+
+.PHONY: top-cts top-grt
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib FORCE
+	$(call top_stamp,$(TOP_STAMPS)/place $(TOP_STAMPS)/abstract-clocked flow/top/late.mk \
+		$(addprefix flow/top/,cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_arrival.tcl) \
+		flow/common/macro_clock.tcl flow/sdc/sgu_top_func.sdc,$(TOP_DONT_USE))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_LATE_ORFS) clean_cts
+	$(TOP_LATE_ORFS) do-4_1_cts do-4_cts
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# Global routing only, with the timing and the clock reported on its estimate
+$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call top_stamp,$(TOP_STAMPS)/cts flow/top/global_route.tcl)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
+	$(TOP_LATE_ORFS) do-5_1_grt
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb

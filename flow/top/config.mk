@@ -33,6 +33,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export TOP_CHANNEL_WIDTH = 12.0
@@ -55,3 +56,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
+
+# Scan chains by clock port, each list south to north
+export TOP_SCAN_CHAINS = clk {0 1 2 3} pclk 4

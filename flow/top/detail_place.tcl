@@ -14,5 +14,9 @@ report_tns
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $::env(REPORTS_DIR)/3_5_top_setup.rpt
 report_checks -from [get_ports rst_n] -path_delay max -group_path_count 8 -fields {slew cap fanout} > $::env(REPORTS_DIR)/3_5_top_reset.rpt
 
+# Check the scan chains again, past the repair buffers
+source [file dirname [info script]]/../common/scan_stitch_domains.tcl
+scan_check_domains $::env(TOP_SCAN_CHAINS)
+
 # Attach the repair buffers to the supplies and check the placement
 source [file dirname [info script]]/place_check.tcl

@@ -42,3 +42,14 @@ foreach stop [lreverse $stops] {
 }
 puts [format "Reset corridor: %d buffers from x %.1f to %.1f um at y %.1f um" \
     [llength $stops] [lindex $stops 0 0] [lindex $stops end 0] $corridor_y]
+
+# Stitch the scan chains on the placed flops, each in its own clock domain
+source [file dirname [info script]]/../common/scan_stitch_domains.tcl
+scan_stitch_domains $::env(TOP_SCAN_CHAINS)
+
+# Drive scan_en through a tree of its own
+# Its functional budget of half a period leaves about 380 ps to reach some 6,500 scan flops and
+# clock gates, which the placement's repair did not meet with its chains of buffers.
+scan_fanout_tree scan_en 32 BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+scan_check_domains $::env(TOP_SCAN_CHAINS)
+global_connect

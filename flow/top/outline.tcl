@@ -20,12 +20,16 @@ set corridor [expr {$::env(TOP_CORRIDOR_ROWS) * $row_height}]
 set north [expr {$::env(TOP_NORTH_ROWS) * $row_height}]
 set die_height [expr {[slice_base $corridor] + $slice_height + $north}]
 
-# Sum the top's own cells and register-file macros
+# Sum the top's own cells, scan flops included, and register-file macros
 set cell_area 0.0
 set macro_area 0.0
 set macro_width 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Count each flop at the size of its scan twin, which replaces it after the floorplan
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     if {![$master isBlock]} {
         set cell_area [expr {$cell_area + $area}]

@@ -1,0 +1,10 @@
+# Top global routing hook
+
+# Report the timing and the clock on the routed estimate
+source [file dirname [info script]]/clock_trunk.tcl
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $::env(REPORTS_DIR)/5_top_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $::env(REPORTS_DIR)/5_top_hold.rpt
+clock_report $::env(REPORTS_DIR)/5_top_clock.rpt

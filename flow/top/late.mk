@@ -1,0 +1,46 @@
+# sgu_top flow settings from the clock tree on
+# The earlier stages read config.mk alone, so that a change here reruns only the later stages.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Both corners from here on: setup at the slow one, hold at the fast one. The register files have
+# a typical view only, which serves both under the SDC's doubled derate.
+SLICE_FAST_LIB ?= $(dir $(SLICE_LIB))sgu_slice_ff.lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out $(SLICE_LIB),$(ADDITIONAL_LIBS)) $(SLICE_FAST_LIB)
+
+# The slice's clock latency, measured on its clocked database beside its views
+export TOP_SLICE_LATENCY_SLOW = $(dir $(SLICE_LIB))sgu_slice_latency_ss.txt
+export TOP_SLICE_LATENCY_FAST = $(dir $(SLICE_LIB))sgu_slice_latency_ff.txt
+
+# Clock tree: a placed trunk in the corridor, a tree on M5 below its root, the register files on
+# the register tree, and the slices' taps trimmed to the top's mean arrival. SLVT buffers throughout,
+# since the trunk alone takes about 300 ps from the port at the south-east corner to the top region.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 80
+export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
+export TOP_TRUNK_SPAN         = 80
+export TOP_TAP_BUFFER         = BUFx4_ASAP7_75t_SL
+export TOP_PAD_STEP           = 15
+export TOP_FILE_CLOCK_BUFFER  = BUFx4_ASAP7_75t_SL
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
+
+# Repair after the constraints are read again on the built tree, since port budgets count from
+# its mean arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FUNC_SDC           = $(PROJECT_DIR)/flow/sdc/sgu_top_func.sdc
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 15
+# Hold repair after the tree is off for now: it took 6,000 hold buffers and then stalled near
+# 40 ns of hold TNS for more than ten minutes, with the worst endpoint the first SI of chain 0.
+export TOP_HOLD_REPAIR        = 0
+
+# The hooks report what the flow's metrics would, in less time
+export SKIP_REPORT_METRICS    = 1
+
+# Global routing, judged on the tree stage's repair
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/global_route.tcl
