@@ -161,14 +161,16 @@ $(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib: $(TOP_STAMPS)/abstract-clocked
 
 # Clock tree and global routing
 # These stages read late.mk, which includes config.mk and adds both corners and the tree's settings.
+# They free the HB delay cells for hold repair, as the slice's do.
+TOP_LATE_DONT_USE = *x1p*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* $(addsuffix _ASAP7*,$(SLICE_XP_CELLS))
 TOP_LATE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/late.mk \
-	SLICE_LIB=$(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib
+	SLICE_LIB=$(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib DONT_USE_CELLS="$(TOP_LATE_DONT_USE)"
 
 .PHONY: top-cts top-grt
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib FORCE
 	$(call top_stamp,$(TOP_STAMPS)/place $(TOP_STAMPS)/abstract-clocked flow/top/late.mk \
 		$(addprefix flow/top/,cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_arrival.tcl) \
-		flow/common/macro_clock.tcl flow/sdc/sgu_top_func.sdc,$(TOP_DONT_USE))
+		flow/common/macro_clock.tcl flow/sdc/sgu_top_func.sdc,$(TOP_LATE_DONT_USE))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_LATE_ORFS) clean_cts
@@ -184,3 +186,24 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_LATE_ORFS) do-5_1_grt
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed routing, fill and GDS
+TOP_ROUTE_ORFS = $(TOP_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/route.mk
+
+.PHONY: top-route top-final
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call top_stamp,$(TOP_STAMPS)/grt flow/top/route.mk)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call top_stamp,$(TOP_STAMPS)/route flow/top/final_pre.tcl)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
+	$(TOP_ROUTE_ORFS) clean_finish
+	$(TOP_ROUTE_ORFS) do-finish do-gds
+
+top-final: $(TOP_RESULTS)/6_final.gds

@@ -6,14 +6,25 @@
 # stayed over by one or two tracks, which detailed routing is left to resolve.
 set_global_routing_layer_adjustment M2-M6 0.10
 
-# Let the flow's incremental reroutes finish with the same overflow
-# The stage reroutes incrementally after its power recovery, and that call stops on any overflow
-# left by the first one, since only the first call takes GLOBAL_ROUTE_ARGS.
+# Skip the flow's incremental reroute around its power recovery
+# Power recovery is off and repair is skipped, so nothing changes between the two calls. An
+# incremental reroute that ends with the first call's overflow leaves no routes behind, and the
+# stage then stops in estimate_parasitics (EST-0005). The pair is dropped, and the wrapper stops the
+# stage if the netlist did change between them.
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    set block [ord::get_db_block]
+    if {"-start_incremental" in $args} {
+      set ::global_route_instances [llength [$block getInsts]]
+      set ::global_route_nets [llength [$block getNets]]
+      return
+    }
+    if {"-end_incremental" in $args} {
+      if {[llength [$block getInsts]] != $::global_route_instances || [llength [$block getNets]] != $::global_route_nets} {
+        error "global route: the netlist changed during an incremental reroute that this flow skips"
+      }
+      return
     }
     ::global_route_stock {*}$args
   }

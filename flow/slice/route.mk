@@ -12,3 +12,8 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 5 -congestion_report_iter_s
 # on the bus crossing; the tree stage has already repaired setup and hold on estimated wires, and the
 # routed database is judged and repaired by ECO instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# No antenna repair: the kit has no antenna rules, and with overflow left by global routing the
+# repair's reroute clears the global routes (EST-0005 on the estimate that follows)
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -33,10 +33,9 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FUNC_SDC           = $(PROJECT_DIR)/flow/sdc/sgu_top_func.sdc
 export SETUP_SLACK_MARGIN     = 5
-export HOLD_SLACK_MARGIN      = 15
-# Hold repair after the tree is off for now: it took 6,000 hold buffers and then stalled near
-# 40 ns of hold TNS for more than ten minutes, with the worst endpoint the first SI of chain 0.
-export TOP_HOLD_REPAIR        = 0
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone
+export HOLD_SLACK_MARGIN      = 8
+export TOP_HOLD_REPAIR        = 1
 
 # The hooks report what the flow's metrics would, in less time
 export SKIP_REPORT_METRICS    = 1
