@@ -977,3 +977,28 @@ that range, so a larger miss is corrected in the planned size.
        97 clock gates)
      - 18,556
      - yosys on the RTL
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5676c83, the last commit that changed ``rtl/``. The
+clock-tree and routing runs of both levels since then called for no RTL change.
+From the freeze on, an RTL change needs a reason from a report, a review finding
+or a failing test, and names it in its commit.
+
+.. list-table:: Outlines from the frozen netlist
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Die
+     - Derivation
+   * - slice
+     - 148.176 x 104.0 um (15,410 um2)
+     - ``flow/slice/outline.tcl`` sizes the width for 52% utilization of the
+       scan-inserted netlist, taps included, over the core less the banks
+       (51.6% at the floorplan)
+   * - top
+     - 723.654 x 111.572 um (80,740 um2)
+     - the slice pitch of 159.84 um with 11.664 um channels, the 5.952 um
+       corridor and the top region, as derived under Floorplan

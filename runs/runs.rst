@@ -20,6 +20,8 @@ slice 8    slice    4_1 tree       +2.0        0           +7.2    --          -
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst
+top 8      top      3_5 placed     -19.2       -38.4       --      --          --     scan, 5 chains, trial slice views       top-03-scan-and-tree.rst
+top 9      top      4_1 tree       +5.1        0           +6.0    --          --     736 hold buffers, trial slice views     top-03-scan-and-tree.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================
