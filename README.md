@@ -30,7 +30,7 @@ levels' full sign-off runs and the flat timing are still open. The misses are li
 | Static IR drop, top share | <= 1.6% | 1.19% on VDD, 0.90% on VSS (estimate: placed cells, modelled bumps) | top run 1 |
 | Static IR drop, slice share | <= 0.4% | not run | |
 | Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 891.5 ps and 283.2 ps at SS (trial slice views, estimated wires) | top run 9 |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58; the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift` on placed netlists |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58; the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | top run 8; `make scan-shift` on earlier placed netlists |
 | Size | about 110,000 cells, 29 macros | 4 x 34,347 + 29,752 = 167,140 cells placed with taps, 29 macros | slice run 5, top run 7 |
 
 Slice runs 6 to 8 and top runs 8 and 9 were made from the commits that carry their records in
@@ -43,7 +43,7 @@ Closed: the specification and its review table, the Murphi models of the scorebo
 RTL of both levels, the top-level testbench with its reference model (all twelve runs pass), the
 slice's own testbench (four runs), sign-off's mutant and coverage bars at both levels, the
 constraints of both modes at both levels, full scan at both levels with its chain checks, the
-slice's clock tree, the scan shift simulation (passes on the placed netlists of both levels), and
+slice's clock tree, the scan shift simulation (passes on placed netlists of both levels, from placements before the current ones), and
 the four-state reset simulation (passes).
 
 Open, each listed in `signoff/pending`: the slice's routing, GDS and full sign-off run; the top's
