@@ -58,3 +58,12 @@ FF), against the specification's 600 ps and 100 ps. The trunk to slice 0 crosses
 the south-east port (about 350 ps), and the slice views give their own registers a spread of 260 ps,
 wider than the 86 ps that slice run 7 measured in the slice's own session. Both limits stay open;
 the port's position and the spread in the views are the first things to examine.
+
+Run 9 at global route
+---------------------
+
+Global routing of run 9 with the platform's derate (about a quarter on every layer) ran 30 extra
+congestion iterations, disabled the clock nets' non-default rules and began again; it was stopped
+after 45 minutes in its second round. The slice's routing met the same behaviour (slice run 7) and
+went through once the derate was lowered to a tenth and the remaining overflow was left to detailed
+routing; the top's routing stage has not yet been given that treatment.
