@@ -108,3 +108,16 @@ the full height), the write data and the read data all cross::
 The incremental reroute after the stage's own repair ran its congestion iterations for over 20
 minutes and was stopped; the routing stage now skips that repair (``SKIP_INCREMENTAL_REPAIR``) and
 leaves the remaining overflow to detailed routing.
+
+Run 8 in detailed routing
+-------------------------
+
+Detailed routing of run 8 fell from 17,031 violations after the first iteration to 540 after the
+fourth and 234 after the eighth. Of the 237 markers in the report after iteration 5, 224 lie within
+4 um of the north edge above the banks, where the 512 read-data pins stand on M5 at about 0.13 um
+apart straight over the banks' tops: shorts and spacing between neighbouring read-data wires on M5
+and M6, and between those wires and the banks' obstructions and the M5 supply straps. The banks are
+flush with the north edge of the core, so each read-data wire reaches its pin over the bank on M5
+and M6 alone. Moving the banks a few rows down from the north edge, or spreading each quarter of
+``rd_rdata`` wider than its bank, are the floorplan changes to try next; both change the slice's
+pins or outline and were not attempted in this pass.
