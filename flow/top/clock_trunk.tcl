@@ -9,7 +9,8 @@ proc clock_buffer {name master_name x y input_net} {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  # Name the net apart from its driver, since Verilator refuses an instance and a net of one name
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
