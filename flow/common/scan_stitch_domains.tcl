@@ -304,7 +304,8 @@ proc scan_fanout_group {loads leaf_size leaf_master branch_master prefix} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # Name the net apart from its driver, since Verilator and Icarus refuse an instance and a net of one name
+  set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm Y] connect $output
   foreach child $children {
     [lindex $child 0] disconnect
