@@ -113,7 +113,9 @@ Run 8 in detailed routing
 -------------------------
 
 Detailed routing of run 8 fell from 17,031 violations after the first iteration to 540 after the
-fourth and 234 after the eighth. Of the 237 markers in the report after iteration 5, 224 lie within
+fourth, 234 after the eighth and 98 after the fourteenth, then stood between 76 and 122 for the next
+26 iterations. It was stopped in its 41st iteration at 79, since the remaining 23 iterations would
+have outlasted the time left for a sign-off run. Of the 237 markers in the report after iteration 5, 224 lie within
 4 um of the north edge above the banks, where the 512 read-data pins stand on M5 at about 0.13 um
 apart straight over the banks' tops: shorts and spacing between neighbouring read-data wires on M5
 and M6, and between those wires and the banks' obstructions and the M5 supply straps. The banks are
