@@ -11,9 +11,9 @@ instances of `sgu_slice` and 29 SRAM macros.
 ![Placed top level: the top region at the west end, four slices east of it on the clock corridor](doc/images/sgu_top_placed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 5676c83. Both levels are scanned and have
-their clock trees; the slice is being taken through routing to GDS, and the top's routing, both
-levels' full sign-off runs and the flat timing are still open. The misses are listed in
-`signoff/pending` and below.
+their clock trees. The slice has been globally routed, and its detailed routing left 79 violations
+above the banks at the north edge (slice run 8). The top's routing, both levels' full sign-off runs
+and the flat timing are still open. The misses are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -30,6 +30,7 @@ levels' full sign-off runs and the flat timing are still open. The misses are li
 | Static IR drop, top share | <= 1.6% | 1.19% on VDD, 0.90% on VSS (estimate: placed cells, modelled bumps) | top run 1 |
 | Static IR drop, slice share | <= 0.4% | not run | |
 | Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 891.5 ps and 283.2 ps at SS (trial slice views, estimated wires) | top run 9 |
+| Routing, slice | no violations | 79 violations after 40 iterations of detailed routing, all above the banks at the north edge | slice run 8 |
 | Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58; the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | top run 8; `make scan-shift` on earlier placed netlists |
 | Size | about 110,000 cells, 29 macros | 4 x 34,347 + 29,752 = 167,140 cells placed with taps, 29 macros | slice run 5, top run 7 |
 
@@ -46,7 +47,8 @@ constraints of both modes at both levels, full scan at both levels with its chai
 slice's clock tree, the scan shift simulation (passes on placed netlists of both levels, from placements before the current ones), and
 the four-state reset simulation (passes).
 
-Open, each listed in `signoff/pending`: the slice's routing, GDS and full sign-off run; the top's
+Open, each listed in `signoff/pending`: the slice's routing (79 violations where the read-data
+wires reach their pins over the banks), GDS and full sign-off run; the top's
 routing, GDS and full sign-off run; flat timing across the levels; the insertion delay and skew
 over both levels, which the top's first tree misses; the IR drop of both levels. The scan shift
 simulation has not yet run on routed netlists. Size is about 52% over the 110,000-cell estimate;
