@@ -695,8 +695,9 @@ Slice
 The slice as placed has a core of 147.744 x 103.68 um (384 rows), 0.216 um
 inside the die at the west and east edges and one row above its south edge.
 Five scratchpads (16.72 x 84 um) stand upright in a row along the north edge of
-the core, flush with it, under the read port. The strip under them holds
-19.7 um of rows. The station sits at the west edge and the compaction pipeline
+the core, 0.94 um below it, under the read port. The gap gives the read-data
+wires room on every layer to reach their pins on the north edge, which stand
+over the banks. The strip under them holds 18.8 um of rows. The station sits at the west edge and the compaction pipeline
 fills a full-height column between it and the macro row. The strip also holds
 the writer's bank control, the read queue and the gap logic.
 

@@ -18,6 +18,7 @@ slice 6    slice    4_1 tree       --          --          --      --          -
 slice 7    slice    4_1 tree       +6.9        0           +4.1    --          --     41,097 cells, 8,728 hold buffers        slice-03-clock-tree.rst
 slice 8    slice    4_1 tree       +2.0        0           +7.2    --          --     2,025 hold buffers (HB cells)           slice-03-clock-tree.rst
 slice 8    slice    5_2 routed     --          --          --      755 edges   79     stopped in DRT iteration 41             slice-03-clock-tree.rst
+slice 9    slice    5_1 grt        +5.4        0           +0.8    386 edges   --     banks 0.9 um below the north edge       slice-04-north-clearance.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst

@@ -15,16 +15,20 @@ if {[lsort [dict keys $banks]] ne {0 1 2 3 4}} {
   error "Macros: expected banks 0 to 4, found [lsort [dict keys $banks]]"
 }
 
-# Stand the row against the north and east edges of the core, on the M4 track pitch
+# Stand the row just under the north edge and against the east edge of the core, on the M4 track pitch
 # Bank 4 faces its pins west to the pipeline, and the value banks face each other in pairs across a
 # channel of 8.64 um (160 sites), so that each channel holds the port registers of two banks.
+# The row stands 0.9 um below the north edge, because the read-data pins stand there over the banks:
+# flush with the edge, the wires reached them on M5 and M6 alone, and 79 violations stayed there
+# after 40 iterations of detailed routing.
 set core [$block getCoreArea]
 set grid [expr {8 * 0.054}]
 set pin_pitch 0.048
 set macro_width [expr {[[[dict get $banks 0] getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[[dict get $banks 0] getMaster] getHeight] / double($dbu)}]
 set channel 8.64
-set top [expr {floor(([$core yMax] / double($dbu) - $macro_height) / $pin_pitch) * $pin_pitch}]
+set north_clearance 0.9
+set top [expr {floor(([$core yMax] / double($dbu) - $macro_height - $north_clearance) / $pin_pitch) * $pin_pitch}]
 set east [expr {floor(([$core xMax] / double($dbu) - $macro_width) / $grid) * $grid}]
 set row {
   3 R0 0
