@@ -6,7 +6,10 @@ banks, where the 512 read-data pins stand on M5 over the banks' tops (``runs/sli
 Run 9 moves the bank row 0.9 um below the north edge of the core (``north_clearance`` in
 ``flow/slice/macros.tcl``; the banks' top edge is then 0.94 um below it), so that the wires can reach
 their pins on every layer, and repeats the flow from the floorplan to global routing with every other
-setting as in run 8. It ran in a build folder of its own.
+setting as in run 8. It ran in a build folder of its own, from a script that called the flow
+directly. That script's list of barred cells for the stages from the tree on lost one entry, so
+run 9 could also use XOR2xp5, which the committed flow bars; the comparison below carries that
+difference.
 
 =====================================  ================  ================
 figure                                 run 8             run 9
