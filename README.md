@@ -12,7 +12,8 @@ instances of `sgu_slice` and 29 SRAM macros.
 
 **Status: not signed off.** The RTL is frozen at commit 5676c83. Both levels are scanned and have
 their clock trees. The slice has been globally routed, and its detailed routing left 79 violations
-above the banks at the north edge (slice run 8). The top's routing, both levels' full sign-off runs
+above the banks at the north edge (slice run 8); the banks now stand 0.9 um below that edge, which
+global routing shows to clear it (slice run 9). The top's routing, both levels' full sign-off runs
 and the flat timing are still open. The misses are listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -30,7 +31,7 @@ and the flat timing are still open. The misses are listed in `signoff/pending` a
 | Static IR drop, top share | <= 1.6% | 1.19% on VDD, 0.90% on VSS (estimate: placed cells, modelled bumps) | top run 1 |
 | Static IR drop, slice share | <= 0.4% | not run | |
 | Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 891.5 ps and 283.2 ps at SS (trial slice views, estimated wires) | top run 9 |
-| Routing, slice | no violations | 79 violations after 40 iterations of detailed routing, all above the banks at the north edge | slice run 8 |
+| Routing, slice | no violations | 79 violations after 40 iterations of detailed routing, nearly all above the banks at the north edge; with the banks 0.9 um lower, global route overflow 386 gcell edges against 755, detailed routing not yet run | slice runs 8 and 9 |
 | Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58; the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | top run 8; `make scan-shift` on earlier placed netlists |
 | Size | about 110,000 cells, 29 macros | 4 x 34,347 + 29,752 = 167,140 cells placed with taps, 29 macros | slice run 5, top run 7 |
 
