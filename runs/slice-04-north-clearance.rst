@@ -26,5 +26,6 @@ overflow markers within 4 um of north  113               15
 Global routing clears the north edge, and the overflow that remains lies where the bus and the write
 data cross above the banks. Run 9's hold repair needed about twice the buffers of run 8, and its
 worst hold slack is 0.8 ps, within the flow's 8 ps margin but above zero. Detailed routing of run 9
-was not completed in this pass; the change is adopted for the next full run on this evidence from
-global routing.
+was started but not completed in this pass: its first iteration ended at 17,852 violations (run 8:
+17,031), which says nothing yet about the north edge. The change is adopted for the next full run on
+the evidence from global routing.
