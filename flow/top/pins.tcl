@@ -53,7 +53,7 @@ foreach slice $slices {
         if {[$box yMax] != $top_edge} continue
         foreach bterm [$net getBTerms] {
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $die_height] -pin_size {0.024 0.4}
+            place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
             incr placed
         }
     }
@@ -87,7 +87,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 set edges [lsort -integer $edges]
 set clock_x [expr {([lindex $edges end-2] + [lindex $edges end-1]) / 2.0 / $dbu}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.4}
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.4} -force_to_die_boundary
 
 # Put the system ports on the west edge, mret_* beside the reorder store, the
 # descriptor and request ports north of it and APB, resets and top scan chains south
