@@ -73,8 +73,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[4]}]
 
 # Scan enable is held low for the whole functional mode and changes only with the clocks
 # stopped. Inside the slices it fans out to every scan flop, which the shift mode times,
-# so its functional paths into the slices are left out. In the top it stays timed.
-set_false_path -from [get_ports scan_en] -to [get_pins {u_slice*/scan_en}]
+# so its functional paths into the slices are left out (-through the slice pin, which holds
+# in flat timing as well). In the top it stays timed.
+set_false_path -from [get_ports scan_en] -through [get_pins {u_slice*/scan_en}]
 
 # Clock domain crossings
 # The APB request and the main domain's acknowledge each pass a two-flop synchronizer,
@@ -112,9 +113,11 @@ set_false_path -hold -from [get_ports rst_n] -to $main_gated
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
 
-# The slices synchronize rst_n inside, behind their own reset pins.
-set_max_delay 943 -ignore_clock_latency -to [get_pins {u_slice*/rst_n}]
-set_false_path -hold -to [get_pins {u_slice*/rst_n}]
+# The slices synchronize rst_n inside, behind their own reset pins. The exceptions name the
+# slice pins with -through, which holds both here, where the slice is a block and its pin ends the
+# path, and in flat timing, where the pin is hierarchical and the path ends inside the slice.
+set_max_delay 943 -ignore_clock_latency -through [get_pins {u_slice*/rst_n}]
+set_false_path -hold -through [get_pins {u_slice*/rst_n}]
 
 # presetn is asserted asynchronously at the APB domain's synchronizer and released
 # through it, so it gets the same bound as rst_n.
