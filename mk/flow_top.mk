@@ -143,15 +143,17 @@ top-scan-fault: $(TOP_RESULTS)/3_place.odb
 
 # Slice views from the slice's database with its clock tree built, for the top's tree and routing
 # The views carry the slice's own tree as its clock tree paths, which the taps allow for.
-TOP_SLICE_CLOCKED ?= $(TOP_SLICE_DATABASES)/4_cts.odb
+# Once the slice is routed, its final database with the extracted parasitics, else its tree database
+TOP_SLICE_CLOCKED ?= $(firstword $(wildcard $(TOP_SLICE_DATABASES)/6_final.odb) $(TOP_SLICE_DATABASES)/4_cts.odb)
+TOP_SLICE_CLOCKED_SPEF = $(if $(filter %/6_final.odb,$(TOP_SLICE_CLOCKED)),$(TOP_SLICE_DATABASES)/6_final.spef)
 TOP_CLOCKED_ABSTRACT = $(TOP_WORK)/abstract-clocked
 TOP_CLOCKED_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK)/views SLICE_LEF= SLICE_LIB= NUM_CORES=4 run \
 	RUN_SCRIPT=$(CURDIR)/flow/top/slice_views_clocked.tcl VIEW_ODB=$(TOP_SLICE_CLOCKED) \
-	VIEW_SDC=$(TOP_SLICE_SDC) VIEW_DIR=$(TOP_CLOCKED_ABSTRACT)
+	VIEW_SDC=$(TOP_SLICE_SDC) VIEW_SPEF=$(TOP_SLICE_CLOCKED_SPEF) VIEW_DIR=$(TOP_CLOCKED_ABSTRACT)
 
 $(TOP_STAMPS)/abstract-clocked: FORCE
-	$(call top_stamp,flow/top/slice_views.tcl flow/top/slice_views_clocked.tcl flow/top/clock_arrival.tcl $(TOP_SLICE_CLOCKED) $(TOP_SLICE_SDC),views ss ff)
+	$(call top_stamp,flow/top/slice_views.tcl flow/top/slice_views_clocked.tcl flow/top/clock_arrival.tcl $(TOP_SLICE_CLOCKED) $(TOP_SLICE_CLOCKED_SPEF) $(TOP_SLICE_SDC),views ss ff)
 
 $(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib: $(TOP_STAMPS)/abstract-clocked
 	rm -rf $(TOP_CLOCKED_ABSTRACT)
@@ -180,7 +182,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Global routing only, with the timing and the clock reported on its estimate
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call top_stamp,$(TOP_STAMPS)/cts flow/top/global_route.tcl)
+	$(call top_stamp,$(TOP_STAMPS)/cts flow/top/global_route_pre.tcl flow/common/global_route_skip_incremental.tcl flow/top/global_route.tcl)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_LATE_ORFS) do-5_1_grt
@@ -190,17 +192,32 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 # Detailed routing, fill and GDS
 TOP_ROUTE_ORFS = $(TOP_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/route.mk
 
-.PHONY: top-route top-final
+.PHONY: top-route top-eco top-final
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	$(call top_stamp,$(TOP_STAMPS)/grt flow/top/route.mk)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
-	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell
 
-top-route: $(TOP_RESULTS)/5_route.odb
+top-route: $(TOP_RESULTS)/5_3_fillcell.odb
+
+# Timing ECO on the routed database: repair on extracted wires, reroute the touched nets, fill again.
+# It reads 5_3_fillcell.odb and writes 5_route.odb, at the routing stage's derate, and leaves
+# scan_en's setup to the shift mode as the tree stage does.
+TOP_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_top_func.sdc ECO_LAYER_ADJUSTMENT='M2-M7 0.10' \
+	ECO_SETUP_FREE_FROM=scan_en
+
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
+	$(call top_stamp,$(TOP_STAMPS)/route flow/common/eco_timing.tcl flow/sdc/sgu_top_func.sdc,$(TOP_ECO_ARGS))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
+	$(TOP_ROUTE_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco
+
+top-eco: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call top_stamp,$(TOP_STAMPS)/route flow/top/final_pre.tcl)
+	$(call top_stamp,$(TOP_STAMPS)/eco flow/top/final_pre.tcl)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 	$(TOP_ROUTE_ORFS) clean_finish

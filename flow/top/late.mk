@@ -40,6 +40,13 @@ export TOP_HOLD_REPAIR        = 1
 # The hooks report what the flow's metrics would, in less time
 export SKIP_REPORT_METRICS    = 1
 
-# Global routing, judged on the tree stage's repair
+# Global routing, judged on the tree stage's repair, with a lighter derate; the last overflow is
+# left to detailed routing
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/global_route_pre.tcl
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/global_route.tcl
+
+# No antenna repair: the kit has no antenna rules, and with overflow left by global routing the
+# repair's reroute clears the global routes
+export SKIP_ANTENNA_REPAIR     = 1
