@@ -27,4 +27,4 @@ slice-targets-fault: slice-place
 # Early checks of the top on its synthesized netlist, since CI places only the slice
 .PHONY: top-early-synth
 top-early-synth: top-synth
-	signoff run signoff/sgu_top.toml --early build/top/results/asap7/sgu_top/base/1_2_yosys.v --out build/signoff/sgu_top.early-synth
+	signoff run signoff/sgu_top.toml -D slice_views=build/top/abstract --early build/top/results/asap7/sgu_top/base/1_2_yosys.v --out build/signoff/sgu_top.early-synth

@@ -105,15 +105,22 @@ SLICE_ROUTE_ORFS = $(SLICE_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/route.m
 SLICE_CTS_INPUTS = flow/slice/late.mk flow/slice/cts_pre.tcl flow/slice/cts_post.tcl \
   flow/common/macro_clock.tcl flow/sdc/sgu_slice_func.sdc
 SLICE_ROUTE_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/slice/global_route_pre.tcl
+SLICE_ECO_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/common/eco_timing.tcl flow/sdc/sgu_slice_func.sdc
 SLICE_FINAL_INPUTS = flow/slice/late.mk flow/slice/route.mk
 SLICE_CTS_SETTINGS = $(SLICE_LATE_DONT_USE)
 SLICE_ROUTE_SETTINGS = $(SLICE_LATE_DONT_USE)
+SLICE_ECO_SETTINGS = $(SLICE_LATE_DONT_USE) $(SLICE_ECO_ARGS)
 SLICE_FINAL_SETTINGS = $(SLICE_LATE_DONT_USE)
 
-.PHONY: slice-cts slice-route slice-final
+# The ECO reroutes at the routing stage's derate, and leaves scan_en's setup to the shift mode as the
+# tree stage does
+SLICE_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_slice_func.sdc ECO_LAYER_ADJUSTMENT='M2-M6 0.10' \
+  ECO_SETUP_FREE_FROM=scan_en
+
+.PHONY: slice-cts slice-route slice-eco slice-final
 slice-cts: $(SLICE_BUILD)/cts.done
 $(SLICE_BUILD)/cts.done: $(SLICE_BUILD)/place.done $(SLICE_BUILD)/cts.sha256
-	rm -f $(SLICE_BUILD)/route.done $(SLICE_BUILD)/final.done
+	rm -f $(SLICE_BUILD)/route.done $(SLICE_BUILD)/eco.done $(SLICE_BUILD)/final.done
 	$(SLICE_LATE_ORFS) clean_cts
 	$(SLICE_LATE_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 	touch $@
@@ -121,13 +128,23 @@ $(SLICE_BUILD)/cts.done: $(SLICE_BUILD)/place.done $(SLICE_BUILD)/cts.sha256
 # Global and detailed routing, then filler cells
 slice-route: $(SLICE_BUILD)/route.done
 $(SLICE_BUILD)/route.done: $(SLICE_BUILD)/cts.done $(SLICE_BUILD)/route.sha256
+	rm -f $(SLICE_BUILD)/eco.done $(SLICE_BUILD)/final.done
 	$(SLICE_ROUTE_ORFS) clean_route
 	$(SLICE_ROUTE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Timing ECO on the routed database: repair on extracted wires, reroute the touched nets, fill again.
+# It reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run again from the routed database.
+slice-eco: $(SLICE_BUILD)/eco.done
+$(SLICE_BUILD)/eco.done: $(SLICE_BUILD)/route.done $(SLICE_BUILD)/eco.sha256
+	rm -f $(SLICE_BUILD)/final.done
+	$(SLICE_ROUTE_ORFS) $(SLICE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
 # Metal fill, final report, netlist and GDS
 slice-final: $(SLICE_BUILD)/final.done
-$(SLICE_BUILD)/final.done: $(SLICE_BUILD)/route.done $(SLICE_BUILD)/final.sha256
+$(SLICE_BUILD)/final.done: $(SLICE_BUILD)/eco.done $(SLICE_BUILD)/final.sha256
 	$(SLICE_ROUTE_ORFS) clean_finish
 	$(SLICE_ROUTE_ORFS) do-finish do-gds
 	touch $@

@@ -32,11 +32,14 @@ endef
 .PHONY: top-abstract top-synth top-floorplan top-place top-early top-ir top-image FORCE
 FORCE:
 
-# Slice views: from the slice flow's placed database, else its floorplan, else the
-# earliest abstract from the slice's pin plan and budgets
+# Slice views for the top's implementation, synthesis to routing: from the slice's tree database,
+# else its placed database or floorplan, else the earliest abstract from the slice's pin plan and
+# budgets. The tree database stays as it is while the slice is routed, so the top can be built
+# beside it; its abstract already blocks M1 to M6 over the whole slice, as the final one does.
+# The top's ECO, final report and sign-off read the views of the slice's final database instead.
 TOP_SLICE_DATABASES = $(CURDIR)/build/slice/results/asap7/sgu_slice/base
-TOP_SLICE_SOURCE = $(firstword $(wildcard $(TOP_SLICE_DATABASES)/6_final.odb $(TOP_SLICE_DATABASES)/3_5_place_dp.odb $(TOP_SLICE_DATABASES)/2_floorplan.odb))
-TOP_SLICE_SPEF = $(if $(filter %/6_final.odb,$(TOP_SLICE_SOURCE)),$(TOP_SLICE_DATABASES)/6_final.spef)
+TOP_SLICE_SOURCE = $(firstword $(wildcard $(TOP_SLICE_DATABASES)/4_cts.odb $(TOP_SLICE_DATABASES)/3_5_place_dp.odb $(TOP_SLICE_DATABASES)/2_floorplan.odb))
+TOP_SLICE_SPEF =
 TOP_SLICE_SDC = $(CURDIR)/flow/sdc/sgu_slice_func.sdc
 TOP_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK)/views SLICE_LEF= SLICE_LIB= NUM_CORES=4 run \
@@ -93,7 +96,7 @@ $(TOP_STAMPS)/early: $(TOP_RESULTS)/3_place.odb FORCE
 
 $(TOP_WORK)/early.pass: $(TOP_STAMPS)/early
 	rm -f $@
-	signoff run signoff/sgu_top.toml --early $(TOP_RESULTS)/3_place.odb
+	signoff run signoff/sgu_top.toml -D slice_views=build/top/abstract --early $(TOP_RESULTS)/3_place.odb
 	touch $@
 
 top-early: $(TOP_WORK)/early.pass
@@ -143,9 +146,8 @@ top-scan-fault: $(TOP_RESULTS)/3_place.odb
 
 # Slice views from the slice's database with its clock tree built, for the top's tree and routing
 # The views carry the slice's own tree as its clock tree paths, which the taps allow for.
-# Once the slice is routed, its final database with the extracted parasitics, else its tree database
-TOP_SLICE_CLOCKED ?= $(firstword $(wildcard $(TOP_SLICE_DATABASES)/6_final.odb) $(TOP_SLICE_DATABASES)/4_cts.odb)
-TOP_SLICE_CLOCKED_SPEF = $(if $(filter %/6_final.odb,$(TOP_SLICE_CLOCKED)),$(TOP_SLICE_DATABASES)/6_final.spef)
+TOP_SLICE_CLOCKED ?= $(TOP_SLICE_DATABASES)/4_cts.odb
+TOP_SLICE_CLOCKED_SPEF =
 TOP_CLOCKED_ABSTRACT = $(TOP_WORK)/abstract-clocked
 TOP_CLOCKED_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK)/views SLICE_LEF= SLICE_LIB= NUM_CORES=4 run \
@@ -160,6 +162,30 @@ $(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib: $(TOP_STAMPS)/abstract-clocked
 	mkdir -p $(TOP_CLOCKED_ABSTRACT)
 	$(TOP_CLOCKED_VIEWS) CORNER=WC VIEW_CORNER=ss RUN_LOG_NAME_STEM=slice_views_clocked_ss
 	$(TOP_CLOCKED_VIEWS) CORNER=BC VIEW_CORNER=ff RUN_LOG_NAME_STEM=slice_views_clocked_ff
+
+# Slice views from the slice's final database and its extracted parasitics, one corner a session,
+# for the top's ECO, its final report and sign-off
+TOP_SLICE_FINAL = $(TOP_SLICE_DATABASES)/6_final.odb
+TOP_SLICE_FINAL_SPEF = $(TOP_SLICE_DATABASES)/6_final.spef
+TOP_FINAL_ABSTRACT = $(TOP_WORK)/abstract-final
+TOP_FINAL_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+	WORK_HOME=$(TOP_WORK)/views SLICE_LEF= SLICE_LIB= NUM_CORES=4 run \
+	RUN_SCRIPT=$(CURDIR)/flow/top/slice_views.tcl VIEW_ODB=$(TOP_SLICE_FINAL) \
+	VIEW_SDC=$(TOP_SLICE_SDC) VIEW_SPEF=$(TOP_SLICE_FINAL_SPEF) VIEW_DIR=$(TOP_FINAL_ABSTRACT)
+
+.PHONY: top-final-views
+$(TOP_STAMPS)/abstract-final: FORCE
+	@test -f $(TOP_SLICE_FINAL) -a -f $(TOP_SLICE_FINAL_SPEF) || { echo "top: the slice's final database and parasitics are missing: make slice-final"; exit 1; }
+	$(call top_stamp,flow/top/slice_views.tcl $(TOP_SLICE_FINAL) $(TOP_SLICE_FINAL_SPEF) $(TOP_SLICE_SDC),views ss ff tt)
+
+$(TOP_FINAL_ABSTRACT)/sgu_slice.lef: $(TOP_STAMPS)/abstract-final
+	rm -rf $(TOP_FINAL_ABSTRACT)
+	mkdir -p $(TOP_FINAL_ABSTRACT)
+	$(TOP_FINAL_VIEWS) CORNER=WC VIEW_CORNER=ss RUN_LOG_NAME_STEM=slice_views_final_ss
+	$(TOP_FINAL_VIEWS) CORNER=BC VIEW_CORNER=ff RUN_LOG_NAME_STEM=slice_views_final_ff
+	$(TOP_FINAL_VIEWS) CORNER=TC VIEW_CORNER=tt RUN_LOG_NAME_STEM=slice_views_final_tt
+
+top-final-views: $(TOP_FINAL_ABSTRACT)/sgu_slice.lef
 
 # Clock tree and global routing
 # These stages read late.mk, which includes config.mk and adds both corners and the tree's settings.
@@ -190,7 +216,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 # Detailed routing, fill and GDS
-TOP_ROUTE_ORFS = $(TOP_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/route.mk
+TOP_ROUTE_ORFS = $(TOP_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/route.mk NUM_CORES=8
 
 .PHONY: top-route top-eco top-final
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
@@ -201,17 +227,21 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route
 
 top-route: $(TOP_RESULTS)/5_3_fillcell.odb
 
-# Timing ECO on the routed database: repair on extracted wires, reroute the touched nets, fill again.
-# It reads 5_3_fillcell.odb and writes 5_route.odb, at the routing stage's derate, and leaves
-# scan_en's setup to the shift mode as the tree stage does.
+# Timing ECO on the routed database, on extracted wires and the slice's final views. It reads
+# 5_3_fillcell.odb and writes 5_route.odb, and leaves scan_en's setup to the shift mode as the tree
+# stage does. The top's ECO repairs setup by threshold swaps alone (ECO_MODE=vt), which leave
+# placement and wires as they are: a full ECO reroutes every net, since the detailed router has no
+# incremental mode (an hour and a half on the slice), and so it also leaves hold unrepaired.
 TOP_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_top_func.sdc ECO_LAYER_ADJUSTMENT='M2-M7 0.10' \
-	ECO_SETUP_FREE_FROM=scan_en
+	ECO_SETUP_FREE_FROM=scan_en ECO_MODE=vt
 
-$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
-	$(call top_stamp,$(TOP_STAMPS)/route flow/common/eco_timing.tcl flow/sdc/sgu_top_func.sdc,$(TOP_ECO_ARGS))
+TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) SLICE_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_ss.lib
+
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_FINAL_ABSTRACT)/sgu_slice.lef FORCE
+	$(call top_stamp,$(TOP_STAMPS)/route $(TOP_STAMPS)/abstract-final flow/common/eco_timing.tcl flow/sdc/sgu_top_func.sdc,$(TOP_ECO_ARGS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
-	$(TOP_ROUTE_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
+	$(TOP_FINAL_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
 
 top-eco: $(TOP_RESULTS)/5_route.odb
@@ -220,7 +250,7 @@ $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb FORCE
 	$(call top_stamp,$(TOP_STAMPS)/eco flow/top/final_pre.tcl)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
-	$(TOP_ROUTE_ORFS) clean_finish
-	$(TOP_ROUTE_ORFS) do-finish do-gds
+	$(TOP_FINAL_ORFS) clean_finish
+	$(TOP_FINAL_ORFS) do-finish do-gds
 
 top-final: $(TOP_RESULTS)/6_final.gds

@@ -6,14 +6,19 @@ SIGNOFF_JOBS ?= 8
 slice-signoff: slice-final
 	signoff run signoff/sgu_slice.toml -j $(SIGNOFF_JOBS)
 
-top-signoff: top-final slice-signoff
+# The top reads the slice's final views, so build the slice first (make slice-final)
+top-signoff: top-final
 	signoff run signoff/sgu_top.toml -j $(SIGNOFF_JOBS)
 
 # Both levels to GDS, the sign-off command on each, then the project's own checks
+# Each step runs in a make of its own, so that the top finds the slice's final database, and a
+# failing step does not stop the others; the target fails if any step failed.
+SIGNOFF_STEPS = slice-signoff top-signoff scan-shift reset-sim return-path flat
+
 signoff:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory top-signoff && \
-	$(MAKE) --no-print-directory scan-shift reset-sim return-path flat; \
-	status=$$?; \
-	echo "signoff: make targets ended with status $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	@start=$$(date +%s); status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	echo "signoff: steps ended with status $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$status

@@ -113,6 +113,11 @@ if {$::env(FLAT_TOP_SPEF) eq "none"} {
 progress "reading $::env(FLAT_SDC)"
 set ::clock_tree_built 1
 read_sdc [need $::env(FLAT_SDC) "SDC"]
+if {$mode eq "func"} {
+    # Hold the scan enable low, as sign-off does for the inserted scan ports in this mode. The
+    # SDC's false path from scan_en to the slices' pins names block pins, which are no endpoints here.
+    set_case_analysis 0 [get_ports scan_en]
+}
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1

@@ -2,6 +2,11 @@
 include = "signoff/sgu_top.limits.toml"
 design = "designs/sgu_top.json"
 
+# The slice's views: those of its final database for sign-off; the early runs on the placed top
+# take the implementation views (-D slice_views=build/top/abstract), which have the same abstract
+[vars]
+slice_views = "build/top/abstract-final"
+
 [files]
 synth = "build/top/results/asap7/sgu_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/sgu_top/base/6_final.odb"
@@ -24,9 +29,9 @@ model = ["models/fakeram_256x128.sv"]
 # Hardened slice
 [[macro]]
 name = "sgu_slice"
-lef = "build/top/abstract/sgu_slice.lef"
+lef = "$slice_views/sgu_slice.lef"
 gds = "build/slice/results/asap7/sgu_slice/base/6_final.gds"
-lib = { slow = "build/top/abstract/sgu_slice_ss.lib", typical = "build/top/abstract/sgu_slice_tt.lib", fast = "build/top/abstract/sgu_slice_ff.lib" }
+lib = { slow = "$slice_views/sgu_slice_ss.lib", typical = "$slice_views/sgu_slice_tt.lib", fast = "$slice_views/sgu_slice_ff.lib" }
 
 # Modes
 [[mode]]

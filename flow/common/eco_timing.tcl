@@ -1,0 +1,203 @@
+# Timing ECO on the routed database
+#
+# Global and detailed routing change the wires that the tree stage repaired on, and the routing
+# stages run no repair of their own. This stage reads the routed and filled database, extracts its
+# parasitics, reads the functional constraints again on them, and repairs setup and hold at both
+# corners:
+#   1. extract, read the constraints, read the parasitics again, report
+#   2. remove the fillers, repair, legalize the new and resized cells with every other cell locked
+#   3. destroy the wires of every net whose pins changed or moved, route them globally, then route
+#      in detail; the detailed router has no incremental mode here and routes every net again
+#   4. fill again, connect the supplies, extract and report, write 5_route.odb
+# With ECO_MODE=vt the stage repairs setup by threshold swaps alone, which keep every cell's
+# outline and pins, so that placement and wires stay as they are and nothing is rerouted; hold is
+# then left as it is.
+# Settings (environment):
+#   ECO_MODE             full (default) or vt
+#   ECO_SDC              the functional constraints, read with the tree built
+#   ECO_LAYER_ADJUSTMENT layers and derate for the incremental global route, as in the routing stage
+#   ECO_SETUP_FREE_FROM  ports whose setup paths the flow leaves to another mode (may be empty)
+#   SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN, CORNERS, RCX_RULES, FILL_CELLS from the flow
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+
+# Extract the routed wires and read them at every corner
+proc eco_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {name} {
+  puts "ECO $name: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 2] ps,\
+    setup TNS [sta::format_time [sta::total_negative_slack_cmd max] 2] ps,\
+    worst hold slack [sta::format_time [sta::worst_slack_cmd min] 2] ps"
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+    > $::env(REPORTS_DIR)/5_4_eco_${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} \
+    > $::env(REPORTS_DIR)/5_4_eco_${name}_hold.rpt
+}
+
+# Read the constraints on the routed parasitics
+# Port budgets count from the tree's mean arrival, so they are taken again on the routed tree. The
+# parasitics are read once more after the constraints, since the timer keeps each net's reduced
+# model from the first arrival that a constraint asks for.
+eco_parasitics 5_4_eco_before
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+if {[info exists ::env(ECO_SETUP_FREE_FROM)] && $::env(ECO_SETUP_FREE_FROM) ne ""} {
+  # The functional mode keeps these ports free only so that their shift paths get hold repair;
+  # they switch only in shift mode, whose own constraints time them
+  set_false_path -setup -from [get_ports $::env(ECO_SETUP_FREE_FROM)]
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+eco_report before
+
+# Record every instance's place and cell, and every net's pins
+proc eco_snapshot {} {
+  set instances [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set instances [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $instances $nets]
+}
+
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
+if {$mode ni {full vt}} {
+  error "ECO: unknown ECO_MODE $mode"
+}
+lassign [eco_snapshot] instances_before nets_before
+
+# Threshold swaps alone: check that no cell moved, was added or removed, or changed its outline
+if {$mode eq "vt"} {
+  # A cell swap reports its nets to the global router, which crashes (signal 11 in addDirtyNet)
+  # unless its incremental state is started; the global routes are not used after it
+  global_route -start_incremental -allow_congestion
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $instances_before $name]} {
+      error "ECO: the threshold swap added $name"
+    }
+    lassign [dict get $instances_before $name] x y master
+    if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+      error "ECO: the threshold swap moved $name"
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      if {[[[ord::get_db] findMaster $master] getWidth] != [[$inst getMaster] getWidth]} {
+        error "ECO: $name changed from $master to [[$inst getMaster] getName], which has another outline"
+      }
+      incr swapped
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $instances_before]} {
+    error "ECO: the threshold swap removed cells"
+  }
+  puts "ECO: $swapped cells swapped to another threshold; placement and wires unchanged"
+}
+
+# A full repair: setup and hold, legalization and rerouting of the touched nets
+if {$mode eq "full"} {
+  remove_fillers
+
+  # Repair on the extracted wires, with the flow's margins
+  # The incremental global route gives new guides to the nets that the repair touches only.
+  set_global_routing_layer_adjustment {*}$::env(ECO_LAYER_ADJUSTMENT)
+  global_route -start_incremental -allow_congestion
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns 100 -max_buffer_percent 10 -verbose
+
+  # Legalize only the new and resized cells: lock every cell that kept its place and cell
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $instances_before $name]} continue
+    if {[list {*}[$inst getLocation] [[$inst getMaster] getName]] ne [dict get $instances_before $name]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Find the nets whose pins changed, or whose cells moved or changed
+  lassign [eco_snapshot] instances_after nets_after
+  set changed_instances {}
+  dict for {name state} $instances_after {
+    if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state} {
+      lappend changed_instances $name
+    }
+  }
+  set touched [dict create]
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  foreach name $changed_instances {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO: [llength $changed_instances] instances new, moved or resized; [dict size $touched] nets touched,\
+    $destroyed wires removed"
+
+  # Reroute the touched nets
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -verbose 1
+  if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets after detailed routing"
+  }
+
+  # Fill and connect again
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+
+# Judge the result on its own extraction
+eco_parasitics 5_4_eco_after
+eco_report after
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
