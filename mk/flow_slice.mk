@@ -105,17 +105,20 @@ SLICE_ROUTE_ORFS = $(SLICE_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/route.m
 SLICE_CTS_INPUTS = flow/slice/late.mk flow/slice/cts_pre.tcl flow/slice/cts_post.tcl \
   flow/common/macro_clock.tcl flow/sdc/sgu_slice_func.sdc
 SLICE_ROUTE_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/slice/global_route_pre.tcl
-SLICE_ECO_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/common/eco_timing.tcl flow/sdc/sgu_slice_func.sdc
+SLICE_ECO_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/common/eco_timing.tcl flow/common/eco_common.tcl \
+  flow/common/eco_apply.tcl flow/sdc/sgu_slice_func.sdc
 SLICE_FINAL_INPUTS = flow/slice/late.mk flow/slice/route.mk
 SLICE_CTS_SETTINGS = $(SLICE_LATE_DONT_USE)
 SLICE_ROUTE_SETTINGS = $(SLICE_LATE_DONT_USE)
 SLICE_ECO_SETTINGS = $(SLICE_LATE_DONT_USE) $(SLICE_ECO_ARGS)
 SLICE_FINAL_SETTINGS = $(SLICE_LATE_DONT_USE)
 
-# The ECO reroutes at the routing stage's derate, and leaves scan_en's setup to the shift mode as the
-# tree stage does
+# The ECO leaves scan_en's setup to the shift mode as the tree stage does, and swaps thresholds only
+# (ECO_MODE=vt), which keeps placement and wires. The full mode, with hold buffers and rerouting,
+# failed on slice run 10: its detailed routing of the repaired database began with 1,577,869
+# violations and stopped on a connectivity check (signal 11), so hold is left to a later fix.
 SLICE_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_slice_func.sdc ECO_LAYER_ADJUSTMENT='M2-M6 0.10' \
-  ECO_SETUP_FREE_FROM=scan_en
+  ECO_SETUP_FREE_FROM=scan_en ECO_MODE=vt
 
 .PHONY: slice-cts slice-route slice-eco slice-final
 slice-cts: $(SLICE_BUILD)/cts.done
@@ -138,8 +141,11 @@ $(SLICE_BUILD)/route.done: $(SLICE_BUILD)/cts.done $(SLICE_BUILD)/route.sha256
 slice-eco: $(SLICE_BUILD)/eco.done
 $(SLICE_BUILD)/eco.done: $(SLICE_BUILD)/route.done $(SLICE_BUILD)/eco.sha256
 	rm -f $(SLICE_BUILD)/final.done
+	rm -f $(SLICE_RESULTS)/5_4_eco_swaps.txt
 	$(SLICE_ROUTE_ORFS) $(SLICE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco
+	$(SLICE_ROUTE_ORFS) $(SLICE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_apply
 	touch $@
 
 # Metal fill, final report, netlist and GDS

@@ -238,11 +238,14 @@ TOP_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_top_func.sdc ECO_LAYER_ADJUSTMENT=
 TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) SLICE_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_ss.lib
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_FINAL_ABSTRACT)/sgu_slice.lef FORCE
-	$(call top_stamp,$(TOP_STAMPS)/route $(TOP_STAMPS)/abstract-final flow/common/eco_timing.tcl flow/sdc/sgu_top_func.sdc,$(TOP_ECO_ARGS))
+	$(call top_stamp,$(TOP_STAMPS)/route $(TOP_STAMPS)/abstract-final flow/common/eco_timing.tcl flow/common/eco_common.tcl flow/common/eco_apply.tcl flow/sdc/sgu_top_func.sdc,$(TOP_ECO_ARGS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
+	rm -f $(TOP_RESULTS)/5_4_eco_swaps.txt
 	$(TOP_FINAL_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_FINAL_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_apply
 
 top-eco: $(TOP_RESULTS)/5_route.odb
 

@@ -9,6 +9,9 @@
 #   3. destroy the wires of every net whose pins changed or moved, route them globally, then route
 #      in detail; the detailed router has no incremental mode here and routes every net again
 #   4. fill again, connect the supplies, extract and report, write 5_route.odb
+# The full mode failed on slice run 10: the wires of the touched nets were already gone when the
+# script came to destroy them, and detailed routing began with 1,577,869 violations and stopped
+# with 'checkConnectivity break' (signal 11). Both levels use ECO_MODE=vt until that is resolved.
 # With ECO_MODE=vt the stage repairs setup by threshold swaps alone, which keep every cell's
 # outline and pins, so that placement and wires stay as they are and nothing is rerouted; hold is
 # then left as it is.
@@ -26,41 +29,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
-# Extract the routed wires and read them at every corner
-proc eco_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+source [file dirname [info script]]/eco_common.tcl
 
-proc eco_report {name} {
-  puts "ECO $name: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 2] ps,\
-    setup TNS [sta::format_time [sta::total_negative_slack_cmd max] 2] ps,\
-    worst hold slack [sta::format_time [sta::worst_slack_cmd min] 2] ps"
-  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
-    > $::env(REPORTS_DIR)/5_4_eco_${name}_setup.rpt
-  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} \
-    > $::env(REPORTS_DIR)/5_4_eco_${name}_hold.rpt
-}
-
-# Read the constraints on the routed parasitics
-# Port budgets count from the tree's mean arrival, so they are taken again on the routed tree. The
-# parasitics are read once more after the constraints, since the timer keeps each net's reduced
-# model from the first arrival that a constraint asks for.
-eco_parasitics 5_4_eco_before
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-if {[info exists ::env(ECO_SETUP_FREE_FROM)] && $::env(ECO_SETUP_FREE_FROM) ne ""} {
-  # The functional mode keeps these ports free only so that their shift paths get hold repair;
-  # they switch only in shift mode, whose own constraints time them
-  set_false_path -setup -from [get_ports $::env(ECO_SETUP_FREE_FROM)]
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
+eco_constraints 5_4_eco_before
 eco_report before
 
 # Record every instance's place and cell, and every net's pins
@@ -113,7 +84,20 @@ if {$mode eq "vt"} {
   if {[llength [$block getInsts]] != [dict size $instances_before]} {
     error "ECO: the threshold swap removed cells"
   }
-  puts "ECO: $swapped cells swapped to another threshold; placement and wires unchanged"
+  puts "ECO: $swapped cells swapped to another threshold"
+
+  # Write the swaps for a session of their own to apply
+  # Here the global router's incremental state has taken the wires off every net of a swapped cell
+  # (234 nets on slice run 10), so this session writes no database.
+  set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[lindex [dict get $instances_before $name] 2] ne [[$inst getMaster] getName]} {
+      puts $stream [list $name [[$inst getMaster] getName]]
+    }
+  }
+  close $stream
+  exit
 }
 
 # A full repair: setup and hold, legalization and rerouting of the touched nets

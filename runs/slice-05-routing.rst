@@ -1,0 +1,69 @@
+Slice run 10: detailed routing to zero violations, and the ECO
+==============================================================
+
+Run 10 is the committed slice flow from the floorplan on (``make slice-route``, then
+``make slice-final``), with the banks 0.9 um below the north edge as in run 9. Every stage ran at a
+pinned thread count: six for the floorplan and placement, eight from the tree on.
+
+Tree and global routing
+-----------------------
+
+The tree stage gave the figures of run 9 to the last digit, which shows that run 9's one difference
+of setting (XOR2xp5 free) made no change::
+
+    Macro clocks: registers' mean latency 311.7 at the slow corner
+    [INFO RSZ-0032] Inserted 3989 hold buffers.
+    worst slack max 5.36
+    worst slack min 0.80
+
+Global routing ended, as in run 9, with 386 gcell edges over (296 on M6 above the banks) in 6 min
+16 s.
+
+Detailed routing
+----------------
+
+Detailed routing took 1 h 39 min at eight threads (peak memory 22.7 GB) and ended at zero
+violations in its 28th iteration. Violations after each iteration::
+
+    17852 3465 2916 364 170 101 42 37 37 7 7 6 6 6 6 6 9 9 8 8 6 6 6 6 8 6 6 0
+
+Run 8, with the banks flush with the north edge, had stalled between 76 and 122 violations from its
+14th iteration and was stopped in its 41st at 79. Lowering the banks cleared the edge.
+
+Timing on the routed wires
+--------------------------
+
+The ECO stage extracts the routed database and reads the functional constraints on it. On the routed
+wires the slice misses both setup and hold at the corners that the tree stage had met::
+
+    ECO before: worst setup slack -137.50 ps, setup TNS -27297.41 ps, worst hold slack -90.19 ps
+
+The worst setup path runs from ``u_prefix/out_half_count[0]``, on the prefix stage's gated tree
+(clock arrival 481 ps), to ``u_shift_low/out_data[418]`` (243 ps): 238 ps of skew against the path,
+through an inverter with 34 loads (154 ps of slew). The registers' clock arrivals at SS, midway
+between early and late, spread from 267 to 444 ps on the routed wires (250 to 433 ps on the tree
+stage's estimate): the gated branches of the prefix and keep stages come latest, and one level-2
+buffer of the prefix tree (``clkbuf_2_3_0_u_prefix/gated_clk``, 17 loads, 72 fF) is followed by a
+243 ps stage. Hold fails on 1,722 endpoints at FF, nearly all scan inputs (SI) of neighbouring
+flops on differently gated branches; TNS -38.8 ns.
+
+The full ECO (repair of setup and hold, legalization, rerouting) was tried first. Its repair took
+setup to +5.7 ps and hold to -22.0 ps (RSZ-0064 on ``u_banks/data[381]``, TNS -51.8 ps), but the
+wires of the 4,280 touched nets were already gone when the script came to destroy them, and the
+detailed routing that followed ended its first iteration at 1,577,869 violations and stopped on
+``checkConnectivity break`` errors (signal 11). The committed ECO therefore swaps thresholds only
+(``ECO_MODE=vt``), which keeps every cell's outline, placement and wires. A first version applied
+the swaps in the repair's own session and wrote that database; a count of the nets with wires then
+found 234 nets without them (the global router's incremental state, which the swaps need to avoid
+a crash in ``addDirtyNet``, takes a swapped cell's wires off). The stage now chooses the swaps in
+one session and applies them by odb alone in a second, which counts the routed nets before and
+after::
+
+    ECO: 80 cells swapped to another threshold
+    ECO apply: 80 cells swapped; nets with wires 37600 before, 37600 after
+    ECO after: worst setup slack 6.68 ps, setup TNS 0.00 ps, worst hold slack -90.19 ps
+
+Hold stays open, with its figure in ``signoff/pending``. The cause is the skew between the gated
+branches of the slice's tree on routed wires, which the tree stage's estimate hid; the first things
+to examine are the prefix tree's level-2 net and a tree stage that repairs hold on wires closer to
+the routed ones.
