@@ -19,11 +19,16 @@ slice 7    slice    4_1 tree       +6.9        0           +4.1    --          -
 slice 8    slice    4_1 tree       +2.0        0           +7.2    --          --     2,025 hold buffers (HB cells)           slice-03-clock-tree.rst
 slice 8    slice    5_2 routed     --          --          --      755 edges   79     stopped in DRT iteration 41             slice-03-clock-tree.rst
 slice 9    slice    5_1 grt        +5.4        0           +0.8    386 edges   --     banks 0.9 um below the north edge       slice-04-north-clearance.rst
+slice 10   slice    5_2 routed     -137.5      -27,297     -90.2   386 edges   0      28 DRT iterations, extracted wires      slice-05-routing.rst
+slice 10   slice    5_4 ECO        +6.7        0           -90.2   --          0      80 threshold swaps, wires kept          slice-05-routing.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst
 top 8      top      3_5 placed     -19.2       -38.4       --      --          --     scan, 5 chains, trial slice views       top-03-scan-and-tree.rst
 top 9      top      4_1 tree       +5.1        0           +6.0    --          --     736 hold buffers, trial slice views     top-03-scan-and-tree.rst
+top 10     top      3_5 placed     -11.0       -31.5       --      --          --     views of slice run 10's tree database   top-04-routing.rst
+top 10     top      4_1 tree       -4.7        -6.9        +2.1    --          --     trunk of 8, taps padded 0 to 11         top-04-routing.rst
+top 10     top      5_1 grt        -142.5      --          -46.1   49 edges    --     tenth derate, allow congestion          top-04-routing.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================

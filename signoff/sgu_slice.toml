@@ -15,7 +15,7 @@ model = ["models/fakeram_256x128.sv"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/sgu_slice_func.sdc"]
+sdc = ["flow/sdc/sgu_slice_func.sdc", "flow/sdc/sgu_slice_func_signoff.sdc"]
 
 [[mode]]
 name = "shift"
