@@ -154,3 +154,10 @@ $(SLICE_BUILD)/final.done: $(SLICE_BUILD)/eco.done $(SLICE_BUILD)/final.sha256
 	$(SLICE_ROUTE_ORFS) clean_finish
 	$(SLICE_ROUTE_ORFS) do-finish do-gds
 	touch $@
+
+# Picture of the routed slice for the documents: the flow's final report draws it
+# (final_routing.webp.png); ImageMagick scales it down to 1,200 pixels and 64 colours.
+.PHONY: slice-routed-picture
+slice-routed-picture: $(SLICE_BUILD)/final.done
+	convert $(SLICE_BUILD)/reports/asap7/sgu_slice/base/final_routing.webp.png -resize 1200x -colors 64 \
+	  doc/images/sgu_slice_routed.png

@@ -67,3 +67,39 @@ Hold stays open, with its figure in ``signoff/pending``. The cause is the skew b
 branches of the slice's tree on routed wires, which the tree stage's estimate hid; the first things
 to examine are the prefix tree's level-2 net and a tree stage that repairs hold on wires closer to
 the routed ones.
+
+Final stage and sign-off
+------------------------
+
+``make slice-final`` wrote the GDS and the final database. The scan shift simulation passes on its
+netlist (``make scan-shift-slice``: four chains of 1,237, 1,237, 1,237 and 1,238 flops, 75 s of
+simulation). ``make slice-signoff`` then ran sign-off in full at six cores (1,825 s)::
+
+    figures: ... die_area_um2=15410 core_area_um2=15318 cell_area_um2=4674.7 wire_length_um=3.8477e+05
+             power_mw=57.914 period_ns=0.943 setup_slack_ns=-0.36724 hold_slack_ns=-0.090192
+    SIGNOFF FAIL sgu_slice (not signed off): 9 passed; failed: gatesim, equiv, rtl, structure,
+    placement, macros, grid, antenna, power, ir, corners, parasitics; open: crossings, routing,
+    drc, lvs, slack, clocks, electrical, record
+
+Every check in the failed list failed only because its pending row had nothing left under it; the
+rows were removed. Static IR drop is 0.327% on VSS and 0.326% on VDD (limit 0.4%), power 57.9 mW at
+TT on the workload. What fails:
+
+* routing and lvs: 19 shorts within 0.2 um of the north edge. The M5 straps end 0.089 um short of
+  the edge, and their V5 vias to the topmost M6 strap sit at y 103.835 um, inside the 0.24 um depth
+  of the read-port pins; ``flow/slice/pins.tcl`` keeps pins off only the straps that reach the die
+  edge, so 18 pins landed on strap ends, and one net (``u_read_port/_0572_``) runs into a VSS via
+  there. Detailed routing reported no violation for them. drc adds two M5.AUX.3 markers at the
+  same edge.
+* slack: setup at SS failed by 367 ps from ``scan_en`` to the scan enables, which the flow leaves
+  free in func mode; sign-off's func mode now holds scan_en at 0 (``flow/sdc/*_func_signoff.sdc``).
+  Hold fails by 90.2 ps at FF in both modes, as the ECO left it, and the minimum pulse width by 26
+  to 50 ps on ``u_prefix/out_index[4]``.
+* clocks and electrical: the prefix stage's gated tree has one level-2 net of 17 loads and 72 fF
+  behind which the clock slew reaches 497 ps at TT (limit 60) and the port registers' skew 108 to
+  122 ps (limit 47); 535 data pins exceed the 320 ps slew limit at SS, the worst behind an inverter
+  with 34 loads in ``u_prefix``. scan_out[0] and scan_out[1] leave from logic without a port buffer.
+* crossings: 32 registers see the asynchronous assertion of rst_n with no second stage before their
+  loads: ``u_banks.chip_enable[0-4]``, synchronously reset by the synchronizer's output and driving
+  the banks' ``ce_in``, and the read port's queue registers on the raw port reset. This is an RTL
+  finding against the frozen RTL.
