@@ -10,34 +10,44 @@ instances of `sgu_slice` and 29 SRAM macros.
 
 ![Placed top level: the top region at the west end, four slices east of it on the clock corridor](doc/images/sgu_top_placed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 5676c83. Both levels are scanned and have
-their clock trees. The slice has been globally routed, and its detailed routing left 79 violations
-above the banks at the north edge (slice run 8); the banks now stand 0.9 um below that edge, which
-global routing shows to clear it (slice run 9). The top's routing, both levels' full sign-off runs
-and the flat timing are still open. The misses are listed in `signoff/pending` and below.
+![Routed slice (slice run 10): the five banks along the north edge, the station and pipeline column at the west](doc/images/sgu_slice_routed.png)
+
+The slice picture is the flow's own final routing picture of slice run 10, scaled down by
+`make slice-routed-picture`.
+
+**Status: not signed off.** The RTL is frozen at commit 5676c83. The slice is routed to GDS with
+zero detailed-routing violations (slice run 10) and has had two full sign-off runs; the second
+ended OPEN on hold (-90.2 ps at FF), the prefix stage's clock slew and skew, 19 shorts where
+read-port pins meet strap ends at the north edge, and 32 reset crossings that call for an RTL
+change. The top is placed, clocked and globally routed on the slice's views (top run 10); its
+detailed routing, GDS and sign-off run, and the flat checks across both levels, are still open.
+Every miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Main clock at SS, after the clock tree (estimated wires) | 943 ps, slack >= 0 | slice setup +2.0 ps, hold +7.2 ps at FF; top setup +5.1 ps, hold +6.0 ps (trial slice views) | slice run 8, top run 9 |
-| Main clock at SS, placed (ideal clocks) | 943 ps, slack >= 0 | slice WNS +7.9 ps; top WNS -19.2 ps, TNS -38 ps (with scan) | slice run 8, top run 8 |
+| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup met at SS, TT and FF in both modes; hold -90.2 ps at FF (1,299 endpoints in func, nearly all scan inputs) | slice run 10, sign-off run 2 |
+| Main clock, slice, after the tree (estimated wires) | 943 ps, slack >= 0 | setup +5.4 ps, hold +0.8 ps at FF | slice run 10 |
+| Main clock, top, global route estimate | 943 ps, slack >= 0 | setup -142.5 ps, hold -46.1 ps (tree stage: -4.7 / +2.1 ps) | top run 10 |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 | bench run workload |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, workload traffic |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check |
 | Slice utilization (cells and taps over core less macros) | 52% | 51.6% at the floorplan (73.8% counting macros) | slice run 4, outline unchanged since |
 | Channels between slices | <= 12 um | 11.93 and 3 x 11.66 um | top run 1 |
 | SLVT share | <= 35% of cells | slice 0.01%, top 8.4%, chip 1.4% as placed | `make slvt-share` on the placed databases |
+| Static IR drop, slice share | <= 0.4% | 0.327% on VSS, 0.326% on VDD | slice run 10, sign-off |
 | Static IR drop, top share | <= 1.6% | 1.19% on VDD, 0.90% on VSS (estimate: placed cells, modelled bumps) | top run 1 |
-| Static IR drop, slice share | <= 0.4% | not run | |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 891.5 ps and 283.2 ps at SS (trial slice views, estimated wires) | top run 9 |
-| Routing, slice | no violations | 79 violations after 40 iterations of detailed routing, nearly all above the banks at the north edge; with the banks 0.9 um lower, global route overflow 386 gcell edges against 755, detailed routing not yet run | slice runs 8 and 9 |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58; the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | top run 8; `make scan-shift` on earlier placed netlists |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 843.0 ps and 204.7 ps at SS on the global route estimate | top run 10 |
+| Routing, slice | no violations | detailed routing: 0 violations in 28 iterations; sign-off: 19 shorts at the north edge between pins and strap ends | slice run 10 |
+| Routing, top | no violations | global route 49 gcell edges over; detailed routing not completed | top run 10 |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops, shift simulation passes on the final netlist; top 4 clk chains of 1,597 and one pclk chain of 58; the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 10; top run 10 |
+| Power, slice | -- | 57.9 mW at TT on the workload (45.0 mW of it in the banks' models) | slice run 10, sign-off |
 | Size | about 110,000 cells, 29 macros | 4 x 34,347 + 29,752 = 167,140 cells placed with taps, 29 macros | slice run 5, top run 7 |
 
-Slice runs 6 to 8 and top runs 8 and 9 were made from the commits that carry their records in
-`runs/`; the earlier figures are as stated in those records. The top's runs 8 and 9 used slice views
-from slice databases that are not final, so they judge the top's scripts, not the final top.
+Slice run 10 and top run 10 were made from the commits that carry their records in `runs/`
+(`runs/slice-05-routing.rst`, `runs/top-04-routing.rst`); the earlier figures are as stated in
+their records. Sign-off's own figures for each run are in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
@@ -45,24 +55,31 @@ Closed: the specification and its review table, the Murphi models of the scorebo
 RTL of both levels, the top-level testbench with its reference model (all twelve runs pass), the
 slice's own testbench (four runs), sign-off's mutant and coverage bars at both levels, the
 constraints of both modes at both levels, full scan at both levels with its chain checks, the
-slice's clock tree, the scan shift simulation (passes on placed netlists of both levels, from placements before the current ones), and
-the four-state reset simulation (passes).
+slice's detailed routing (zero violations), its GDS and its IR drop, the scan shift simulation on
+the slice's final netlist, and the four-state reset simulation (passes).
 
-Open, each listed in `signoff/pending`: the slice's routing (79 violations where the read-data
-wires reach their pins over the banks), GDS and full sign-off run; the top's
-routing, GDS and full sign-off run; flat timing across the levels; the insertion delay and skew
-over both levels, which the top's first tree misses; the IR drop of both levels. The scan shift
-simulation has not yet run on routed netlists. Size is about 52% over the 110,000-cell estimate;
-`doc/specification.rst` gives the counts by unit. The locked `cells` limits (48,000 for the slice
-and 28,000 for the top) are twice the specification's estimates of 24,000 and 14,000 and are left as
-locked.
+Open, each listed in `signoff/pending`:
+
+- Slice: hold (-90.2 ps at FF) and the prefix stage's gated clock tree behind it (clock slew
+  497 ps against 60, port register skew up to 122 ps against 47, 535 data pins over the slew
+  limit); 19 shorts where read-port pins meet the ends of M5 straps at the north edge (the pin
+  script keeps pins off only straps that reach the die edge); 32 reset crossings in the frozen
+  RTL (`u_banks.chip_enable` and the read port's queue registers). The ECO that inserts hold
+  buffers failed in its rerouting, so the committed ECO swaps thresholds only.
+- Top: detailed routing, the ECO on the slice's final views, GDS and the full sign-off run.
+- Both levels: flat timing, the insertion delay and skew over both levels (843 ps and 205 ps on
+  the top's global route estimate), the IR sum, the SLVT share on final databases, the scan shift
+  simulation of the whole chip on routed netlists, and the run time of `make signoff`.
+- Size is about 52% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
+  unit. The locked `cells` limits (48,000 for the slice and 28,000 for the top) are twice the
+  specification's estimates of 24,000 and 14,000 and are left as locked.
 
 ## Using the repository
 
 You need the tools installed on the project's machines: OpenROAD and OpenROAD-flow-scripts (in
 `$FLOW_HOME`), the ASAP7 platform that ships with it, Yosys with its built-in slang front end,
 Verilator, KLayout, and the `signoff` command, which is the project's sign-off. The Murphi models also
-need the Debian package `rumur`.
+need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagick's `convert`.
 
 | command | what it does |
 |---|---|
@@ -73,14 +90,18 @@ need the Debian package `rumur`.
 | `make return-path` | measures the cycles from each reorder read to its bank write in simulation |
 | `make slice-place`, `make top-place` | each level's flow through detailed placement |
 | `make slice-cts`, `make top-cts` | each level's clock tree, with setup and hold repaired at SS and FF |
-| `make slice-final`, `make top-final` | each level through routing, fill and GDS |
+| `make slice-route`, `make top-route` | global and detailed routing, and filler cells |
+| `make slice-eco`, `make top-eco` | the timing ECO on the extracted routed database (threshold swaps, wires kept) |
+| `make slice-final`, `make top-final` | each level through the ECO, the final report and GDS |
 | `make slice-early`, `make top-early` | sign-off's constraint and tap checks on the placed database or netlist |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the checks below |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' final netlists (`make scan-shift-fault` shows it failing) |
 | `make reset-sim` | four-state Icarus simulation: no control output unknown after reset (`make reset-sim-fault`) |
 | `make flat` | flat timing of both levels on extracted parasitics, clock insertion and skew, IR sum, SLVT share and utilization (`make flat-fault`) |
 
-`build/` holds every result and is rebuilt from committed files.
+`build/` holds every result and is rebuilt from committed files. Sign-off's functional mode reads
+the flow's functional SDC and `flow/sdc/*_func_signoff.sdc`, which holds `scan_en` at 0; the flow
+leaves it free so that it also repairs the shift paths.
 
 ## Layout of the repository
 
