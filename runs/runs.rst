@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is a run that decided something; its record is beside this table. Timing is at SS with
+Each row is a run that decided something; its record is beside this table. The sign-off row gives
+sign-off's own figures (setup at SS, hold at FF), and its DRC column the shorts that its routing
+check found. Timing is at SS with
 5% derates and 28 ps of setup uncertainty. Flow runs before routing use placement parasitics and
 ideal clocks, so hold, overflow and DRC are not measured yet (shown as --). Top run 1 counts its
 4,530 taps among its cells; the later top rows leave them out.
@@ -21,6 +23,7 @@ slice 8    slice    5_2 routed     --          --          --      755 edges   7
 slice 9    slice    5_1 grt        +5.4        0           +0.8    386 edges   --     banks 0.9 um below the north edge       slice-04-north-clearance.rst
 slice 10   slice    5_2 routed     -137.5      -27,297     -90.2   386 edges   0      28 DRT iterations, extracted wires      slice-05-routing.rst
 slice 10   slice    5_4 ECO        +6.7        0           -90.2   --          0      80 threshold swaps, wires kept          slice-05-routing.rst
+slice 10   slice    sign-off       +6.7        0           -90.2   --          19     19 shorts at the north edge; 57.9 mW    slice-05-routing.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst

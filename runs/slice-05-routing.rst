@@ -103,3 +103,15 @@ TT on the workload. What fails:
   loads: ``u_banks.chip_enable[0-4]``, synchronously reset by the synchronizer's output and driving
   the banks' ``ce_in``, and the read port's queue registers on the raw port reset. This is an RTL
   finding against the frozen RTL.
+
+The second run, with sign-off's func mode holding scan_en at 0 and the pending rows brought to the
+first run's findings, was recorded (``--record``, ``runs/signoff.csv``)::
+
+    figures: ... setup_slack_ns=0.006677 hold_slack_ns=-0.090192 timed_endpoints=23270 ...
+    SIGNOFF FAIL sgu_slice (not signed off): 20 passed; failed: record; open: crossings, routing,
+    drc, lvs, slack, clocks, electrical
+
+Setup now passes at every corner in both modes (+6.7 ps at SS). The one failed check, record,
+failed because its pending row had nothing left under it once the run wrote its figures; the row
+was removed. The port registers' skew is 54.5 ps at SS against 47 ps (16 of 1,141 port registers
+over), and the clock slew, hold, shorts, drc markers and crossings are as in the first run.
