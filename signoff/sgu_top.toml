@@ -36,7 +36,7 @@ lib = { slow = "$slice_views/sgu_slice_ss.lib", typical = "$slice_views/sgu_slic
 # Modes
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/sgu_top_func.sdc", "flow/sdc/sgu_top_func_signoff.sdc"]
+sdc = ["flow/sdc/sgu_top_func.sdc"]
 
 [[mode]]
 name = "shift"

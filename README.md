@@ -99,9 +99,11 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 | `make reset-sim` | four-state Icarus simulation: no control output unknown after reset (`make reset-sim-fault`) |
 | `make flat` | flat timing of both levels on extracted parasitics, clock insertion and skew, IR sum, SLVT share and utilization (`make flat-fault`) |
 
-`build/` holds every result and is rebuilt from committed files. Sign-off's functional mode reads
-the flow's functional SDC and `flow/sdc/*_func_signoff.sdc`, which holds `scan_en` at 0; the flow
-leaves it free so that it also repairs the shift paths.
+`build/` holds every result and is rebuilt from committed files. The slice's sign-off functional mode reads
+the flow's functional SDC and `flow/sdc/sgu_slice_func_signoff.sdc`, which holds `scan_en` at 0; the
+flow leaves it free so that it also repairs the shift paths. The top's does not yet: there the
+shared SDC's false path from `scan_en` into the slices would then match no path, which sign-off's
+exceptions check fails.
 
 ## Layout of the repository
 
