@@ -115,3 +115,8 @@ Setup now passes at every corner in both modes (+6.7 ps at SS). The one failed c
 failed because its pending row had nothing left under it once the run wrote its figures; the row
 was removed. The port registers' skew is 54.5 ps at SS against 47 ps (16 of 1,141 port registers
 over), and the clock slew, hold, shorts, drc markers and crossings are as in the first run.
+
+A third run, with the record row removed and nothing else changed, ended::
+
+    SIGNOFF OPEN sgu_slice (not signed off): 21 passed; open: crossings, routing, drc, lvs, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -16,8 +16,8 @@ The slice picture is the flow's own final routing picture of slice run 10, scale
 `make slice-routed-picture`.
 
 **Status: not signed off.** The RTL is frozen at commit 5676c83. The slice is routed to GDS with
-zero detailed-routing violations (slice run 10) and has had two full sign-off runs; the second
-ended OPEN on hold (-90.2 ps at FF), the prefix stage's clock slew and skew, 19 shorts where
+zero detailed-routing violations (slice run 10), and its last full sign-off run ended SIGNOFF OPEN
+(21 checks passed) on hold (-90.2 ps at FF), the prefix stage's clock slew and skew, 19 shorts where
 read-port pins meet strap ends at the north edge, and 32 reset crossings that call for an RTL
 change. The top is placed, clocked and globally routed on the slice's views (top run 10); its
 detailed routing, GDS and sign-off run, and the flat checks across both levels, are still open.
@@ -27,7 +27,7 @@ Every miss is listed in `signoff/pending` and below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup met at SS, TT and FF in both modes; hold -90.2 ps at FF (1,299 endpoints in func, nearly all scan inputs) | slice run 10, sign-off run 2 |
+| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +6.7 ps at SS, met at every corner in both modes; hold -90.2 ps at FF (1,299 endpoints in func, nearly all scan inputs) | slice run 10, sign-off |
 | Main clock, slice, after the tree (estimated wires) | 943 ps, slack >= 0 | setup +5.4 ps, hold +0.8 ps at FF | slice run 10 |
 | Main clock, top, global route estimate | 943 ps, slack >= 0 | setup -142.5 ps, hold -46.1 ps (tree stage: -4.7 / +2.1 ps) | top run 10 |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 | bench run workload |
