@@ -56,4 +56,6 @@ the slices' registers 584.2 to 779.1 ps), against 600 and 100 ps.
 Detailed routing
 ----------------
 
-Detailed routing at eight threads ended its first iteration at 20,894 violations after 62 minutes.
+Detailed routing at eight threads ended its first iteration at 20,894 violations after 62 minutes
+and its second at 7,948 (run at a lower priority beside sign-off and CI). It had not completed when
+this record was written, so the top has no final database, GDS or sign-off run yet.
