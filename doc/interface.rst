@@ -777,7 +777,9 @@ ready and valid register resets to 0 and rises only after its own level's
 synchronized reset has released, so no port accepts a transfer in the two
 cycles in which the raw reset is high and the synchronized reset still holds
 the logic. No transfer completes on any edge while a reset is low, the first
-one included. Each reset must be held low for at least 4 ``pclk`` cycles with
+one included. Inside each level the logic takes the registered ready and valid,
+not the gated port, so the raw reset reaches only the ports and the reset
+synchronizers. Each reset must be held low for at least 4 ``pclk`` cycles with
 both clocks running.
 
 Main reset alone

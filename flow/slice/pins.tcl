@@ -22,6 +22,10 @@ proc edge_tracks {layer_name side from to} {
     set edge [expr {$side eq "south" ? [$die yMin] : [$die yMax]}]
   }
   set clearance [$layer getPitch]
+  # A strap blocks the tracks over it where it comes within a pin's depth (0.24 um) and a pitch of
+  # the edge, not only where it reaches the edge: straps end short of the edge, and their ends and
+  # vias still meet a pin there
+  set depth [expr {round(0.24 * $dbu) + $clearance}]
   set blocked {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
@@ -29,10 +33,10 @@ proc edge_tracks {layer_name side from to} {
       foreach box [$swire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $layer} continue
         if {$side in {west east}} {
-          if {[$box xMin] > $edge || [$box xMax] < $edge} continue
+          if {[$box xMin] > $edge + $depth || [$box xMax] < $edge - $depth} continue
           lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
         } else {
-          if {[$box yMin] > $edge || [$box yMax] < $edge} continue
+          if {[$box yMin] > $edge + $depth || [$box yMax] < $edge - $depth} continue
           lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
         }
       }

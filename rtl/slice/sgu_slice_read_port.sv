@@ -43,11 +43,14 @@ module sgu_slice_read_port (
 
   // Gate both handshake outputs by the raw reset input, so that no read is
   // accepted or returned on the first edge of a reset, before the synchronous reset acts.
+  // The raw reset reaches the outputs only: the queue takes the registered ready, and on the
+  // edge that ends a reset's first cycle the synchronized reset clears the queue and the
+  // read tracking anyway, so no register samples the asynchronous assertion.
   assign rd_ready = ready_reg & port_rst_n;
   assign rd_rvalid = rvalid_reg & port_rst_n;
 
   // Serve the head, or the new read when the queue is empty
-  assign accept = rd_valid & rd_ready;
+  assign accept = rd_valid & ready_reg;
   assign head_valid = (stored != 2'd0) | accept;
   assign head_addr = (stored != 2'd0) ? entry_addr[0] : rd_addr;
   assign blocked = head_addr[8] ? index_busy : value_busy;
