@@ -982,10 +982,15 @@ that range, so a larger miss is corrected in the planned size.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5676c83, the last commit that changed ``rtl/``. The
-clock-tree and routing runs of both levels since then called for no RTL change.
-From the freeze on, an RTL change needs a reason from a report, a review finding
-or a failing test, and names it in its commit.
+The RTL was first frozen at commit 5676c83. From the freeze on, an RTL change
+needs a reason from a report, a review finding or a failing test, and names it
+in its commit. One change has been made since: the slice's sign-off run on slice
+run 10 found 32 registers that sampled the asynchronous assertion of ``rst_n``
+(its crossings check), because the read port's queue accepted on the port's
+``rd_ready``, which is gated by the raw reset; commit 4a7a9e3 makes the queue take
+the registered ready. The RTL is frozen at commit 4a7a9e3, the last commit that
+changed ``rtl/``. The outline below is unchanged by it (the floorplan derives the
+same die).
 
 .. list-table:: Outlines from the frozen netlist
    :header-rows: 1

@@ -15,7 +15,7 @@ instances of `sgu_slice` and 29 SRAM macros.
 The slice picture is the flow's own final routing picture of slice run 10, scaled down by
 `make slice-routed-picture`.
 
-**Status: not signed off.** The RTL is frozen at commit 5676c83. The slice is routed to GDS with
+**Status: not signed off.** The RTL is frozen at commit 4a7a9e3 (one change after the first freeze at 5676c83, for the reset crossings that the slice's sign-off found). The slice is routed to GDS with
 zero detailed-routing violations (slice run 10), and its last full sign-off run ended SIGNOFF OPEN
 (21 checks passed) on hold (-90.2 ps at FF), the prefix stage's clock slew and skew, 19 shorts where
 read-port pins meet strap ends at the north edge, and 32 reset crossings that call for an RTL
