@@ -208,7 +208,8 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Global routing only, with the timing and the clock reported on its estimate
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call top_stamp,$(TOP_STAMPS)/cts flow/top/global_route_pre.tcl flow/common/global_route_skip_incremental.tcl flow/top/global_route.tcl)
+	$(call top_stamp,$(TOP_STAMPS)/cts flow/top/global_route_pre.tcl flow/common/global_route_skip_incremental.tcl flow/top/global_route.tcl \
+		flow/common/global_route_repair.tcl)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_LATE_ORFS) do-5_1_grt

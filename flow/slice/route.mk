@@ -5,12 +5,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))late.mk
 
 # Global routing with a lighter derate, leaving the last overflow to detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route_pre.tcl
+# Repair setup and hold on the global routes, before detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route_post.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Leave repair out of global routing
-# The incremental reroute after repair_design ran its own congestion iterations for over 20 minutes
-# on the bus crossing; the tree stage has already repaired setup and hold on estimated wires, and the
-# routed database is judged and repaired by ECO instead.
+# Leave the platform's repair out of global routing
+# Its incremental reroute after repair_design ran its own congestion iterations for over 20 minutes
+# on the bus crossing. The post-route hook repairs setup and hold on the global routes instead, with
+# -allow_congestion, and the routed database is judged again by the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # No antenna repair: the kit has no antenna rules, and with overflow left by global routing the

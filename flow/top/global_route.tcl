@@ -1,5 +1,9 @@
 # Top global routing hook
 
+# Repair setup and hold on the global routes, before detailed routing
+source [file dirname [info script]]/../common/global_route_repair.tcl
+grt_repair $::env(TOP_FUNC_SDC) scan_en top
+
 # Report the timing and the clock on the routed estimate
 source [file dirname [info script]]/clock_trunk.tcl
 report_worst_slack -max
