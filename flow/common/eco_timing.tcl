@@ -63,7 +63,8 @@ if {$mode eq "vt"} {
   # A cell swap reports its nets to the global router, which crashes (signal 11 in addDirtyNet)
   # unless its incremental state is started; the global routes are not used after it
   global_route -start_incremental -allow_congestion
-  repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  # The last-gasp phase resizes as well as swapping (INVx1 to INVx2 on slice run 11): skip it
+  repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
   set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

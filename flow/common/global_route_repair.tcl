@@ -59,6 +59,9 @@ proc grt_repair {sdc free_from prefix} {
   }
   grt_read_estimate $spef
   grt_repair_report "on the routes' parasitics"
+  # Slew, capacitance and fanout first, as the platform's repair at this stage does: on slice run
+  # 10 the routed wires left 535 pins over the slew limit, which the tree stage's estimate had met
+  repair_design_helper
   repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -max_buffer_percent 20 -verbose
   detailed_placement
