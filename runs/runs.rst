@@ -24,6 +24,11 @@ slice 9    slice    5_1 grt        +5.4        0           +0.8    386 edges   -
 slice 10   slice    5_2 routed     -137.5      -27,297     -90.2   386 edges   0      28 DRT iterations, extracted wires      slice-05-routing.rst
 slice 10   slice    5_4 ECO        +6.7        0           -90.2   --          0      80 threshold swaps, wires kept          slice-05-routing.rst
 slice 10   slice    sign-off       +6.7        0           -90.2   --          19     19 shorts at the north edge; 57.9 mW    slice-05-routing.rst
+slice 11   slice    4_1 tree       -7.9        --          +0.3    --          --     1,330 hold buffers, buffered segments   slice-06-grt-repair.rst
+slice 11   slice    5_1 grt        -26.6       -589        -14.0   491 edges   --     repaired on the global routes           slice-06-grt-repair.rst
+slice 11   slice    5_2 routed     -74.7       -1,994      -29.0   --          0      29 DRT iterations, extracted wires      slice-06-grt-repair.rst
+slice 11   slice    5_4 ECO        +5.6        0           -29.0   --          0      79 threshold swaps, wires kept          slice-06-grt-repair.rst
+slice 11   slice    sign-off       +5.6        0           -29.0   --          0      OPEN, 23 passed; 58.3 mW                slice-06-grt-repair.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst
@@ -32,6 +37,9 @@ top 9      top      4_1 tree       +5.1        0           +6.0    --          -
 top 10     top      3_5 placed     -11.0       -31.5       --      --          --     views of slice run 10's tree database   top-04-routing.rst
 top 10     top      4_1 tree       -4.7        -6.9        +2.1    --          --     trunk of 8, taps padded 0 to 11         top-04-routing.rst
 top 10     top      5_1 grt        -142.5      --          -46.1   49 edges    --     tenth derate, allow congestion          top-04-routing.rst
+top 11     top      4_1 tree       -38.2       --          -0.9    --          --     views of slice run 11's tree database   top-05-routing.rst
+top 11     top      5_1 grt        -105.3      -4,774      -29.1   455 edges   --     repaired on the global routes           top-05-routing.rst
+top 11     top      5_2 routed     --          --          --      --          7,683  DRT iteration 2, not converged          top-05-routing.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================

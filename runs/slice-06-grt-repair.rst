@@ -1,5 +1,5 @@
 Slice run 11: the RTL fix, the north pins, and repair on the global routes
-=========================================================================
+==========================================================================
 
 Run 11 rebuilds the slice from synthesis on the RTL frozen at 4a7a9e3, which keeps the raw reset
 off the read port's queue (sign-off's crossings finding of slice run 10). Every stage ran at a pinned
@@ -116,3 +116,48 @@ now skips that phase (``-skip_last_gasp``)::
 
 Hold on the routed slice is -29.0 ps, against -90.2 ps on slice run 10. The final stage wrote the
 GDS in 5 min; the routed picture in ``doc/images/sgu_slice_routed.png`` is this run's.
+
+Sign-off
+--------
+
+The scan shift simulation passes on the final netlist (``make scan-shift-slice``: four chains of
+1,237 to 1,238 flops, 38 s), and so does the four-state reset simulation (``make reset-sim``).
+
+A first full sign-off run (``signoff run signoff/sgu_slice.toml -j 4``, pending rows still those of
+run 10) passed crossings, routing, DRC and LVS on their own: the north-edge shorts and the reset
+crossings are gone, and those checks failed only on their stale pending rows, which were removed.
+It found one new failure, in ``constrained``::
+
+    fail port_hold: 1 ports are timed against a clock for setup, with hold cut (give an
+    asynchronous one a set_max_delay): rst_n
+
+Since the RTL fix, rst_n reaches only the synchronizer's clear pins (bounded by set_max_delay, hold
+cut) and, through the read port's gating, rd_ready and rd_rvalid (timed between the input and output
+budgets, hold cut). A set_max_delay of one period on the two port paths in sign-off's own
+constraints was tried with ``--only`` and missed by the clock latency (output setup -468 ps at SS),
+as the flow's constraints foretell; ``reset_path`` is not a command that sign-off's timer knows. The
+finding stands in ``signoff/pending``; the proposed fix, timing hold on the two port-to-port paths,
+changes the flow's functional constraints and so every stage of both levels, and is left to the
+next slice run. CI's early check of the slice shows the same finding, as open, through its own
+pending row.
+
+The recorded run (``--record``, ``runs/signoff.csv``, 12 min at six jobs) ended::
+
+    figures: ... cell_area_um2=4900.3 wire_length_um=3.9547e+05 power_mw=58.289 period_ns=0.943
+             setup_slack_ns=0.005555 hold_slack_ns=-0.029003 timed_endpoints=23270 ...
+    SIGNOFF OPEN sgu_slice (not signed off): 23 passed; open: slack, clocks, electrical,
+    constrained; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+* slack: setup is met at every corner in both modes (+5.6 ps at SS, +37.5 at TT, +54.5 at FF).
+  Hold misses by 29.0 ps at FF (145 of 10,564 endpoints, 1.15 ns in all; the worst from
+  ``u_shift_high/out_data[190]`` to the scan input of ``u_shift_low/out_data[488]``), 11.2 ps at TT
+  (12) and 7.6 ps at SS (3), in both modes. Minimum pulse width now passes.
+* clocks: clock-pin slew 89.3 ps at TT on ``u_shift_high/out_data[284]`` against 60 ps (2 of 4,951
+  pins); port register skew 58.6 ps at SS against 47.2 ps, on one of 1,141 port registers
+  (``u_read_port/rd_rdata[234]``, 58 ps early). The skew over all registers is 143.9 ps.
+* electrical: 440 pins over the 320 ps slew limit at SS, the worst (633 ps) on the 38-load net of
+  the XNOR ``u_prefix/_2047_``, which the repair on the global routes had passed on its estimate;
+  three hold buffers beside bank 0 over their capacitance limit (26.7 fF against 23.0); scan_out[0]
+  and scan_out[1] still leave from logic with no port buffer.
+* IR drop 0.388% (share 0.4%), power 58.3 mW at TT on the workload, DRC clean, 0 router
+  violations.

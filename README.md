@@ -10,43 +10,46 @@ instances of `sgu_slice` and 29 SRAM macros.
 
 ![Placed top level: the top region at the west end, four slices east of it on the clock corridor](doc/images/sgu_top_placed.png)
 
-![Routed slice (slice run 10): the five banks along the north edge, the station and pipeline column at the west](doc/images/sgu_slice_routed.png)
+![Routed slice (slice run 11): the five banks along the north edge, the station and pipeline column at the west](doc/images/sgu_slice_routed.png)
 
-The slice picture is the flow's own final routing picture of slice run 10, scaled down by
+The slice picture is the flow's own final routing picture of slice run 11, scaled down by
 `make slice-routed-picture`.
 
-**Status: not signed off.** The RTL is frozen at commit 4a7a9e3 (one change after the first freeze at 5676c83, for the reset crossings that the slice's sign-off found). The slice is routed to GDS with
-zero detailed-routing violations (slice run 10), and its last full sign-off run ended SIGNOFF OPEN
-(21 checks passed) on hold (-90.2 ps at FF), the prefix stage's clock slew and skew, 19 shorts where
-read-port pins meet strap ends at the north edge, and 32 reset crossings that call for an RTL
-change. The top is placed, clocked and globally routed on the slice's views (top run 10); its
-detailed routing, GDS and sign-off run, and the flat checks across both levels, are still open.
-Every miss is listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 4a7a9e3 (one change after the first freeze
+at 5676c83, for the reset crossings that the slice's sign-off found). The slice is routed to GDS with
+zero detailed-routing violations (slice run 11), and its recorded sign-off run ended SIGNOFF OPEN on
+hold (-29.0 ps at FF, 145 endpoints), clock-pin slew (89 ps against 60 on 2 pins), one port
+register's skew (58.6 ps against 47), 440 data pins over the slew limit, and rst_n's constraints,
+which the RTL fix turned into an asynchronous input's. Its crossings, routing, DRC and LVS checks now
+pass. The top (top run 11) is placed, clocked and globally routed on slice run 11's views; its
+detailed routing had not converged (7,683 violations after three iterations, at the north edge where
+the slices' read data leave), so its GDS, its sign-off run and the flat checks across both levels
+are still open. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +6.7 ps at SS, met at every corner in both modes; hold -90.2 ps at FF (1,299 endpoints in func, nearly all scan inputs) | slice run 10, sign-off |
-| Main clock, slice, after the tree (estimated wires) | 943 ps, slack >= 0 | setup +5.4 ps, hold +0.8 ps at FF | slice run 10 |
-| Main clock, top, global route estimate | 943 ps, slack >= 0 | setup -142.5 ps, hold -46.1 ps (tree stage: -4.7 / +2.1 ps) | top run 10 |
+| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.6 ps at SS, met at every corner in both modes; hold -29.0 ps at FF (145 of 10,564 endpoints), -11.2 at TT, -7.6 at SS | slice run 11, sign-off |
+| Main clock, slice, global routes after their repair | 943 ps, slack >= 0 | setup -26.6 ps, hold -14.0 ps (before the repair -50.0 / -80.1 ps) | slice run 11 |
+| Main clock, top, global routes after their repair | 943 ps, slack >= 0 | setup -105.3 ps, hold -29.1 ps (tree stage: -38.2 / -0.9 ps) | top run 11 |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 | bench run workload |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, workload traffic |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check |
 | Slice utilization (cells and taps over core less macros) | 52% | 51.6% at the floorplan (73.8% counting macros) | slice run 4, outline unchanged since |
 | Channels between slices | <= 12 um | 11.93 and 3 x 11.66 um | top run 1 |
 | SLVT share | <= 35% of cells | slice 0.01%, top 8.4%, chip 1.4% as placed | `make slvt-share` on the placed databases |
-| Static IR drop, slice share | <= 0.4% | 0.327% on VSS, 0.326% on VDD | slice run 10, sign-off |
+| Static IR drop, slice share | <= 0.4% | 0.388% | slice run 11, sign-off |
 | Static IR drop, top share | <= 1.6% | 1.19% on VDD, 0.90% on VSS (estimate: placed cells, modelled bumps) | top run 1 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 843.0 ps and 204.7 ps at SS on the global route estimate | top run 10 |
-| Routing, slice | no violations | detailed routing: 0 violations in 28 iterations; sign-off: 19 shorts at the north edge between pins and strap ends | slice run 10 |
-| Routing, top | no violations | global route 49 gcell edges over; detailed routing not completed | top run 10 |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops, shift simulation passes on the final netlist; top 4 clk chains of 1,597 and one pclk chain of 58; the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 10; top run 10 |
-| Power, slice | -- | 57.9 mW at TT on the workload (45.0 mW of it in the banks' models) | slice run 10, sign-off |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 997.0 ps and 272.2 ps at SS on the global routes (843.0 and 204.7 on top run 10) | top run 11 |
+| Routing, slice | no violations | detailed routing: 0 violations in 29 iterations; sign-off's routing, DRC and LVS checks pass | slice run 11 |
+| Routing, top | no violations | global routes 455 gcell edges over after their repair; detailed routing 7,683 violations after iteration 2, not converged | top run 11 |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops, shift simulation passes on the final netlist (slice run 11); top 4 clk chains of 1,597 and one pclk chain of 58; the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 11; top run 10 |
+| Power, slice | -- | 58.3 mW at TT on the workload (45.0 mW of it in the banks' models) | slice run 11, sign-off |
 | Size | about 110,000 cells, 29 macros | 4 x 34,347 + 29,752 = 167,140 cells placed with taps, 29 macros | slice run 5, top run 7 |
 
-Slice run 10 and top run 10 were made from the commits that carry their records in `runs/`
-(`runs/slice-05-routing.rst`, `runs/top-04-routing.rst`); the earlier figures are as stated in
+Slice run 11 and top run 11 were made from the commits that carry their records in `runs/`
+(`runs/slice-06-grt-repair.rst`, `runs/top-05-routing.rst`); the earlier figures are as stated in
 their records. Sign-off's own figures for each run are in `runs/signoff.csv`.
 
 ## What is closed and what is open
@@ -55,20 +58,25 @@ Closed: the specification and its review table, the Murphi models of the scorebo
 RTL of both levels, the top-level testbench with its reference model (all twelve runs pass), the
 slice's own testbench (four runs), sign-off's mutant and coverage bars at both levels, the
 constraints of both modes at both levels, full scan at both levels with its chain checks, the
-slice's detailed routing (zero violations), its GDS and its IR drop, the scan shift simulation on
-the slice's final netlist, and the four-state reset simulation (passes).
+slice's detailed routing (zero violations), its GDS, its IR drop, and its sign-off crossings,
+routing, DRC and LVS checks, the scan shift simulation on the slice's final netlist, and the
+four-state reset simulation (passes).
 
 Open, each listed in `signoff/pending`:
 
-- Slice: hold (-90.2 ps at FF) and the prefix stage's gated clock tree behind it (clock slew
-  497 ps against 60, port register skew up to 122 ps against 47, 535 data pins over the slew
-  limit); 19 shorts where read-port pins meet the ends of M5 straps at the north edge (the pin
-  script keeps pins off only straps that reach the die edge); 32 reset crossings in the frozen
-  RTL (`u_banks.chip_enable` and the read port's queue registers). The ECO that inserts hold
-  buffers failed in its rerouting, so the committed ECO swaps thresholds only.
-- Top: detailed routing, the ECO on the slice's final views, GDS and the full sign-off run.
-- Both levels: flat timing, the insertion delay and skew over both levels (843 ps and 205 ps on
-  the top's global route estimate), the IR sum, the SLVT share on final databases, the scan shift
+- Slice: hold (-29.0 ps at FF; the repair on the global routes left -14.0 ps where setup also
+  binds); clock-pin slew (89 ps at TT against 60, 2 pins) and one port register's skew (58.6 ps
+  against 47); 440 data pins over the slew limit at SS (the worst on a 38-load net in `u_prefix`
+  that the repair's estimate passed), 3 hold buffers over their capacitance limit, and scan_out[0]
+  and scan_out[1] without a port buffer; rst_n's constraints (`constrained`: since the RTL fix its
+  only timed paths have hold cut, and the fix in the flow's constraints is left to the next run).
+  The ECO that inserts hold buffers after detailed routing failed in its rerouting, so the
+  committed ECO swaps thresholds only, and hold is repaired on the global routes instead.
+- Top: detailed routing (not converged: the congestion sits at the north edge above slices 2 and
+  3, where the read data leave through port buffers in the 7.6 um strip above the slices), the ECO
+  on the slice's final views, GDS and the full sign-off run.
+- Both levels: flat timing, the insertion delay and skew over both levels (997 ps and 272 ps on
+  the top's global routes), the IR sum, the SLVT share on final databases, the scan shift
   simulation of the whole chip on routed netlists, and the run time of `make signoff`.
 - Size is about 52% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
   unit. The locked `cells` limits (48,000 for the slice and 28,000 for the top) are twice the
@@ -101,7 +109,9 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 
 `build/` holds every result and is rebuilt from committed files. The slice's sign-off functional mode reads
 the flow's functional SDC and `flow/sdc/sgu_slice_func_signoff.sdc`, which holds `scan_en` at 0; the
-flow leaves it free so that it also repairs the shift paths. The top's does not yet: there the
+flow leaves it free so that it also repairs the shift paths. The row
+`early/sgu_slice:constrained:port_hold` in `signoff/pending` keeps CI's early check of the slice
+open, not failed, on the rst_n finding above, until the flow's constraints are changed. The top's does not yet: there the
 shared SDC's false path from `scan_en` into the slices would then match no path, which sign-off's
 exceptions check fails.
 
