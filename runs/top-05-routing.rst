@@ -54,6 +54,6 @@ routed database, GDS or sign-off run yet.
 The global router's report after the repair points at the cause: of its 238 congested gcells, 235
 lie at the north edge above slices 2 and 3 (x 350 to 700 um, y over 100 um), and their nets are the
 slices' ``rd<s>_rdata`` bits and the port buffers' nets. Each slice's 512 read-data bits leave its
-north edge and reach the top's ports through port buffers in the 7.6 um strip between the slices and
+north edge and reach the top's ports through port buffers in the strip of six rows (1.62 um) between the slices and
 the die edge. The next top run should be judged at global routing on that strip (its height, or the
 port buffers' place), before detailed routing is started again.

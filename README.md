@@ -73,7 +73,7 @@ Open, each listed in `signoff/pending`:
   The ECO that inserts hold buffers after detailed routing failed in its rerouting, so the
   committed ECO swaps thresholds only, and hold is repaired on the global routes instead.
 - Top: detailed routing (not converged: the congestion sits at the north edge above slices 2 and
-  3, where the read data leave through port buffers in the 7.6 um strip above the slices), the ECO
+  3, where the read data leave through port buffers in the strip of six rows (1.62 um) above the slices), the ECO
   on the slice's final views, GDS and the full sign-off run.
 - Both levels: flat timing, the insertion delay and skew over both levels (997 ps and 272 ps on
   the top's global routes), the IR sum, the SLVT share on final databases, the scan shift
