@@ -267,3 +267,50 @@ it.
        without a line and are meaningful only with ``bout_valid``. No design
        change.
      - slice bench, every run (the held fields are checked)
+   * - DR-32
+     - The top's strip north of the slices, six rows of height, holds the port
+       buffers of the 514 read-port outputs of each slice in the four rows that
+       it leaves for cells. Top run 11's global routing ended 455 gcell edges
+       over after its repair, and its detailed routing did not converge (7,683
+       violations after three iterations).
+     - serious
+     - The strip is 26 rows (7.02 um) high, which leaves 24 rows for cells. The
+       die grows from 731.862 x 111.572 um to 727.596 x 116.972 um: the top
+       region, whose width follows from the die height, narrows from 92.34 to
+       88.07 um.
+     - top run 12: global routing 0 edges over before its repair and 42 after;
+       detailed routing as recorded in the run
+   * - DR-33
+     - The strip's height in rows is not its number of rows for cells. The
+       slices' south edge is raised to whole M6 tracks (5.952 um), so their
+       north edge (109.952 um) is off the row grid, and the core ends one row
+       short of the die edge: six rows of height gave four rows for cells, and
+       26 give 24.
+     - minor
+     - The specification's table of derived sizes states both figures. The
+       flow's parameter stays a height in rows.
+     - top run 12, rows counted on its placed database
+   * - DR-34
+     - The four slices and their port buffers are identical, and top run 12
+       placed about 530 cells in the strip above each of them, yet top run 11's
+       congestion sat above slices 2 and 3 alone. Other nets reach the strip
+       there, or the later stages added cells there.
+     - moderate
+     - Not found. The taller strip removed the overflow at global routing; the
+       nets and cells that crowd the strip above slices 2 and 3 were not traced.
+     - open
+   * - DR-35
+     - The power grid is built in the strip only at some heights: a strip of 20
+       rows stopped the grid generator (PDN-0179).
+     - minor
+     - The strip is 26 rows, at which the grid is built. The height is not yet
+       derived from the grid's strap pitch by the flow.
+     - top run 12's floorplan (grid built)
+   * - DR-36
+     - The taller strip changes the top's outline after the outline was derived
+       at the RTL freeze: the die grows 4.8% in height and 4.2% in area (85,107
+       against 81,654 um2).
+     - minor
+     - The specification's outline table carries the new die, and the change
+       is recorded with its reason (DR-32).
+     - specification, floorplan section

@@ -650,8 +650,8 @@ Rows are 0.27 um and sites 0.054 um. The slices stand on a grid of 0.432 um,
 which is whole sites and whole tracks of M1 and M3 (0.036 um) and M5
 (0.048 um), and their south edges are raised to whole M6 tracks (0.064 um), so
 the pins of all four instances meet the top's tracks. The slice is the one
-placed by slice flow run 4. The die follows from it and is an estimate until
-the top is placed.
+placed by slice flow run 4. The die follows from it and from the top's own
+cells; the figures below are those of top run 12's floorplan.
 
 .. list-table:: Derived sizes
    :header-rows: 1
@@ -667,15 +667,17 @@ the top is placed.
      - 5.952 um
      - 22 rows (5.94 um), raised to 93 M6 tracks
    * - rows north of the slices
-     - 1.62 um
-     - 6 rows for the read-port buffers
+     - 7.02 um
+     - 26 rows of height for the read-port buffers, 24 of them for cells, since
+       the slices' north edge is off the row grid and the core ends one row
+       short of the die edge (DR-32, DR-33)
    * - die height
-     - 111.572 um
+     - 116.972 um
      - corridor, slice and north rows
    * - top region
-     - about 84 um wide
-     - about 3,300 um2 of cells at 50% and 2,154 um2 of macros with 30% for
-       their channels, over the die height (estimate)
+     - 88.074 um wide
+     - 3,750 um2 of cells at 50% and 2,154 um2 of macros with 30% for their
+       channels, over the die height (top run 12's floorplan)
    * - slice pitch
      - 159.84 um
      - 370 x 0.432 um, the largest with a channel of at most 12 um
@@ -683,11 +685,12 @@ the top is placed.
      - 11.664 um
      - pitch less slice width
    * - slice s origin
-     - (95.904 + 159.84 s, 5.952) um
-     - slice 0 at 222 x 0.432 um, 11.88 um east of the top region
+     - (99.792 + 159.84 s, 5.952) um
+     - slice 0 at 231 x 0.432 um, 11.718 um east of the top region
    * - die
-     - 723.654 x 111.572 um
-     - slice 3's east edge at 723.6 um, plus one site
+     - 727.596 x 116.972 um
+     - slice 3's east edge at 727.488 um, rounded up to whole sites, plus one
+       site (top run 12's floorplan)
 
 Slice
 ~~~~~
@@ -1005,6 +1008,8 @@ same die).
        scan-inserted netlist, taps included, over the core less the banks
        (51.6% at the floorplan)
    * - top
-     - 723.654 x 111.572 um (80,740 um2)
+     - 727.596 x 116.972 um (85,107 um2)
      - the slice pitch of 159.84 um with 11.664 um channels, the 5.952 um
-       corridor and the top region, as derived under Floorplan
+       corridor, the 7.02 um strip north of the slices and the top region, as
+       derived under Floorplan; the strip grew from 1.62 um after the outline
+       was first derived at the freeze (DR-32, DR-36)

@@ -70,7 +70,6 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 350 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set reset_clear [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"] -filter "name == RESETN"]
-set reset_gated [get_ports {rd_ready rd_rvalid}]
 
 # rst_n is asserted asynchronously and released through the reset synchronizer, so its way to the
 # synchronizer's clear pins needs only a bound of one period.
@@ -83,5 +82,5 @@ set_false_path -hold -from [get_ports rst_n] -to $reset_clear
 # registers, so it stays timed here by the input and output budgets, which leave 150 ps inside the
 # slice. A set_max_delay -ignore_clock_latency would count the reference register's latency into the
 # arrival but not into the required time, and miss by that latency once the tree is built.
-# The assertion is asynchronous, so the gated outputs have no hold check against rst_n
-set_false_path -hold -from [get_ports rst_n] -to $reset_gated
+# Hold stays timed on both port-to-port paths as well (both minimum budgets are 0): with hold cut on
+# every path from rst_n, sign-off reads rst_n as an asynchronous input whose paths are unbounded.

@@ -5,7 +5,8 @@
 # slice 3, and reaches their gated read-port outputs within one cycle only through evenly spaced
 # repeaters. A chain of buffers is laid in the corridor under the slices, one below each slice's
 # rst_n pin and one midway to the next, about 80 um apart; the top's own loads stay on the port's net.
-# At that spacing most of a stage's delay is the buffer's own, so the buffers are SLVT.
+# At that spacing most of a stage's delay is the buffer's own, so the buffers are SLVT. The buffers
+# are marked don't-touch, which the database keeps for the later stages.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
@@ -33,11 +34,13 @@ foreach pin $slice_pins {
 # Insert the buffers from the east end back, each driving its slice pin and the next buffer
 set index [llength $stops]
 set next {}
+set chain {}
 foreach stop [lreverse $stops] {
     lassign $stop x tap
     incr index -1
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins [concat $next $tap]] \
         -location [list $x $corridor_y] -buffer_name reset_corridor_$index]
+    lappend chain $buffer
     set next [get_full_name $buffer]/A
 }
 puts [format "Reset corridor: %d buffers from x %.1f to %.1f um at y %.1f um" \
@@ -53,3 +56,10 @@ scan_stitch_domains $::env(TOP_SCAN_CHAINS)
 scan_fanout_tree scan_en 32 BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 scan_check_domains $::env(TOP_SCAN_CHAINS)
 global_connect
+
+# Keep the repairs off the reset corridor: repair_timing removed four of its eight buffers on top
+# run 12 (two at the tree stage, two on the global routes), and rst_n then reached rd3_rvalid 99 ps
+# late. The mark goes on last, once the chain is built (no buffer can be put before a marked one)
+# and its supplies are connected (global_connect skips a marked instance). The westmost buffer, on
+# the port's own net, stays unmarked, so that the port can still be buffered.
+foreach buffer [lrange $chain 0 end-1] { set_dont_touch $buffer }
