@@ -29,6 +29,8 @@ slice 11   slice    5_1 grt        -26.6       -589        -14.0   491 edges   -
 slice 11   slice    5_2 routed     -74.7       -1,994      -29.0   --          0      29 DRT iterations, extracted wires      slice-06-grt-repair.rst
 slice 11   slice    5_4 ECO        +5.6        0           -29.0   --          0      79 threshold swaps, wires kept          slice-06-grt-repair.rst
 slice 11   slice    sign-off       +5.6        0           -29.0   --          0      OPEN, 23 passed; 58.3 mW                slice-06-grt-repair.rst
+slice 12   slice    5_2 routed     -74.7       -1,994      -29.0   --          0      as run 11, rst_n's ports hold-timed     slice-07-reset-hold.rst
+slice 12   slice    sign-off       +5.6        0           -29.0   --          0      OPEN, 24 passed (constrained passes)    slice-07-reset-hold.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst

@@ -3,8 +3,8 @@ sgu_slice,bench_lines_per_kcycle,995
 sgu_slice,cell_area_um2,4900.32
 sgu_slice,core_area_um2,15318.1
 sgu_slice,die_area_um2,15410.3
-sgu_slice,excepted_endpoints,6
-sgu_slice,exceptions,6
+sgu_slice,excepted_endpoints,4
+sgu_slice,exceptions,5
 sgu_slice,hold_slack_ns,-0.029003
 sgu_slice,max_delays_ns,0.943
 sgu_slice,period_ns,0.943
