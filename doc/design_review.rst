@@ -296,8 +296,11 @@ it.
        congestion sat above slices 2 and 3 alone. Other nets reach the strip
        there, or the later stages added cells there.
      - moderate
-     - Not found. The taller strip removed the overflow at global routing; the
-       nets and cells that crowd the strip above slices 2 and 3 were not traced.
+     - Not found. The counts stay within 30 cells of each other above the four
+       slices after the tree stage and the repair on the global routes too (top
+       run 12), so it is not the cells. The taller strip removed the overflow
+       at global routing; the nets that crowded the strip above slices 2 and 3
+       were not traced.
      - open
    * - DR-35
      - The power grid is built in the strip only at some heights: a strip of 20

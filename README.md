@@ -10,47 +10,49 @@ instances of `sgu_slice` and 29 SRAM macros.
 
 ![Placed top level: the top region at the west end, four slices east of it on the clock corridor](doc/images/sgu_top_placed.png)
 
-![Routed slice (slice run 11): the five banks along the north edge, the station and pipeline column at the west](doc/images/sgu_slice_routed.png)
+![Routed slice (slice run 11, which slice run 12 repeats): the five banks along the north edge, the station and pipeline column at the west](doc/images/sgu_slice_routed.png)
 
 The slice picture is the flow's own final routing picture of slice run 11, scaled down by
 `make slice-routed-picture`.
 
 **Status: not signed off.** The RTL is frozen at commit 4a7a9e3 (one change after the first freeze
 at 5676c83, for the reset crossings that the slice's sign-off found). The slice is routed to GDS with
-zero detailed-routing violations (slice run 11), and its recorded sign-off run ended SIGNOFF OPEN on
-hold (-29.0 ps at FF, 145 endpoints), clock-pin slew (89 ps against 60 on 2 pins), one port
-register's skew (58.6 ps against 47), 440 data pins over the slew limit, and rst_n's constraints,
-which the RTL fix turned into an asynchronous input's. Its crossings, routing, DRC and LVS checks now
-pass. The top (top run 11) is placed, clocked and globally routed on slice run 11's views; its
-detailed routing had not converged (7,683 violations after three iterations, at the north edge where
-the slices' read data leave), so its GDS, its sign-off run and the flat checks across both levels
-are still open. Every miss is listed in `signoff/pending` and below.
+zero detailed-routing violations (slice run 12), and its recorded sign-off run ended SIGNOFF OPEN, 24
+checks passed, on hold (-29.0 ps at FF, 145 endpoints), clock-pin slew (89 ps against 60 on 2 pins),
+one port register's skew (58.6 ps against 47) and 440 data pins over the slew limit. Its
+constraints, crossings, routing, DRC and LVS checks pass. The top (top run 12) is placed, clocked and
+globally routed on slice run 12's views, with a taller strip for the read-port buffers north of the
+slices (0 gcell edges over before the repair on the global routes, 42 after, against 59 and 455 on
+top run 11); its detailed routing is the open step, so its GDS, its sign-off run and the flat checks
+across both levels are still open. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.6 ps at SS, met at every corner in both modes; hold -29.0 ps at FF (145 of 10,564 endpoints), -11.2 at TT, -7.6 at SS | slice run 11, sign-off |
-| Main clock, slice, global routes after their repair | 943 ps, slack >= 0 | setup -26.6 ps, hold -14.0 ps (before the repair -50.0 / -80.1 ps) | slice run 11 |
-| Main clock, top, global routes after their repair | 943 ps, slack >= 0 | setup -105.3 ps, hold -29.1 ps (tree stage: -38.2 / -0.9 ps) | top run 11 |
+| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.6 ps at SS, met at every corner in both modes; hold -29.0 ps at FF (145 of 10,564 endpoints), -11.2 at TT, -7.6 at SS | slice run 12, sign-off (as run 11) |
+| Main clock, slice, global routes after their repair | 943 ps, slack >= 0 | setup -26.6 ps, hold -14.0 ps (before the repair -50.0 / -80.1 ps) | slice run 12 (as run 11) |
+| Main clock, top, global routes after their repair | 943 ps, slack >= 0 | setup -90.4 ps (desc_valid to a context clock gate; rst_n to rd3_rvalid -75.4 ps), hold -2.6 ps (tree stage: -30.7 / -12.4 ps) | top run 12 |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 | bench run workload |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, workload traffic |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check |
 | Slice utilization (cells and taps over core less macros) | 52% | 51.6% at the floorplan (73.8% counting macros) | slice run 4, outline unchanged since |
-| Channels between slices | <= 12 um | 11.93 and 3 x 11.66 um | top run 1 |
+| Channels between slices | <= 12 um | 11.72 and 3 x 11.66 um | top run 12 |
 | SLVT share | <= 35% of cells | slice 0.01%, top 8.4%, chip 1.4% as placed | `make slvt-share` on the placed databases |
-| Static IR drop, slice share | <= 0.4% | 0.388% | slice run 11, sign-off |
+| Static IR drop, slice share | <= 0.4% | 0.388% | slice run 12, sign-off |
 | Static IR drop, top share | <= 1.6% | 1.19% on VDD, 0.90% on VSS (estimate: placed cells, modelled bumps) | top run 1 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 997.0 ps and 272.2 ps at SS on the global routes (843.0 and 204.7 on top run 10) | top run 11 |
-| Routing, slice | no violations | detailed routing: 0 violations in 29 iterations; sign-off's routing, DRC and LVS checks pass | slice run 11 |
-| Routing, top | no violations | global routes 455 gcell edges over after their repair; detailed routing 7,683 violations after iteration 2, not converged | top run 11 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 996.7 ps and 272.8 ps at SS on the global routes (997.0 and 272.2 on top run 11) | top run 12 |
+| Routing, slice | no violations | detailed routing: 0 violations in 29 iterations; sign-off's routing, DRC and LVS checks pass | slice run 12 |
+| Routing, top | no violations | global routes 0 gcell edges over before their repair, 42 after (top run 11: 59 and 455, and detailed routing 7,683 violations after iteration 2, not converged); detailed routing of top run 12 not yet ended | top run 12 |
+| Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 727.596 x 116.972 um (85,107 um2) | slice run 12, top run 12 |
 | Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops, shift simulation passes on the final netlist (slice run 11); top 4 clk chains of 1,597 and one pclk chain of 58; the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 11; top run 10 |
-| Power, slice | -- | 58.3 mW at TT on the workload (45.0 mW of it in the banks' models) | slice run 11, sign-off |
+| Power, slice | -- | 58.3 mW at TT on the workload (45.0 mW of it in the banks' models) | slice run 12, sign-off |
 | Size | about 110,000 cells, 29 macros | 4 x 34,347 + 29,752 = 167,140 cells placed with taps, 29 macros | slice run 5, top run 7 |
 
-Slice run 11 and top run 11 were made from the commits that carry their records in `runs/`
-(`runs/slice-06-grt-repair.rst`, `runs/top-05-routing.rst`); the earlier figures are as stated in
-their records. Sign-off's own figures for each run are in `runs/signoff.csv`.
+Slice run 12 and top run 12 were made from the commits that carry their records in `runs/`
+(`runs/slice-07-reset-hold.rst`, `runs/top-06-north-strip.rst`); slice run 11's figures, which run 12
+repeats, are in `runs/slice-06-grt-repair.rst`, and the earlier figures are as stated in their
+records. Sign-off's own figures for each run are in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
@@ -68,13 +70,15 @@ Open, each listed in `signoff/pending`:
   binds); clock-pin slew (89 ps at TT against 60, 2 pins) and one port register's skew (58.6 ps
   against 47); 440 data pins over the slew limit at SS (the worst on a 38-load net in `u_prefix`
   that the repair's estimate passed), 3 hold buffers over their capacitance limit, and scan_out[0]
-  and scan_out[1] without a port buffer; rst_n's constraints (`constrained`: since the RTL fix its
-  only timed paths have hold cut, and the fix in the flow's constraints is left to the next run).
-  The ECO that inserts hold buffers after detailed routing failed in its rerouting, so the
-  committed ECO swaps thresholds only, and hold is repaired on the global routes instead.
-- Top: detailed routing (not converged: the congestion sits at the north edge above slices 2 and
-  3, where the read data leave through port buffers in the strip of six rows (1.62 um) above the slices), the ECO
-  on the slice's final views, GDS and the full sign-off run.
+  and scan_out[1] without a port buffer. The ECO that inserts hold buffers after detailed routing
+  failed in its rerouting, so the committed ECO swaps thresholds only, and hold is repaired on the
+  global routes instead.
+- Top: detailed routing of top run 12 (the strip north of the slices is now 26 rows high, 24 of
+  them for cells; review findings DR-32 to DR-36, of which DR-34, why top run 11's congestion sat
+  above slices 2 and 3 alone, is not found), the ECO on the slice's final views, GDS and the full
+  sign-off run; on the global routes, setup -90.4 ps (a context clock gate's enable from
+  desc_valid, through a hold buffer) and rst_n's corridor to slice 3 (-75.4 ps: the eight
+  repeaters take 453 ps against the slice's 350 ps budget).
 - Both levels: flat timing, the insertion delay and skew over both levels (997 ps and 272 ps on
   the top's global routes), the IR sum, the SLVT share on final databases, the scan shift
   simulation of the whole chip on routed netlists, and the run time of `make signoff`.
@@ -109,9 +113,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 
 `build/` holds every result and is rebuilt from committed files. The slice's sign-off functional mode reads
 the flow's functional SDC and `flow/sdc/sgu_slice_func_signoff.sdc`, which holds `scan_en` at 0; the
-flow leaves it free so that it also repairs the shift paths. The row
-`early/sgu_slice:constrained:port_hold` in `signoff/pending` keeps CI's early check of the slice
-open, not failed, on the rst_n finding above, until the flow's constraints are changed. The top's does not yet: there the
+flow leaves it free so that it also repairs the shift paths. The top's does not yet: there the
 shared SDC's false path from `scan_en` into the slices would then match no path, which sign-off's
 exceptions check fails.
 
