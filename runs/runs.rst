@@ -44,6 +44,7 @@ top 11     top      5_1 grt        -105.3      -4,774      -29.1   455 edges   -
 top 11     top      5_2 routed     --          --          --      --          7,683  DRT iteration 2, not converged          top-05-routing.rst
 top 12     top      4_1 tree       -30.7       --          -12.4   --          --     26 north rows, corridor kept            top-06-north-strip.rst
 top 12     top      5_1 grt        -90.4       -4,625      -2.6    42 edges    --     0 edges over before the repair          top-06-north-strip.rst
+top 12     top      5_2 routed     --          --          --      --          20.2k  DRT iteration 0 (20,203), stopped       top-06-north-strip.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================

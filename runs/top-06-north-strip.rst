@@ -85,5 +85,30 @@ Detailed routing
 
 Detailed routing at eight threads (``make top-route``) started from these global routes. Its first
 iteration ended with 20,203 violations after 52 min (top run 11: 22,658 after 33 min, 7,683 after
-its third iteration), so the taller strip did not by itself bring detailed routing within reach;
-the router's violation report, written from the fifth iteration on, will say where they lie.
+its third iteration), so the taller strip did not by itself bring detailed routing within reach.
+The second iteration stood at 16,507 after its first fifth (30 min), beside a continuous
+integration run, and was stopped there. A second copy of the same stage, from a copy of the global
+routes with ``DETAILED_ROUTE_END_ITERATION=1`` on the command line so that it would write a routed
+database with its violations for the later stages and sign-off, repeated the first iteration to the
+digit (57 min)::
+
+    [INFO DRT-0199]   Number of violations = 20203.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    290      0    279      0     81      0     32      0
+    EOL                  0    719      0    299      0    556      0     95      0      9      0     10
+    Metal Spacing        8    496      0   1210      0   1063      0    826      0    131      0     30
+    Recheck             11   1879      0   1425      0    362      0     60      0     10      0      0
+    Short                0   1632    100   1030     22    616     22    221     11    122      0     41
+    eolKeepOut           0   3675      0   1044      0    958      0    738      0     60      0     30
+    Total wire length = 307360 um.
+    Total wire length on LAYER M7 = 7696 um.
+
+Its progress lines show where the time goes: of the 57 min, 12.5 min went to the tenth from 50% to
+60% and 16 min to the tenth from 70% to 80%, while most tenths took one or two. The violations are
+spread over M2 to M5, mostly end-of-line keep-outs, shorts and spacing, which suggests a router
+crowded in a few regions rather than one layer short of tracks; where those regions lie is not yet
+known. M7, the only layer that crosses the slices (their
+abstract blocks M1 to M6), carries 7,696 um of the 307,360 um. Its second iteration had not ended when
+the session's runs stopped (16,507 violations after its first fifth, 26 min), so the top still has
+no routed database. The next step is the router's violation report (written from the fifth
+iteration, or by a stage stopped after its first), binned by place, before any further change.

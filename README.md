@@ -23,8 +23,8 @@ one port register's skew (58.6 ps against 47) and 440 data pins over the slew li
 constraints, crossings, routing, DRC and LVS checks pass. The top (top run 12) is placed, clocked and
 globally routed on slice run 12's views, with a taller strip for the read-port buffers north of the
 slices (0 gcell edges over before the repair on the global routes, 42 after, against 59 and 455 on
-top run 11); its detailed routing is the open step, so its GDS, its sign-off run and the flat checks
-across both levels are still open. Every miss is listed in `signoff/pending` and below.
+top run 11); its detailed routing is the open step (20,203 violations after the first iteration, as
+on top run 11), so its GDS, its sign-off run and the flat checks across both levels are still open. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ across both levels are still open. Every miss is listed in `signoff/pending` and
 | Static IR drop, top share | <= 1.6% | 1.19% on VDD, 0.90% on VSS (estimate: placed cells, modelled bumps) | top run 1 |
 | Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 996.7 ps and 272.8 ps at SS on the global routes (997.0 and 272.2 on top run 11) | top run 12 |
 | Routing, slice | no violations | detailed routing: 0 violations in 29 iterations; sign-off's routing, DRC and LVS checks pass | slice run 12 |
-| Routing, top | no violations | global routes 0 gcell edges over before their repair, 42 after (top run 11: 59 and 455, and detailed routing 7,683 violations after iteration 2, not converged); detailed routing of top run 12 not yet ended | top run 12 |
+| Routing, top | no violations | global routes 0 gcell edges over before their repair, 42 after (top run 11: 59 and 455, and detailed routing 7,683 violations after iteration 2, not converged); detailed routing of top run 12: 20,203 violations after its first iteration (M2 to M5), second not ended | top run 12 |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 727.596 x 116.972 um (85,107 um2) | slice run 12, top run 12 |
 | Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops, shift simulation passes on the final netlist (slice run 11); top 4 clk chains of 1,597 and one pclk chain of 58; the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 11; top run 10 |
 | Power, slice | -- | 58.3 mW at TT on the workload (45.0 mW of it in the banks' models) | slice run 12, sign-off |
