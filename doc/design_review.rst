@@ -317,3 +317,43 @@ it.
      - The specification's outline table carries the new die, and the change
        is recorded with its reason (DR-32).
      - specification, floorplan section
+   * - DR-37
+     - Widening the top region does not by itself clear the crowded corner
+       south-east of the reorder store. There, 638 scan flops of the
+       scoreboard's slot registers take 46.5% of a 25 x 20 um area and other
+       logic and clock buffers 33 to 39%; the 513 hold buffers (HB4xp67,
+       0.102 um2 each) add only 10.5 points. The placer packs such a cluster
+       to its density target whatever the outline, and with the macro block
+       centred only half of the added width lies east of the block.
+     - serious
+     - The chains keep each clock gate's flops together, which took the top's
+       hold buffers from 5,340 to 2,687 at the tree stage (top run 13). The
+       region is sized at 42% (100.278 um). Whether the corner routes is
+       judged on the first detailed-routing iteration, not assumed.
+     - top runs 13 and 14 (the record gives the density and the violations
+       by place)
+   * - DR-38
+     - Keeping a clock gate's flops together lengthens the scan wiring where
+       the gates interleave: about ten hops and a return jump of 20 to 30 um
+       for each of 64 slot gates, some 5,700 um more than the walk by place,
+       in the area that failed routing.
+     - moderate
+     - Not changed. The chains cross 67, 77, 23 and 31 gate boundaries (top
+       run 13's placement); the added scan wire is not yet measured.
+     - open
+   * - DR-39
+     - A top region 12.204 um wider cannot shift the slices by that much: the
+       slices stand on a 0.432 um grid, and 29 steps would make the channel
+       west of slice 0 wider than 12 um.
+     - minor
+     - The flow already places the slices on the grid: slice 0 at 111.888 um,
+       28 steps east, with an 11.610 um channel.
+     - top run 14's floorplan
+   * - DR-40
+     - The die grows again after the outline was derived at the RTL freeze:
+       739.692 x 116.972 um (86,523 um2), 6.0% over the freeze's 81,654 um2
+       and 13.8% longer than the plan's 650 um.
+     - minor
+     - The specification's outline table carries the new die with its
+       reason (DR-37).
+     - specification, floorplan section

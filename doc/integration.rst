@@ -1,8 +1,8 @@
 Integration
 ===========
 
-You integrate ``sgu_top`` as one hard block, 727.596 by 116.972 um (top run
-12's floorplan), with its four slices inside. It sits between the shader core's L1, which its west edge
+You integrate ``sgu_top`` as one hard block, 739.692 by 116.972 um (top run
+14's floorplan), with its four slices inside. It sits between the shader core's L1, which its west edge
 faces, and the tensor cores, which read it through the four ports on its north
 edge. This document lists what you must provide and what you may assume. The
 ports, their budgets and their behaviour are in the interface specification.

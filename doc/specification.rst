@@ -651,7 +651,7 @@ which is whole sites and whole tracks of M1 and M3 (0.036 um) and M5
 (0.048 um), and their south edges are raised to whole M6 tracks (0.064 um), so
 the pins of all four instances meet the top's tracks. The slice is the one
 placed by slice flow run 4. The die follows from it and from the top's own
-cells; the figures below are those of top run 12's floorplan.
+cells; the figures below are those of top run 14's floorplan.
 
 .. list-table:: Derived sizes
    :header-rows: 1
@@ -675,9 +675,10 @@ cells; the figures below are those of top run 12's floorplan.
      - 116.972 um
      - corridor, slice and north rows
    * - top region
-     - 88.074 um wide
-     - 3,750 um2 of cells at 50% and 2,154 um2 of macros with 30% for their
-       channels, over the die height (top run 12's floorplan)
+     - 100.278 um wide
+     - 3,750 um2 of cells at 42% and 2,154 um2 of macros with 30% for their
+       channels, over the die height (top run 14's floorplan); 42% rather
+       than 50% leaves room for the hold buffers (DR-37)
    * - slice pitch
      - 159.84 um
      - 370 x 0.432 um, the largest with a channel of at most 12 um
@@ -685,12 +686,12 @@ cells; the figures below are those of top run 12's floorplan.
      - 11.664 um
      - pitch less slice width
    * - slice s origin
-     - (99.792 + 159.84 s, 5.952) um
-     - slice 0 at 231 x 0.432 um, 11.718 um east of the top region
+     - (111.888 + 159.84 s, 5.952) um
+     - slice 0 at 259 x 0.432 um, 11.610 um east of the top region
    * - die
-     - 727.596 x 116.972 um
-     - slice 3's east edge at 727.488 um, rounded up to whole sites, plus one
-       site (top run 12's floorplan)
+     - 739.692 x 116.972 um
+     - slice 3's east edge at 739.584 um, rounded up to whole sites, plus one
+       site (top run 14's floorplan)
 
 Slice
 ~~~~~
@@ -1008,8 +1009,9 @@ same die).
        scan-inserted netlist, taps included, over the core less the banks
        (51.6% at the floorplan)
    * - top
-     - 727.596 x 116.972 um (85,107 um2)
+     - 739.692 x 116.972 um (86,523 um2)
      - the slice pitch of 159.84 um with 11.664 um channels, the 5.952 um
        corridor, the 7.02 um strip north of the slices and the top region, as
        derived under Floorplan; the strip grew from 1.62 um after the outline
-       was first derived at the freeze (DR-32, DR-36)
+       was first derived at the freeze, and the top region from 88.074 um
+       (DR-32, DR-36, DR-37, DR-40)

@@ -45,6 +45,12 @@ top 11     top      5_2 routed     --          --          --      --          7
 top 12     top      4_1 tree       -30.7       --          -12.4   --          --     26 north rows, corridor kept            top-06-north-strip.rst
 top 12     top      5_1 grt        -90.4       -4,625      -2.6    42 edges    --     0 edges over before the repair          top-06-north-strip.rst
 top 12     top      5_2 routed     --          --          --      --          20.2k  DRT iteration 0 (20,203), stopped       top-06-north-strip.rst
+top 12     top      5_2 routed     --          --          --      --          20.2k  router stopped after iteration 0 (cap)  top-07-first-signoff.rst
+top 12     top      5_4 ECO        +5.2        0           -8.6    --          20.2k  147 threshold swaps, wires kept         top-07-first-signoff.rst
+top 12     top      sign-off       -714.3      -616,200    -8.0    --          754    FAIL, 9 passed; scan_en, IR 8.89%       top-07-first-signoff.rst
+top 13     top      4_1 tree       -32.7       --          -11.7   --          --     chains by gate: 2,687 hold buffers      top-07-first-signoff.rst
+top 13     top      5_1 grt        -87.2       -2,679      -14.3   --          --     repaired on the global routes           top-07-first-signoff.rst
+top 13     top      5_2 routed     --          --          --      --          11.2k  stopped at half of iteration 0          top-07-first-signoff.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================

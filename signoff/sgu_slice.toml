@@ -2,10 +2,14 @@
 include = "signoff/sgu_slice.limits.toml"
 design = "designs/sgu_slice.json"
 
+# The build to judge; a trial build can be named with -D build=...
+[vars]
+build = "build/slice"
+
 [files]
-synth = "build/slice/results/asap7/sgu_slice/base/1_2_yosys.v"
-odb = "build/slice/results/asap7/sgu_slice/base/6_final.odb"
-gds = "build/slice/results/asap7/sgu_slice/base/6_final.gds"
+synth = "$build/results/asap7/sgu_slice/base/1_2_yosys.v"
+odb = "$build/results/asap7/sgu_slice/base/6_final.odb"
+gds = "$build/results/asap7/sgu_slice/base/6_final.gds"
 
 # Scratchpad banks, with the project's overwriting model
 [[macro]]

@@ -6,11 +6,12 @@ design = "designs/sgu_top.json"
 # take the implementation views (-D slice_views=build/top/abstract), which have the same abstract
 [vars]
 slice_views = "build/top/abstract-final"
+build = "build/top"
 
 [files]
-synth = "build/top/results/asap7/sgu_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/sgu_top/base/6_final.odb"
-gds = "build/top/results/asap7/sgu_top/base/6_final.gds"
+synth = "$build/results/asap7/sgu_top/base/1_2_yosys.v"
+odb = "$build/results/asap7/sgu_top/base/6_final.odb"
+gds = "$build/results/asap7/sgu_top/base/6_final.gds"
 
 # Reorder store and index buffer, with the project's models of the real ports
 [[macro]]
@@ -36,7 +37,7 @@ lib = { slow = "$slice_views/sgu_slice_ss.lib", typical = "$slice_views/sgu_slic
 # Modes
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/sgu_top_func.sdc"]
+sdc = ["flow/sdc/sgu_top_func.sdc", "flow/sdc/sgu_top_func_signoff.sdc"]
 
 [[mode]]
 name = "shift"
@@ -76,9 +77,55 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; functional mode holds scan_en low"
 
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_enable", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "the interface takes each access in its setup phase, so the enable phase is never sampled; the registers are at most seven bits wide, so write data above bit 6 is not stored"
+
+# Descriptor bits above its last field
+[[allow]]
+what = "unread_input"
+names = ["desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "the descriptor's fields end at bit 121 (the context table stores bits 121 to 0), so bits 127 to 122 carry no field"
+
 # Resets
+# The slices take the raw reset and synchronize it inside, which their own sign-off checks
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+modes = ["func"]
+reason = "each slice releases rst_n through its own reset synchronizer, and gates its read-port outputs with the raw reset; both are checked at the slice's level"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a reset synchronizer of its own domain"
+
+# APB access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.access_request", "u_registers.access_ack"]
+modes = ["func"]
+reason = "four-phase handshake: the request and its acknowledge each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_addr", "u_apb.access_write", "u_apb.access_wdata"]
+modes = ["func"]
+reason = "the access is held from before the request rises until its acknowledge is seen, and the registers take it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.access_rdata", "u_registers.access_error"]
+modes = ["func"]
+reason = "read data and error are held from before the acknowledge rises until the request falls, and the interface takes them only on the synchronized acknowledge"
+
+# Engine-alive flag for the APB side
+[[crossing]]
+scheme = "reset"
+from = ["u_main_reset_sync.sync_rst_n"]
+modes = ["func"]
+reason = "the main domain's synchronized reset reaches the APB side only through a reset synchronizer of pclk, whose output tells the interface that the engine is out of reset"

@@ -119,6 +119,17 @@ proc scan_stitch_domains {domain_chains} {
       }
       set walk [lsort -integer -index 1 [lsort -integer -index 2 $walk]]
 
+      # Keep each clock gate's flops together, gates in the order the walk first meets them
+      # Neighbours behind different gates see up to 130 ps of skew at the fast corner, so each such
+      # hop needs hold buffers (2,967 of them on top run 12, where the chains followed place alone).
+      set groups [dict create]
+      foreach step $walk {
+        set clock_net [[[lindex $step 0] findITerm CLK] getNet]
+        dict lappend groups [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}] $step
+      }
+      set walk [concat {*}[dict values $groups]]
+      puts "Scan: chain $chain on $domain crosses [expr {[dict size $groups] - 1}] clock gate boundaries"
+
       # Move a chain that would end on a synchronizer's first stage one flop on
       if {[scan_is_sync_first_stage [[lindex $walk end 0] getName]]} {
         set walk [linsert [lrange $walk 0 end-1] end-1 [lindex $walk end]]

@@ -71,13 +71,6 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$outside -max 2500 [get_ports {scan_out[4]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[4]}]
 
-# Scan enable is held low for the whole functional mode and changes only with the clocks
-# stopped. Inside the slices it fans out to every scan flop, which the shift mode times,
-# so its functional paths into the slices are left out. In the top it stays timed. The slice
-# pin ends these paths, so it is named with -to (with -through the pins count as unconstrained
-# endpoints); flat timing holds scan_en at 0 in this mode, as sign-off does.
-set_false_path -from [get_ports scan_en] -to [get_pins {u_slice*/scan_en}]
-
 # Clock domain crossings
 # The APB request and the main domain's acknowledge each pass a two-flop synchronizer,
 # and the address, write data and read data beside them are held stable for the whole

@@ -60,6 +60,33 @@ foreach macro $store {
     incr k
 }
 
+# Keep cells out of the two rows above the reorder store
+# The store's M5 straps end at its halo and the top's begin a row higher, so the VDD rail between
+# them has no via over the whole block. On top run 12 the clock buffers placed on it dropped 62 mV.
+# The rows are cut over the block rather than blocked, since the tap cells still go into blocked rows.
+set store_top [expr {$block_y + $row_pitch + $store_height}]
+set free_low [expr {round($store_top * $dbu)}]
+set free_high [expr {round(($store_top + $halo_y + 2 * $row_height) * $dbu)}]
+set cut_west [expr {round(($block_x - $halo_x) * $dbu)}]
+set cut_east [expr {round(($block_x + $block_width + $halo_x) * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $free_low || [$box yMin] >= $free_high} continue
+    if {[$box xMax] <= $cut_west || [$box xMin] >= $cut_east} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {max(0, ($cut_west - $row_x) / $step)}]
+    set east_x [expr {$row_x + (($cut_east - $row_x + $step - 1) / $step) * $step}]
+    set east_sites [expr {max(0, ([$box xMax] - $east_x) / $step)}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} { odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $step }
+    if {$east_sites > 0} { odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step }
+}
+puts [format "Rows above the reorder store cut from %.3f to %.3f um" [expr {$free_low / double($dbu)}] [expr {$free_high / double($dbu)}]]
+
 # Report the channels as placed
 set previous [expr {$top_width}]
 foreach slice $slices {
