@@ -12,19 +12,23 @@ instances of `sgu_slice` and 29 SRAM macros.
 
 ![Routed slice (slice run 11, which slice run 12 repeats): the five banks along the north edge, the station and pipeline column at the west](doc/images/sgu_slice_routed.png)
 
+![Routed top (top run 12, router stopped after its first iteration): the violations, drawn as white crosses, fill the top region at the west end](doc/images/sgu_top_routed.png)
+
 The slice picture is the flow's own final routing picture of slice run 11, scaled down by
-`make slice-routed-picture`.
+`make slice-routed-picture`; the top's is the flow's final routing picture of top run 12 routed for
+one iteration, scaled to 1,600 pixels and 64 colours in the same way.
 
 **Status: not signed off.** The RTL is frozen at commit 4a7a9e3 (one change after the first freeze
 at 5676c83, for the reset crossings that the slice's sign-off found). The slice is routed to GDS with
 zero detailed-routing violations (slice run 12), and its recorded sign-off run ended SIGNOFF OPEN, 24
 checks passed, on hold (-29.0 ps at FF, 145 endpoints), clock-pin slew (89 ps against 60 on 2 pins),
 one port register's skew (58.6 ps against 47) and 440 data pins over the slew limit. Its
-constraints, crossings, routing, DRC and LVS checks pass. The top (top run 12) is placed, clocked and
-globally routed on slice run 12's views, with a taller strip for the read-port buffers north of the
-slices (0 gcell edges over before the repair on the global routes, 42 after, against 59 and 455 on
-top run 11); its detailed routing is the open step (20,203 violations after the first iteration, as
-on top run 11), so its GDS, its sign-off run and the flat checks across both levels are still open. Every miss is listed in `signoff/pending` and below.
+constraints, crossings, routing, DRC and LVS checks pass. The top does not route clean: its detailed
+routing leaves about 20,000 violations after the first iteration, nearly all of them inside the top
+region, and later iterations take over an hour each without converging, so the flow stops the
+router after its first iteration and hands the rest to sign-off. On that database the top has been
+through its ECO, its GDS and a full sign-off run (top run 12, `runs/top-07-first-signoff.rst`), and
+the flat checks across both levels have run. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -32,20 +36,21 @@ on top run 11), so its GDS, its sign-off run and the flat checks across both lev
 |---|---|---|---|
 | Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.6 ps at SS, met at every corner in both modes; hold -29.0 ps at FF (145 of 10,564 endpoints), -11.2 at TT, -7.6 at SS | slice run 12, sign-off (as run 11) |
 | Main clock, slice, global routes after their repair | 943 ps, slack >= 0 | setup -26.6 ps, hold -14.0 ps (before the repair -50.0 / -80.1 ps) | slice run 12 (as run 11) |
-| Main clock, top, global routes after their repair | 943 ps, slack >= 0 | setup -90.4 ps (desc_valid to a context clock gate; rst_n to rd3_rvalid -75.4 ps), hold -2.6 ps (tree stage: -30.7 / -12.4 ps) | top run 12 |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup met at every corner in both modes (scan_en held at 0 in the functional mode); hold -8.0 ps at FF (9 endpoints), -0.3 ps at TT; before the ECO setup -73.6 ps | top run 12 routed for one iteration, sign-off |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 | bench run workload |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, workload traffic |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check |
 | Slice utilization (cells and taps over core less macros) | 52% | 51.6% at the floorplan (73.8% counting macros) | slice run 4, outline unchanged since |
-| Channels between slices | <= 12 um | 11.72 and 3 x 11.66 um | top run 12 |
-| SLVT share | <= 35% of cells | slice 0.01%, top 8.4%, chip 1.4% as placed | `make slvt-share` on the placed databases |
+| Channels between slices | <= 12 um | 11.61 and 3 x 11.66 um | top run 14 |
+| SLVT share | <= 35% of cells | slice 0.30%, top 11.34%, chip 2.21% on the final databases | `make slvt-share`, slice run 12 and top run 12 routed |
 | Static IR drop, slice share | <= 0.4% | 0.388% | slice run 12, sign-off |
-| Static IR drop, top share | <= 1.6% | 1.19% on VDD, 0.90% on VSS (estimate: placed cells, modelled bumps) | top run 1 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 996.7 ps and 272.8 ps at SS on the global routes (997.0 and 272.2 on top run 11) | top run 12 |
+| Static IR drop, top share | <= 1.6% | 8.89% on VDD, on a rail above the reorder store that had no via (rows cut in top run 14), 0.79% on VSS | top run 12 routed, sign-off |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -22.0 ps on 35 slice scan inputs (timed at half a period in the functional mode); hold -29.0 ps at FF, the slices' own misses | `make flat`, slice run 12 and top run 12 routed |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 868.6 ps and 235.1 ps at SS, flat, on extracted wires | `make flat`, slice run 12 and top run 12 routed |
 | Routing, slice | no violations | detailed routing: 0 violations in 29 iterations; sign-off's routing, DRC and LVS checks pass | slice run 12 |
-| Routing, top | no violations | global routes 0 gcell edges over before their repair, 42 after (top run 11: 59 and 455, and detailed routing 7,683 violations after iteration 2, not converged); detailed routing of top run 12: 20,203 violations after its first iteration (M2 to M5), second not ended | top run 12 |
-| Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 727.596 x 116.972 um (85,107 um2) | slice run 12, top run 12 |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops, shift simulation passes on the final netlist (slice run 11); top 4 clk chains of 1,597 and one pclk chain of 58; the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 11; top run 10 |
+| Routing, top | no violations | the router stops after its first iteration: 20,203 violations (top run 12), 18,500 of them inside the top region; 754 shorts at sign-off's LVS | top run 12 routed |
+| Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) with the top region at 42% (727.596 x 116.972 um on top run 12) | slice run 12, top run 14's floorplan |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58, each clock gate's flops together; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 11; top runs 12 and 13 |
 | Power, slice | -- | 58.3 mW at TT on the workload (45.0 mW of it in the banks' models) | slice run 12, sign-off |
 | Size | about 110,000 cells, 29 macros | 4 x 34,347 + 29,752 = 167,140 cells placed with taps, 29 macros | slice run 5, top run 7 |
 
@@ -61,8 +66,9 @@ RTL of both levels, the top-level testbench with its reference model (all twelve
 slice's own testbench (four runs), sign-off's mutant and coverage bars at both levels, the
 constraints of both modes at both levels, full scan at both levels with its chain checks, the
 slice's detailed routing (zero violations), its GDS, its IR drop, and its sign-off crossings,
-routing, DRC and LVS checks, the scan shift simulation on the slice's final netlist, and the
-four-state reset simulation (passes).
+routing, DRC and LVS checks, the scan shift simulation of the whole chip on the routed netlists,
+the SLVT share, and the four-state reset simulation (passes). The top's constraints, crossings,
+structure, equivalence, gate-level simulation and power checks pass on its routed database.
 
 Open, each listed in `signoff/pending`:
 
@@ -73,15 +79,18 @@ Open, each listed in `signoff/pending`:
   and scan_out[1] without a port buffer. The ECO that inserts hold buffers after detailed routing
   failed in its rerouting, so the committed ECO swaps thresholds only, and hold is repaired on the
   global routes instead.
-- Top: detailed routing of top run 12 (the strip north of the slices is now 26 rows high, 24 of
-  them for cells; review findings DR-32 to DR-36, of which DR-34, why top run 11's congestion sat
-  above slices 2 and 3 alone, is not found), the ECO on the slice's final views, GDS and the full
-  sign-off run; on the global routes, setup -90.4 ps (a context clock gate's enable from
-  desc_valid, through a hold buffer) and rst_n's corridor to slice 3 (-75.4 ps: the eight
-  repeaters take 453 ps against the slice's 350 ps budget).
-- Both levels: flat timing, the insertion delay and skew over both levels (997 ps and 272 ps on
-  the top's global routes), the IR sum, the SLVT share on final databases, the scan shift
-  simulation of the whole chip on routed netlists, and the run time of `make signoff`.
+- Top: detailed routing. The router leaves about 20,000 violations after its first iteration,
+  nearly all inside the top region, on run 12 and on run 14 alike; keeping each clock gate's flops
+  together on the chains halved the hold buffers (5,340 to 2,687), and the top region is now sized
+  at 42%, but neither cleared the violations (DR-37, DR-38). On top run 12 routed for one
+  iteration, sign-off adds hold (-8.0 ps at FF), port register skew (71.6 ps against 47), 104
+  pins over the slew limit, the IR drop on the rail above the reorder store (8.89%, rows cut from
+  run 14 on), presetn's budget, which the SDC counts from the clock's edge, and the 754 shorts
+  and DRC errors that the router left.
+- Both levels: flat timing (func SS setup -22.0 ps on slice scan inputs, hold -29.0 ps at FF),
+  insertion delay and skew over both levels (868.6 ps and 235.1 ps at SS against 600 and 100), the
+  IR sum (9.28% with the top's 8.89%), and the run time of `make signoff`, which has not been run
+  from a clean checkout.
 - Size is about 52% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
   unit. The locked `cells` limits (48,000 for the slice and 28,000 for the top) are twice the
   specification's estimates of 24,000 and 14,000 and are left as locked.
