@@ -13,12 +13,16 @@ SLICE_SYNTH_DONT_USE := $(SLICE_DONT_USE) *_ASAP7_75t_SL
 # The slice RTL, package first; a frozen copy can be named on the command line
 SLICE_RTL ?= $(wildcard rtl/slice/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/slice/*.sv))
 
+# Threads, pinned so that runs repeat exactly; a trial beside another run may set fewer
+SLICE_THREADS      ?= 6
+SLICE_LATE_THREADS ?= 8
+
 SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
   PROJECT_ROOT=$(CURDIR) \
   SLICE_RTL='$(abspath $(SLICE_RTL))' \
   WORK_HOME=$(CURDIR)/$(SLICE_BUILD) \
-  NUM_CORES=6 \
+  NUM_CORES=$(SLICE_THREADS) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
 # Stage inputs
@@ -99,7 +103,7 @@ SLICE_XP_CELLS := A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221x
   OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 \
   OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
 SLICE_LATE_DONT_USE := *x1p*_ASAP7* DFFHQx4_ASAP7* $(addsuffix _ASAP7*,$(SLICE_XP_CELLS))
-SLICE_LATE_ORFS = $(SLICE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/late.mk NUM_CORES=8 \
+SLICE_LATE_ORFS = $(SLICE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/late.mk NUM_CORES=$(SLICE_LATE_THREADS) \
   DONT_USE_CELLS='$(SLICE_LATE_DONT_USE)'
 SLICE_ROUTE_ORFS = $(SLICE_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/route.mk
 SLICE_CTS_INPUTS = flow/slice/late.mk flow/slice/cts_pre.tcl flow/slice/cts_post.tcl \
@@ -107,19 +111,35 @@ SLICE_CTS_INPUTS = flow/slice/late.mk flow/slice/cts_pre.tcl flow/slice/cts_post
 SLICE_ROUTE_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/slice/global_route_pre.tcl \
   flow/slice/global_route_post.tcl flow/common/global_route_repair.tcl
 SLICE_ECO_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/common/eco_timing.tcl flow/common/eco_common.tcl \
-  flow/common/eco_apply.tcl flow/sdc/sgu_slice_func.sdc
+  flow/common/eco_apply.tcl flow/sdc/sgu_slice_func.sdc $(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_INPUTS))
 SLICE_FINAL_INPUTS = flow/slice/late.mk flow/slice/route.mk
 SLICE_CTS_SETTINGS = $(SLICE_LATE_DONT_USE)
 SLICE_ROUTE_SETTINGS = $(SLICE_LATE_DONT_USE)
-SLICE_ECO_SETTINGS = $(SLICE_LATE_DONT_USE) $(SLICE_ECO_ARGS)
+SLICE_ECO_SETTINGS = $(strip $(SLICE_LATE_DONT_USE) $(SLICE_ECO_ARGS) $(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_ARGS)))
 SLICE_FINAL_SETTINGS = $(SLICE_LATE_DONT_USE)
 
-# The ECO leaves scan_en's setup to the shift mode as the tree stage does, and swaps thresholds only
+# The ECO leaves scan_en's setup to the shift mode as the tree stage does, and swaps thresholds first
 # (ECO_MODE=vt), which keeps placement and wires. The full mode, with hold buffers and rerouting,
 # failed on slice run 10: its detailed routing of the repaired database began with 1,577,869
-# violations and stopped on a connectivity check (signal 11), so hold is left to a later fix.
+# violations and stopped on a connectivity check (signal 11).
 SLICE_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_slice_func.sdc ECO_LAYER_ADJUSTMENT='M2-M6 0.10' \
   ECO_SETUP_FREE_FROM=scan_en ECO_MODE=vt
+
+# The hold ECO then repairs slew, capacitance and hold on the swapped database at all three corners
+# and reroutes only the nets that it touches. Its hold margin of 10 ps covers the 4 to 6 ps by which
+# hold inside the block reads worse in flat timing, and the change of the rerouted wires.
+# It runs in four sessions: extraction, repair, detailed routing, report. extract_parasitics rewrites
+# the wires of every routed net, and a detailed routing that starts from such wires stood at about
+# 670,000 violations at 30% of its first iteration, whether it ran in the extracting session or read
+# a database written there. Only the first and last sessions extract, and neither writes a database.
+# It runs only with SLICE_ECO_HOLD=1.
+SLICE_ECO_HOLD ?= 0
+SLICE_ECO_HOLD_ON = $(filter 1,$(SLICE_ECO_HOLD))
+SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+  ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFERED_PORTS='scan_out[*]'
+SLICE_ECO_HOLD_INPUTS = flow/slice/eco_hold_common.tcl flow/slice/eco_hold_extract.tcl \
+  flow/slice/eco_hold.tcl flow/slice/eco_hold_route.tcl flow/slice/eco_hold_report.tcl
+SLICE_ECO_HOLD_RUN = $(SLICE_ROUTE_ORFS) $(SLICE_ECO_ARGS) $(SLICE_ECO_HOLD_ARGS) run
 
 .PHONY: slice-cts slice-route slice-eco slice-final
 slice-cts: $(SLICE_BUILD)/cts.done
@@ -137,8 +157,9 @@ $(SLICE_BUILD)/route.done: $(SLICE_BUILD)/cts.done $(SLICE_BUILD)/route.sha256
 	$(SLICE_ROUTE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Timing ECO on the routed database: repair on extracted wires, reroute the touched nets, fill again.
-# It reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run again from the routed database.
+# Timing ECO on the routed database: threshold swaps, then (SLICE_ECO_HOLD=1) hold and electrical
+# repair with the touched nets rerouted. It reads 5_3_fillcell.odb and writes 5_route.odb, so that it
+# can run again from the routed database; the hold stage keeps the swapped one as 5_5_eco_swapped.odb.
 slice-eco: $(SLICE_BUILD)/eco.done
 $(SLICE_BUILD)/eco.done: $(SLICE_BUILD)/route.done $(SLICE_BUILD)/eco.sha256
 	rm -f $(SLICE_BUILD)/final.done
@@ -147,6 +168,16 @@ $(SLICE_BUILD)/eco.done: $(SLICE_BUILD)/route.done $(SLICE_BUILD)/eco.sha256
 	  RUN_LOG_NAME_STEM=5_4_eco
 	$(SLICE_ROUTE_ORFS) $(SLICE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(if $(SLICE_ECO_HOLD_ON),cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_5_eco_swapped.odb)
+	$(if $(SLICE_ECO_HOLD_ON),cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/5_5_eco_swapped.sdc)
+	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/slice/eco_hold_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_6_eco_hold_extract)
+	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/slice/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_6_eco_hold)
+	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/slice/eco_hold_route.tcl \
+	  RUN_LOG_NAME_STEM=5_7_eco_hold_route)
+	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/slice/eco_hold_report.tcl \
+	  RUN_LOG_NAME_STEM=5_8_eco_hold_report)
 	touch $@
 
 # Metal fill, final report, netlist and GDS

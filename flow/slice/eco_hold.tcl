@@ -1,0 +1,218 @@
+# Slice hold and electrical ECO
+
+source $::env(PROJECT_ROOT)/flow/slice/eco_hold_common.tcl
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_eco_swapped.odb 5_5_eco_swapped.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set delay_cell $::env(ECO_DELAY_CELL)
+set port_buffer_cell $::env(ECO_PORT_BUFFER_CELL)
+
+# Record every instance's place and cell, and every net's pins
+proc eco_hold_snapshot {} {
+  set instances [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set instances [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $instances $nets]
+}
+
+proc eco_hold_wired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr count }
+  }
+  return $count
+}
+
+# Read the constraints on the extracted wires
+# The SPEF comes from the extraction session (eco_hold_extract.tcl), because extracting here would
+# rewrite the wires that this session writes out. The placement estimate is the resizer's source for
+# the nets that it changes; every other net keeps its extracted parasitics. The SPEF is read again
+# after the constraints, since the timer keeps each net's reduced model from the first arrival that
+# a constraint asks for.
+set spef $::env(RESULTS_DIR)/5_6_eco_hold_before.spef
+if {![file readable $spef]} {
+  error "ECO hold: $spef is missing"
+}
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+# The functional mode keeps scan_en free only so that its shift paths get hold repair; it
+# switches only in shift mode, whose own constraints time it
+set_false_path -setup -from [get_ports $::env(ECO_SETUP_FREE_FROM)]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+eco_hold_report before
+
+# Take the fillers out and start the incremental global route
+remove_fillers
+lassign [eco_hold_snapshot] instances_before nets_before
+set wired_before [eco_hold_wired_nets]
+set_global_routing_layer_adjustment {*}$::env(ECO_LAYER_ADJUSTMENT)
+global_route -start_incremental -allow_congestion
+
+# Repair slew, capacitance and fanout on the extracted wires
+repair_design -verbose
+puts "ECO hold: [expr {[llength [$block getInsts]] - [dict size $instances_before]}] cells added by repair_design"
+
+# Buffer the scan outputs that logic drives straight
+# Sign-off wants a buffer at each output that switches; the flow placed none on the chains' ends.
+# Only the port goes behind the buffer, so the driver's functional loads keep their timing. The
+# buffer goes beside its driver, since the banks fill the strip under the north edge.
+set port_buffers 0
+foreach port [get_ports $::env(ECO_BUFFERED_PORTS)] {
+  set name [get_full_name $port]
+  set net [[$block findBTerm $name] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} {
+    error "ECO hold: $name has no driver"
+  }
+  if {[string match BUF* [[$driver getMaster] getName]]} continue
+  set location [$driver getLocation]
+  insert_buffer -buffer_cell $port_buffer_cell -load_pins $port \
+    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+    -buffer_name eco_port_buffer_[incr port_buffers] -net_name eco_port_net
+  set port_net [[$block findBTerm $name] getNet]
+  if {[llength [$port_net getITerms]] != 1} {
+    error "ECO hold: the buffer on $name drives [llength [$port_net getITerms]] cell pins"
+  }
+  puts "ECO hold: port buffer on $name, driven by [$driver getName] ([[$driver getMaster] getName]),\
+    [expr {[llength [$net getITerms]] - 2}] functional loads left on the driver"
+}
+
+# Repair hold at every corner, keeping setup within its margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent 5 -verbose
+
+# Mend what the repair left with a delay cell on the short path's last pin whose setup has room
+# The repair stops at an endpoint whose own setup binds (RSZ-0064), while a pin further back on the
+# short path can often take the delay. The setup room asked for is three times the hold deficit,
+# since the cell is slower at the slow corner than at the fast one.
+set delay_cells 0
+set mended [dict create]
+set leftovers [find_timing_paths -path_delay min -slack_max [expr {$hold_margin * 1e-12}] \
+  -group_path_count 1000 -endpoint_path_count 1]
+foreach path $leftovers {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {[dict exists $mended $endpoint]} continue
+  dict set mended $endpoint 1
+  set hold_slack [$path slack]
+  set deficit [expr {$hold_margin * 1e-12 - $hold_slack}]
+  set chosen ""
+  foreach point [lrange [lreverse [get_property $path points]] 0 end-1] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input"} continue
+    set setup_path [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+    set setup_slack [expr {[llength $setup_path] ? [[lindex $setup_path 0] slack] : 1.0}]
+    if {$setup_slack > $setup_margin * 1e-12 + 3 * $deficit} {
+      set chosen [get_full_name $pin]
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    puts "ECO hold: no place for a delay cell before $endpoint, hold slack [sta::format_time $hold_slack 2] ps"
+    continue
+  }
+  set location [[$block findITerm $chosen] getAvgXY]
+  insert_buffer -buffer_cell $delay_cell -load_pins $chosen \
+    -location [list [expr {[lindex $location 1] / 1000.0}] [expr {[lindex $location 2] / 1000.0}]] \
+    -buffer_name eco_delay_[incr delay_cells] -net_name eco_delay_net
+  puts "ECO hold: delay cell before $chosen for $endpoint, hold slack [sta::format_time $hold_slack 2] ps,\
+    setup slack there [sta::format_time $setup_slack 2] ps"
+}
+puts "ECO hold: $delay_cells delay cells for leftover endpoints"
+eco_hold_report repaired
+
+# Legalize only the new and resized cells: lock every cell that kept its place and cell
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $instances_before $name]} continue
+  if {[list {*}[$inst getLocation] [[$inst getMaster] getName]] ne [dict get $instances_before $name]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the nets whose pins changed or whose cells moved or changed, and take their wires off
+lassign [eco_hold_snapshot] instances_after nets_after
+set changed_instances {}
+dict for {name state} $instances_after {
+  if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state} {
+    lappend changed_instances $name
+  }
+}
+set touched [dict create]
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name $changed_instances {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO hold: [llength $changed_instances] cells new, moved or resized; [dict size $touched] nets touched,\
+  $destroyed wires taken off here; nets with wires $wired_before before, [eco_hold_wired_nets] now"
+
+# Route the touched nets globally
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
+}
+if {[llength $unguided] > 0} {
+  error "ECO hold: [llength $unguided] unrouted nets have no guides: [lrange $unguided 0 9]"
+}
+puts "ECO hold: every unrouted net has guides"
+
+# Write the restart point for the routing session
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco_hold_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_hold_placed.sdc
