@@ -31,6 +31,7 @@ slice 11   slice    5_4 ECO        +5.6        0           -29.0   --          0
 slice 11   slice    sign-off       +5.6        0           -29.0   --          0      OPEN, 23 passed; 58.3 mW                slice-06-grt-repair.rst
 slice 12   slice    5_2 routed     -74.7       -1,994      -29.0   --          0      as run 11, rst_n's ports hold-timed     slice-07-reset-hold.rst
 slice 12   slice    sign-off       +5.6        0           -29.0   --          0      OPEN, 24 passed (constrained passes)    slice-07-reset-hold.rst
+slice 12   slice    hold ECO       +5.6        0           +10.0   --          1      trial: 217 hold buffers, one left       slice-08-hold-eco.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst
@@ -51,6 +52,11 @@ top 12     top      sign-off       -714.3      -616,200    -8.0    --          7
 top 13     top      4_1 tree       -32.7       --          -11.7   --          --     chains by gate: 2,687 hold buffers      top-07-first-signoff.rst
 top 13     top      5_1 grt        -87.2       -2,679      -14.3   --          --     repaired on the global routes           top-07-first-signoff.rst
 top 13     top      5_2 routed     --          --          --      --          11.2k  stopped at half of iteration 0          top-07-first-signoff.rst
+top 14     top      4_1 tree       -21.3       --          -0.5    --          --     region at 42%, 2,555 hold buffers       top-07-first-signoff.rst
+top 14     top      5_1 grt        -136.9      -17,283     -37.7   --          --     rst_n corridor -120.6 ps                top-07-first-signoff.rst
+top 14     top      5_2 routed     --          --          --      --          20.5k  router stopped after iteration 0 (cap)  top-07-first-signoff.rst
+top 14     top      5_4 ECO        -25.5       -46         -85.1   --          20.5k  323 threshold swaps, wires kept         top-07-first-signoff.rst
+top 14     top      sign-off       -25.5       -46         -85.1   --          743    checks run alone; IR 1.03%              top-07-first-signoff.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================

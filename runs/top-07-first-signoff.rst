@@ -160,3 +160,80 @@ and 31 gate boundaries. With every other setting as run 12:
 The first routing iteration was no better: 6,191 violations at a fifth and 11,180 at half, against
 5,174 and 9,408 on run 12, and it was stopped there. The placed density of run 13 still reaches 90
 to 93% along the west edge, where the input-port hold buffers and the system ports' logic sit.
+
+Run 14: a wider top region and the rows above the store cut
+-----------------------------------------------------------
+
+Run 14 is the committed flow from synthesis: the chains of run 13, the top region sized at 42%
+(100.278 um, die 739.692 x 116.972 um, slice 0 at 111.888 um with an 11.610 um channel), the two
+rows above the reorder store cut over the block, the functional SDC without the false path into
+the slices (now set by the floorplan hook), and the router stopped after its first iteration. A
+first attempt put a placement blockage over those rows instead; tap cells still went into them and
+the placement check stopped the run (``DPL-0004``, three taps in rows 289 and 290).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - run 13
+     - run 14
+   * - hold buffers after the tree stage
+     - 2,687
+     - 2,555
+   * - tree stage: setup, hold
+     - -32.70, -11.74 ps
+     - -21.25, -0.45 ps
+   * - global routes after repair: setup, hold
+     - -87.15, -14.32 ps
+     - -136.90, -37.71 ps
+   * - first routing iteration
+     - 11,180 at half, stopped
+     - 20,541 (63.7 min)
+
+Setup on the global routes is led by ``rst_n`` to ``rd3_rvalid`` (-120.6 ps): the corridor is
+longer by the wider region, and slice 3's pin is reached at 497.7 ps. Hold before the repair was
+-73.3 ps at FF, from an address generator's register (clock at 529.6 ps) to a slot register
+(722.2 ps): the top's own tree spreads its registers' arrivals by some 190 ps at FF.
+
+The router's violations stay in the top region (18,677 of 20,541 left of x = 100.3 um, 1,484 in
+the channel to slice 0, 380 elsewhere). The worst bins lie above the corridor south-east of the
+reorder store (x 70 to 90 um, y 10 to 20 um), with 600 to 1,500 violations per 5 x 10 um bin at a
+cell utilization of 78 to 87%. Only 58 hold buffers stand in the 40 x 20 um corner now; it holds
+805 scan flops of the slot registers, 414 OA33 and OA22 gates and 171 clock buffers. So the
+cluster, not the hold buffers, sets the crowding, which is what DR-37 predicted; a density cap on
+that corner (a partial placement blockage or cell padding for the slot registers) and a better
+balanced tree inside the top are the next candidates, judged on the first routing iteration.
+
+The ECO's threshold swaps took setup from -153.57 to -25.54 ps on the extracted wires and left
+hold at -85.06 ps (it swaps for setup alone). Sign-off's timing, electrical, IR, routing and LVS
+checks were then run alone on run 14 (``--only slack,ir,clocks,electrical,lvs,routing``), not the
+whole command, since a full top run takes about 90 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - run 12, routed for one iteration
+     - run 14
+   * - setup, SS
+     - met
+     - -25.5 ps (4 endpoints)
+   * - hold, FF
+     - -8.0 ps (9 endpoints)
+     - -85.1 ps (755 endpoints)
+   * - slew, SS
+     - 104 pins over
+     - 227 pins over
+   * - IR drop, VDD
+     - 8.89%
+     - 1.03% (passes; VSS 0.83%)
+   * - LVS shorts
+     - 754
+     - 743
+
+The cut rows removed the IR drop. Hold got worse with the wider region and the tree that goes with
+it, and the ECO does not repair hold; the slice's four-session ECO (``SLICE_ECO_HOLD=1``) is the
+model for a top hold ECO. The whole sign-off command was not run on run 14, so its DRC, the flat
+checks and the record are still those of run 12.

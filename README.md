@@ -36,7 +36,7 @@ the flat checks across both levels have run. Every miss is listed in `signoff/pe
 |---|---|---|---|
 | Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.6 ps at SS, met at every corner in both modes; hold -29.0 ps at FF (145 of 10,564 endpoints), -11.2 at TT, -7.6 at SS | slice run 12, sign-off (as run 11) |
 | Main clock, slice, global routes after their repair | 943 ps, slack >= 0 | setup -26.6 ps, hold -14.0 ps (before the repair -50.0 / -80.1 ps) | slice run 12 (as run 11) |
-| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup met at every corner in both modes (scan_en held at 0 in the functional mode); hold -8.0 ps at FF (9 endpoints), -0.3 ps at TT; before the ECO setup -73.6 ps | top run 12 routed for one iteration, sign-off |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | top run 14: setup -25.5 ps at SS (4 endpoints), hold -85.1 ps at FF (755 endpoints); top run 12: setup met, hold -8.0 ps at FF | top runs 12 and 14, routed for one iteration |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 | bench run workload |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, workload traffic |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check |
@@ -44,7 +44,7 @@ the flat checks across both levels have run. Every miss is listed in `signoff/pe
 | Channels between slices | <= 12 um | 11.61 and 3 x 11.66 um | top run 14 |
 | SLVT share | <= 35% of cells | slice 0.30%, top 11.34%, chip 2.21% on the final databases | `make slvt-share`, slice run 12 and top run 12 routed |
 | Static IR drop, slice share | <= 0.4% | 0.388% | slice run 12, sign-off |
-| Static IR drop, top share | <= 1.6% | 8.89% on VDD, on a rail above the reorder store that had no via (rows cut in top run 14), 0.79% on VSS | top run 12 routed, sign-off |
+| Static IR drop, top share | <= 1.6% | 1.03% on VDD, 0.83% on VSS (top run 14, rows above the reorder store cut); 8.89% on top run 12, whose rail above the store had no via | top run 14, sign-off's IR check |
 | Flat timing, both levels, extracted | slack >= 0 | func SS setup -22.0 ps on 35 slice scan inputs (timed at half a period in the functional mode); hold -29.0 ps at FF, the slices' own misses | `make flat`, slice run 12 and top run 12 routed |
 | Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 868.6 ps and 235.1 ps at SS, flat, on extracted wires | `make flat`, slice run 12 and top run 12 routed |
 | Routing, slice | no violations | detailed routing: 0 violations in 29 iterations; sign-off's routing, DRC and LVS checks pass | slice run 12 |
@@ -76,17 +76,19 @@ Open, each listed in `signoff/pending`:
   binds); clock-pin slew (89 ps at TT against 60, 2 pins) and one port register's skew (58.6 ps
   against 47); 440 data pins over the slew limit at SS (the worst on a 38-load net in `u_prefix`
   that the repair's estimate passed), 3 hold buffers over their capacitance limit, and scan_out[0]
-  and scan_out[1] without a port buffer. The ECO that inserts hold buffers after detailed routing
-  failed in its rerouting, so the committed ECO swaps thresholds only, and hold is repaired on the
-  global routes instead.
+  and scan_out[1] without a port buffer. A hold ECO on the routed database now runs in four
+  sessions, since extraction rewrites the router's wires (`SLICE_ECO_HOLD=1`,
+  `runs/slice-08-hold-eco.rst`); on a trial it met hold with 10 ps to spare at every corner before
+  routing, and its routing held at one violation, so it stays off in the committed flow.
 - Top: detailed routing. The router leaves about 20,000 violations after its first iteration,
   nearly all inside the top region, on run 12 and on run 14 alike; keeping each clock gate's flops
   together on the chains halved the hold buffers (5,340 to 2,687), and the top region is now sized
   at 42%, but neither cleared the violations (DR-37, DR-38). On top run 12 routed for one
   iteration, sign-off adds hold (-8.0 ps at FF), port register skew (71.6 ps against 47), 104
-  pins over the slew limit, the IR drop on the rail above the reorder store (8.89%, rows cut from
-  run 14 on), presetn's budget, which the SDC counts from the clock's edge, and the 754 shorts
-  and DRC errors that the router left.
+  pins over the slew limit, presetn's budget, which the SDC counts from the clock's edge, and the
+  754 shorts and DRC errors that the router left. On top run 14 (the committed flow) the IR drop
+  passes (1.03%), but hold is -85.1 ps at FF: the top's own tree spreads its registers by about
+  190 ps, and the top's ECO swaps thresholds for setup only.
 - Both levels: flat timing (func SS setup -22.0 ps on slice scan inputs, hold -29.0 ps at FF),
   insertion delay and skew over both levels (868.6 ps and 235.1 ps at SS against 600 and 100), the
   IR sum (9.28% with the top's 8.89%), and the run time of `make signoff`, which has not been run
