@@ -233,8 +233,12 @@ top-route: $(TOP_RESULTS)/5_3_fillcell.odb
 # stage does. The top's ECO repairs setup by threshold swaps alone (ECO_MODE=vt), which leave
 # placement and wires as they are: a full ECO reroutes every net, since the detailed router has no
 # incremental mode (an hour and a half on the slice), and so it also leaves hold unrepaired.
+# TOP_ECO_HOLD_GUARD=1 swaps back every swapped cell on a path that misses hold. On top run 14 it
+# undid 58 of the 323 swaps: hold went from -85.1 to -34.2 ps at FF and setup from -25.5 to -124.9
+# ps at SS (runs/top-08-recorded-signoff.rst), so it stays off.
+TOP_ECO_HOLD_GUARD ?= 0
 TOP_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_top_func.sdc ECO_LAYER_ADJUSTMENT='M2-M7 0.10' \
-	ECO_SETUP_FREE_FROM=scan_en ECO_MODE=vt
+	ECO_SETUP_FREE_FROM=scan_en ECO_MODE=vt$(if $(filter 1,$(TOP_ECO_HOLD_GUARD)), ECO_HOLD_GUARD=1)
 
 TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) SLICE_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_ss.lib
 

@@ -57,6 +57,9 @@ top 14     top      5_1 grt        -136.9      -17,283     -37.7   --          -
 top 14     top      5_2 routed     --          --          --      --          20.5k  router stopped after iteration 0 (cap)  top-07-first-signoff.rst
 top 14     top      5_4 ECO        -25.5       -46         -85.1   --          20.5k  323 threshold swaps, wires kept         top-07-first-signoff.rst
 top 14     top      sign-off       -25.5       -46         -85.1   --          743    checks run alone; IR 1.03%              top-07-first-signoff.rst
+top 14     top      sign-off       -25.5       -46         -85.1   --          743    OPEN, 21 passed; recorded               top-08-recorded-signoff.rst
+top 14     top      5_4 guard      -124.9      -9,480      -34.2   --          20.5k  trial: 58 of 323 swaps undone           top-08-recorded-signoff.rst
+top 15     top      3_5 placed     -280.0      -958,374    --      --          --     trial: density 0.40, padding, stopped   top-08-recorded-signoff.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================

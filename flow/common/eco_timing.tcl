@@ -87,6 +87,40 @@ if {$mode eq "vt"} {
   }
   puts "ECO: $swapped cells swapped to another threshold"
 
+  # Hold guard (ECO_HOLD_GUARD=1): the setup swaps make cells faster at every corner, and nothing in
+  # the repair checks hold. On top run 14 they took the worst hold slack from -34.2 to -85.1 ps at
+  # FF. Swap back every swapped cell on a data path that misses hold, round by round, since each
+  # swap back can make another path the worst into its endpoint.
+  if {[info exists ::env(ECO_HOLD_GUARD)] && $::env(ECO_HOLD_GUARD)} {
+    set reverted 0
+    for {set round 1} {$round <= 20} {incr round} {
+      set undone 0
+      foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+          set cell [get_cells -quiet -of_objects [get_property $point pin]]
+          if {$cell eq ""} continue
+          set inst [$block findInst [get_full_name $cell]]
+          if {$inst eq "NULL"} continue
+          set name [$inst getName]
+          set master [lindex [dict get $instances_before $name] 2]
+          if {$master eq [[$inst getMaster] getName]} continue
+          if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+            error "ECO: cannot swap $name back to $master"
+          }
+          incr undone
+        }
+      }
+      puts "ECO hold guard: round $round, $undone swaps undone on paths that miss hold"
+      incr reverted $undone
+      if {!$undone} break
+    }
+    if {$undone} {
+      error "ECO hold guard: swaps still undone after 20 rounds"
+    }
+    puts "ECO hold guard: $reverted of $swapped swaps undone"
+    eco_report guarded
+  }
+
   # Write the swaps for a session of their own to apply
   # Here the global router's incremental state has taken the wires off every net of a swapped cell
   # (234 nets on slice run 10), so this session writes no database.

@@ -27,8 +27,10 @@ constraints, crossings, routing, DRC and LVS checks pass. The top does not route
 routing leaves about 20,000 violations after the first iteration, nearly all of them inside the top
 region, and later iterations take over an hour each without converging, so the flow stops the
 router after its first iteration and hands the rest to sign-off. On that database the top has been
-through its ECO, its GDS and a full sign-off run (top run 12, `runs/top-07-first-signoff.rst`), and
-the flat checks across both levels have run. Every miss is listed in `signoff/pending` and below.
+through its ECO, its GDS and a full sign-off run, recorded in `runs/signoff.csv`: SIGNOFF OPEN, 21
+checks passed, open on routing, DRC, LVS, slack, clocks, electrical, presetn's budget and the
+slice's level (top run 14, `runs/top-08-recorded-signoff.rst`). The flat checks across both levels
+have run on it. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -36,21 +38,22 @@ the flat checks across both levels have run. Every miss is listed in `signoff/pe
 |---|---|---|---|
 | Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.6 ps at SS, met at every corner in both modes; hold -29.0 ps at FF (145 of 10,564 endpoints), -11.2 at TT, -7.6 at SS | slice run 12, sign-off (as run 11) |
 | Main clock, slice, global routes after their repair | 943 ps, slack >= 0 | setup -26.6 ps, hold -14.0 ps (before the repair -50.0 / -80.1 ps) | slice run 12 (as run 11) |
-| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | top run 14: setup -25.5 ps at SS (4 endpoints), hold -85.1 ps at FF (755 endpoints); top run 12: setup met, hold -8.0 ps at FF | top runs 12 and 14, routed for one iteration |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup -25.5 ps at SS (4 endpoints), hold -85.1 ps at FF (755 endpoints), -54.5 at TT, -13.0 at SS; top run 12: setup met, hold -8.0 ps at FF | top run 14, recorded sign-off, routed for one iteration |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 | bench run workload |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, workload traffic |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check |
 | Slice utilization (cells and taps over core less macros) | 52% | 51.6% at the floorplan (73.8% counting macros) | slice run 4, outline unchanged since |
 | Channels between slices | <= 12 um | 11.61 and 3 x 11.66 um | top run 14 |
-| SLVT share | <= 35% of cells | slice 0.30%, top 11.34%, chip 2.21% on the final databases | `make slvt-share`, slice run 12 and top run 12 routed |
+| SLVT share | <= 35% of cells | slice 0.30%, top 13.23%, chip 2.40% on the final databases | `make slvt-share`, slice run 12 and top run 14 |
 | Static IR drop, slice share | <= 0.4% | 0.388% | slice run 12, sign-off |
 | Static IR drop, top share | <= 1.6% | 1.03% on VDD, 0.83% on VSS (top run 14, rows above the reorder store cut); 8.89% on top run 12, whose rail above the store had no via | top run 14, sign-off's IR check |
-| Flat timing, both levels, extracted | slack >= 0 | func SS setup -22.0 ps on 35 slice scan inputs (timed at half a period in the functional mode); hold -29.0 ps at FF, the slices' own misses | `make flat`, slice run 12 and top run 12 routed |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 868.6 ps and 235.1 ps at SS, flat, on extracted wires | `make flat`, slice run 12 and top run 12 routed |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -28.4 ps on 10 endpoints (slice scan inputs timed at half a period in the functional mode, and the top's -25.5 ps); hold -85.1 ps at FF on 1,435 endpoints in both modes; shift setup met | `make flat`, slice run 12 and top run 14 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 922.2 ps and 289.3 ps at SS, flat, on extracted wires | `make flat`, slice run 12 and top run 14 |
+| Static IR drop, both levels added | <= 2% | 0.388% + 1.030% = 1.418% | `make flat`, slice run 12 and top run 14 |
 | Routing, slice | no violations | detailed routing: 0 violations in 29 iterations; sign-off's routing, DRC and LVS checks pass | slice run 12 |
-| Routing, top | no violations | the router stops after its first iteration: 20,203 violations (top run 12), 18,500 of them inside the top region; 754 shorts at sign-off's LVS | top run 12 routed |
+| Routing, top | no violations | the router stops after its first iteration: 20,541 violations (18,116 in sign-off's count), nearly all inside the top region; 743 shorts at sign-off's LVS, 1,836 DRC markers | top run 14 |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) with the top region at 42% (727.596 x 116.972 um on top run 12) | slice run 12, top run 14's floorplan |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58, each clock gate's flops together; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 11; top runs 12 and 13 |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58, each clock gate's flops together; the shift simulation of the whole chip passes on the routed netlists (21 chains, top run 14 with slice run 12); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 11; top runs 13 and 14 |
 | Power, slice | -- | 58.3 mW at TT on the workload (45.0 mW of it in the banks' models) | slice run 12, sign-off |
 | Size | about 110,000 cells, 29 macros | 4 x 34,347 + 29,752 = 167,140 cells placed with taps, 29 macros | slice run 5, top run 7 |
 
@@ -83,16 +86,17 @@ Open, each listed in `signoff/pending`:
 - Top: detailed routing. The router leaves about 20,000 violations after its first iteration,
   nearly all inside the top region, on run 12 and on run 14 alike; keeping each clock gate's flops
   together on the chains halved the hold buffers (5,340 to 2,687), and the top region is now sized
-  at 42%, but neither cleared the violations (DR-37, DR-38). On top run 12 routed for one
-  iteration, sign-off adds hold (-8.0 ps at FF), port register skew (71.6 ps against 47), 104
-  pins over the slew limit, presetn's budget, which the SDC counts from the clock's edge, and the
-  754 shorts and DRC errors that the router left. On top run 14 (the committed flow) the IR drop
-  passes (1.03%), but hold is -85.1 ps at FF: the top's own tree spreads its registers by about
-  190 ps, and the top's ECO swaps thresholds for setup only.
-- Both levels: flat timing (func SS setup -22.0 ps on slice scan inputs, hold -29.0 ps at FF),
-  insertion delay and skew over both levels (868.6 ps and 235.1 ps at SS against 600 and 100), the
-  IR sum (9.28% with the top's 8.89%), and the run time of `make signoff`, which has not been run
-  from a clean checkout.
+  at 42%, but neither cleared the violations (DR-37, DR-38). The cells fill about 48% of the
+  region's free area, but the placer packs them at its 60% target, and the slot registers' corner
+  reaches 97% once the tree and repairs have added their buffers (`runs/top-08-recorded-signoff.rst`).
+  Top run 14's recorded sign-off adds setup -25.5 ps at SS, hold -85.1 ps at FF (the ECO's
+  threshold swaps for setup cost about 51 ps of it; an opt-in guard that undoes them trades it for
+  99 ps of setup, so it stays off), port register skew (109.1 ps against 47), clock-pin slew (90.7
+  ps against 60 on 18 pins), 227 pins over the slew limit, presetn's budget, which the SDC counts
+  from the clock's edge, and the 743 shorts and 1,836 DRC markers that the router left.
+- Both levels: flat timing (func SS setup -28.4 ps, hold -85.1 ps at FF), insertion delay and skew
+  over both levels (922.2 ps and 289.3 ps at SS against 600 and 100), and the run time of
+  `make signoff` from a clean checkout.
 - Size is about 52% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
   unit. The locked `cells` limits (48,000 for the slice and 28,000 for the top) are twice the
   specification's estimates of 24,000 and 14,000 and are left as locked.
