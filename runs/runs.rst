@@ -60,6 +60,9 @@ top 14     top      sign-off       -25.5       -46         -85.1   --          7
 top 14     top      sign-off       -25.5       -46         -85.1   --          743    OPEN, 21 passed; recorded               top-08-recorded-signoff.rst
 top 14     top      5_4 guard      -124.9      -9,480      -34.2   --          20.5k  trial: 58 of 323 swaps undone           top-08-recorded-signoff.rst
 top 15     top      3_5 placed     -280.0      -958,374    --      --          --     trial: density 0.40, padding, stopped   top-08-recorded-signoff.rst
+top 16     top      3_5 placed     -16.9       -39.3       --      --          --     trial: density 0.50                     top-08-recorded-signoff.rst
+top 16     top      5_1 grt        -98.1       -6,636      -40.1   --          --     trial: densest bin 95%, p95 72%         top-08-recorded-signoff.rst
+top 16     top      5_2 routed     --          --          --      --          18.8k  trial: iteration 0, 8% fewer            top-08-recorded-signoff.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================

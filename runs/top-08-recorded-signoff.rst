@@ -1,12 +1,13 @@
 Top run 14's recorded sign-off, the flat checks on it, and three trials on the top's misses
-=========================================================================================
+===========================================================================================
 
 Top run 14 is the committed flow's top (``runs/top-07-first-signoff.rst``): the router stopped
 after its first iteration with 20,541 violations, then the ECO's threshold swaps and the final
 stage. Only sign-off's slack, IR, clocks, electrical, LVS and routing checks had run on it. This
 record holds its full sign-off run, written to ``runs/signoff.csv``, the project's own checks
-across both levels on it, and two trials aimed at its misses: a hold guard in the ECO, and a lower
-placement density with cell padding (top run 15).
+across both levels on it, and three trials aimed at its misses: a hold guard in the ECO, a lower
+placement density with cell padding (top run 15), and a lower placement density alone (top run
+16).
 
 The full sign-off run
 ---------------------
@@ -132,3 +133,70 @@ of every cell at global and detailed placement. At 0.40 the cells need more room
 has, and they spread into the corridor and the north strip along the slices. Setup after placement
 fell from run 14's -17.6 ps to -280.0 ps (TNS -958 ns), with the slot registers' input paths the
 worst (``u_scoreboard.g_slot[60].info[12]`` D). The run was stopped at placement.
+
+Top run 16: density 0.50
+------------------------
+
+Run 16 (``build/trial/top-e``) is run 14 with ``PLACE_DENSITY = 0.50`` and no padding. (It was
+started with ``-balance_levels`` on the tree builder as well, to balance the clock gates' subtrees
+against the free registers; the builder reports the option obsolete, ``CTS-0132``, and the tree
+stage was run again without it before routing, with the same figures.)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - run 14
+     - run 16
+   * - placement, after repair: setup worst, TNS
+     - -17.6 ps, -36.8 ps
+     - -16.9 ps, -39.3 ps
+   * - placement: densest 5 um bin, 95th percentile
+     - 71%, 65%
+     - 60%, 56%
+   * - global routes after repair: setup, hold
+     - -136.9, -37.7 ps
+     - -98.1, -40.1 ps
+   * - global routes: densest bin, 95th percentile, bins over 80%
+     - 97%, 85%, 27
+     - 95%, 72%, 12
+   * - detailed routing, first iteration
+     - 20,541 violations
+     - 18,826 violations (57 min at eight threads)
+
+The first routing iteration's violations fell by 8%, and the worst setup slack on the global routes
+rose from -136.9 to -98.1 ps. The router's report, binned by the 5 um bins of the global-routed database's
+cell utilization (report entries, top region only):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bin utilization
+     - run 14: bins, entries (per bin)
+     - run 16: bins, entries (per bin)
+   * - below 50%
+     - 127, 1,760 (14)
+     - 198, 4,127 (21)
+   * - 50 to 60%
+     - 67, 2,557 (38)
+     - 119, 5,520 (46)
+   * - 60 to 70%
+     - 91, 4,566 (50)
+     - 34, 1,732 (51)
+   * - 70 to 80%
+     - 32, 2,572 (80)
+     - 12, 1,515 (126)
+   * - 80% and over
+     - 27, 4,120 (153)
+     - 12, 1,359 (113)
+
+Violations grow with a bin's utilization, but run 16 moved the cells out of the dense bins and the
+violations followed them: bins under 60% hold 21 to 46 entries each, against 14 to 38 on run 14.
+Cell density is therefore one cause and not the main one. The slice routes clean at 60% final
+utilization with the same cells, so the next step compares the two levels' routing resources over
+the logic: the top region's power straps and macro grid, its global-routing derate of a tenth, and
+the clock and scan-enable trees' non-default rules (the slot registers' gated clock leaves and the
+scan-enable tree's nets are among the nets named most often). ``PLACE_DENSITY`` stays at 0.60 in
+the committed flow until that is known, so that the recorded run 14 remains the flow's result.
