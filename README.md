@@ -95,8 +95,7 @@ Open, each listed in `signoff/pending`:
   ps against 60 on 18 pins), 227 pins over the slew limit, presetn's budget, which the SDC counts
   from the clock's edge, and the 743 shorts and 1,836 DRC markers that the router left.
 - Both levels: flat timing (func SS setup -28.4 ps, hold -85.1 ps at FF), insertion delay and skew
-  over both levels (922.2 ps and 289.3 ps at SS against 600 and 100), and the run time of
-  `make signoff` from a clean checkout.
+  over both levels (922.2 ps and 289.3 ps at SS against 600 and 100).
 - Size is about 52% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
   unit. The locked `cells` limits (48,000 for the slice and 28,000 for the top) are twice the
   specification's estimates of 24,000 and 14,000 and are left as locked.
@@ -128,9 +127,17 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 
 `build/` holds every result and is rebuilt from committed files. The slice's sign-off functional mode reads
 the flow's functional SDC and `flow/sdc/sgu_slice_func_signoff.sdc`, which holds `scan_en` at 0; the
-flow leaves it free so that it also repairs the shift paths. The top's does not yet: there the
-shared SDC's false path from `scan_en` into the slices would then match no path, which sign-off's
-exceptions check fails.
+flow leaves it free so that it also repairs the shift paths. The top's reads
+`flow/sdc/sgu_top_func_signoff.sdc` in the same way; the false path from `scan_en` into the slices'
+pins, which would match no path under the case analysis, is set by the flow's floorplan hook
+instead of the shared SDC.
+
+`make signoff` was run once from a clean checkout of commit a743fb9 (the flow of slice run 12 and
+top run 14), beside other runs on a 15-core machine. The slice reached GDS in 2 h 49 min and its
+sign-off took 18 min more; it ended SIGNOFF OPEN with 24 checks passed, as slice run 12 did, and its
+record check found every figure within 2% of `runs/signoff.csv` (its lock check was not
+applicable in that folder, which has no locked limits beside it). The top's half (flow, sign-off and the checks across both levels)
+was still running when this was written; its time is not yet recorded.
 
 ## Layout of the repository
 
