@@ -136,8 +136,12 @@ instead of the shared SDC.
 top run 14), beside other runs on a 15-core machine. The slice reached GDS in 2 h 49 min and its
 sign-off took 18 min more; it ended SIGNOFF OPEN with 24 checks passed, as slice run 12 did, and its
 record check found every figure within 2% of `runs/signoff.csv` (its lock check was not
-applicable in that folder, which has no locked limits beside it). The top's half (flow, sign-off and the checks across both levels)
-was still running when this was written; its time is not yet recorded.
+applicable in that folder, which has no locked limits beside it). The top reached GDS at 4 h 46 min from the start (its first routing
+iteration again left 20,541 violations, and its ECO again gave -25.54 ps of setup and -85.06 ps of
+hold, as top run 14) and its sign-off ended SIGNOFF OPEN with 20 checks passed (the lock check not
+applicable, the record check open under the pending row of that commit). The scan shift, reset
+simulation and return path passed and the flat timing failed, as on the recorded runs. The whole
+target took 414 minutes and exited with status 1, since the flat timing fails.
 
 ## Layout of the repository
 
