@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 6.0
+
+# outline at RTL freeze: 52% utilization of the core less the macros
+[[goal]]
+figure = "die_area_um2"
+max = 15411

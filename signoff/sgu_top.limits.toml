@@ -88,3 +88,8 @@ macro_mw.fakeregfile_128x64 = 3.0
 [[goal]]
 figure = "bench_lines_per_kcycle"
 min = 990
+
+# outline at RTL freeze: four slices, channels of at most 12 um, the corridor and the top region
+[[goal]]
+figure = "die_area_um2"
+max = 86524
