@@ -52,7 +52,8 @@ input_ns = [0.0, 0.471]
 output_ns = [0.0, 0.471]
 
 # rst_n arrives with the edge of clk, and set_max_delay bounds every path from it. presetn comes
-# from the APB side's reset register.
+# from the APB side's reset register and counts from pclk's mean arrival like the other APB inputs,
+# because it also gates apb_ready, a clocked path beside its bound to the synchronizer.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]

@@ -82,15 +82,17 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Resets
-# rst_n gets a zero input delay on clk, and every path from it is bounded below. presetn comes from
-# the APB side's reset register and gets 250 ps, which leaves most of its 943 ps bound to the
-# synchronizer inside and over 2 ns for the gate on apb_ready.
-# Both delays count from the clock's edge, not from the tree's mean arrival: every path from these
-# ports ends in a set_max_delay -ignore_clock_latency, which would otherwise lose the tree's latency
-# (about 700 ps) from its bound once the clocks are propagated.
+# rst_n gets a zero input delay from the edge of clk, not from the tree's mean arrival. Every path
+# from it ends in a set_max_delay -ignore_clock_latency below, which would otherwise lose the tree's
+# latency (about 700 ps) from its bound once the clocks are propagated.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock pclk -max 250 [get_ports presetn]
-set_input_delay -clock pclk -min 0 [get_ports presetn]
+
+# presetn comes from the APB side's reset register and counts from pclk's mean arrival, as the other
+# APB inputs do, because its gate on apb_ready is an ordinary pclk path. pclk's tree is short (about
+# 50 ps at SS), so most of the 943 ps bound to the synchronizer inside remains.
+set outside [at_mean_arrival pclk]
+set_input_delay {*}$outside -max 250 [get_ports presetn]
+set_input_delay {*}$outside -min 0 [get_ports presetn]
 
 # The raw rst_n also gates the main domain's handshake outputs (inside the slices for the read
 # ports), so that no handshake completes on the first edge of a reset. The assertion is
