@@ -915,8 +915,15 @@ In shift mode the period is 10 ns and every port has 5,000 ps, half the period,
 with ``scan_en`` and ``rst_n`` held at 1 by case analysis. ``rst_n`` is asserted
 asynchronously, so its paths to the reset synchronizer's clear pins have a
 maximum delay of one period and no hold check. Its paths to the gates on
-``rd_ready`` and ``rd_rvalid`` have no hold check either, and are timed for
-setup by the input and output budgets, which leave 150 ps inside the slice.
+``rd_ready`` and ``rd_rvalid`` are timed by the input and output budgets, which
+leave 150 ps inside the slice, and keep their hold check.
+
+In func mode, sign-off and the flat timing hold ``scan_en`` at 0. A scan flop
+checks setup on its scan input whatever its enable, so the flat timing also
+drops setup on the paths from the top's ``scan_in`` ports in this mode, once it
+has found that each of them ends on a scan input whose enable is held at 0.
+Their real budget is the shift mode's 5,000 ps, and their hold is checked in
+both modes.
 
 Threshold voltage
 -----------------

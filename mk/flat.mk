@@ -150,4 +150,8 @@ flat-fault:
 	  FLAT_SLICE_ODB=$(FLAT_FAULT_SLICE_ODB) FLAT_TOP_ODB=$(FLAT_FAULT_TOP_ODB) FLAT_UTILIZATION_LIMIT=50,FAIL$(flat_comma) the slice at the floorplan is)
 	$(call flat_must_fail,utilization_wrong_level,$(MAKE) --no-print-directory utilization FLAT_BUILD=$(FLAT_FAULT) \
 	  FLAT_SLICE_ODB=$(FLAT_FAULT_TOP_ODB) FLAT_TOP_ODB=$(FLAT_FAULT_TOP_ODB),holds sgu_top$(flat_comma) not sgu_slice)
+	$(call flat_must_fail,scan_unheld,python3 scripts/flat_timing.py session --mode func --corner SS \
+	  --sdc $(FLAT_CASES)/scan_unheld/func.sdc --slice-netlist $(FLAT_CASES)/scan_unheld/slice.v \
+	  --top-netlist $(FLAT_CASES)/scan_unheld/top.v --slice-spef none --top-spef none --slices u_slice0 \
+	  --macros $(FLAT_MACROS) --paths 5 --out $(FLAT_FAULT)/scan_unheld,are no SI pin with SE held at 0)
 	@echo "flat-fault: every check fails on its bad input, as it must"

@@ -114,9 +114,41 @@ progress "reading $::env(FLAT_SDC)"
 set ::clock_tree_built 1
 read_sdc [need $::env(FLAT_SDC) "SDC"]
 if {$mode eq "func"} {
-    # Hold the scan enable low, as sign-off does for the inserted scan ports in this mode. The
-    # SDC's false path from scan_en to the slices' pins names block pins, which are no endpoints here.
+    # Hold the scan enable low, as sign-off does for the inserted scan ports in this mode
     set_case_analysis 0 [get_ports scan_en]
+
+    # Check that the scan inputs reach only scan flops' SI pins with SE held at 0
+    set scan_inputs [get_ports scan_in*]
+    set scan_endpoints {}
+    foreach path_end [sta::find_timing_paths -from $scan_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        lappend scan_endpoints [$path_end pin]
+    }
+    set unheld {}
+    foreach pin $scan_endpoints {
+        set enable_value ""
+        if {![catch {get_property $pin lib_pin_name} pin_name] && $pin_name eq "SI"} {
+            foreach sibling [get_pins -of_objects [get_cells -of_objects $pin]] {
+                if {[get_property $sibling lib_pin_name] eq "SE"} {
+                    set enable_value [sta::pin_sim_logic_value $sibling]
+                }
+            }
+        }
+        if {$enable_value ne "0"} {
+            lappend unheld [get_full_name $pin]
+        }
+    }
+    if {[llength $scan_endpoints] == 0} {
+        error "the scan_in ports reach no endpoint"
+    }
+    if {[llength $unheld] > 0} {
+        error "[llength $unheld] of [llength $scan_endpoints] endpoints of the scan_in ports are no SI pin with SE held at 0, the first [lindex $unheld 0]"
+    }
+
+    # Drop setup from the scan inputs
+    # With SE at 0 no scan flop takes SI, but the cells' setup check on SI has no condition on SE,
+    # so the ports' half-period budget would still be timed. Shift mode times them at the shift period.
+    set_false_path -setup -from $scan_inputs
+    progress "[llength $scan_endpoints] SI pins behind the scan_in ports have SE held at 0, setup from the ports dropped"
 }
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
