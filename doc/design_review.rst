@@ -357,3 +357,127 @@ it.
      - The specification's outline table carries the new die with its
        reason (DR-37).
      - specification, floorplan section
+
+Review of the plan's corrections after the first full pass
+-----------------------------------------------------------
+
+The plan changed in three places after both levels had been through routing and
+sign-off once: the top region's register files, the split of the insertion
+budget, and the planned size. The changed plan was reviewed again against the
+requirements alone, with worked cases. The review took the routing pitches at
+four times ASAP7's drawn ones, and R-4 fails only at those; the drawn pitches
+(M2 and M3 0.036 um, M4 and M5 0.048 um, M6 and M7 0.064 um) are used here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-41
+     - The release register is placed twice: at the region's east edge, and
+       as read-data registers in every macro's channel. With both, the return
+       path takes all 12 cycles; a second write-data register adds a cycle to
+       a slot's turnaround, and 64 slots at 60 cycles of latency then give 985
+       lines per 1000 cycles.
+     - serious
+     - No register is added. The channel registers are the return register
+       (edge 0 side) and the release and staging registers (edge 1) of the
+       RTL, placed by the placer; the plan's "release at the east edge" gives
+       way to the channels.
+     - ``make return-path`` (11 cycles); the latency60 bench run
+   * - DR-42
+     - The pin density does not fall unless the channel is wider than the old
+       gap, and the plan gives no width. A channel between two pairs takes two
+       pin sides (416 pins). A row of four pairs with its channels needs about
+       116 um, more than the 100 um region.
+     - serious
+     - The width for one pin side is derived in the specification (208 pins
+       over a third of the M3 and M5 tracks, 12.97 um, set to 14 um), the
+       channel between two pairs is twice that, and the macro placement stops
+       on a narrower channel. The pairs stand two to a row, one row along the
+       south edge and one along the north edge.
+     - top runs 17 and 18 (floorplan, global route, first routing iteration)
+   * - DR-43
+     - Depths above 64 use the 33.6 um macros, and a column of four pairs of
+       those would need 134 um.
+     - minor
+     - The depth stays at 64 (DR-5). The two rows hold the taller macros too
+       (2 x 33.6 um leaves about 49 um between the rows). Not run.
+     - none; a change of depth needs a floorplan run
+   * - DR-44
+     - The nets that cross a pair (a west macro's read data going east, an
+       east macro's write data coming from the west, about 142 nets) are not
+       in the channel derivation. Over a macro only M5 to M7 are free.
+     - minor
+     - With the drawn pitches, M6 gives 437 tracks over a 28 um macro (32%
+       used). The rows along the south and north edges leave the crossing to
+       the band between them, where M2 to M7 are free.
+     - global route of top runs 17 and 18
+   * - DR-45
+     - The plan changes the store and leaves the second cause of the first
+       pass's routing failure, the slot registers' cluster at up to 97% in
+       5 um bins, as it was.
+     - serious
+     - The violation map of top run 14 (``runs/top-09-violation-map.rst``)
+       puts 48% of the top region's violations in the slot registers' bins
+       and 82 at pin sides; 39% of the cluster's violations name a clock net,
+       and half of the 256 slot clock nets carried the tree's double-spacing
+       rule. The top's tree is now built without non-default rules, and top
+       run 18 places at a density of 0.50.
+     - top runs 17 and 18, violations by class
+   * - DR-46
+     - The budget of about 300 ps from the port to each level's entry has no
+       trunk behind it: on the real 740 um die the farthest entry is at least
+       640 um of trunk from the port when every tap is balanced.
+     - serious
+     - The split stands near the middle of the slice row, so the farthest
+       entry is about 330 um from the split. The trunk's stage delays are to
+       be measured on the rebuilt tree.
+     - open: flat insertion script after the tree stage
+   * - DR-47
+     - If the top's own tree is more than about 70 ps faster than the
+       slices', the rules leave no legal way to line the levels up: the top's
+       tree may not be padded, and its tap has no room in the entry budget.
+     - serious
+     - The top's root tap may carry the alignment delay, inside the entry
+       budget; one target arrival is shared by every level's port registers.
+     - open: flat insertion script, sign-off's clocks check at both levels
+   * - DR-48
+     - 300 + 280 ps leaves 20 ps under 600 ps, less than the 5% late derate
+       (609 ps).
+     - minor
+     - The project's flat script judges the late arrival with the 5% derate
+       against 600 ps, so the split is written as limits of 290 ps to a
+       level's entry and 280 ps inside it, 570 ps before the derate.
+     - flat insertion script
+   * - DR-49
+     - "Within 30 ps of one target" lets one register sit 59.4 ps from the
+       mean (99 registers at T - 30 ps and one at T + 30 ps).
+     - minor
+     - The specification already gives a window of 30 ps (target plus or
+       minus 15 ps), so every register is within 30 ps of the mean.
+     - sign-off's clocks check
+   * - DR-50
+     - Hold from the release register to slice 0's station at FF: about 20 um
+       of wire against about 35 ps of OCV, uncertainty and hold time.
+     - minor
+     - The release bits in the store channels lengthen the hop to 50 to
+       100 um; flat hold at FF covers it.
+     - flat timing at FF
+   * - DR-51
+     - The size table does not add up: the corrected rows give 156,877 cells
+       at first synthesis while the total still reads 110,000.
+     - minor
+     - The specification gives the counts at synthesis and as placed for each
+       level and in total, against the requirement's 110,000.
+     - specification, size section
+   * - DR-52
+     - The plan still gives the die as about 650 x 110 um.
+     - minor
+     - The specification's outline table has the die from the frozen slice
+       outline, 739.692 x 116.972 um (DR-40).
+     - specification, floorplan section

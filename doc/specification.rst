@@ -788,13 +788,66 @@ die's own pins.
 Top region
 ~~~~~~~~~~
 
-``mret_*`` enters on the west edge and the return register sits next to it. The
-eight reorder macros (8.36 x 28 um) stand upright in a block in the middle, in
-two rows of four columns at about y = 12 to 70 um, with their pins facing west
-and a channel of about 3.2 um on the pin side of each column. The index buffer
-(8.36 x 33.6 um) stands upright, pins west, beside the address generators north
-of the scoreboard, at about y = 74 to 108 um. The release register sits at the
-region's east edge facing slice 0, and the gap register beside it.
+The register files (``fakeregfile_64x64``, 8.36 x 28 um, and
+``fakeregfile_128x64``, 8.36 x 33.6 um) have all of their pins on one long side,
+on M4 at 0.096 to 0.114 um: 208 signal pins on a 64x64 macro, of which the 64
+write-mask pins are tied high. No pin side faces another macro across a halo.
+The eight reorder macros stand back to back in four pairs (R0, pins west, then
+MY, pins east), two pairs along the south edge of the region and two along its
+north edge. Each pair has a channel of rows on either side, and the channel
+between the two pairs of a row takes two pin sides. The rows between the store
+rows, about 60 um high, hold the rest of the logic, and the return data from the
+west ports and the read data towards slice 0 cross the region there, clear of
+the macros. ``mret_*`` enters on the west edge between the store rows, the
+descriptor and request ports north of them, and APB, the resets and the top's
+scan chains south of them.
+
+A channel holds the registers on its macros' pins: the return register bits
+that write them, and the release and staging register bits that their read data
+loads. These are the registers of the return path's edges 0 and 1, so the
+arrangement adds no cycle. The channel width for one pin side follows from the
+pins and the vertical track supply, since each pin's net turns onto M3 or M5 in
+the channel.
+
+.. list-table:: Store channel width
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Item
+     - Value
+     - Source
+   * - signal pins on a pin side
+     - 208
+     - the macro's LEF
+   * - vertical tracks, M3 (0.036 um) and M5 (0.048 um)
+     - 48.6 per um
+     - the platform's track grid
+   * - share of those tracks for the pins' escapes
+     - one third
+     - the rest serve the channel's own registers and the crossing nets
+   * - width needed for one pin side
+     - 12.97 um
+     - 208 / (48.6 / 3)
+   * - width set for one pin side
+     - 14 um (``TOP_STORE_CHANNEL_WIDTH``)
+     - checked by the macro placement, which stops on a narrower channel
+   * - registers of one macro
+     - about 200 scan flops, 73 um2
+     - 64 return, 64 release and 64 staging bits and the address
+   * - as placed (top run 17)
+     - 16.71, 33.42 and 16.71 um
+     - the region's spare width shared out by pin sides
+
+The region is 100.278 um wide, so a row of two pairs (33.44 um) and four
+channel widths (56 um) leaves 10.84 um, which is shared out one, two and one
+between the west, middle and east channels. The index buffer stands under the
+first north pair, pins east (MY), beside the address generators and the index
+reader. The release register's bits that drive the return bus leave the region
+at its east edge through the channel west of slice 0. Rows along each register
+file's long edges, two rows beyond its halo, are cut, because the file's own M5
+straps end at its halo and the top's begin a row further out, so the rail
+between them has no via over the macro (top run 12 dropped 62 mV on clock
+buffers placed there).
 
 Utilization
 ~~~~~~~~~~~

@@ -42,6 +42,10 @@ export TOP_NORTH_ROWS = 26
 export TOP_REGION_UTILIZATION = 42
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 0.27
+# Store channels: the width for one pin side, and the share of the M3 and M5 tracks that the pins
+# may take, which the macro placement checks the width against
+export TOP_STORE_CHANNEL_WIDTH = 14
+export TOP_STORE_TRACK_SHARE = 0.33
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -49,7 +53,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export PLACE_DENSITY = 0.60
+# Place at half density: with the store in rows along the south and north edges, 0.60 left the
+# channels on the pins empty and packed the band between the rows (83 bins of 5 um at 65% or more
+# after global routing, top run 17); 0.50 gave 30 and fewer hold misses (top run 18)
+export PLACE_DENSITY = 0.50
 
 # Place by wire length: the timing-driven rebuffering stops with RSZ-2008 (wire step
 # options empty) on the buffer of rd3_valid, a port wired straight to a slice pin.

@@ -17,9 +17,13 @@ export TOP_SLICE_LATENCY_FAST = $(dir $(SLICE_LIB))sgu_slice_latency_ff.txt
 # Clock tree: a placed trunk in the corridor, a tree on M5 below its root, the register files on
 # the register tree, and the slices' taps trimmed to the top's mean arrival. SLVT buffers throughout,
 # since the trunk alone takes about 300 ps from the port at the south-east corner to the top region.
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE       = 30
-export CTS_CLUSTER_DIAMETER   = 80
+# The tree's nets get no non-default rule. With the builder's default, the upper half of every
+# level carried double spacing, and on top run 14 half of the 256 slot clock nets had it; 2,140 of
+# the 8,944 routing violations in the slot registers' bins named one of those nets.
+# CTS_ARGS replaces the flow's CTS_BUF_LIST and CTS_CLUSTER_* settings, which it repeats as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 80 -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
+  -apply_ndr none
 export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
 export TOP_TRUNK_SPAN         = 80
 export TOP_TAP_BUFFER         = BUFx4_ASAP7_75t_SL

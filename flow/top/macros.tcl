@@ -33,59 +33,101 @@ foreach slice $slices x [slice_columns $top_width $slice_width] {
     place_macro -macro_name $slice -location [list $x [slice_base $corridor]] -orientation R0 -exact
 }
 
-# Place the index buffer at the north edge, pins facing west
+# Reorder store and index buffer
+# The register files have every pin on one long side (M4, west in R0). They stand in back-to-back
+# pairs, R0 then MY, so that each pin side faces a channel of rows that holds that macro's write-data
+# and read-data registers. Two pairs stand along the south edge and two along the north edge, with
+# channels west of, between and east of the pairs, and the logic between the two rows, where the
+# return data from the west ports and the read data towards slice 0 cross the region. The channel
+# west of the first pair and east of the second take one pin side each, the one between two.
 lassign [size_of fakeregfile_64x64] store_width store_height
 lassign [size_of fakeregfile_128x64] index_width index_height
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
-set column_pitch [expr {$store_width + 2 * $halo_x}]
-set row_pitch [expr {$store_height + 2 * $halo_y}]
-set block_width [expr {3 * $column_pitch + $store_width}]
-set block_x [expr {($top_width - $block_width) / 2.0}]
-set index [instances_of fakeregfile_128x64]
-if {[llength $index] != 1} { error "expected one fakeregfile_128x64, found [llength $index]" }
-set index_y [expr {$die_height - 4 * $row_height - $index_height}]
-place_macro -macro_name [lindex $index 0] -location [list $block_x $index_y] -orientation R0
-
-# Place the reorder store south of it, two rows of four, pins facing west
 set store [instances_of fakeregfile_64x64]
 if {[llength $store] != 8} { error "expected eight fakeregfile_64x64, found [llength $store]" }
-set block_y [expr {$index_y - 16 * $row_height - $store_height - $row_pitch}]
-if {$block_y < $corridor} { error "the reorder store does not fit under the index buffer" }
+set index [instances_of fakeregfile_128x64]
+if {[llength $index] != 1} { error "expected one fakeregfile_128x64, found [llength $index]" }
+
+# Check each channel against the width that the pins need
+# A pin side's signal pins leave through the channel's vertical tracks on M3 and M5, of which the
+# specification gives them a share; the rest serve the channel's own registers.
+set tech [[ord::get_db] getTech]
+set vertical_tracks 0.0
+foreach layer_name {M3 M5} {
+    set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+    set vertical_tracks [expr {$vertical_tracks + $dbu / double([lindex [$grid getGridPatternX 0] 2])}]
+}
+set pins 0
+foreach mterm [[[ord::get_db] findMaster fakeregfile_64x64] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { incr pins }
+}
+set needed [expr {$pins / ($::env(TOP_STORE_TRACK_SHARE) * $vertical_tracks)}]
+set channel $::env(TOP_STORE_CHANNEL_WIDTH)
+puts [format "Store channels: %d pins a side, %.1f vertical tracks per um, %.2f um needed, %.2f um given" \
+    $pins $vertical_tracks $needed $channel]
+if {$channel < $needed} { error "a store channel of $channel um is narrower than its pins need ($needed um)" }
+
+# Share the region's spare width between the channels by their pin sides: one, two and one
+set pair_width [expr {2 * $store_width}]
+set spare [expr {$top_width - 2 * $pair_width - 4 * $channel}]
+if {$spare < 0} { error "the store rows need [expr {2 * $pair_width + 4 * $channel}] um, the top region is $top_width um" }
+set channel [expr {$channel + $spare / 4.0}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set pair_x [list [expr {round($channel / $site_width) * $site_width}] \
+                 [expr {round((3 * $channel + $pair_width) / $site_width) * $site_width}]]
+
+# Stand the rows flush with the core's south and north edges
+set core [$block getCoreArea]
+set south_y [expr {[$core yMin] / double($dbu)}]
+# place_macro moves an origin up onto the 0.048 um pin grid, so the north row is rounded down to it
+set north_y [expr {floor(([$core yMax] / double($dbu) - $store_height) / 0.048) * 0.048}]
 set k 0
-foreach macro $store {
-    set x [expr {$block_x + ($k % 4) * $column_pitch}]
-    set y [expr {$block_y + ($k / 4) * $row_pitch}]
-    place_macro -macro_name $macro -location [list $x $y] -orientation R0
-    incr k
+foreach y [list $south_y $north_y] {
+    foreach x $pair_x {
+        place_macro -macro_name [lindex $store $k] -location [list $x $y] -orientation R0
+        place_macro -macro_name [lindex $store [expr {$k + 1}]] -location [list [expr {$x + $store_width}] $y] -orientation MY
+        incr k 2
+    }
 }
 
-# Keep cells out of the two rows above the reorder store
-# The store's M5 straps end at its halo and the top's begin a row higher, so the VDD rail between
-# them has no via over the whole block. On top run 12 the clock buffers placed on it dropped 62 mV.
-# The rows are cut over the block rather than blocked, since the tap cells still go into blocked rows.
-set store_top [expr {$block_y + $row_pitch + $store_height}]
-set free_low [expr {round($store_top * $dbu)}]
-set free_high [expr {round(($store_top + $halo_y + 2 * $row_height) * $dbu)}]
-set cut_west [expr {round(($block_x - $halo_x) * $dbu)}]
-set cut_east [expr {round(($block_x + $block_width + $halo_x) * $dbu)}]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $free_low || [$box yMin] >= $free_high} continue
-    if {[$box xMax] <= $cut_west || [$box xMin] >= $cut_east} continue
-    set site [$row getSite]
-    set step [$site getWidth]
-    lassign [$row getOrigin] row_x row_y
-    set name [$row getName]
-    set orient [$row getOrient]
-    set west_sites [expr {max(0, ($cut_west - $row_x) / $step)}]
-    set east_x [expr {$row_x + (($cut_east - $row_x + $step - 1) / $step) * $step}]
-    set east_sites [expr {max(0, ([$box xMax] - $east_x) / $step)}]
-    odb::dbRow_destroy $row
-    if {$west_sites > 0} { odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $step }
-    if {$east_sites > 0} { odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step }
+# Stand the index buffer under the first north pair, its pins facing east into the logic
+set index_y [expr {$north_y - 2 * $halo_y - $index_height}]
+place_macro -macro_name [lindex $index 0] -location [list [lindex $pair_x 0] $index_y] -orientation MY
+puts [format "Store pairs at x %.3f and %.3f um, rows at y %.3f and %.3f um, channels %.3f um a side; index buffer at y %.3f um" \
+    {*}$pair_x $south_y $north_y $channel $index_y]
+
+# Keep cells out of the two rows beside each register file's long edges
+# A register file's M5 straps end at its halo and the top's begin a row further out, so the rail
+# between them has no via over the macro. On top run 12 the clock buffers placed on such a rail above
+# the store dropped 62 mV. The rows are cut rather than blocked, since tap cells still go into blocked rows.
+proc cut_rows_beside {x_low x_high y_low y_high} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y_low || [$box yMin] >= $y_high} continue
+        if {[$box xMax] <= $x_low || [$box xMin] >= $x_high} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        lassign [$row getOrigin] row_x row_y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set west_sites [expr {max(0, ($x_low - $row_x) / $step)}]
+        set east_x [expr {$row_x + (($x_high - $row_x + $step - 1) / $step) * $step}]
+        set east_sites [expr {max(0, ([$box xMax] - $east_x) / $step)}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} { odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $step }
+        if {$east_sites > 0} { odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step }
+    }
 }
-puts [format "Rows above the reorder store cut from %.3f to %.3f um" [expr {$free_low / double($dbu)}] [expr {$free_high / double($dbu)}]]
+set band [expr {$halo_y + 2 * $row_height}]
+foreach name [concat $store $index] {
+    set box [[$block findInst $name] getBBox]
+    set x_low [expr {[$box xMin] - round($halo_x * $dbu)}]
+    set x_high [expr {[$box xMax] + round($halo_x * $dbu)}]
+    cut_rows_beside $x_low $x_high [$box yMax] [expr {[$box yMax] + round($band * $dbu)}]
+    cut_rows_beside $x_low $x_high [expr {[$box yMin] - round($band * $dbu)}] [$box yMin]
+}
 
 # Report the channels as placed
 set previous [expr {$top_width}]

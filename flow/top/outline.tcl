@@ -39,13 +39,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the top region for its utilization, and at least for the reorder block and
-# a register column of 16 um on either side of it
-set halo_x $::env(MACRO_ROWS_HALO_X)
+# Size the top region for its utilization, and at least for a row of two store pairs and their
+# four channel widths (the one between the pairs is twice as wide)
 set utilization [expr {$::env(TOP_REGION_UTILIZATION) / 100.0}]
 set needed [expr {($cell_area / $utilization + $macro_area * 1.3) / $die_height}]
-set block_width [expr {4 * $macro_width + 3 * 2 * $halo_x}]
-set top_width [expr {max($needed, $block_width + 2 * 16.0)}]
+set block_width [expr {4 * $macro_width + 4 * $::env(TOP_STORE_CHANNEL_WIDTH)}]
+set top_width [expr {max($needed, $block_width)}]
 set top_width [expr {ceil($top_width / $site_width) * $site_width}]
 
 # Add four slices, each behind a channel, and end the die one site past slice 3

@@ -26,15 +26,19 @@ proc unplaced {names} {
     return $left
 }
 
-proc macro_span {master_name} {
-    set low 1e9
-    set high -1e9
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} continue
-        set low [expr {min($low, [[$inst getBBox] yMin])}]
-        set high [expr {max($high, [[$inst getBBox] yMax])}]
+# Return the band between the reorder store's south and north rows
+proc store_band {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set middle [expr {[[$block getDieArea] dy] / 2}]
+    set low 0
+    set high [[$block getDieArea] dy]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+        set box [$inst getBBox]
+        if {[$box yMax] < $middle} { set low [expr {max($low, [$box yMax])}] }
+        if {[$box yMin] > $middle} { set high [expr {min($high, [$box yMin])}] }
     }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
 }
 
@@ -89,9 +93,10 @@ set edges [lsort -integer $edges]
 set clock_x [expr {([lindex $edges end-2] + [lindex $edges end-1]) / 2.0 / $dbu}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.4} -force_to_die_boundary
 
-# Put the system ports on the west edge, mret_* beside the reorder store, the
-# descriptor and request ports north of it and APB, resets and top scan chains south
-lassign [macro_span fakeregfile_64x64] store_low store_high
+# Put the system ports on the west edge: mret_* between the store's rows, where its write data
+# crosses to the channels, the descriptor and request ports north of it, and APB, resets and the
+# top's scan chains south of it
+lassign [store_band] store_low store_high
 set_io_pin_constraint -region left:[format %.3f $store_low]-[format %.3f $store_high] \
     -pin_names [ports_matching mret_*]
 set_io_pin_constraint -region left:[format %.3f $store_high]-[format %.3f $die_height] \

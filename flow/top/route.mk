@@ -12,8 +12,6 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl
 # No antenna repair: the kit has no antenna rules
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Stop detailed routing after its first iteration
-# The top's later iterations take one to two hours each, and top run 11 still had 7,683 violations
-# after its third, so routing ends here with its report written; sign-off's routing, drc and lvs
-# checks then report what is left.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 0 -drc_report_iter_step 1 -verbose 1
+# Route to convergence, with a violation report after every iteration so that the first one
+# can be mapped by place while the router goes on (scripts/route_violations.py)
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
