@@ -573,19 +573,17 @@ Clock plan
 
 ``clk`` enters at the south-east corner, farthest from the scoreboard. A
 corridor of standard-cell rows runs under the slices from the top region's east
-edge to the die's east edge. It carries a placed trunk on M6, at double width
-and spacing, west to a balanced split that feeds five taps: the clock pins of
-the four slices in the middle of their south edges and the root of the top's
-own tree at the top region's south-east corner. SRAM clock pins are connected
-to the register tree after it is built, so that they are balanced with the
-flops.
+edge to the die's east edge. It carries a placed trunk, a chain of buffers from
+the port west to the root of the top's own tree at the top region's south-east
+corner, with five taps: the clock pins of the four slices in the middle of
+their south edges, each fed by a tap buffer from the trunk buffer below it, and
+the top's root. SRAM clock pins are connected to the register tree after it is
+built, so that they are balanced with the flops.
 
-The split must be placed near the middle of the slice row, in the channel
-between slices 1 and 2, and the clock tree must not move it to the corridor's
-west end. From a split at the west end, slice 3's tap would run the length of
-the corridor and back, about 1,200 um, which exceeds the insertion budget
-before the slice's own tree. From the middle, the longest branch is the one to
-the top's root, and the four slice taps are padded to its delay.
+The farthest entry is the top's root, about 640 um of trunk from the port,
+whether the trunk is a chain or splits in the middle of the slice row, since
+every path to the root runs that far. The chain keeps each slice's tap next to
+its own trunk buffer, and the four slice taps are padded to the common target.
 
 .. list-table:: Clock budgets
    :header-rows: 1
@@ -608,31 +606,84 @@ period of their mean arrival. The 30 ps window keeps every level inside it with
 margin, and the 100 ps covers the other registers. Each slice tap gets the delay
 that puts its port registers on the common target.
 
-The estimate below uses the die of the floorplan section, with the split at
-about x = 410 um, and a chain of ``BUFx12f`` cells on M6 at SS, which costs
-about 0.40 ps/um with LVT and 0.48 ps/um with RVT.
+The insertion budget is split by segment at SS. A level's entry is its clock
+pin (a slice) or the root buffer of its tree (the top). The split is written
+as limits on the late arrival with the 5% derate, as the flat script measures
+it, and leaves 30 ps of the 600 ps for the spread of the levels' means.
 
-.. list-table:: Insertion delay estimate (SS)
+.. list-table:: Insertion budget by segment (SS, derated late arrival)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 55 20 25
 
    * - Segment
-     - Delay
-   * - port buffer
-     - 20 ps
-   * - trunk from the corner to the split, about 314 um
-     - 126 to 151 ps
-   * - branch to the top's root, about 326 um
-     - 130 to 156 ps
-   * - tree of the level, clock gates included
-     - 150 to 250 ps
+     - Budget
+     - Measured
+   * - port to every level's entry: port buffer, trunk and tap
+     - 290 ps
+     - 353 to 382 ps
+   * - entry to every flop and SRAM clock pin of the level, clock-gated
+       branches included
+     - 280 ps
+     - slice 339 to 599 ps, top 304 to 386 ps from its unpadded root
+   * - margin for the spread of the levels' means
+     - 30 ps
+     -
    * - total
-     - 426 to 577 ps
+     - 600 ps
+     - 995 ps
 
-The estimate stays within the 600 ps budget. The first clock-tree run fixes the
-common target. Clock gates are ``ICGx*`` cells behind the project's wrapper,
-with their test enable on ``scan_en``, and gate every pipeline stage, the
-release register and the read output registers.
+The measured column is top run 18 at its global routes (clock wires estimated
+on M5), with the slices' views from slice run 12's tree database. At TT the
+same tree takes about 0.78 and at FF about 0.63 of its SS delay (top run 18:
+insertion 995 ps at SS, 627 ps at FF), so a tree within the SS limits has the
+same margin at the other corners. The trunk is the budget's largest fixed
+term. It is a chain from the port west along the corridor, one ``BUFx16f``
+(SLVT) every 80 um or less, with a slice's tap at each slice's clock pin and
+the top's root at the region's south-east corner.
+
+.. list-table:: Trunk stages (top run 18, SS, arrival at the output)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - x (um)
+     - Arrival (ps)
+     - Stage delay (ps)
+   * - port and its wire to the first buffer
+     - 736 to 675
+     - 34.2
+     - 34.2
+   * - ``clock_trunk_7``
+     - 674.7
+     - 62.3
+     - 28.1
+   * - ``clock_trunk_6``
+     - 597
+     - 95.7
+     - 33.4
+   * - ``clock_trunk_5`` to ``clock_trunk_1``, each
+     - 520 to 211
+     - 134.5 to 290.3
+     - 38.8 to 39.1
+   * - ``clock_trunk_0``
+     - 133.5
+     - 327.8
+     - 37.5
+   * - top root, unpadded estimate
+     - 98.3
+     - about 353
+     - about 25
+
+The slices' taps join the chain at 121 ps (slice 3) to 370 ps (slice 0) and
+are padded to one target. On top run 18 the target was set by the slices'
+own trees (mean 431 ps inside the slice), so the top's root was padded with six
+buffers from about 353 to 488 ps to meet them. That padding is what the plan
+forbids: the slice's tree is rebuilt instead, and the trunk to the top's root,
+at about 0.55 ps/um over 640 um, leaves 63 ps more than the entry budget.
+
+Clock gates are ``ICGx*`` cells behind the project's wrapper, with their test
+enable on ``scan_en``, and gate every pipeline stage, the release register and
+the read output registers.
 
 Floorplan
 ---------
@@ -1004,23 +1055,27 @@ Size
 
 .. list-table:: Cell estimates
    :header-rows: 1
-   :widths: 70 30
+   :widths: 55 20 25
 
    * - Unit
-     - Cells
+     - First estimate
+     - Planned, from the first synthesis
    * - slice: station, keep mask, prefix sum, shift network, writer, bank
        control, read port
      - 24,000
+     - 34,000
    * - top: APB and registers, contexts, index fetcher and reader, four address
        generators, arbiter, scoreboard, release, index staging
      - 14,000
-   * - whole design
+     - 22,000
+   * - whole design, as placed with taps
      - 110,000 and 29 macros
+     - about 170,000 and 29 macros
 
-Cells are counted at the first synthesis and again as placed, since the tree,
-scan and repair add 8 to 24%. ``SCOREBOARD_DEPTH`` is then set within 64 to 96
-to bring the total nearest the estimate. It moves only about 2,500 cells over
-that range, so a larger miss is corrected in the planned size.
+The first estimate was low by about half at ``SCOREBOARD_DEPTH`` = 64, the
+depth's throughput floor (DR-5), so the planned size is corrected to the first
+synthesis; the design is neither padded nor cut to meet an estimate. The depth
+stays at 64, since it moves only about 2,500 cells over its range.
 
 .. list-table:: Cell counts as built
    :header-rows: 1
@@ -1042,6 +1097,22 @@ that range, so a larger miss is corrected in the planned size.
        97 clock gates)
      - 18,556
      - yosys on the RTL
+   * - slice, sign-off's count of logic cells, buffers and ties aside
+       (5,020 registers)
+     - 30,816
+     - slice run 12, sign-off
+   * - top, synthesis in the flow
+     - 21,542
+     - top run 18
+   * - top, placed (before the tree and repairs)
+     - 25,611 and 5,395 taps
+     - top run 17
+   * - top, after the tree, hold repair and global routing's repair
+     - 29,170 and 5,395 taps
+     - top run 18
+   * - whole design as placed with taps, four slices and the top
+     - 4 x 34,386 + 31,006 = 168,550
+     - slice run 4, top run 17
 
 RTL freeze
 ----------
