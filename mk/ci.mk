@@ -1,8 +1,14 @@
 # CI test command
 
+# The lanes of scripts/ci_check.sh share CI_THREADS cores
+CI_THREADS ?= 15
+
 .PHONY: check
 check:
-	scripts/ci_check.sh
+	CI_THREADS=$(CI_THREADS) scripts/ci_check.sh
+
+# Cores of each early check; without -j sign-off starts all of its sessions at once
+EARLY_JOBS ?= 4
 
 # Floorplan and scan targets of the placed slice
 SLICE_BASE := build/slice/results/asap7/sgu_slice/base
@@ -24,7 +30,12 @@ slice-targets-fault: slice-place
 	@grep -q 'FAIL  bus pins level' build/ci/targets_fault.txt || { echo "targets: FAIL, moved pin not found"; exit 1; }
 	@echo "targets: the check fails on the damaged slice, as it must"
 
+# Early checks of the placed slice on a pinned number of cores
+.PHONY: ci-slice-early
+ci-slice-early: slice-place
+	signoff run signoff/sgu_slice.toml -j $(EARLY_JOBS) --early $(SLICE_BASE)/3_5_place_dp.odb
+
 # Early checks of the top on its synthesized netlist, since CI places only the slice
 .PHONY: top-early-synth
 top-early-synth: top-synth
-	signoff run signoff/sgu_top.toml -D slice_views=build/top/abstract --early build/top/results/asap7/sgu_top/base/1_2_yosys.v --out build/signoff/sgu_top.early-synth
+	signoff run signoff/sgu_top.toml -j $(EARLY_JOBS) -D slice_views=build/top/abstract --early build/top/results/asap7/sgu_top/base/1_2_yosys.v --out build/signoff/sgu_top.early-synth
