@@ -7,6 +7,15 @@ set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
 
+# Return how far a pin's centre must stay from a strap of the given width: the spacing that the
+# layer asks of a wire beside metal that wide, plus half the pin, and at least a pitch
+# On M6 a strap of 0.288 um needs 0.072 um, against 0.032 um for a thin wire. At a pitch from the
+# strap, bus pins stood 49 to 71 nm from it, and the top's router could not clear the 100 wires
+# that it ran along them (top run 18).
+proc strap_reach {layer width pitch} {
+  return [expr {max($pitch, [$layer getSpacing $width 0] + [$layer getWidth] / 2)}]
+}
+
 # List the tracks of a layer along one edge that clear the supply straps
 proc edge_tracks {layer_name side from to} {
   set block [ord::get_db_block]
@@ -34,10 +43,12 @@ proc edge_tracks {layer_name side from to} {
         if {[$box isVia] || [$box getTechLayer] ne $layer} continue
         if {$side in {west east}} {
           if {[$box xMin] > $edge + $depth || [$box xMax] < $edge - $depth} continue
-          lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+          set reach [strap_reach $layer [$box getDY] $clearance]
+          lappend blocked [list [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
         } else {
           if {[$box yMin] > $edge + $depth || [$box yMax] < $edge - $depth} continue
-          lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+          set reach [strap_reach $layer [$box getDX] $clearance]
+          lappend blocked [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
         }
       }
     }
