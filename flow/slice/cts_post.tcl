@@ -1,13 +1,18 @@
 # Slice clock tree, after the tree is built
 
-# Port budgets now count from the built tree's mean arrival: read the constraints again
+# Propagate the built tree's clock
 set ::clock_tree_built 1
 source $::env(SLICE_FUNC_SDC)
 estimate_parasitics -placement
 
-# Hang the banks' clock pins on the register tree at the registers' mean latency
-macro_clock_attach slow
+# Pad the early tiles and banks to the latest tile's arrival at the slow corner
+set ::clock_taps [clock_drop_tile_buffers $::clock_taps]
+clock_balance $::clock_taps BUFx12f_ASAP7_75t_L
+global_connect
 detailed_placement
+
+# Port budgets count from the padded tree's mean arrival: read the constraints again
+source $::env(SLICE_FUNC_SDC)
 estimate_parasitics -placement
 
 # Leave scan_en out of setup repair in this mode

@@ -9,19 +9,16 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Clock tree: BUFx12 on M5, the banks on the register tree, repair after the constraints are read
-# again on the built tree (their port budgets count from its mean arrival)
-# Clusters of 20 sinks within 30 um: 86 ps of register skew at SS against 111 with the defaults,
-# and 70 ps less insertion delay. Buffers every 25 um along the tree's segments, and at branch ends
-# 15 um or more away: the gated trees' branch points fall inside the banks and are pushed out to the
-# channels between them, up to 70 um from their leaves, and those nets then detour around the banks
-# in global routing (one of the keep stage's, 124 um long as placed, took 230 um). On slice run 11's
-# placement, judged on the global routes before their repair: hold -80.1 ps against -102.1 ps,
-# setup -50.0 ps against -73.1 ps, and 1,330 hold buffers from the tree stage against 3,872.
-# CTS_ARGS replaces the flow's CTS_BUF_LIST and CTS_CLUSTER_* settings, which it repeats as flags.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-  -distance_between_buffers 25 -branching_point_buffers_distance 15
+# Clock tree: a placed trunk from the clock pin, with the tree builder growing one tree under each
+# tile of the free area (cts_pre.tcl), and the early tiles padded to the latest after it (cts_post.tcl)
+# The tree builder's own tree over each gated net put its branch points inside the bank row and
+# took 430 to 549 ps at SS on slice run 12, with the ungated registers padded 260 ps to meet it.
+# Each tile's tree has at most a few levels, so clusters of 30 sinks within 40 um and buffers 100 um
+# apart keep its depth at two or three. CTS_ARGS replaces the flow's CTS_BUF_LIST and CTS_CLUSTER_*
+# settings, which it repeats as flags; the hook adds the tiles' nets to it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 40 -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -distance_between_buffers 100 -branching_point_buffers_distance 50
 export PRE_CTS_TCL            = $(SLICE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
