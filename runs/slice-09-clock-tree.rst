@@ -157,6 +157,11 @@ above the plan's 280 ps. The padding target is the latest tile, which is the far
 trunk stages to the channels, not more padding. Setup after the repair on the global routes reads
 -1.79 ps against +1.31 ps before it, on a different estimate of the wires.
 
+Detailed routing of this database (``5_2_route``, four threads) ended its first iteration at 16,828
+violations, against 18,512 on slice run 12, and was still running when this record was written::
+
+    [INFO DRT-0199]   Number of violations = 16828.
+
 Not run here: detailed routing to completion, extraction and sign-off of the rebuilt slice, the flat
 timing and skew across both levels, and new views for the top, so the slice abstract's clock latency
 has not changed. ``mk/flow_slice.mk`` fingerprints ``flow/common/macro_clock.tcl`` for the tree stage
