@@ -107,7 +107,7 @@ SLICE_LATE_ORFS = $(SLICE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/late.mk NUM_C
   DONT_USE_CELLS='$(SLICE_LATE_DONT_USE)'
 SLICE_ROUTE_ORFS = $(SLICE_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/route.mk
 SLICE_CTS_INPUTS = flow/slice/late.mk flow/slice/cts_pre.tcl flow/slice/cts_post.tcl \
-  flow/common/macro_clock.tcl flow/sdc/sgu_slice_func.sdc
+  flow/slice/clock_trunk.tcl flow/sdc/sgu_slice_func.sdc
 SLICE_ROUTE_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/slice/global_route_pre.tcl \
   flow/slice/global_route_post.tcl flow/common/global_route_repair.tcl
 SLICE_ECO_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/common/eco_timing.tcl flow/common/eco_common.tcl \

@@ -1,4 +1,4 @@
-Slice trial: the clock tree rebuilt as a placed trunk over tiles
+Slice run 13: the clock tree rebuilt as a placed trunk over tiles
 ================================================================
 
 The plan gives each level about 280 ps at SS from its clock entry to every flop and bank clock pin,
