@@ -32,6 +32,9 @@ slice 11   slice    sign-off       +5.6        0           -29.0   --          0
 slice 12   slice    5_2 routed     -74.7       -1,994      -29.0   --          0      as run 11, rst_n's ports hold-timed     slice-07-reset-hold.rst
 slice 12   slice    sign-off       +5.6        0           -29.0   --          0      OPEN, 24 passed (constrained passes)    slice-07-reset-hold.rst
 slice 12   slice    hold ECO       +5.6        0           +10.0   --          1      trial: 217 hold buffers, one left       slice-08-hold-eco.rst
+slice 13   slice    4_1 tree       +9.2        0           +1.2    --          --     38,498 cells, placed trunk, 269-292 ps  slice-09-clock-tree.rst
+slice 13   slice    5_1 grt        -1.8        -10.6       -4.1    208 edges   --     111 cells added, 277-305 ps at SS       slice-09-clock-tree.rst
+slice 13   slice    5_2 routed     --          --          --      --          16.8k  first DRT iteration (18.5k on run 12)   slice-09-clock-tree.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst
@@ -63,6 +66,11 @@ top 15     top      3_5 placed     -280.0      -958,374    --      --          -
 top 16     top      3_5 placed     -16.9       -39.3       --      --          --     trial: density 0.50                     top-08-recorded-signoff.rst
 top 16     top      5_1 grt        -98.1       -6,636      -40.1   --          --     trial: densest bin 95%, p95 72%         top-08-recorded-signoff.rst
 top 16     top      5_2 routed     --          --          --      --          18.8k  trial: iteration 0, 8% fewer            top-08-recorded-signoff.rst
+top 17     top      3_5 placed     -18.8       -43.0       --      --          --     store rows, density 0.60                top-10-store-rows.rst
+top 17     top      5_1 grt        -113.5      -11,695     -31.0   0 edges     --     83 bins at 65% or more                  top-10-store-rows.rst
+top 18     top      3_5 placed     -21.8       -66.5       --      --          --     store rows, density 0.50                top-10-store-rows.rst
+top 18     top      5_1 grt        -99.5       -2,853      -10.9   55 edges    --     30 bins at 65% or more, 2,540 hold buf  top-10-store-rows.rst
+top 18     top      5_2 routed     --          --          --      --          100    iteration 28, all M6 at bus pins        top-10-store-rows.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================

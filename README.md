@@ -23,14 +23,20 @@ at 5676c83, for the reset crossings that the slice's sign-off found). The slice 
 zero detailed-routing violations (slice run 12), and its recorded sign-off run ended SIGNOFF OPEN, 24
 checks passed, on hold (-29.0 ps at FF, 145 endpoints), clock-pin slew (89 ps against 60 on 2 pins),
 one port register's skew (58.6 ps against 47) and 440 data pins over the slew limit. Its
-constraints, crossings, routing, DRC and LVS checks pass. The top does not route clean: its detailed
-routing leaves about 20,000 violations after the first iteration, nearly all of them inside the top
-region, and later iterations take over an hour each without converging, so the flow stops the
-router after its first iteration and hands the rest to sign-off. On that database the top has been
-through its ECO, its GDS and a full sign-off run, recorded in `runs/signoff.csv`: SIGNOFF OPEN, 21
-checks passed, open on routing, DRC, LVS, slack, clocks, electrical, presetn's budget and the
-slice's level (top run 14, `runs/top-08-recorded-signoff.rst`). The flat checks across both levels
-have run on it. Every miss is listed in `signoff/pending` and below.
+constraints, crossings, routing, DRC and LVS checks pass.
+
+The top region was rebuilt after the first full pass: the reorder store's register files stand in
+back-to-back pairs along the region's south and north edges, each pin side on a channel sized from
+its pins and the track supply, and the clock tree is built without non-default rules. The top now
+routes to 100 violations (top run 18, from 20,541 after the first iteration of top run 14), none of
+them in the top region: all 100 are on M6 where the return bus leaves the slices, because the
+slices' bus pins stand 49 to 71 nm from their 0.288 um supply straps, which need 0.072 um. The
+slice's pin plan is fixed for its next build (`runs/top-10-store-rows.rst`). The slice's clock tree
+is rebuilt as a placed trunk over tiles (slice run 13: 269 to 292 ps inside the slice at SS at the
+tree stage, against 390 to 532 ps on run 12), routed in trial only. Neither change has been through
+a slice build and a top built on its views yet. The top's last recorded sign-off run is top run 14
+(SIGNOFF OPEN, 21 checks passed, `runs/top-08-recorded-signoff.rst`). Every miss is listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
@@ -47,11 +53,11 @@ have run on it. Every miss is listed in `signoff/pending` and below.
 | SLVT share | <= 35% of cells | slice 0.30%, top 13.23%, chip 2.40% on the final databases | `make slvt-share`, slice run 12 and top run 14 |
 | Static IR drop, slice share | <= 0.4% | 0.388% | slice run 12, sign-off |
 | Static IR drop, top share | <= 1.6% | 1.03% on VDD, 0.83% on VSS (top run 14, rows above the reorder store cut); 8.89% on top run 12, whose rail above the store had no via | top run 14, sign-off's IR check |
-| Flat timing, both levels, extracted | slack >= 0 | func SS setup -28.4 ps on 10 endpoints (slice scan inputs timed at half a period in the functional mode, and the top's -25.5 ps); hold -85.1 ps at FF on 1,435 endpoints in both modes; shift setup met | `make flat`, slice run 12 and top run 14 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 922.2 ps and 289.3 ps at SS, flat, on extracted wires | `make flat`, slice run 12 and top run 14 |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -25.5 ps on 6 endpoints (the top's `u_registers.line_count[31]`; the slices' scan inputs are now timed in the shift mode only, with `scan_en` held at 0 as sign-off does); hold -85.1 ps at FF on 1,435 endpoints in both modes; shift setup met | `make flat`, slice run 12 and top run 14 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 922.2 ps and 289.3 ps at SS, flat, on extracted wires; top run 18's tree on its global routes: 995.3 ps and 272.3 ps (the top's root padded from about 353 to 488 ps to meet the slices); slice run 13's tree alone: 277 to 305 ps inside the slice on its global routes | `make flat`, slice run 12 and top run 14; top run 18; slice run 13 |
 | Static IR drop, both levels added | <= 2% | 0.388% + 1.030% = 1.418% | `make flat`, slice run 12 and top run 14 |
 | Routing, slice | no violations | detailed routing: 0 violations in 29 iterations; sign-off's routing, DRC and LVS checks pass | slice run 12 |
-| Routing, top | no violations | the router stops after its first iteration: 20,541 violations (18,116 in sign-off's count), nearly all inside the top region; 743 shorts at sign-off's LVS, 1,836 DRC markers | top run 14 |
+| Routing, top | no violations | 100 violations after 29 routing iterations, all on M6 at the slices' bus pins, none in the top region (top run 14: 20,541 after its only iteration; 18,116 in sign-off's count, 743 LVS shorts, 1,836 DRC markers) | top run 18 (top run 14 for the sign-off counts) |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) with the top region at 42% (727.596 x 116.972 um on top run 12) | slice run 12, top run 14's floorplan |
 | Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58, each clock gate's flops together; the shift simulation of the whole chip passes on the routed netlists (21 chains, top run 14 with slice run 12); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 11; top runs 13 and 14 |
 | Power, slice | -- | 58.3 mW at TT on the workload (45.0 mW of it in the banks' models) | slice run 12, sign-off |
@@ -83,19 +89,20 @@ Open, each listed in `signoff/pending`:
   sessions, since extraction rewrites the router's wires (`SLICE_ECO_HOLD=1`,
   `runs/slice-08-hold-eco.rst`); on a trial it met hold with 10 ps to spare at every corner before
   routing, and its routing held at one violation, so it stays off in the committed flow.
-- Top: detailed routing. The router leaves about 20,000 violations after its first iteration,
-  nearly all inside the top region, on run 12 and on run 14 alike; keeping each clock gate's flops
-  together on the chains halved the hold buffers (5,340 to 2,687), and the top region is now sized
-  at 42%, but neither cleared the violations (DR-37, DR-38). The cells fill about 48% of the
-  region's free area, but the placer packs them at its 60% target, and the slot registers' corner
-  reaches 97% once the tree and repairs have added their buffers (`runs/top-08-recorded-signoff.rst`).
-  Top run 14's recorded sign-off adds setup -25.5 ps at SS, hold -85.1 ps at FF (the ECO's
+- Top: detailed routing. Top run 18 routes to 100 violations, all on M6 at the slices' bus pins,
+  which stand closer to the slices' wide supply straps than M6 allows; the slice's pin plan is
+  fixed for its next build, and no top has been built on such a slice yet. Top run 14's recorded
+  sign-off, on the old top region, adds setup -25.5 ps at SS, hold -85.1 ps at FF (the ECO's
   threshold swaps for setup cost about 51 ps of it; an opt-in guard that undoes them trades it for
   99 ps of setup, so it stays off), port register skew (109.1 ps against 47), clock-pin slew (90.7
-  ps against 60 on 18 pins), 227 pins over the slew limit, presetn's budget, which the SDC counts
-  from the clock's edge, and the 743 shorts and 1,836 DRC markers that the router left.
-- Both levels: flat timing (func SS setup -28.4 ps, hold -85.1 ps at FF), insertion delay and skew
-  over both levels (922.2 ps and 289.3 ps at SS against 600 and 100).
+  ps against 60 on 18 pins), 227 pins over the slew limit, and the 743 shorts and 1,836 DRC markers
+  that its router left. presetn's budget now passes sign-off's constraint check on top run 14: its
+  gate on `apb_ready` is a clocked path, so the SDC counts it from pclk's mean arrival.
+- Both levels: flat timing (func SS setup -25.5 ps, hold -85.1 ps at FF), insertion delay and skew
+  over both levels (922.2 ps and 289.3 ps at SS against 600 and 100). The slices' trees took 430 ps
+  and the top's root was padded to meet them; slice run 13 rebuilds the slice's tree to 269 to
+  292 ps at the tree stage, and the trunk to the top's root alone takes about 353 ps against the
+  specification's 290 ps entry budget (`doc/specification.rst`, clock plan).
 - Size is about 52% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
   unit. The locked `cells` limits (48,000 for the slice and 28,000 for the top) are twice the
   specification's estimates of 24,000 and 14,000 and are left as locked.
