@@ -118,6 +118,8 @@ package sgu_ref_model_pkg;
     bit done;
     int touched_value[$];
     int touched_record[$];
+    longint unsigned last_data_release;
+    longint unsigned last_index_release;
 
     function new(int id);
       this.id = id;
@@ -134,6 +136,8 @@ package sgu_ref_model_pkg;
       read_after_done = 0;
       accepted = 0;
       done = 0;
+      last_data_release = 0;
+      last_index_release = 0;
     endfunction
 
     function int requests_expected();
@@ -304,6 +308,91 @@ package sgu_ref_model_pkg;
     word[114] = first_tile;
     return word;
   endfunction
+
+  // Scratchpad contents of every slice as the banks hold them, written at each line's bank-write edge
+  class scratchpad;
+    logic [127:0] granule [SLICES][GRANULES];
+    bit granule_known [SLICES][GRANULES];
+    longint unsigned granule_edge [SLICES][GRANULES];
+    logic [127:0] record [SLICES][RECORDS];
+    bit record_known [SLICES][RECORDS];
+    longint unsigned record_edge [SLICES][RECORDS];
+    int value_pointer [SLICES];
+    int index_pointer [SLICES];
+
+    function new();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int g = 0; g < GRANULES; g++) begin
+          granule[s][g] = '0;
+          granule_known[s][g] = 0;
+          granule_edge[s][g] = 0;
+        end
+        for (int r = 0; r < RECORDS; r++) begin
+          record[s][r] = '0;
+          record_known[s][r] = 0;
+          record_edge[s][r] = 0;
+        end
+        value_pointer[s] = 0;
+        index_pointer[s] = 0;
+      end
+    endfunction
+
+    // Place one line; a line that may or may not have landed leaves its rows unknown
+    function void write_line(int s, logic [511:0] data, gather_job job, slice_line_t entry, bit certain,
+                             longint unsigned at);
+      logic [511:0] packed_data;
+      logic [63:0] positions;
+      logic [15:0] dense;
+      int kept;
+      int target;
+      if (entry.first_desc) begin
+        value_pointer[s] = job.desc.value_row * 4;
+        index_pointer[s] = job.desc.index_row;
+      end
+      compact_line(data, job.desc.format, job.desc.mode, packed_data, kept, positions, dense);
+      for (int g = 0; g < kept; g++) begin
+        target = (value_pointer[s] + g) % GRANULES;
+        granule[s][target] = packed_data[g * 128 +: 128];
+        granule_known[s][target] = certain;
+        granule_edge[s][target] = at;
+      end
+      target = index_pointer[s];
+      record[s][target] = make_record(positions, dense, value_pointer[s], kept, entry.row, entry.line,
+                                      job.desc.format, job.desc.mode, entry.first_tile);
+      record_known[s][target] = certain;
+      record_edge[s][target] = at;
+      value_pointer[s] = (value_pointer[s] + kept) % GRANULES;
+      index_pointer[s] = (index_pointer[s] + 1) % RECORDS;
+    endfunction
+
+    // Pointers restart at 0 after a main reset
+    function void reset_pointers();
+      for (int s = 0; s < SLICES; s++) begin
+        value_pointer[s] = 0;
+        index_pointer[s] = 0;
+      end
+    endfunction
+
+    function void read(input int s, input int address, output logic [511:0] data, output logic [3:0] known,
+                       output longint unsigned last_write);
+      int row;
+      row = address % 256;
+      data = '0;
+      known = '0;
+      last_write = 0;
+      if (address >= 256) begin
+        data[127:0] = record[s][row];
+        known[0] = record_known[s][row];
+        last_write = record_edge[s][row];
+      end else begin
+        for (int b = 0; b < 4; b++) begin
+          data[b * 128 +: 128] = granule[s][row * 4 + b];
+          known[b] = granule_known[s][row * 4 + b];
+          if (granule_edge[s][row * 4 + b] > last_write) last_write = granule_edge[s][row * 4 + b];
+        end
+      end
+    endfunction
+  endclass
 
   // Scratchpad image of every slice, with the pointers that fill it
   class sgu_model;

@@ -75,10 +75,23 @@ package sgu_stimulus_pkg;
           else if (pick < 55) nonzero = 2;
           else if (pick < 78) nonzero = 3;
           else nonzero = 4;
-          tie_class = ($urandom_range(99, 0) < 35) ? 1 : 0;
+          pick = $urandom_range(99, 0);
+          tie_class = (pick < 30) ? 1 : 0;
           live = '0;
           while ($countones(live) < nonzero) live[$urandom_range(3, 0)] = 1'b1;
           for (int k = 0; k < 4; k++) put_element(line, format, 4 * j + k, random_element(format, !live[k], tie_class));
+
+          // Magnitudes that agree above a random bit
+          if (pick >= 30 && pick < 55) begin
+            int cut;
+            int base;
+            cut = $urandom_range(format ? 6 : 14, 0);
+            base = $urandom_range(format ? 'h7f : 'h7fff, 1) & ~((2 << cut) - 1);
+            for (int k = 0; k < 4; k++) begin
+              if (live[k]) put_element(line, format, 4 * j + k, (element(line, format, 4 * j + k) & (format ? 'h80 : 'h8000))
+                                       | base | $urandom_range((2 << cut) - 1, 0));
+            end
+          end
         end
       end else begin
         for (int g = 0; g < elements / 16; g++) begin
@@ -165,6 +178,7 @@ package sgu_stimulus_pkg;
         end
         job.column.push_back(value);
       end
+      spread_columns(job);
       fill_memory(job);
       return job;
     endfunction
@@ -176,8 +190,32 @@ package sgu_stimulus_pkg;
       job.desc = desc;
       job.row_pointer = row_pointer;
       job.column = column;
+      spread_columns(job);
       fill_memory(job);
       return job;
+    endfunction
+
+    // Move tiles whose lines overlap another tile's, so that every request names exactly one line of one slice
+    function void spread_columns(gather_job job);
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        int first_tile [longint unsigned];
+        bit moved;
+        job.build();
+        moved = 0;
+        foreach (job.data_addresses[i]) begin
+          int t;
+          t = i / job.desc.lines;
+          if (first_tile.exists(job.data_addresses[i]) && first_tile[job.data_addresses[i]] != t) begin
+            job.column[t] = (job.column[t] + longint'($urandom_range(4095, 1))) & 64'hffff_ffff;
+            moved = 1;
+            break;
+          end
+          first_tile[job.data_addresses[i]] = t;
+        end
+        if (!moved) return;
+      end
+      foreach (job.column[t]) job.column[t] = longint'(t * job.desc.lines);
+      job.build();
     endfunction
 
     function logic [511:0] index_line(longint unsigned entries[$], int first);

@@ -19,6 +19,7 @@ module sgu_tb;
   localparam logic [31:0] ID_VALUE = 32'h5347_5501;
 
   localparam longint unsigned DROP_WINDOW = 256;
+  localparam longint unsigned INDEX_SETTLE = 24;
   localparam int CONTEXTS = 8;
   localparam real PCLK_PERIOD_NS = 5.0;
 
@@ -117,11 +118,19 @@ module sgu_tb;
     .scan_out     (scan_out)
   );
 
+  // A data line as its address generator will request it
+  typedef struct {
+    longint unsigned address;
+    gather_job job;
+    int line_number;
+  } generator_line_t;
+
   // Bench objects
   line_memory memory;
   sgu_model model;
   mem_responder responder;
   read_agent agents [4];
+  return_path path;
   apb_driver apb;
   job_factory factory;
 
@@ -136,7 +145,7 @@ module sgu_tb;
   int expected_count [longint unsigned];
   int expected_owner [longint unsigned];
   longint unsigned return_cycle_of [longint unsigned];
-  longint unsigned generator_stream [4][$];
+  generator_line_t generator_stream [4][$];
   longint unsigned last_index_request_cycle = 0;
   bit index_spacing_check = 1;
   bit expected_index [longint unsigned];
@@ -167,6 +176,8 @@ module sgu_tb;
   longint unsigned last_progress_cycle = 0;
   longint unsigned cycle_limit = 60000;
   int warm_up_dones = 0;
+  longint unsigned previous_retire = 0;
+  int exact_dones = 0;
 
   // Reset tracking
   int reset_edges = 0;
@@ -204,8 +215,9 @@ module sgu_tb;
   initial begin : build_bench
     memory = new();
     model = new(memory);
+    path = new(memory);
     responder = new(memory);
-    for (int s = 0; s < 4; s++) agents[s] = new(s, model);
+    for (int s = 0; s < 4; s++) agents[s] = new(s, model, path);
     apb = new();
     factory = new(memory);
   end
@@ -215,6 +227,8 @@ module sgu_tb;
   // ---------------------------------------------------------------------------
 
   function automatic void abort_traffic();
+    path.enter_reset(cycle);
+    previous_retire = 0;
     foreach (inflight[i]) model.abort(inflight[i]);
     inflight.delete();
     accepted_jobs.delete();
@@ -256,7 +270,13 @@ module sgu_tb;
     job_table[job.id] = job;
     foreach (job.index_addresses[i]) register_line(job, job.index_addresses[i], 1);
     foreach (job.data_addresses[i]) register_line(job, job.data_addresses[i], 0);
-    foreach (job.slice_lines[i]) generator_stream[job.slice_lines[i].slice].push_back(job.slice_lines[i].address);
+    foreach (job.slice_lines[i]) begin
+      generator_line_t line;
+      line.address = job.slice_lines[i].address;
+      line.job = job;
+      line.line_number = i;
+      generator_stream[job.slice_lines[i].slice].push_back(line);
+    end
     model.apply(job);
   endfunction
 
@@ -307,8 +327,12 @@ module sgu_tb;
       fail($sformatf("request for line 0x%09h (tag %0d), which no accepted descriptor still needs", address, tag));
     end
     if (owner >= 0) begin
-      if (index_line) check_index_order(job_table[owner], address);
-      else check_data_order(address);
+      if (index_line) begin
+        check_index_order(job_table[owner], address);
+        path.grant(tag, 1, -1, job_table[owner], -1);
+      end else begin
+        check_data_order(tag, address);
+      end
     end
     responder.accept(tag, address, owner, index_line);
     if (responder.outstanding() > peak_outstanding) peak_outstanding = responder.outstanding();
@@ -348,10 +372,12 @@ module sgu_tb;
   endfunction
 
   // Each generator requests its tiles in order, line by line
-  function automatic void check_data_order(longint unsigned address);
+  function automatic void check_data_order(int tag, longint unsigned address);
     for (int s = 0; s < 4; s++) begin
-      if (generator_stream[s].size() > 0 && generator_stream[s][0] == address) begin
-        void'(generator_stream[s].pop_front());
+      if (generator_stream[s].size() > 0 && generator_stream[s][0].address == address) begin
+        generator_line_t line;
+        line = generator_stream[s].pop_front();
+        path.grant(tag, 0, s, line.job, line.line_number);
         return;
       end
     end
@@ -370,6 +396,7 @@ module sgu_tb;
     end
     returns_total++;
     if (first_return_cycle == 0) first_return_cycle = cycle;
+    path.returned(entry.tag, cycle);
 
     // Return the line twice more, at the edge before its release read and at that read
     if (duplicate_probe && !entry.index_line) begin
@@ -449,6 +476,25 @@ module sgu_tb;
       fail($sformatf("desc_done for %s only %0d cycles after its last return", job.describe(),
                      cycle - job.last_return_cycle));
     end
+
+    // The context retires two edges after its last data release or one after its predecessor, and desc_done
+    // is asserted 11 edges after that. Index lines are finished late only when none of its data follows them.
+    if (job.data_addresses.size() > 0) begin
+      longint unsigned retire;
+      retire = job.last_data_release + 2;
+      if (previous_retire > 0 && previous_retire + 1 > retire) retire = previous_retire + 1;
+      if (job.last_index_release + INDEX_SETTLE <= job.last_data_release) begin
+        exact_dones++;
+        if (cycle != retire + 12) begin
+          fail($sformatf("desc_done for %s at edge %0d, expected at %0d from its last release read at %0d", job.describe(),
+                         cycle - 1, retire + 11, job.last_data_release));
+        end
+      end else if (cycle < retire + 12) begin
+        fail($sformatf("desc_done for %s at edge %0d, before edge %0d that its last release read at %0d allows",
+                       job.describe(), cycle - 1, retire + 11, job.last_data_release));
+      end
+    end
+    previous_retire = cycle - 12;
 
     // A descriptor needs the context of the one accepted CONTEXTS earlier, freed 12 edges before its done
     if (job.sequence_number + CONTEXTS < accepted_jobs.size()) begin
@@ -563,9 +609,16 @@ module sgu_tb;
       if (mreq_valid && mreq_ready) handle_request(int'(mreq_tag), longint'(mreq_addr));
     end
     if (rst_n && high_edges > 2 && desc_done) handle_done();
+
+    // Release, bank writes and gap requests of this edge, then the read ports
+    if (rst_n) begin
+      path.step_release(cycle);
+      for (int s = 0; s < 4; s++) agents[s].request_gap();
+    end
     for (int s = 0; s < 4; s++) begin
       agents[s].sample(rd_ready[s] && rst_n, rd_rvalid[s] && rst_n, rd_rdata[s], rst_n && high_edges >= 4);
     end
+    if (rst_n) path.step_gap_lane();
 
     // Watchdogs
     if (cycle > cycle_limit) begin
@@ -738,7 +791,7 @@ module sgu_tb;
         @(posedge clk);
         if (cycle > limit) begin
           fail($sformatf("slice %0d: %0d reads accepted and not returned, %0d waiting", s,
-                         agents[s].outstanding.size(), agents[s].explicit_reads.size()));
+                         agents[s].outstanding(), agents[s].explicit_reads.size()));
           break;
         end
       end
@@ -836,9 +889,12 @@ module sgu_tb;
     sweep_image();
     check_idle_registers();
     for (int s = 0; s < 4; s++) begin
-      note($sformatf("%s: slice %0d read %0d rows, compared %0d, longest wait %0d cycles", test_name, s,
-                     agents[s].reads_returned, agents[s].reads_compared, agents[s].longest_wait));
+      note($sformatf("%s: slice %0d read %0d rows, compared %0d (%0d within 16 edges of a write to the row), longest wait %0d cycles, %0d gap requests",
+                     test_name, s, agents[s].reads_returned, agents[s].reads_compared, agents[s].reads_near_write,
+                     agents[s].longest_wait, path.gap_requests[s]));
     end
+    note($sformatf("%s: %0d release reads, %0d held for gaps, %0d desc_done pulses checked to the edge", test_name,
+                   path.releases, path.gap_cycles, exact_dones));
     note($sformatf("%s: %0d descriptors done, %0d data lines, %0d requests, %0d stale and %0d injected returns",
                    test_name, done_count, data_lines_done, requests_total, stale_returns, injected_returns));
     note($sformatf("%s: return latency %0d to %0d cycles, at most %0d lines outstanding", test_name,
@@ -938,10 +994,47 @@ module sgu_tb;
     rate = rate_per_kcycle();
     note($sformatf("one_slice: %0d lines per 1000 cycles over %0d cycles, %0d data lines into slice 0, %0d reads",
                    rate, rate_window(), slice_lines_returned[0], agents[0].reads_returned));
-    note($sformatf("one_slice: longest read wait %0d blocked edges (limit %0d)", agents[0].longest_wait,
-                   agents[0].wait_limit - 3));
+    note($sformatf("one_slice: longest read wait %0d cycles (bound %0d from an empty queue, %0d behind another)",
+                   agents[0].longest_wait, agents[0].empty_bound, agents[0].queued_bound));
     if (rate < 909) fail($sformatf("one-slice stream ran at %0d lines per 1000 cycles, expected at least 909", rate));
+    agents[0].value_only = 0;
+    solo_tiles();
     finish_run();
+  endtask
+
+  // Write slices 1 to 3 on consecutive edges. The last tile of a descriptor sits in the last of 300 block rows,
+  // so the reader deals it only after walking every row line, when the other generators have run dry. A second
+  // descriptor keeps the release busy after the run, and the port of the slice reads every cycle.
+  task automatic solo_tiles();
+    int tile_rows[$];
+    for (int s = 1; s < 4; s++) begin
+      for (int k = 0; k < 5; k++) begin
+        // Late returns and requests taken late leave single empty edges in the run, which move reads through
+        // the queue at different ages
+        responder.latency_min = 16;
+        responder.latency_max = (k == 1) ? 19 : ((k == 4) ? 22 : 16);
+        responder.ready_percent = (k == 2 || k == 4) ? 80 : ((k == 3) ? 65 : 100);
+        index_spacing_check = responder.ready_percent == 100;
+        tile_rows.delete();
+        for (int t = 0; t < s; t++) tile_rows.push_back(0);
+        tile_rows.push_back(299);
+        set_reads(10);
+        agents[s].read_percent = 100;
+        agents[s].value_only = (k == 0);
+        submit(make_with_rows(300, tile_rows, 16, 1'(k % 2), 1'b0, 32 * s + 6 * k, 32 * s + 6 * k));
+        submit(factory.make(2, 16, 6, 1'($urandom), 1'b0, 128 + 8 * k, 128 + 8 * k));
+        wait_all_done();
+        agents[s].read_percent = 0;
+        wait_reads();
+      end
+      note($sformatf("one_slice: slice %0d written alone, %0d gap requests, longest read wait %0d cycles (bound %0d from an empty queue, %0d behind another)",
+                     s, path.gap_requests[s], agents[s].longest_wait, agents[s].empty_bound, agents[s].queued_bound));
+      if (path.gap_requests[s] == 0) fail($sformatf("no read of slice %0d waited for a gap", s));
+    end
+    responder.latency_max = 16;
+    responder.ready_percent = 100;
+    index_spacing_check = 1;
+    set_reads(0);
   endtask
 
   task automatic test_modes();
