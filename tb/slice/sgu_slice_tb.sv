@@ -161,6 +161,8 @@ module sgu_slice_tb;
   int unknown_banks = 0;
   bus_t loaded_line;
   bit loaded_known = 1'b0;
+  logic [511:0] held_rdata;
+  bit held_known = 1'b0;
 
   // Make the clock from the run's period
   initial begin
@@ -233,7 +235,7 @@ module sgu_slice_tb;
         int kind;
         int level;
         int nonzero;
-        kind = $urandom_range(7);
+        kind = $urandom_range(9);
         level = 1 + $urandom_range(2);
         for (int k = 0; k < 4; k++) put_element(data, format, 4 * j + k, signed_zero(format));
         case (kind)
@@ -251,6 +253,16 @@ module sgu_slice_tb;
           5: for (int k = 0; k < 4; k++) put_element(data, format, 4 * j + k, signed_zero(format) | level);
           6: for (int k = 0; k < 4; k++) begin
             put_element(data, format, 4 * j + k, signed_zero(format) | (1 + $urandom_range(1)));
+          end
+          8, 9: begin
+            int cut;
+            int base;
+            cut = $urandom_range(format ? 6 : 14);
+            base = 1 + $urandom_range(full - 1);
+            for (int k = 0; k < 4; k++) begin
+              put_element(data, format, 4 * j + k,
+                          signed_zero(format) | (base & ~((2 << cut) - 1)) | $urandom_range((2 << cut) - 1));
+            end
           end
           default: for (int k = 0; k < 4; k++) begin
             if ($urandom_range(1)) put_element(data, format, 4 * j + k, signed_zero(format) | full);
@@ -271,6 +283,25 @@ module sgu_slice_tb;
           endcase
         end
         if (kind == 2) put_element(data, format, 16 * g + $urandom_range(15), signed_zero(format) | 1);
+      end
+    end
+    return data;
+  endfunction
+
+  // In every group the magnitudes agree above one bit, and one element differs from the other three at it
+  function automatic logic [511:0] make_split_line(bit format, int cut, int odd, bit odd_high);
+    /*verilator no_inline_task*/
+    logic [511:0] data;
+    int full;
+    data = 512'(0);
+    full = format ? 'h7f : 'h7fff;
+    for (int j = 0; j < (format ? 16 : 8); j++) begin
+      int base;
+      base = $urandom_range(full) & ~((2 << cut) - 1);
+      for (int k = 0; k < 4; k++) begin
+        int split;
+        split = ((k == odd) == odd_high) ? 1 : 0;
+        put_element(data, format, 4 * j + k, signed_zero(format) | base | (split << cut) | $urandom_range((1 << cut) - 1));
       end
     end
     return data;
@@ -442,6 +473,7 @@ module sgu_slice_tb;
         fail($sformatf("in reset: rd_ready %b, rd_rvalid %b, expected 0", rd_ready, rd_rvalid));
       end
       quiet_until = n + 4;
+      held_known = 1'b0;
       return;
     end
 
@@ -536,6 +568,13 @@ module sgu_slice_tb;
     end else if (rd_rvalid !== 1'b0) begin
       fail($sformatf("rd_rvalid at %0d with no read due", n));
     end
+
+    // Read data holds between reads, since the output register is clock gated
+    if (held_known && rst_n && rd_rvalid !== 1'b1 && rd_rdata !== held_rdata) begin
+      fail($sformatf("rd_rdata changed at edge %0d without rd_rvalid", n));
+    end
+    held_rdata = rd_rdata;
+    held_known = rst_n;
 
     // Queue room for the next edge
     if (!rst_n) begin
@@ -707,6 +746,23 @@ module sgu_slice_tb;
     note($sformatf("compaction: %0d lines taken, %0d passed on, %0d reads served", lines_local, lines_passed,
                    reads_served));
     read_everything("compaction, sequential fill");
+
+    // Split every magnitude bit of the 2:4 comparators, each element taking the odd side high and low
+    line_plan.push_back(make_bus(0, 0, 1, 0, 0, 0));
+    for (int format = 0; format < 2; format++) begin
+      for (int cut = 0; cut < (format ? 7 : 15); cut++) begin
+        for (int odd = 0; odd < 4; odd++) begin
+          for (int high = 0; high < 2; high++) begin
+            bus_t line;
+            line = make_bus(1'(format), 1'b0, 0, 0, 0, 0);
+            line.data = make_split_line(1'(format), cut, odd, 1'(high));
+            line_plan.push_back(line);
+          end
+        end
+      end
+    end
+    drain();
+    read_everything("compaction, magnitudes split at every bit");
     random_lines = 1;
     local_percent = 70;
     line_percent = 70;
@@ -862,6 +918,42 @@ module sgu_slice_tb;
                      release_phase[i]));
       run_cycles(8);
     end
+
+    // Reset while a waiting read's gap request is still unserved, then block the first read after the reset
+    random_reads = 0;
+    read_percent = 100;
+    local_percent = 100;
+    gap_in_percent = 0;
+    for (int i = 0; i < 3; i++) begin
+      int guard;
+      int requests_before;
+      drain();
+      run_cycles(10);
+      requests_before = gap_requests;
+      read_plan.push_back(256 + i);
+      guard = 0;
+      while (gap_requests == requests_before && guard < 40) begin
+        step();
+        guard++;
+      end
+      if (gap_requests == requests_before) fail("reset: no gap request from a read behind constant writes");
+      run_cycles(i);
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      run_cycles(10);
+      @(posedge clk);
+      #(period_ns * 0.2);
+      rst_n = 1'b1;
+      run_cycles(16);
+      requests_before = gap_requests;
+      read_plan.push_back(256 + 8 + i);
+      drain();
+      if (gap_requests == requests_before) fail("reset: the first blocked read after the reset raised no gap request");
+      note($sformatf("reset %0d: reset %0d cycles after a gap request, the first read after it requested its own",
+                     6 + i, i));
+    end
+    random_reads = 1;
     line_percent = 0;
     drain();
     read_everything("reset");
