@@ -9,8 +9,11 @@ BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 BENCH_RUNS := workload latency60 one_slice modes back_to_back block_diagonal mreq_stall bad_tags wrap \
               reset_main reset_apb apb
 
-# Packages first, then the rest of the RTL and the bench
-BENCH_RTL_ALL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard models/*.sv)
+# Packages first, then the rest of the RTL and the bench. Point BENCH_RTL_DIR and BENCH_BUILD at a copy
+# outside the checkout to run the bench on a planted fault or a mutant.
+BENCH_RTL_DIR ?= rtl
+BENCH_RTL_ALL = $(wildcard $(BENCH_RTL_DIR)/common/*.sv) $(wildcard $(BENCH_RTL_DIR)/top/*.sv) \
+                $(wildcard $(BENCH_RTL_DIR)/slice/*.sv) $(wildcard models/*.sv)
 BENCH_RTL = $(filter %_pkg.sv,$(BENCH_RTL_ALL)) $(filter-out %_pkg.sv,$(BENCH_RTL_ALL))
 BENCH_TB := tb/sgu_ref_model.sv tb/sgu_mem_responder.sv tb/sgu_read_agent.sv tb/sgu_apb_driver.sv \
             tb/sgu_stimulus.sv tb/sgu_tb.sv
@@ -64,3 +67,44 @@ bench: $(BENCH_BINARY)
 .PHONY: return-path
 return-path:
 	@scripts/return_path.sh
+
+# Proofs that two mutants left by sign-off change no output. Each runs sby on copies made from the RTL, with the
+# mutation applied by sed; MUTANT_PROOF_FAULT=1 plants a nearby mutation that does change an output, and the
+# proofs must then fail.
+MUTANT_PROOF_BUILD ?= $(BUILD)/mutant-proofs
+MUTANT_PROOF_CASES := tests/cases/mutants
+MUTANT_PROOF_FAULT ?= 0
+MUTANT_DROP_MASK := $(if $(filter 1,$(MUTANT_PROOF_FAULT)),9'd1,9'd2)
+MUTANT_SHIFT_LANE := $(if $(filter 1,$(MUTANT_PROOF_FAULT)),21,23)
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@rm -rf $(MUTANT_PROOF_BUILD)
+	@mkdir -p $(MUTANT_PROOF_BUILD)/drop_window $(MUTANT_PROOF_BUILD)/shift_low
+	@cp $(MUTANT_PROOF_CASES)/drop_window.sby $(MUTANT_PROOF_CASES)/drop_window_equivalence.sv \
+	  $(BENCH_RTL_DIR)/top/sgu_drop_window.sv $(MUTANT_PROOF_BUILD)/drop_window/
+	@sed -e 's/^module sgu_drop_window /module sgu_drop_window_mutant /' \
+	  -e "s/remaining <= remaining - 9'd1;/remaining <= (remaining - 9'd1) ^ $(MUTANT_DROP_MASK);/" \
+	  $(BENCH_RTL_DIR)/top/sgu_drop_window.sv > $(MUTANT_PROOF_BUILD)/drop_window/sgu_drop_window_mutant.sv
+	@cp $(MUTANT_PROOF_CASES)/shift_low.sby $(MUTANT_PROOF_CASES)/shift_low_equivalence.sv $(MUTANT_PROOF_BUILD)/shift_low/
+	@for unit in pkg at_least top_two keep prefix shift_level shift_low; do \
+	  cp $(BENCH_RTL_DIR)/slice/sgu_slice_$$unit.sv $(MUTANT_PROOF_BUILD)/shift_low/; done
+	@sed -e 's/^module sgu_slice_shift_level /module sgu_slice_shift_level_mutant /' \
+	  -e "s/assign stay = in_valid\[p\] & ~in_distance\[p\]\[DISTANCE_BIT\];/assign stay = in_valid[p] \& ~((DISTANCE_BIT == 1 \&\& p == $(MUTANT_SHIFT_LANE)) ? 1'b0 : in_distance[p][DISTANCE_BIT]);/" \
+	  $(BENCH_RTL_DIR)/slice/sgu_slice_shift_level.sv > $(MUTANT_PROOF_BUILD)/shift_low/sgu_slice_shift_level_mutant.sv
+	@sed -e 's/^module sgu_slice_shift_low$$/module sgu_slice_shift_low_mutant/' \
+	  -e 's/^    sgu_slice_shift_level #(/    sgu_slice_shift_level_mutant #(/' \
+	  $(BENCH_RTL_DIR)/slice/sgu_slice_shift_low.sv > $(MUTANT_PROOF_BUILD)/shift_low/sgu_slice_shift_low_mutant.sv
+	@failed=0; \
+	for proof in drop_window shift_low; do \
+	  cd $(CURDIR)/$(MUTANT_PROOF_BUILD)/$$proof; \
+	  changed=$$(cat *_mutant.sv | diff - <(for f in *_mutant.sv; do sed -n p $${f%_mutant.sv}.sv; done) | grep -c '^<'); \
+	  echo "mutant-proofs: $$proof: $$changed mutated lines, proving with sby"; \
+	  expected=$$(ls *_mutant.sv | wc -l); \
+	  if [ "$$changed" -ne $$((2 * expected)) ]; then echo "mutant-proofs: $$proof: FAIL, the mutation did not apply"; failed=1; continue; fi; \
+	  sby -f $$proof.sby > sby.log 2>&1; \
+	  if grep -q 'DONE (PASS' sby.log; then echo "mutant-proofs: $$proof: proved equivalent"; \
+	  else grep -E 'failed assertion|DONE|ERROR' sby.log | tail -3; \
+	    echo "mutant-proofs: $$proof: FAIL, see $(MUTANT_PROOF_BUILD)/$$proof/sby.log"; failed=1; fi; \
+	done; \
+	exit $$failed
