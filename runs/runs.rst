@@ -73,4 +73,5 @@ top 18     top      5_1 grt        -99.5       -2,853      -10.9   55 edges    -
 top 18     top      5_2 routed     --          --          --      --          100    iteration 28, all M6 at bus pins        top-10-store-rows.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
+bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================
