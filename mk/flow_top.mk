@@ -262,3 +262,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 	$(TOP_FINAL_ORFS) do-finish do-gds
 
 top-final: $(TOP_RESULTS)/6_final.gds
+
+# The README's picture of the routed top, from the flow's own final routing picture
+.PHONY: top-routed-picture
+top-routed-picture: $(TOP_RESULTS)/6_final.gds
+	convert $(TOP_REPORTS)/final_routing.webp.png -resize 1600x -colors 64 doc/images/sgu_top_routed.png

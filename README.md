@@ -8,15 +8,16 @@ them into five scratchpad banks that a tensor core reads on its own 512-bit port
 ASAP7 PDK for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C: a top level, `sgu_top`, with four hardened
 instances of `sgu_slice` and 29 SRAM macros.
 
-![Placed top level: the top region at the west end, four slices east of it on the clock corridor](doc/images/sgu_top_placed.png)
+![Placed top level (top run 18): the top region at the west end with the reorder store in pairs along its south and north edges, four slices east of it on the clock corridor](doc/images/sgu_top_placed.png)
 
 ![Routed slice (slice run 11, which slice run 12 repeats): the five banks along the north edge, the station and pipeline column at the west](doc/images/sgu_slice_routed.png)
 
-![Routed top (top run 12, router stopped after its first iteration): the violations, drawn as white crosses, fill the top region at the west end](doc/images/sgu_top_routed.png)
+![Routed top (top run 18): the top region at the west end routes clean; its 100 violations sit at the slices' bus pins](doc/images/sgu_top_routed.png)
 
 The slice picture is the flow's own final routing picture of slice run 11, scaled down by
-`make slice-routed-picture`; the top's is the flow's final routing picture of top run 12 routed for
-one iteration, scaled to 1,600 pixels and 64 colours in the same way.
+`make slice-routed-picture`; the top's is the flow's final routing picture of top run 18, scaled to
+1,600 pixels and 64 colours by `make top-routed-picture`, and the placed top is `make top-image` of
+top run 18.
 
 **Status: not signed off.** The RTL is frozen at commit 4a7a9e3 (one change after the first freeze
 at 5676c83, for the reset crossings that the slice's sign-off found). The slice is routed to GDS with
