@@ -102,3 +102,26 @@ minutes, none of which changed the 100. To reach the ECO and sign-off in the tim
 routed again to the same state with the iteration count given on the command line
 (``DETAILED_ROUTE_ARGS='-droute_end_iter 28 ...'``); the router repeats exactly at 8 threads. The
 committed flow routes to the router's own limit of 64 iterations.
+
+ECO and final
+-------------
+
+The threshold-swap ECO on the extracted routes, with the slice's final views, then had little to
+do::
+
+    ECO before: worst setup slack -66.33 ps, setup TNS -1582.83 ps, worst hold slack -7.85 ps
+    ECO: 42 cells swapped to another threshold
+    ECO after: worst setup slack 5.45 ps, setup TNS 0.00 ps, worst hold slack -7.85 ps
+
+=======================================  ==================  ==================
+figure (flow's own, extracted)           run 14              run 18
+=======================================  ==================  ==================
+setup before the ECO (SS)                -153.6 ps           -66.3 ps
+threshold swaps                          323                 42
+setup after the ECO (SS)                 -25.5 ps            +5.5 ps
+hold after the ECO (FF)                  -85.1 ps            -7.9 ps
+router violations                        20,541              100
+=======================================  ==================  ==================
+
+Run 14's hold fell by 51 ps in its ECO; run 18's 42 swaps left hold where it was. The final step
+wrote the GDS with the slices merged (``6_final.gds``).
