@@ -552,7 +552,9 @@ A read is accepted at an edge where ``rd_valid`` and ``rd_ready`` are both 1,
 and ``rd_addr`` is sampled then. ``rd_ready`` is a register that is 1 exactly
 when the two-entry read queue has room for a read at the next edge. Every
 accepted read is served, in acceptance order, with one ``rd_rvalid`` pulse that
-carries ``rd_rdata``. The port has no backpressure on read data.
+carries ``rd_rdata``. The port has no backpressure on read data. ``rd_rdata``
+comes from a clock-gated output register that loads only with a read's data, so
+it holds the last read's data until the next ``rd_rvalid`` pulse.
 
 .. list-table::
    :header-rows: 1
