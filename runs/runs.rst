@@ -72,6 +72,7 @@ top 18     top      3_5 placed     -21.8       -66.5       --      --          -
 top 18     top      5_1 grt        -99.5       -2,853      -10.9   55 edges    --     30 bins at 65% or more, 2,540 hold buf  top-10-store-rows.rst
 top 18     top      5_2 routed     --          --          --      --          100    iteration 28, all M6 at bus pins        top-10-store-rows.rst
 top 18     top      5_4 ECO        +5.5        0           -7.9    --          100    42 threshold swaps, wires kept          top-10-store-rows.rst
+top 18     top      sign-off       +5.5        0           -7.9    --          58     OPEN, 22 passed; recorded               top-10-store-rows.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst

@@ -125,3 +125,34 @@ router violations                        20,541              100
 
 Run 14's hold fell by 51 ps in its ECO; run 18's 42 swaps left hold where it was. The final step
 wrote the GDS with the slices merged (``6_final.gds``).
+
+Sign-off
+--------
+
+``signoff run signoff/sgu_top.toml -D build=build/trial/top-i -D slice_views=build/trial/top-i/abstract-final
+-j 10 --record`` took 43 minutes::
+
+    SIGNOFF OPEN sgu_top (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical, levels
+
+=====================================  ==============================  ==============================
+check                                  run 14                          run 18
+=====================================  ==============================  ==============================
+setup, SS                              -25.5 ps (4 endpoints)          +5.5 ps, met at every corner
+hold, FF                               -85.1 ps (755 endpoints)        -7.9 ps (9 of 15,961)
+port register skew                     109.1 ps against 47.2           passes
+clock-pin slew, TT                     90.7 ps on 18 pins              67.7 ps on 34 pins
+pins over the slew limit, SS           227                             13
+routing rule violations                18,116                          101, all on M6 at bus pins
+routing shorts                         3,205                           58, north-edge rd ports
+LVS shorts                             743                             1
+DRC                                    1,836 markers, 20 rules         337 markers, 3 rules (sampled)
+presetn's budget (sdc)                 open                            passes
+=====================================  ==============================  ==============================
+
+Two new causes show once the top region routes. The north-edge ``rd<s>_rdata`` ports are M5 pins
+placed straight above their slice pins, and where such a pin stands on one of the top's M5 supply
+straps it overlaps the strap's end at the core's top edge (58 shorts, one LVS short, and the M5
+markers). The top's M7 straps are 0.8 um wide, more than M7's 0.64 um (M7.W.2). Neither is fixed
+yet: the ports need to move off the straps' tracks or the straps to stop short of the pins, and the
+M7 straps need to be split to 0.64 um with the drop checked again. The flat checks across both
+levels were not rerun on run 18.

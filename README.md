@@ -35,8 +35,10 @@ slices' bus pins stand 49 to 71 nm from their 0.288 um supply straps, which need
 slice's pin plan is fixed for its next build (`runs/top-10-store-rows.rst`). The slice's clock tree
 is rebuilt as a placed trunk over tiles (slice run 13: 269 to 292 ps inside the slice at SS at the
 tree stage, against 390 to 532 ps on run 12), routed in trial only. Neither change has been through
-a slice build and a top built on its views yet. The top's last recorded sign-off run is top run 14
-(SIGNOFF OPEN, 21 checks passed, `runs/top-08-recorded-signoff.rst`). Every miss is listed in
+a slice build and a top built on its views yet. Top run 18 has been through its ECO, its GDS and a full sign-off run, recorded in
+`runs/signoff.csv`: SIGNOFF OPEN, 22 checks passed, open on routing, DRC, LVS, slack (hold -7.9 ps
+at FF on 9 endpoints; setup met), clocks (clock-pin slew), electrical and the slice's level
+(`runs/top-10-store-rows.rst`). Every miss is listed in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -45,7 +47,7 @@ a slice build and a top built on its views yet. The top's last recorded sign-off
 |---|---|---|---|
 | Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.6 ps at SS, met at every corner in both modes; hold -29.0 ps at FF (145 of 10,564 endpoints), -11.2 at TT, -7.6 at SS | slice run 12, sign-off (as run 11) |
 | Main clock, slice, global routes after their repair | 943 ps, slack >= 0 | setup -26.6 ps, hold -14.0 ps (before the repair -50.0 / -80.1 ps) | slice run 12 (as run 11) |
-| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup -25.5 ps at SS (4 endpoints), hold -85.1 ps at FF (755 endpoints), -54.5 at TT, -13.0 at SS; top run 12: setup met, hold -8.0 ps at FF | top run 14, recorded sign-off, routed for one iteration |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.5 ps at SS, met at every corner in both modes; hold -7.9 ps at FF on 9 of 15,961 endpoints (top run 14: setup -25.5 ps, hold -85.1 ps) | top run 18 (the top flow of commit 6ab1531), recorded sign-off |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 | bench run workload |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, workload traffic |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check |
@@ -58,7 +60,7 @@ a slice build and a top built on its views yet. The top's last recorded sign-off
 | Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 922.2 ps and 289.3 ps at SS, flat, on extracted wires; top run 18's tree on its global routes: 995.3 ps and 272.3 ps (the top's root padded from about 353 to 488 ps to meet the slices); slice run 13's tree alone: 277 to 305 ps inside the slice on its global routes | `make flat`, slice run 12 and top run 14; top run 18; slice run 13 |
 | Static IR drop, both levels added | <= 2% | 0.388% + 1.030% = 1.418% | `make flat`, slice run 12 and top run 14 |
 | Routing, slice | no violations | detailed routing: 0 violations in 29 iterations; sign-off's routing, DRC and LVS checks pass | slice run 12 |
-| Routing, top | no violations | 100 violations after 29 routing iterations, all on M6 at the slices' bus pins, none in the top region (top run 14: 20,541 after its only iteration; 18,116 in sign-off's count, 743 LVS shorts, 1,836 DRC markers) | top run 18 (top run 14 for the sign-off counts) |
+| Routing, top | no violations | 101 router violations after 29 iterations, all on M6 at the slices' bus pins, none in the top region; sign-off adds 58 shorts of north-edge read-data ports with the M5 straps' ends, 1 LVS short, and DRC markers on the 0.8 um M7 straps (231 in the sampled windows) and at those ports (top run 14: 20,541 router violations, 743 LVS shorts) | top run 18, recorded sign-off |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) with the top region at 42% (727.596 x 116.972 um on top run 12) | slice run 12, top run 14's floorplan |
 | Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58, each clock gate's flops together; the shift simulation of the whole chip passes on the routed netlists (21 chains, top run 14 with slice run 12); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 11; top runs 13 and 14 |
 | Power, slice | -- | 58.3 mW at TT on the workload (45.0 mW of it in the banks' models) | slice run 12, sign-off |
@@ -90,15 +92,14 @@ Open, each listed in `signoff/pending`:
   sessions, since extraction rewrites the router's wires (`SLICE_ECO_HOLD=1`,
   `runs/slice-08-hold-eco.rst`); on a trial it met hold with 10 ps to spare at every corner before
   routing, and its routing held at one violation, so it stays off in the committed flow.
-- Top: detailed routing. Top run 18 routes to 100 violations, all on M6 at the slices' bus pins,
-  which stand closer to the slices' wide supply straps than M6 allows; the slice's pin plan is
-  fixed for its next build, and no top has been built on such a slice yet. Top run 14's recorded
-  sign-off, on the old top region, adds setup -25.5 ps at SS, hold -85.1 ps at FF (the ECO's
-  threshold swaps for setup cost about 51 ps of it; an opt-in guard that undoes them trades it for
-  99 ps of setup, so it stays off), port register skew (109.1 ps against 47), clock-pin slew (90.7
-  ps against 60 on 18 pins), 227 pins over the slew limit, and the 743 shorts and 1,836 DRC markers
-  that its router left. presetn's budget now passes sign-off's constraint check on top run 14: its
-  gate on `apb_ready` is a clocked path, so the SDC counts it from pclk's mean arrival.
+- Top (top run 18, recorded sign-off): 101 M6 violations at the slices' bus pins, which stand
+  closer to the slices' wide supply straps than M6 allows (the slice's pin plan is fixed for its
+  next build, not yet built); 58 shorts and one LVS short where the north-edge `rd<s>_rdata` ports
+  overlap the ends of the top's M5 straps; the top's M7 straps at 0.8 um, wider than M7's 0.64 um
+  (DRC, 231 markers in the sampled windows); hold -7.9 ps at FF on 9 endpoints; clock-pin slew
+  67.7 ps against 60 on 34 pins; 13 pins over the slew limit; and the slice's level, whose sign-off
+  is OPEN. presetn's budget now passes sign-off's constraint check: its gate on `apb_ready` is a
+  clocked path, so the SDC counts it from pclk's mean arrival.
 - Both levels: flat timing (func SS setup -25.5 ps, hold -85.1 ps at FF), insertion delay and skew
   over both levels (922.2 ps and 289.3 ps at SS against 600 and 100). The slices' trees took 430 ps
   and the top's root was padded to meet them; slice run 13 rebuilds the slice's tree to 269 to
