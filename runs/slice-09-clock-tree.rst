@@ -158,12 +158,10 @@ trunk stages to the channels, not more padding. Setup after the repair on the gl
 -1.79 ps against +1.31 ps before it, on a different estimate of the wires.
 
 Detailed routing of this database (``5_2_route``, four threads) ended its first iteration at 16,828
-violations, against 18,512 on slice run 12, and was still running when this record was written::
+violations, against 18,512 on slice run 12, and was stopped in its second iteration::
 
     [INFO DRT-0199]   Number of violations = 16828.
 
 Not run here: detailed routing to completion, extraction and sign-off of the rebuilt slice, the flat
 timing and skew across both levels, and new views for the top, so the slice abstract's clock latency
-has not changed. ``mk/flow_slice.mk`` fingerprints ``flow/common/macro_clock.tcl`` for the tree stage
-and not ``flow/slice/clock_trunk.tcl``, so a change to the latter alone does not rerun
-``make slice-cts``.
+has not changed. ``mk/flow_slice.mk`` now fingerprints ``flow/slice/clock_trunk.tcl`` for the tree stage.
