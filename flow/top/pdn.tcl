@@ -53,8 +53,10 @@ add_pdn_stripe -grid top -layer M6 -width $strap_width -spacing $strap_spacing -
     -offset $m6_offset -starts_with $first
 
 # Add M7 straps over the whole die, landing on the slices' M6 straps too
-# They are 0.8 um wide because the slices' current reaches them through M7 alone.
-add_pdn_stripe -grid top -layer M7 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.5
+# The slices' current reaches them through M7 alone, so they keep the metal of 0.8 um straps at a
+# 5.4 um pitch (30% of M7) in straps of 0.544 um, within M7's widest wire of 0.64 um (M7.W.2),
+# at a 3.6 um pitch.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.256 -pitch 3.6 -offset 1.5
 
 # Add the M8 and M9 mesh that the bumps feed
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.0

@@ -42,12 +42,68 @@ proc store_band {} {
     return [list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
 }
 
-# Place each read-port and slice scan port straight above the slice pin that it drives or reads
+# North-edge port pins are 0.024 x 0.4 um on M5. The top's M5 supply straps run up to the core's
+# north edge, 0.332 um inside the die, so a port pin on a strap's column overlaps its end: such a
+# port moves to the nearest free M5 track that keeps M5's wide-metal spacing (0.072 um) from every strap.
+set north_pin_width 0.024
+set north_pin_length 0.4
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_spacing [$m5 getSpacing]
+set pin_half [expr {round($north_pin_width / 2.0 * $dbu)}]
+set pin_low [expr {[$die yMax] - round($north_pin_length * $dbu)}]
+set strap_keep {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne "M5"} continue
+            if {[$sbox yMax] + $m5_spacing <= $pin_low} continue
+            set spacing [$m5 findV55Spacing [expr {[$sbox xMax] - [$sbox xMin]}] [expr {round($north_pin_length * $dbu)}]]
+            lappend strap_keep [list [expr {[$sbox xMin] - $spacing - $pin_half}] \
+                [expr {[$sbox xMax] + $spacing + $pin_half}]]
+        }
+    }
+}
+if {![llength $strap_keep]} { error "pins: no M5 supply strap reaches the north edge; the strap check cannot run" }
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
+if {[llength $m5_tracks] < 2} { error "pins: M5 has no vertical track grid" }
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+proc track_free {x keep} {
+    foreach range $keep {
+        if {$x > [lindex $range 0] && $x < [lindex $range 1]} { return 0 }
+    }
+    return 1
+}
+# The nearest free track to x (in database units), neither on a strap's column nor taken
+proc north_track {x tracks keep taken_name} {
+    upvar 1 $taken_name taken
+    set count [llength $tracks]
+    set low 0
+    set high [expr {$count - 1}]
+    while {$low < $high} {
+        set mid [expr {($low + $high) / 2}]
+        if {[lindex $tracks $mid] < $x} { set low [expr {$mid + 1}] } else { set high $mid }
+    }
+    for {set step 0} {$step < $count} {incr step} {
+        foreach index [list [expr {$low - $step}] [expr {$low + $step}]] {
+            if {$index < 0 || $index >= $count} continue
+            set track [lindex $tracks $index]
+            if {[info exists taken($track)] || ![track_free $track $keep]} continue
+            set taken($track) 1
+            return $track
+        }
+    }
+    error "pins: no free M5 track near [expr {$x / 1000.0}]"
+}
+
+# Place each read-port and slice scan port above the slice pin that it drives or reads, on the
+# nearest free track
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sgu_slice"} { lappend slices $inst }
 }
 set placed 0
+set moved 0
+array set taken {}
 foreach slice $slices {
     set top_edge [[$slice getBBox] yMax]
     foreach iterm [$slice getITerms] {
@@ -56,13 +112,17 @@ foreach slice $slices {
         set box [$iterm getBBox]
         if {[$box yMax] != $top_edge} continue
         foreach bterm [$net getBTerms] {
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
+            set want [expr {([$box xMin] + [$box xMax]) / 2}]
+            set track [north_track $want $m5_tracks $strap_keep taken]
+            if {abs($track - $want) > $m5_pitch / 2} { incr moved }
+            set x [expr {$track / double($dbu)}]
+            place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $die_height] \
+                -pin_size [list $north_pin_width $north_pin_length] -force_to_die_boundary
             incr placed
         }
     }
 }
-puts "Placed $placed north-edge ports above their slice pins"
+puts "Placed $placed north-edge ports above their slice pins, $moved of them moved off the M5 straps' columns"
 
 # Keep any port of a slice that is not yet wired to it above that slice
 set index 0
