@@ -21,8 +21,10 @@ export TOP_SLICE_LATENCY_FAST = $(dir $(SLICE_LIB))sgu_slice_latency_ff.txt
 # level carried double spacing, and on top run 14 half of the 256 slot clock nets had it; 2,140 of
 # the 8,944 routing violations in the slot registers' bins named one of those nets.
 # CTS_ARGS replaces the flow's CTS_BUF_LIST and CTS_CLUSTER_* settings, which it repeats as flags.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 80 -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
+# Leaf clusters of 30 sinks over 80 um left 34 clock pins at up to 67.7 ps of slew at TT on top
+# run 18, against 60 ps: 24 sinks over 60 um take about a quarter off each leaf net's load.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 60 -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
   -apply_ndr none
 export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
 export TOP_TRUNK_SPAN         = 80
