@@ -89,6 +89,16 @@ proc clock_trunk_build {master_name span} {
     incr index
   }
   global_connect
+
+  # Route the trunk at double width and spacing
+  # Each stage drives up to a slice pitch, where the wire's resistance is most of the stage delay.
+  create_ndr -name clock_trunk \
+    -width {M2:0.036 M3:0.036 M4:0.048 M5:0.048 M6:0.064 M7:0.064} \
+    -spacing {M2:0.036 M3:0.036 M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+  set trunk_nets [list [$port_net getName]]
+  for {set k 0} {$k < $index} {incr k} { lappend trunk_nets clock_trunk_${k}_net }
+  foreach name $trunk_nets { assign_ndr -ndr clock_trunk -net $name }
+  puts "Clock: [llength $trunk_nets] trunk nets on the double width and spacing rule"
   puts [format "Clock: trunk of %d buffers from x %.1f to %.1f um at y %.1f um, the top's root at x %.1f um" \
     $index [expr {[lindex $stops 0 0] / double($dbu)}] [expr {[lindex $stops end 0] / double($dbu)}] \
     [expr {$trunk_y / double($dbu)}] [expr {$top_x / double($dbu)}]]

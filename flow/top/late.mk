@@ -27,7 +27,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -sink_clustering_max_diameter 60 -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
   -apply_ndr none
 export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
-export TOP_TRUNK_SPAN         = 80
+# A trunk buffer below each slice's clock pin and none between. Stages of 80 um took 38 to 39 ps
+# each on top run 18, 0.5 ps/um over the 640 um to the top's root, and the buffer's own delay was
+# about half of each: stages of one slice pitch (160.4 um) on double-width wire take half the buffers.
+export TOP_TRUNK_SPAN         = 170
 export TOP_TAP_BUFFER         = BUFx4_ASAP7_75t_SL
 export TOP_PAD_STEP           = 15
 export TOP_FILE_CLOCK_BUFFER  = BUFx4_ASAP7_75t_SL
