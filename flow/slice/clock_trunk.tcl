@@ -244,7 +244,7 @@ proc clock_balance {taps master_name} {
       for {set index 0} {$index < $count} {incr index} {
         set feed [[$tap findITerm A] getNet]
         clock_insert $feed [list [$tap findITerm A]] pad_[incr count_all] $master $x \
-          [expr {$y + ($index % 2 ? 1 : -1) * [$master getHeight] * (1 + $index / 2)}]]
+          [expr {$y + ($index % 2 ? 1 : -1) * [$master getHeight] * (1 + $index / 2)}]
       }
     }
     if {![dict size $added]} break
