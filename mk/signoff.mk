@@ -10,10 +10,10 @@ slice-signoff: slice-final
 top-signoff: top-final
 	signoff run signoff/sgu_top.toml -j $(SIGNOFF_JOBS)
 
-# Both levels to GDS, the sign-off command on each, then the project's own checks
+# Both levels to GDS, the sign-off command on each, the hand-off views, then the project's own checks
 # Each step runs in a make of its own, so that the top finds the slice's final database, and a
 # failing step does not stop the others; the target fails if any step failed.
-SIGNOFF_STEPS = slice-signoff top-signoff scan-shift reset-sim return-path flat
+SIGNOFF_STEPS = slice-signoff top-signoff views scan-shift reset-sim return-path flat
 
 signoff:
 	@start=$$(date +%s); status=0; \
