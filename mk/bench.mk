@@ -68,7 +68,7 @@ bench: $(BENCH_BINARY)
 return-path:
 	@scripts/return_path.sh
 
-# Proofs that two mutants left by sign-off change no output. Each runs sby on copies made from the RTL, with the
+# Proofs that three mutants left by sign-off change no output. Each runs sby on copies made from the RTL, with the
 # mutation applied by sed; MUTANT_PROOF_FAULT=1 plants a nearby mutation that does change an output, and the
 # proofs must then fail.
 MUTANT_PROOF_BUILD ?= $(BUILD)/mutant-proofs
@@ -76,11 +76,12 @@ MUTANT_PROOF_CASES := tests/cases/mutants
 MUTANT_PROOF_FAULT ?= 0
 MUTANT_DROP_MASK := $(if $(filter 1,$(MUTANT_PROOF_FAULT)),9'd1,9'd2)
 MUTANT_SHIFT_LANE := $(if $(filter 1,$(MUTANT_PROOF_FAULT)),21,23)
+MUTANT_PREFER_EDIT := $(if $(filter 1,$(MUTANT_PROOF_FAULT)),s/    end else if (buffer_read_enable) begin/    end else begin/,s/      prefer_column <= 1'b0;/      prefer_column <= 1'b1;/)
 
 .PHONY: mutant-proofs
 mutant-proofs:
 	@rm -rf $(MUTANT_PROOF_BUILD)
-	@mkdir -p $(MUTANT_PROOF_BUILD)/drop_window $(MUTANT_PROOF_BUILD)/shift_low
+	@mkdir -p $(MUTANT_PROOF_BUILD)/drop_window $(MUTANT_PROOF_BUILD)/shift_low $(MUTANT_PROOF_BUILD)/index_reader
 	@cp $(MUTANT_PROOF_CASES)/drop_window.sby $(MUTANT_PROOF_CASES)/drop_window_equivalence.sv \
 	  $(BENCH_RTL_DIR)/top/sgu_drop_window.sv $(MUTANT_PROOF_BUILD)/drop_window/
 	@sed -e 's/^module sgu_drop_window /module sgu_drop_window_mutant /' \
@@ -95,15 +96,21 @@ mutant-proofs:
 	@sed -e 's/^module sgu_slice_shift_low$$/module sgu_slice_shift_low_mutant/' \
 	  -e 's/^    sgu_slice_shift_level #(/    sgu_slice_shift_level_mutant #(/' \
 	  $(BENCH_RTL_DIR)/slice/sgu_slice_shift_low.sv > $(MUTANT_PROOF_BUILD)/shift_low/sgu_slice_shift_low_mutant.sv
+	@cp $(MUTANT_PROOF_CASES)/index_reader.sby $(MUTANT_PROOF_CASES)/index_reader_equivalence.sv \
+	  $(BENCH_RTL_DIR)/top/sgu_index_stream.sv $(BENCH_RTL_DIR)/top/sgu_index_reader.sv $(MUTANT_PROOF_BUILD)/index_reader/
+	@sed -e 's/^module sgu_index_reader #(/module sgu_index_reader_mutant #(/' -e "$(MUTANT_PREFER_EDIT)" \
+	  $(BENCH_RTL_DIR)/top/sgu_index_reader.sv > $(MUTANT_PROOF_BUILD)/index_reader/sgu_index_reader_mutant.sv
 	@failed=0; \
-	for proof in drop_window shift_low; do \
-	  cd $(CURDIR)/$(MUTANT_PROOF_BUILD)/$$proof; \
+	for proof in drop_window shift_low index_reader; do \
+	  cd $(abspath $(MUTANT_PROOF_BUILD))/$$proof || { echo "mutant-proofs: $$proof: FAIL, no folder"; failed=1; continue; }; \
+	  start=$$(date +%s); \
 	  changed=$$(cat *_mutant.sv | diff - <(for f in *_mutant.sv; do sed -n p $${f%_mutant.sv}.sv; done) | grep -c '^<'); \
 	  echo "mutant-proofs: $$proof: $$changed mutated lines, proving with sby"; \
 	  expected=$$(ls *_mutant.sv | wc -l); \
 	  if [ "$$changed" -ne $$((2 * expected)) ]; then echo "mutant-proofs: $$proof: FAIL, the mutation did not apply"; failed=1; continue; fi; \
 	  sby -f $$proof.sby > sby.log 2>&1; \
-	  if grep -q 'DONE (PASS' sby.log; then echo "mutant-proofs: $$proof: proved equivalent"; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if grep -q 'DONE (PASS' sby.log; then echo "mutant-proofs: $$proof: proved equivalent, $$seconds s"; \
 	  else grep -E 'failed assertion|DONE|ERROR' sby.log | tail -3; \
 	    echo "mutant-proofs: $$proof: FAIL, see $(MUTANT_PROOF_BUILD)/$$proof/sby.log"; failed=1; fi; \
 	done; \

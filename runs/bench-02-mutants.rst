@@ -51,8 +51,10 @@ draw   level   mutation                                            test or proof
 30     top     slice 3 shift network, level 1 lane 23: ``stay``    proof: in every mode and format lane 23     equivalent, proved (sby,
                ignores distance bit 1                              reaches level 1 with that bit clear, fed    k-induction); stays a
                                                                    from the keep and prefix stages             survivor in the count
-94     top     index reader: ``prefer_column`` resets to 1         argument below                              equivalent, not proved
-                                                                                                               formally; survivor
+94     top     index reader: ``prefer_column`` resets to 1         proof: the reader and its mutant agree      equivalent, proved (sby,
+                                                                   while lines of one ring at most are         k-induction) under that
+                                                                   filled before the first start after a       assumption; stays a
+                                                                   reset; ``make mutant-proofs``               survivor in the count
 103    top     slice 1: bit 2 of the second queue entry's age      one_slice, slice 1 written alone with       killed (one_slice:
                inverted at the register                            returns and requests taken late             ``rd_ready`` low with 1
                                                                                                                read queued)
@@ -65,16 +67,54 @@ draw   level   mutation                                            test or proof
                                                                    a blocked read that must request at h+8     0, expected 1)
 =====  ======  ==================================================  ==========================================  ==========================
 
-Draw 94 changes only the ring that the index buffer's shared read port serves first when both ring
-streams ask in the first cycle that either asks after a reset. Every other cycle takes the value
-written at the last grant. After a reset the fetcher's first request is a row-pointer line
-(``last_was_row`` resets to 0), lines are released in request order, and the column line is requested
-at least 8 cycles later, so the row stream is granted alone at least once before the column stream
-can ask. Both versions then hold the same value. No formal proof backs the argument, since it spans
-the fetcher, the scoreboard, the staging register and the reader, and sign-off takes no proof from
-the project, so the draw stays a survivor. A probe on a scratch copy of the unchanged RTL (not
-committed) printed the first index-buffer read after each of the 15 resets in the twelve runs, and
-every one was a row read with the column ring not asking.
+Draw 94 changes only the ring that the index buffer's shared read port serves when both ring
+streams ask in a cycle before the first read after a reset. At every later cycle ``prefer_column``
+holds the value written at the last grant, which is the same in both versions. Neither the
+specification nor the interface specification defines the order of the two rings at this port, so
+the mutant can be seen only through the reader's outputs, and only if both streams can ask before
+the first read.
+
+The proof (``tests/cases/mutants/index_reader_equivalence.sv``, the third entry of
+``make mutant-proofs``) puts the reader with its two ring streams beside its mutant, drives both with
+the same free inputs, which change at rising clock edges only, and starts them from the same state in
+a reset. The clock is free as well, and each clock gate is modelled by its function (the enable
+latched while the clock is low) with ``multiclock on``, so the gated words of the stream buffers hold
+as they do in the RTL. Every output, every register but ``prefer_column``, and ``prefer_column``
+once a read has been made are asserted equal. Until the first read the invariants hold both streams
+at line 0 with nothing in flight or buffered, and once the reader has started, line 0 of one ring at
+most is filled. The one assumption on the inputs is that lines of one ring at most are filled between
+a reset and the reader's first start.
+
+The assumption is not proved formally. It rests on the timing of the fetch path. The first index line
+after a reset reaches its ring 16 edges after the fetcher counts its descriptor at the earliest, and
+the staging fills the next line 8 edges later at the earliest, while the reader starts that
+descriptor within 16 edges of the count, because it is never more than seven empty descriptors short
+of it at two cycles each. A probe on a scratch copy of the unchanged RTL (not committed) counted the
+fills before the reader's first start after each of the 15 resets in the twelve bench runs. There
+were none, and the second fill came 39 edges after the start at the least (one_slice). An earlier
+probe found that the first index buffer read after every one of these resets was a row read with the
+column ring not asking.
+
+The planted fault for this proof removes the enable of the ``prefer_column`` update
+(``end else if (buffer_read_enable)`` becomes ``end else``). A third run, on a scratch copy of the
+proof without the assumption and as a bounded check, shows what the assumption excludes.
+
+=============================================  =================================================
+run                                            result
+=============================================  =================================================
+``make mutant-proofs``                         all three proved equivalent in 171 s, of which
+                                               the index reader took 161 s (basecase and
+                                               induction at depth 12, two solver processes)
+``make mutant-proofs MUTANT_PROOF_FAULT=1``    all three fail, in 89 s. The index reader's
+                                               basecase fails at step 9, where ``prefer_column``
+                                               differs after a row read and an idle cycle
+assumption removed, bounded check at depth 12  fails at step 5 in 35 s. Line 0 of both rings is
+                                               filled before the start, and ``buffer_read_addr``
+                                               is 0 (row) on the RTL and 64 (column) on the
+                                               mutant
+=============================================  =================================================
+
+Sign-off takes no proof from the project, so the draw stays a survivor in its count.
 
 Planted faults
 --------------
@@ -135,7 +175,8 @@ Open
 
 The interface specification says that ``rd_rdata`` is meaningful only with ``rd_rvalid``. The hold
 check that kills slice draw 13 rests on the clock-gated output register, which the specification
-describes, and the interface specification should say so in a sentence. Draws 27 and 30 are proved
-equivalent but stay in sign-off's count, since it takes no proof from the project. Only the bench,
+describes, and the interface specification should say so in a sentence. Draws 27, 30 and 94 are
+proved equivalent but stay in sign-off's count, since it takes no proof from the project. The proof
+of draw 94 holds under an assumption on the fill timing that is argued but not proved. Only the bench,
 mutant and coverage checks were run on the new bench, and its gate-level runs (gatesim) and CI's
 checks were not.
