@@ -25,5 +25,6 @@ help:
 	@echo "make scan-shift     shifts a pattern through every scan chain of both final netlists"
 	@echo "make reset-sim      four-state reset simulation of the control outputs (Icarus)"
 	@echo "make flat           flat timing, clock insertion and skew, IR sum, SLVT share, utilization"
+	@echo "make bus-plan       bus plan tables from the sign-off databases, flat timing and return path"
 	@echo "make views          the hand-off views in build/views, checked against their manifest"
 	@echo "make check          the CI test command"

@@ -9,6 +9,7 @@ ASAP7 for a 943 ps clock as one top level and four hardened slices.
 
    specification
    interface
+   bus_plan
    integration
    model_checking
    design_review

@@ -44,7 +44,7 @@ flat_spef = $(if $(filter none,$(FLAT_PARASITICS)),none,$(1)/$(2).spef)
 
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/timing/$(mode)/$(corner)/session.ok))
 FLAT_FUNC_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/timing/func/$(corner)/session.ok)
-FLAT_SCRIPTS = scripts/flat_timing.py scripts/flat_timing.tcl scripts/clock_skew.tcl
+FLAT_SCRIPTS = scripts/flat_timing.py scripts/flat_timing.tcl scripts/clock_skew.tcl scripts/bus_stages.tcl scripts/bus_stages.tsv
 
 .PHONY: flat flat-timing clock-skew ir-sum slvt-share utilization flat-sessions flat-func-sessions flat-dev-inputs flat-fault FORCE
 FORCE:

@@ -103,6 +103,7 @@ lanes+=("$slice_lane")
 # The top takes its slice views from the placed slice, so it waits for that step.
 (
   step return-path make return-path
+  step bus-plan-fault make bus-plan-fault
   if wait_for slice-place "$slice_lane"; then
     step top-early make top-early-synth EARLY_JOBS="$side_threads"
   else
@@ -122,7 +123,7 @@ lanes+=($!)
 wait
 
 # Summarize in a fixed order, with the end of each failed step's log
-names=(slice-function top-function return-path slice-place slice-early top-early
+names=(slice-function top-function return-path bus-plan-fault slice-place slice-early top-early
   slice-floorplan-targets slice-targets-fault)
 passed=0
 failed=0

@@ -65,7 +65,7 @@ def session(arguments):
     missing = [f"{what} {path} is missing" for what, path in inputs if not os.path.isfile(path)]
     if missing:
         raise CheckError(f"{arguments.mode} {arguments.corner}: " + "; ".join(missing))
-    for name in ("figures.tsv", "clock_arrivals.tsv", "dropped.txt"):
+    for name in ("figures.tsv", "clock_arrivals.tsv", "dropped.txt", "bus_stages.tsv"):
         if os.path.exists(os.path.join(out, name)):
             os.remove(os.path.join(out, name))
     environment = dict(os.environ,
@@ -116,6 +116,8 @@ def session(arguments):
     read_figures(os.path.join(out, "figures.tsv"))
     if arguments.mode == "func" and not os.path.isfile(os.path.join(out, "clock_arrivals.tsv")):
         raise CheckError(f"func {arguments.corner}: no clock arrivals were written")
+    if not os.path.isfile(os.path.join(out, "bus_stages.tsv")):
+        raise CheckError(f"{arguments.mode} {arguments.corner}: no bus stage slacks were written")
     say(f"{arguments.mode} {arguments.corner}: session complete")
 
 

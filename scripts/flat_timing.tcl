@@ -239,6 +239,9 @@ if {$mode eq "func"} {
     source $::env(FLAT_SCRIPTS)/clock_skew.tcl
 }
 
+# Time the stages of the buses
+source $::env(FLAT_SCRIPTS)/bus_stages.tcl
+
 # Write the figures
 set stream [open $out/figures.tsv w]
 puts $stream "mode\t$mode"
