@@ -137,8 +137,8 @@ SLICE_ECO_HOLD ?= 0
 SLICE_ECO_HOLD_ON = $(filter 1,$(SLICE_ECO_HOLD))
 SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
   ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFERED_PORTS='scan_out[*]'
-SLICE_ECO_HOLD_INPUTS = flow/slice/eco_hold_common.tcl flow/slice/eco_hold_extract.tcl \
-  flow/slice/eco_hold.tcl flow/slice/eco_hold_route.tcl flow/slice/eco_hold_report.tcl
+SLICE_ECO_HOLD_INPUTS = flow/common/eco_hold_common.tcl flow/common/eco_hold_extract.tcl \
+  flow/common/eco_hold.tcl flow/common/eco_hold_route.tcl flow/common/eco_hold_report.tcl
 SLICE_ECO_HOLD_RUN = $(SLICE_ROUTE_ORFS) $(SLICE_ECO_ARGS) $(SLICE_ECO_HOLD_ARGS) run
 
 .PHONY: slice-cts slice-route slice-eco slice-final
@@ -170,13 +170,13 @@ $(SLICE_BUILD)/eco.done: $(SLICE_BUILD)/route.done $(SLICE_BUILD)/eco.sha256
 	  RUN_LOG_NAME_STEM=5_5_eco_apply
 	$(if $(SLICE_ECO_HOLD_ON),cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_5_eco_swapped.odb)
 	$(if $(SLICE_ECO_HOLD_ON),cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/5_5_eco_swapped.sdc)
-	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/slice/eco_hold_extract.tcl \
+	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_6_eco_hold_extract)
-	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/slice/eco_hold.tcl \
+	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=5_6_eco_hold)
-	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/slice/eco_hold_route.tcl \
+	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_route.tcl \
 	  RUN_LOG_NAME_STEM=5_7_eco_hold_route)
-	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/slice/eco_hold_report.tcl \
+	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_report.tcl \
 	  RUN_LOG_NAME_STEM=5_8_eco_hold_report)
 	touch $@
 

@@ -242,8 +242,19 @@ TOP_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_top_func.sdc ECO_LAYER_ADJUSTMENT=
 
 TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) SLICE_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_ss.lib
 
+# The hold ECO then repairs slew, capacitance and hold on the swapped database at all three corners
+# with hold buffers and delay cells, and routes only the nets that it touches, as the slice's does
+# (flow/common/eco_hold.tcl). It runs with TOP_ECO_HOLD=1.
+TOP_ECO_HOLD ?= 0
+TOP_ECO_HOLD_ON = $(filter 1,$(TOP_ECO_HOLD))
+TOP_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R \
+	ECO_BUFFERED_PORTS= ECO_SLICE_TYPICAL_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_tt.lib
+TOP_ECO_HOLD_INPUTS = $(addprefix flow/common/,eco_hold_common.tcl eco_hold_extract.tcl eco_hold.tcl \
+	eco_hold_route.tcl eco_hold_report.tcl)
+TOP_ECO_HOLD_RUN = $(TOP_FINAL_ORFS) $(TOP_ECO_ARGS) $(TOP_ECO_HOLD_ARGS) run
+
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_FINAL_ABSTRACT)/sgu_slice.lef FORCE
-	$(call top_stamp,$(TOP_STAMPS)/route $(TOP_STAMPS)/abstract-final flow/common/eco_timing.tcl flow/common/eco_common.tcl flow/common/eco_apply.tcl flow/sdc/sgu_top_func.sdc,$(TOP_ECO_ARGS))
+	$(call top_stamp,$(TOP_STAMPS)/route $(TOP_STAMPS)/abstract-final flow/common/eco_timing.tcl flow/common/eco_common.tcl flow/common/eco_apply.tcl flow/sdc/sgu_top_func.sdc $(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_INPUTS)),$(TOP_ECO_ARGS) $(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_ARGS)))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
 	rm -f $(TOP_RESULTS)/5_4_eco_swaps.txt
@@ -251,6 +262,16 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
 		RUN_LOG_NAME_STEM=5_4_eco
 	$(TOP_FINAL_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(if $(TOP_ECO_HOLD_ON),cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_eco_swapped.odb)
+	$(if $(TOP_ECO_HOLD_ON),cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_5_eco_swapped.sdc)
+	$(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_extract.tcl \
+		RUN_LOG_NAME_STEM=5_6_eco_hold_extract)
+	$(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=5_6_eco_hold)
+	$(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_route.tcl \
+		RUN_LOG_NAME_STEM=5_7_eco_hold_route)
+	$(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_report.tcl \
+		RUN_LOG_NAME_STEM=5_8_eco_hold_report)
 
 top-eco: $(TOP_RESULTS)/5_route.odb
 

@@ -1,8 +1,8 @@
-# Slice hold ECO report
+# Hold ECO report
 
 # Judge the routed database on its own extraction
 # This session extracts, so it writes no database.
-source $::env(PROJECT_ROOT)/flow/slice/eco_hold_common.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_hold_common.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PROJECT_ROOT)/flow/common/eco_common.tcl

@@ -1,6 +1,6 @@
-# Slice hold and electrical ECO
+# Hold and electrical ECO
 
-source $::env(PROJECT_ROOT)/flow/slice/eco_hold_common.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_hold_common.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_swapped.odb 5_5_eco_swapped.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -81,7 +81,8 @@ puts "ECO hold: [expr {[llength [$block getInsts]] - [dict size $instances_befor
 # Only the port goes behind the buffer, so the driver's functional loads keep their timing. The
 # buffer goes beside its driver, since the banks fill the strip under the north edge.
 set port_buffers 0
-foreach port [get_ports $::env(ECO_BUFFERED_PORTS)] {
+set buffered_ports [expr {$::env(ECO_BUFFERED_PORTS) eq "" ? {} : [get_ports $::env(ECO_BUFFERED_PORTS)]}]
+foreach port $buffered_ports {
   set name [get_full_name $port]
   set net [[$block findBTerm $name] getNet]
   set driver ""

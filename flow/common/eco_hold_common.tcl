@@ -1,10 +1,17 @@
-# Slice hold ECO settings and reports
+# Hold ECO settings and reports
 
 # Add the typical corner, which sign-off times besides the slow and fast ones
 # The typical corner has its own hold misses (12 endpoints at -11.2 ps on slice run 12), which a
 # repair at the slow and fast corners alone does not see.
+# At the top, the slice's typical view takes the place of its slow one.
 set ::env(CORNERS) "slow typical fast"
-set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+set typical_libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+if {[info exists ::env(ECO_SLICE_TYPICAL_LIB)]} {
+  set slow_index [lsearch -exact $typical_libs $::env(SLICE_LIB)]
+  if {$slow_index < 0} { error "ECO hold: $::env(SLICE_LIB) is not among the additional libraries" }
+  set typical_libs [lreplace $typical_libs $slow_index $slow_index $::env(ECO_SLICE_TYPICAL_LIB)]
+}
+set ::env(TYPICAL_LIB_FILES) $typical_libs
 
 # Slack, endpoint count and total per corner, and the electrical misses
 proc eco_hold_report {name} {

@@ -1,10 +1,10 @@
-# Slice hold ECO extraction
+# Hold ECO extraction
 
 # Extract the swapped database in a session that writes no database
 # extract_parasitics rewrites the wire encoding of every routed net in memory. Detailed routing
 # that starts from such wires, in the same session or from a database written after it, reports
 # about 670,000 violations, so the repair and routing sessions read this SPEF and never extract.
-source $::env(PROJECT_ROOT)/flow/slice/eco_hold_common.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_hold_common.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_swapped.odb 5_5_eco_swapped.sdc
 
