@@ -40,7 +40,9 @@ if {$vdd_low < $vss_low} {
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sgu_slice"} { set slice_y [expr {[[$inst getBBox] yMin] / double($dbu)}] }
 }
-set m6_offset [expr {fmod($slice_y + $first_low / double($dbu), $strap_pitch)}]
+# pdngen measures an offset from the core's origin to the first strap's centre line
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m6_offset [expr {fmod($slice_y + $first_low / double($dbu) + $strap_width / 2.0 - $core_y, $strap_pitch)}]
 puts [format "M6 straps: width %.3f, spacing %.3f, pitch %.3f, offset %.3f, %s first" \
     $strap_width $strap_spacing $strap_pitch $m6_offset $first]
 
