@@ -481,3 +481,32 @@ four times ASAP7's drawn ones, and R-4 fails only at those; the drawn pitches
      - The specification's outline table has the die from the frozen slice
        outline, 739.692 x 116.972 um (DR-40).
      - specification, floorplan section
+
+Faults found after the freeze
+-----------------------------
+
+A directed testbench run written from the interface specification found one
+fault in the frozen RTL. The fix changes the RTL and the specification's rule
+for retiring a descriptor without lines (``runs/bench-03-empty-burst.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-53
+     - Eleven or more descriptors without lines in a row, then one with lines.
+       Each empty descriptor retires two cycles after the reader passes it
+       (DR-7), while the index fetcher takes four cycles for it, so the
+       fetcher falls behind the oldest context and reads contexts that later
+       descriptors have taken. A descriptor's list lines are requested twice
+       or out of order, and at a lag of 16 the fetcher's pointer equals the
+       tail and the unit hangs.
+     - serious
+     - A context retires only once the index fetcher has passed it, so the
+       fetcher is never more than the eight contexts behind the tail.
+     - back_to_back (its last phase), empty_burst

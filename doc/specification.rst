@@ -224,9 +224,12 @@ of a line is counted at the edge after its release read, and the oldest context
 retires at the next edge once its last line is counted, that is two edges after
 its last release read, or at the edge after its predecessor retires, whichever
 is later. A descriptor without lines retires as soon as it is the oldest, but
-not during the drop window. The retirement enters stage 1 of the 12-stage done
-delay line and ``desc_done`` is stage 12, so it is asserted 13 edges after the
-last release read at the earliest. The context is free again at retirement.
+not during the drop window. No context retires before the index fetcher has
+passed it, because the reader can pass a descriptor without lines before the
+fetcher has read its context. Descriptors without lines therefore retire at the
+fetcher's rate for them, about one every four cycles. The retirement enters
+stage 1 of the 12-stage done delay line and ``desc_done`` is stage 12, so it is
+asserted 13 edges after the last release read at the earliest. The context is free again at retirement.
 
 Slice 3 writes its last line 11 edges after the release read (next section),
 so when ``desc_done`` is seen every line of the descriptor is in its bank.

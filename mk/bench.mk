@@ -6,8 +6,14 @@ BENCH_PERIOD_NS := 0.943
 BENCH_BINARY := $(BENCH_BUILD)/obj_dir/Vsgu_tb
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# empty_burst repeats the last phase of back_to_back alone, with plusargs to shape it for diagnosis.
+# Sign-off's bench takes at most twelve runs, so it runs the phase inside back_to_back.
 BENCH_RUNS := workload latency60 one_slice modes back_to_back block_diagonal mreq_stall bad_tags wrap \
-              reset_main reset_apb apb
+              reset_main reset_apb apb empty_burst
+
+# Listed misses: runs that fail on the present RTL. make bench runs them after the others and reports each
+# failure without failing itself, and fails once a miss passes, so that the run moves up to BENCH_RUNS.
+BENCH_MISSES :=
 
 # Packages first, then the rest of the RTL and the bench. Point BENCH_RTL_DIR and BENCH_BUILD at a copy
 # outside the checkout to run the bench on a planted fault or a mutant.
@@ -47,21 +53,31 @@ bench-$(1): $(BENCH_BINARY)
 	fi
 endef
 
-$(foreach run,$(BENCH_RUNS),$(eval $(call bench_run,$(run))))
+$(foreach run,$(BENCH_RUNS) $(BENCH_MISSES),$(eval $(call bench_run,$(run))))
 
 .PHONY: bench
 bench: $(BENCH_BINARY)
-	@failed=0; start=$$(date +%s.%N); \
+	@failed=0; missed=0; fixed=""; start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run || failed=$$((failed + 1)); \
 	done; \
+	for run in $(BENCH_MISSES); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run; then \
+	    fixed="$$fixed $$run"; \
+	  else \
+	    echo "bench: $$run: listed miss, fails as recorded"; \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	if [ $$failed -eq 0 ]; then \
-	  printf 'bench: all %d runs pass, %.1f s together\n' $(words $(BENCH_RUNS)) $$seconds; \
+	  printf 'bench: all %d runs pass, %.1f s together, listed misses failing as recorded: %d\n' $(words $(BENCH_RUNS)) $$seconds $$missed; \
 	else \
-	  printf 'bench: FAIL, %d of %d runs failed, %.1f s together\n' $$failed $(words $(BENCH_RUNS)) $$seconds; \
-	  exit 1; \
-	fi
+	  printf 'bench: FAIL, %d of %d runs failed, %.1f s together, listed misses failing as recorded: %d\n' $$failed $(words $(BENCH_RUNS)) \
+	    $$seconds $$missed; \
+	fi; \
+	if [ -n "$$fixed" ]; then echo "bench: FAIL, listed misses now pass:$$fixed; move them to BENCH_RUNS"; exit 1; fi; \
+	[ $$failed -eq 0 ]
 
 # Return path latency, reorder store read to bank write, in simulation
 .PHONY: return-path

@@ -1226,6 +1226,82 @@ module sgu_tb;
     if (!(short_job.done && long_job.done && short_job.done_cycle > long_job.done_cycle)) begin
       fail("the one-line descriptor did not complete after the long one");
     end
+
+    // Then long bursts of descriptors without lines
+    empty_burst_phase();
+    finish_run();
+  endtask
+
+  // A descriptor without lines in one of three forms, some with counts that would need many list lines
+  function automatic gather_job any_empty_job(int form);
+    case (form % 3)
+      0: return empty_job(0, $urandom_range(65535, 1));
+      1: return empty_job($urandom_range(4095, 1), 0);
+      default: return empty_job(0, 0);
+    endcase
+  endfunction
+
+  // Long bursts of descriptors without lines, each followed at once by a few with lines. The unit passes an
+  // empty descriptor in a few cycles, so during a burst every context turns over several times while the list
+  // of the next descriptor with lines is still to be fetched.
+  task automatic empty_burst_phase();
+    int bursts;
+    int burst_length;
+    int tail_jobs;
+    int lead_jobs;
+    int groups;
+    int empties;
+    int gap;
+    int with_lines;
+    gather_job job;
+    set_reads(10);
+    responder.latency_min = 20;
+    responder.latency_max = 56;
+
+    // Let plusargs shape the stimulus, for diagnosis
+    if (!$value$plusargs("bursts=%d", bursts)) bursts = 4;
+    if (!$value$plusargs("tail_jobs=%d", tail_jobs)) tail_jobs = 3;
+    if (!$value$plusargs("lead_jobs=%d", lead_jobs)) lead_jobs = 1;
+    if (!$value$plusargs("groups=%d", groups)) groups = 16;
+    empties = 0;
+    with_lines = 0;
+
+    // Open with a descriptor with lines, so that the first burst starts behind a list in flight
+    for (int k = 0; k < lead_jobs; k++) begin
+      submit_read_back(factory.make(2, 8, 2, 1'b0, 1'b0, 8 * k, 8 * k));
+      with_lines++;
+    end
+
+    // Bursts of 20 to 28, each followed at once by descriptors with lines
+    for (int b = 0; b < bursts; b++) begin
+      if (!$value$plusargs("burst=%d", burst_length)) burst_length = $urandom_range(28, 20);
+      for (int k = 0; k < burst_length; k++) submit_read_back(any_empty_job(k));
+      empties += burst_length;
+      note($sformatf("empty_burst: burst %0d of %0d descriptors without lines submitted", b, burst_length));
+      for (int k = 0; k < tail_jobs; k++) begin
+        job = factory.make($urandom_range(4, 1), $urandom_range(12, 4), $urandom_range(4, 1), 1'($urandom),
+                           1'($urandom), (32 * (b * tail_jobs + k + 1)) % 256, (24 * (b * tail_jobs + k + 1)) % 256);
+        submit_read_back(job);
+        with_lines++;
+      end
+    end
+
+    // Full-rate descriptors of 18 lines, two of them list lines, with 1 to 16 empty ones between them
+    for (int g = 0; g < groups; g++) begin
+      submit_read_back(factory.make(1, 4, 4, 1'($urandom), 1'($urandom), (16 * g) % 256, (16 * g + 8) % 256));
+      with_lines++;
+      gap = $urandom_range(16, 1);
+      for (int k = 0; k < gap; k++) submit_read_back(any_empty_job(k));
+      empties += gap;
+    end
+    if (groups > 0) note($sformatf("empty_burst: %0d descriptors of 18 lines between empty ones submitted", groups));
+
+    wait_all_done();
+    note($sformatf("empty_burst: %0d descriptors without lines, %0d with lines", empties, with_lines));
+  endtask
+
+  task automatic test_empty_burst();
+    empty_burst_phase();
     finish_run();
   endtask
 
@@ -1824,6 +1900,7 @@ module sgu_tb;
       "reset_main": test_reset_main();
       "reset_apb": test_reset_apb();
       "apb": test_apb();
+      "empty_burst": test_empty_burst();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;

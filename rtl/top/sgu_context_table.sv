@@ -17,6 +17,7 @@ module sgu_context_table #(
   // progress of the units behind the contexts
   input  logic                               drop_window,
   input  logic [INDEX_BITS:0]                reader_pointer,
+  input  logic [INDEX_BITS:0]                fetch_pointer,
   input  logic                               tile_released,
   input  logic [INDEX_BITS-1:0]              released_context,
   output logic [INDEX_BITS:0]                tail_pointer,
@@ -49,8 +50,8 @@ module sgu_context_table #(
   assign accept = desc_valid & desc_ready;
   assign contexts_in_use = tail_pointer - head_pointer;
 
-  // Retire the oldest context once the reader has passed it and its last tile is released
-  assign retire = (contexts_in_use != '0) & (reader_pointer != head_pointer) & tiles_done[head_pointer[INDEX_BITS-1:0]] & ~drop_window;
+  // Retire the oldest context once the fetcher and the reader have passed it and its last tile is released
+  assign retire = (contexts_in_use != '0) & (reader_pointer != head_pointer) & (fetch_pointer != head_pointer) & tiles_done[head_pointer[INDEX_BITS-1:0]] & ~drop_window;
   assign count_next = contexts_in_use + (INDEX_BITS + 1)'(accept) - (INDEX_BITS + 1)'(retire);
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module sgu_index_fetcher #(
 
   // descriptor contexts
   input  logic [INDEX_BITS:0]       tail_pointer,
+  output logic [INDEX_BITS:0]       fetch_pointer,
   input  logic [CONTEXTS-1:0][33:0] context_list_line,
   input  logic [CONTEXTS-1:0][11:0] context_rows,
   input  logic [CONTEXTS-1:0][15:0] context_tiles,
@@ -33,7 +34,6 @@ module sgu_index_fetcher #(
 
   fetch_state_t state;
 
-  logic [INDEX_BITS:0] fetch_pointer;
   logic [8:0]  row_lines;
   logic [12:0] column_lines;
   logic [33:0] row_addr;

@@ -99,6 +99,7 @@ module sgu_top #(
 
   logic [CONTEXT_BITS:0]             tail_pointer;
   logic [CONTEXT_BITS:0]             reader_pointer;
+  logic [CONTEXT_BITS:0]             fetch_pointer;
   logic [CONTEXT_BITS:0]             contexts_in_use;
   logic                              done_pending;
   logic [DESC_CONTEXTS-1:0][33:0]    context_list_line;
@@ -303,6 +304,7 @@ module sgu_top #(
     .desc_done        (desc_done),
     .drop_window      (drop_window),
     .reader_pointer   (reader_pointer),
+    .fetch_pointer    (fetch_pointer),
     .tile_released    (tile_released),
     .released_context (released_context),
     .tail_pointer     (tail_pointer),
@@ -327,6 +329,7 @@ module sgu_top #(
     .clk               (clk),
     .rst_n             (main_rst_n),
     .tail_pointer      (tail_pointer),
+    .fetch_pointer     (fetch_pointer),
     .context_list_line (context_list_line),
     .context_rows      (context_rows),
     .context_tiles     (context_tiles),

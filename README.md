@@ -119,7 +119,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 | command | what it does |
 |---|---|
 | `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the return-path measurement, the slice flow through placement, sign-off's early checks of both levels, and the floorplan and scan target check, side by side in four lanes that share 15 cores (`CI_THREADS=8 make check` takes fewer) |
-| `make bench` | the twelve testbench runs on the RTL (Verilator) |
+| `make bench` | the thirteen testbench runs on the RTL (Verilator): the twelve of sign-off's bench and `empty_burst`, which repeats the last phase of `back_to_back` alone; then any listed misses, whose failures it reports without failing |
 | `make slice-bench` | the slice's own testbench, four runs with the slice driven alone |
 | `make model` | the two Murphi models of the scoreboard, with their planted faults |
 | `make return-path` | measures the cycles from each reorder read to its bank write in simulation |
