@@ -1122,13 +1122,30 @@ RTL freeze
 
 The RTL was first frozen at commit 5676c83. From the freeze on, an RTL change
 needs a reason from a report, a review finding or a failing test, and names it
-in its commit. One change has been made since: the slice's sign-off run on slice
-run 10 found 32 registers that sampled the asynchronous assertion of ``rst_n``
-(its crossings check), because the read port's queue accepted on the port's
-``rd_ready``, which is gated by the raw reset; commit 4a7a9e3 makes the queue take
-the registered ready. The RTL is frozen at commit 4a7a9e3, the last commit that
-changed ``rtl/``. The outline below is unchanged by it (the floorplan derives the
-same die).
+in its commit. Two changes have been made since.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Commit
+     - Reason
+     - Change
+   * - 4a7a9e3
+     - The slice's sign-off on slice run 10 found 32 registers that sampled the
+       asynchronous assertion of ``rst_n`` (its crossings check), because the
+       read port's queue accepted on the port's ``rd_ready``, which is gated by
+       the raw reset.
+     - The queue takes the registered ready.
+   * - 80408f4
+     - The testbench run ``empty_burst`` (design review DR-53): after eleven
+       or more descriptors without lines the index fetcher read contexts that
+       later descriptors had taken.
+     - A context retires only once the index fetcher has passed it.
+
+The RTL is frozen at commit 80408f4, the last commit that changed ``rtl/``. The
+outline below is unchanged by either change (the floorplan derives the same
+die).
 
 .. list-table:: Outlines from the frozen netlist
    :header-rows: 1
