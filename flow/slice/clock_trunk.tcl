@@ -213,6 +213,16 @@ proc clock_mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Return the place of the cell that drives a tap, or the tap's own where a port drives it
+# Pads stand beside the driver, in the open rows. Stacked at the bank taps, at the top of the
+# channels between the banks, they made the slice's worst static drop (1.09% on slice run 14).
+proc clock_feed_anchor {tap} {
+  foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [clock_center [$iterm getInst]] }
+  }
+  return [clock_center $tap]
+}
+
 # Pad each tile's buffer with buffers ahead of it until the mean arrival of its registers is within
 # half a buffer of the latest tile's. The latest tile sets the target and is never padded.
 proc clock_balance {taps master_name} {
@@ -222,11 +232,13 @@ proc clock_balance {taps master_name} {
   set sinks {}
   set means {}
   set stages {}
+  set anchors {}
   foreach tap $taps {
     set name [$tap getName]
     dict set sinks $name [clock_sinks $tap]
     dict set means $name [clock_mean_arrival [dict get $sinks $name]]
     dict set stages $name 20.0
+    dict set anchors $name [clock_feed_anchor $tap]
   }
   set target [tcl::mathfunc::max {*}[dict values $means]]
   puts [format "Clock trunk: target %.1f, the latest tile's mean arrival" $target]
@@ -240,7 +252,7 @@ proc clock_balance {taps master_name} {
       if {$count < 1} continue
       dict set added $name $count
       set tap [$block findInst $name]
-      lassign [clock_center $tap] x y
+      lassign [dict get $anchors $name] x y
       for {set index 0} {$index < $count} {incr index} {
         set feed [[$tap findITerm A] getNet]
         clock_insert $feed [list [$tap findITerm A]] pad_[incr count_all] $master $x \

@@ -6,8 +6,9 @@ source $::env(SLICE_FUNC_SDC)
 estimate_parasitics -placement
 
 # Pad the early tiles and banks to the latest tile's arrival at the slow corner
+# Each pad drives one buffer's input, so a BUFx4 serves.
 set ::clock_taps [clock_drop_tile_buffers $::clock_taps]
-clock_balance $::clock_taps BUFx12f_ASAP7_75t_L
+clock_balance $::clock_taps BUFx4_ASAP7_75t_L
 global_connect
 detailed_placement
 
