@@ -135,7 +135,7 @@ SLICE_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_slice_func.sdc ECO_LAYER_ADJUSTM
 # It runs only with SLICE_ECO_HOLD=1.
 SLICE_ECO_HOLD ?= 0
 SLICE_ECO_HOLD_ON = $(filter 1,$(SLICE_ECO_HOLD))
-SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
   ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFERED_PORTS='scan_out[*]'
 SLICE_ECO_HOLD_INPUTS = flow/common/eco_hold_common.tcl flow/common/eco_hold_extract.tcl \
   flow/common/eco_hold.tcl flow/common/eco_hold_route.tcl flow/common/eco_hold_report.tcl

@@ -247,7 +247,7 @@ TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) SLICE_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_ss.
 # (flow/common/eco_hold.tcl). It runs with TOP_ECO_HOLD=1.
 TOP_ECO_HOLD ?= 0
 TOP_ECO_HOLD_ON = $(filter 1,$(TOP_ECO_HOLD))
-TOP_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R \
+TOP_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R \
 	ECO_BUFFERED_PORTS= ECO_SLICE_TYPICAL_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_tt.lib
 TOP_ECO_HOLD_INPUTS = $(addprefix flow/common/,eco_hold_common.tcl eco_hold_extract.tcl eco_hold.tcl \
 	eco_hold_route.tcl eco_hold_report.tcl)

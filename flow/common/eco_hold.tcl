@@ -1,6 +1,6 @@
 # Hold and electrical ECO
 
-source $::env(PROJECT_ROOT)/flow/common/eco_hold_common.tcl
+source [file join [file dirname [info script]] eco_hold_common.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_swapped.odb 5_5_eco_swapped.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -187,6 +187,36 @@ foreach name $changed_instances {
     }
   }
 }
+# Take off the wires of every cell that abuts a changed one too
+# The router stops with DRT-1231 on a neighbour's pin whose access its old wire no longer has
+# once a new cell stands beside it (u_banks/data[321] SI on the slice, after 263 hold buffers).
+set reach [expr {round($::env(ECO_NEIGHBOUR_REACH) * [$block getDbUnitsPerMicron])}]
+set changed_boxes {}
+foreach name $changed_instances {
+  set box [[$block findInst $name] getBBox]
+  lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  set near 0
+  foreach changed $changed_boxes {
+    lassign $changed x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { set near 1; break }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[$net getSigType] eq "CLOCK"} continue
+    dict set touched [$net getName] 1
+    incr neighbour_nets
+  }
+}
+puts "ECO hold: $neighbour_nets nets of the changed cells' neighbours taken off as well"
+
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

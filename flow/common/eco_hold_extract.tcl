@@ -4,7 +4,7 @@
 # extract_parasitics rewrites the wire encoding of every routed net in memory. Detailed routing
 # that starts from such wires, in the same session or from a database written after it, reports
 # about 670,000 violations, so the repair and routing sessions read this SPEF and never extract.
-source $::env(PROJECT_ROOT)/flow/common/eco_hold_common.tcl
+source [file join [file dirname [info script]] eco_hold_common.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_swapped.odb 5_5_eco_swapped.sdc
 

@@ -2,10 +2,10 @@
 
 # Judge the routed database on its own extraction
 # This session extracts, so it writes no database.
-source $::env(PROJECT_ROOT)/flow/common/eco_hold_common.tcl
+source [file join [file dirname [info script]] eco_hold_common.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-source $::env(PROJECT_ROOT)/flow/common/eco_common.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 
 define_process_corner -ext_model_index 0 X
 eco_constraints 5_6_eco_hold_after

@@ -3,7 +3,7 @@
 # Load the restart point in a session that never extracts
 # Every wire kept from the swapped database must reach the router as that router wrote it, so
 # nothing here calls extract_parasitics (see eco_hold_extract.tcl).
-source $::env(PROJECT_ROOT)/flow/common/eco_hold_common.tcl
+source [file join [file dirname [info script]] eco_hold_common.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_6_eco_hold_placed.odb 5_6_eco_hold_placed.sdc
 set block [ord::get_db_block]
