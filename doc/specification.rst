@@ -623,28 +623,30 @@ it, and leaves 30 ps of the 600 ps for the spread of the levels' means.
      - Measured
    * - port to every level's entry: port buffer, trunk and tap
      - 290 ps
-     - 353 to 382 ps
+     - about 310 ps to the top's root; 350 to 361 ps at the slices' pins
+       after their pads
    * - entry to every flop and SRAM clock pin of the level, clock-gated
        branches included
      - 280 ps
-     - slice 339 to 599 ps, top 304 to 386 ps from its unpadded root
+     - slice 284 ps mean, 294 ps at sign-off; top about 320 ps from its root
    * - margin for the spread of the levels' means
      - 30 ps
      -
    * - total
      - 600 ps
-     - 995 ps
+     - 687.8 ps
 
-The measured column is top run 18 at its global routes (clock wires estimated
-on M5), with the slices' views from slice run 12's tree database. At TT the
-same tree takes about 0.78 and at FF about 0.63 of its SS delay (top run 18:
-insertion 995 ps at SS, 627 ps at FF), so a tree within the SS limits has the
-same margin at the other corners. The trunk is the budget's largest fixed
-term. It is a chain from the port west along the corridor, one ``BUFx16f``
-(SLVT) every 80 um or less, with a slice's tap at each slice's clock pin and
-the top's root at the region's south-east corner.
+The measured column is top run 21 at its tree stage (clock wires estimated on
+M5, with the slices' latency from slice run 14's tree database), except the
+total, which is the flat figure of top run 21 with slice run 15 on extracted
+wires (skew 162.0 ps). At TT the same tree takes about 0.77 and at FF about
+0.66 of its SS delay (530.7 and 453.6 ps flat), so a tree within the SS limits
+has the same margin at the other corners. The trunk is a chain from the port
+west along the corridor, one ``BUFx16f`` (SLVT) below each slice's clock pin
+and none between, on a rule of double width and spacing, with a slice's tap at
+each trunk buffer and the top's root at the region's south-east corner.
 
-.. list-table:: Trunk stages (top run 18, SS, arrival at the output)
+.. list-table:: Trunk stages (top run 21, SS, tree stage estimate, arrival at the output)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -653,36 +655,37 @@ the top's root at the region's south-east corner.
      - Arrival (ps)
      - Stage delay (ps)
    * - port and its wire to the first buffer
-     - 736 to 675
-     - 34.2
-     - 34.2
-   * - ``clock_trunk_7``
-     - 674.7
-     - 62.3
-     - 28.1
-   * - ``clock_trunk_6``
-     - 597
-     - 95.7
-     - 33.4
-   * - ``clock_trunk_5`` to ``clock_trunk_1``, each
-     - 520 to 211
-     - 134.5 to 290.3
-     - 38.8 to 39.1
+     - 736 to 613
+     - 62.2
+     - 62.2
+   * - ``clock_trunk_3``
+     - 613.0
+     - 95.9
+     - 33.7
+   * - ``clock_trunk_2``
+     - 453.2
+     - 167.1
+     - 71.2
+   * - ``clock_trunk_1``
+     - 293.3
+     - 238.2
+     - 71.1
    * - ``clock_trunk_0``
      - 133.5
-     - 327.8
-     - 37.5
-   * - top root, unpadded estimate
-     - 98.3
-     - about 353
-     - about 25
+     - 306.3
+     - 68.1
+   * - top root (``clock_top_root``)
+     - 98.1
+     - 332.5
+     - 26.2
 
-The slices' taps join the chain at 121 ps (slice 3) to 370 ps (slice 0) and
-are padded to one target. On top run 18 the target was set by the slices'
-own trees (mean 431 ps inside the slice), so the top's root was padded with six
-buffers from about 353 to 488 ps to meet them. That padding is what the plan
-forbids: the slice's tree is rebuilt instead, and the trunk to the top's root,
-at about 0.55 ps/um over 640 um, leaves 63 ps more than the entry budget.
+The estimate takes every clock wire at M5's resistance and gives the trunk's
+double width no credit, so each 160 um stage reads about 70 ps (0.44 ps/um),
+against 38 ps for each 80 um stage of top run 18 (0.5 ps/um). The top's root is
+reached at about 310 ps, 20 ps over the entry budget, and the top's own tree,
+with its gated branches, takes about 320 ps more, 40 ps over its budget. No
+level is padded to meet another: the slices' taps are padded to the top's
+mean (1 to 11 buffers on top run 21) and the top's root gets none.
 
 Clock gates are ``ICGx*`` cells behind the project's wrapper, with their test
 enable on ``scan_en``, and gate every pipeline stage, the release register and

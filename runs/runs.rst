@@ -35,6 +35,15 @@ slice 12   slice    hold ECO       +5.6        0           +10.0   --          1
 slice 13   slice    4_1 tree       +9.2        0           +1.2    --          --     38,498 cells, placed trunk, 269-292 ps  slice-09-clock-tree.rst
 slice 13   slice    5_1 grt        -1.8        -10.6       -4.1    208 edges   --     111 cells added, 277-305 ps at SS       slice-09-clock-tree.rst
 slice 13   slice    5_2 routed     --          --          --      --          16.8k  first DRT iteration (18.5k on run 12)   slice-09-clock-tree.rst
+slice 14   slice    4_1 tree       +8.5        0           +1.3    --          --     trunk over tiles, 225 BUFx12f pads      slice-10-pins-and-tree.rst
+slice 14   slice    5_1 grt        -4.8        -13.4       +3.2    --          --     repaired on the global routes           slice-10-pins-and-tree.rst
+slice 14   slice    5_4 ECO        +12.4       0           -5.1    --          0      6 threshold swaps                       slice-10-pins-and-tree.rst
+slice 14   slice    sign-off       +12.4       0           -5.1    --          0      FAIL (ir 1.09%), 24 passed; recorded    slice-10-pins-and-tree.rst
+slice 15   slice    4_1 tree       +8.5        0           +3.7    --          --     184 BUFx4 pads beside the drivers       slice-10-pins-and-tree.rst
+slice 15   slice    5_1 grt        -12.1       -12.3       +1.3    --          --     repaired on the global routes           slice-10-pins-and-tree.rst
+slice 15   slice    5_4 ECO        +8.6        0           -10.3   --          0      12 threshold swaps; 9 DRT iterations    slice-10-pins-and-tree.rst
+slice 15   slice    sign-off       +8.6        0           -10.3   --          0      FAIL (ir 0.75%), 24 passed; recorded    slice-10-pins-and-tree.rst
+slice 16   slice    5_2 routed     --          --          --      --          20.1k  M5 at 2.7 um, stopped in iteration 0    slice-10-pins-and-tree.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst
@@ -73,6 +82,12 @@ top 18     top      5_1 grt        -99.5       -2,853      -10.9   55 edges    -
 top 18     top      5_2 routed     --          --          --      --          100    iteration 28, all M6 at bus pins        top-10-store-rows.rst
 top 18     top      5_4 ECO        +5.5        0           -7.9    --          100    42 threshold swaps, wires kept          top-10-store-rows.rst
 top 18     top      sign-off       +5.5        0           -7.9    --          58     OPEN, 22 passed; recorded               top-10-store-rows.rst
+top 19     top      5_1 grt        -88.3       --          -12.5   --          --     trunk of 4 stages, 813 / 130 ps         top-11-route-to-zero.rst
+top 19     top      5_2 routed     --          --          --      --          12     stopped at iteration 22, M6 straps      top-11-route-to-zero.rst
+top 20     top      4_1 tree       --          --          --      --          --     stopped for the RTL fix                 top-11-route-to-zero.rst
+top 21     top      5_1 grt        -102.4      -5,007      -25.7   --          --     RTL fix, straps aligned                 top-11-route-to-zero.rst
+top 21     top      5_2 routed     --          --          --      --          0      8 DRT iterations                        top-11-route-to-zero.rst
+top 21     top      5_4 ECO        +5.4        0           -16.0   --          0      73 threshold swaps, wires kept          top-11-route-to-zero.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst
