@@ -411,7 +411,10 @@ def project_models():
     names = set()
     for path in model_files():
         with open(path) as handle:
-            names |= set(re.findall(r"^module\s+(\w+)", handle.read(), flags=re.M))
+            text = handle.read()
+            # A module line inside a macro ends with a backslash; the macro's uses name the cells
+            names |= set(re.findall(r"^module\s+(\w+)(?![^\n]*\\$)", text, flags=re.M))
+            names |= set(re.findall(r"^`SGU_ICG\((\w+)\)", text, flags=re.M))
     return names
 
 

@@ -44,15 +44,44 @@ read_spef $::env(VIEW_SPEF)
 
 # Check that the parasitics cover every driver
 # A SPEF of an older database leaves the nets that have changed since without wires.
+# A driver whose net has no load has no wire and no parasitics: unread inputs, the tree's dummy
+# loads and slice 3's feedthrough outputs at the east edge.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts -nonewline $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     error "views: no parasitic annotation report"
 }
+set unannotated 0
+set unloaded 0
+set listing 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} { set listing 1; continue }
+    if {[regexp {^Found} $line]} { set listing 0; continue }
+    set name [string trim $line]
+    if {!$listing || $name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        set db_net [expr {$net in {"" NULL} ? "NULL" : [[ord::get_db_block] findNet [get_full_name $net]]}]
+    } else {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm eq "NULL"} { error "views: cannot find the unannotated driver $name" }
+        set db_net [$bterm getNet]
+    }
+    set loads 0
+    if {$db_net ne "NULL"} {
+        foreach iterm [$db_net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        foreach bterm [$db_net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { incr loads } }
+    }
+    if {$loads == 0} { incr unloaded } else { incr unannotated }
+}
+puts "views: $listed unannotated drivers, $unloaded of them on nets without a load"
+if {$unloaded + $unannotated != $listed} {
+    error "views: read $unloaded + $unannotated of $listed unannotated drivers"
+}
 if {$unannotated > 0} {
-    error "views: $unannotated unannotated drivers in [file tail $::env(VIEW_SPEF)]"
+    error "views: $unannotated unannotated drivers with loads in [file tail $::env(VIEW_SPEF)]"
 }
 
 # Write the model
