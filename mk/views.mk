@@ -187,6 +187,6 @@ views-fault:
 	  NUM_CORES=$(VIEWS_THREADS) CORNER=WC run RUN_SCRIPT=$(CURDIR)/flow/top/top_views.tcl RUN_LOG_NAME_STEM=views_ss \
 	  VIEW_ODB=$(abspath $(VIEWS_FAULT_ODB)) VIEW_SDC=$(CURDIR)/flow/sdc/sgu_slice_func.sdc VIEW_CORNER=ss \
 	  VIEW_WORK=$(abspath $(VIEWS_FAULT))/work/sdc VIEW_SPEF=$(abspath $(VIEWS_FAULT))/unannotated.spef \
-	  VIEW_LIB=$(abspath $(VIEWS_FAULT))/sgu_slice_ss.lib,unannotated drivers in)
+	  VIEW_LIB=$(abspath $(VIEWS_FAULT))/sgu_slice_ss.lib,unannotated drivers with loads in)
 	$(call views_must_fail,inputs_missing,$(MAKE) --no-print-directory views-inputs VIEWS_TOP_RESULTS=$(VIEWS_FAULT)/none,inputs missing: make )
 	@echo "views-fault: every check fails on its bad input, as it must"
