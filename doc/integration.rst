@@ -1,22 +1,46 @@
 Integration
 ===========
 
-You integrate ``sgu_top`` as one hard block, 739.692 by 116.972 um (top run
-14's floorplan), with its four slices inside. It sits between the shader core's L1, which its west edge
+You integrate ``sgu_top`` as one hard block, 739.692 by 116.972 um, with its
+four slices inside. It sits between the shader core's L1, which its west edge
 faces, and the tensor cores, which read it through the four ports on its north
 edge. This document lists what you must provide and what you may assume. The
 ports, their budgets and their behaviour are in the interface specification.
+Figures name the runs that made them: top run 21 with slice run 15.
 
 Clock
 -----
 
-``clk`` enters on the east edge at the south-east corner, at the height of the
+``clk`` enters on the south edge at the south-east corner, at the height of the
 clock corridor (below 5.952 um). Drive it from the core's spine tap at that
-corner. The port budgets count from the mean clock arrival at the block's port
-registers, which the block builds to one target latency (430 to 580 ps from the
-port in the estimate, fixed by the first clock-tree run, and at most 600 ps). Balance
-the spine tap so that the L1's and the tensor cores' registers are clocked at
-that same time. The hand-off Liberty and SDC give the target.
+corner. The port budgets count from the mean clock arrival at the block's
+registers, so balance the spine tap so that the L1's and the tensor cores'
+registers are clocked at that time.
+
+.. list-table:: Clock latency from the ``clk`` port (flat, extracted)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Mean at the top's registers
+     - Earliest to latest sink
+     - Skew over both levels
+   * - SS
+     - 540.7 ps
+     - 525.7 to 687.8 ps
+     - 162.0 ps
+   * - TT
+     - 427.6 ps
+     - 416.4 to 530.7 ps
+     - 114.3 ps
+   * - FF
+     - 370.1 ps
+     - 356.6 to 453.6 ps
+     - 97.0 ps
+
+The means are sign-off's at the top; the spread and skew come from the flat
+script over both levels. The specification's limits are 600 ps of insertion and
+100 ps of skew, so at SS and TT the block misses them (see Known misses).
 
 ``pclk`` is a 5 ns clock on the west edge, asynchronous to ``clk``. Every
 crossing between the two is inside the block.
@@ -82,46 +106,71 @@ belong to the top (0 to 3 on ``clk``, 4 on ``pclk``) and have their pins on the
 west edge. Chains 5+4s to 8+4s belong to slice s and have their pins on the
 north edge above it. In shift mode run ``clk`` and ``pclk`` at 10 ns, hold
 ``scan_en`` at 1 and both resets high. The scan budgets are half the shift
-period. The hand-off gives each chain's length and inversion parity.
+period. Every chain inverts on each SDFH cell, so a chain of odd length
+inverts its data.
+
+.. list-table:: Scan chains (routed netlists)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 3
+     - ``clk``
+     - 1,597 flops each
+   * - 4
+     - ``pclk``
+     - 58 flops
+   * - 5 to 20, four a slice
+     - ``clk``
+     - 1,237 flops, and 1,238 on the fourth chain of each slice
+
+The shift simulation of the whole chip (``make scan-shift``) passes on these
+netlists. The 12 flops of the reset synchronizers are off the chains.
 
 Power
 -----
 
-The block draws about 290 mW, 3.6 W/mm2 over its area (an estimate, with 6 mW for
-each ``fakeram_256x128`` and 3 mW for each register file). The top carries power
-on an M8 and M9 mesh and signals on M1 to M7.
+The block draws 91.1 mW at the top and 59.0 mW in each slice at TT on the
+workload, 327 mW in all, of which the SRAM models take 80.2 mW at the top and
+45.0 mW in each slice. The models' power is an estimate: the kit gives the
+register files and scratchpads one typical view each. The top carries power on
+an M8 and M9 mesh and signals on M1 to M7, with ``VDD`` and ``VSS`` pins on M9.
 
 The IR budget of 2% a rail is shared as 1.6% for the top and 0.4% for each
-slice. The top's share assumes M9 bumps for each rail at a 50 um pitch, with
-pads of 16 um. That is an assumption, checked by a first IR run on the
-floorplan. Scaled from a mesh of this kind, 3.6 W/mm2 may need a denser M8 and
-M9 mesh or a bump pitch of about 37 um, and the IR run states which you must
-provide.
+slice. Sign-off feeds each level over its top-layer supply pins. The top
+measured 0.911% and a slice 0.753%, 1.664% added. The slice misses its share at
+the top of one bank channel (see Known misses). The bump sites are yours: the
+figures assume supply at every top-layer pin, which a bump pitch of about
+50 um on M9 approaches.
 
 Hand-off views
 --------------
 
-You receive, for ``sgu_top`` with its four slice instances:
+``make views`` builds the set in ``build/views`` with a manifest that names
+each file, the target that made it and its corner: the GDS with the slices
+merged, the LEF abstracts of the top and the slice, Liberty for SS, TT and FF
+(each written in a session of its own from the functional SDC without its
+driving cell), the netlists, SPEF at each corner for each level, and the SDC of
+each mode. The SRAMs in these views rest on the kit's abstract, typical-only
+models, so every timing figure that involves them is an estimate.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
+Known misses
+------------
 
-   * - View
-     - Contents
-   * - GDS
-     - full layout, slices merged
-   * - LEF
-     - abstract with pins, obstructions on M1 to M7, power pins on M9
-   * - Liberty
-     - slow (SS, 0.63 V, 100 C) and fast corners, each written in its own
-       session
-   * - netlist
-     - Verilog, top and slice, scan stitched
-   * - SPEF
-     - one for each corner and level
-   * - SDC
-     - ``func`` and ``shift`` modes, port budgets from the mean arrival
+The block is not signed off. These misses stand, each with its figure:
 
-The SRAMs in these views rest on the kit's abstract, typical-only models, so
-every timing figure that involves them is an estimate.
+* Hold at FF: -16.1 ps at the top on 19 endpoints, most of them from
+  ``mret_data`` into the reorder store's capture registers, and -10.3 ps in
+  each slice on 12 endpoints. Flat over both levels, -23.5 ps. Keep the L1's
+  return data stable for that much longer than its hold budget asks.
+* Setup, flat: -39.2 ps at SS inside slice 0 behind its read-address port,
+  because slice 0's registers see the clock earlier than slice 3's.
+* Clock: insertion 687.8 ps and skew 162.0 ps at SS. The context table's
+  registers (port registers of ``desc_*``) spread 95.6 ps from the top's mean,
+  and 20 of their clock pins see 101.8 ps of slew at TT.
+* Slew: 14 pins at the top and 238 in each slice over the 320 ps limit at SS;
+  ``scan_out[0]`` to ``scan_out[2]`` of each slice have no port buffer.
+* Static drop: 0.753% in each slice, at the top of the channel between banks 2
+  and 3, against 0.4%.

@@ -38,21 +38,21 @@ M5 straps at half the pitch, with BUFx4 bank buffers, were tried as slice run 16
 its first routing iteration (20,122 violations, against 17,307 on run 15) to leave the machine to
 the top; the fix is not built.
 
-==============================================  ====================  ====================
-figure (sign-off, recorded)                     slice run 14          slice run 15
-==============================================  ====================  ====================
-setup, SS                                       +12.4 ps              +8.6 ps
-hold, FF / TT / SS                              -1.2 / -0.5 / -5.1    -10.3 / +4.9 / +11.0
-hold endpoints missing (FF)                     1                     12
-pins over the slew limit, SS                    182                   238
-ports without a buffer                          scan_out[0] to [2]    scan_out[0] to [2]
-clocks check (latency 294 ps, slew 30.5 ps)     pass                  pass
-port register skew                              pass                  30.9 ps (limit 47.2)
-static drop, VDD / VSS                          1.090% / 0.928%       0.713% / 0.753%
-routing, DRC, LVS                               pass                  pass
-power at TT on the workload                     59.5 mW               59.0 mW
-verdict                                         FAIL (ir, clocks row) FAIL (ir, clocks row)
-==============================================  ====================  ====================
+===========================================  =====================  =====================
+figure (sign-off, recorded)                  slice run 14           slice run 15
+===========================================  =====================  =====================
+setup, SS                                    +12.4 ps               +8.6 ps
+hold, FF / TT / SS                           -1.2 / -0.5 / -5.1     -10.3 / +4.9 / +11.0
+hold endpoints missing (FF)                  1                      12
+pins over the slew limit, SS                 182                    238
+ports without a buffer                       scan_out[0] to [2]     scan_out[0] to [2]
+clocks check (latency 294 ps, slew 30.5 ps)  pass                   pass
+port register skew                           pass                   30.9 ps (limit 47.2)
+static drop, VDD / VSS                       1.090% / 0.928%        0.713% / 0.753%
+routing, DRC, LVS                            pass                   pass
+power at TT on the workload                  59.5 mW                59.0 mW
+verdict                                      FAIL (ir, clocks row)  FAIL (ir, clocks row)
+===========================================  =====================  =====================
 
 Slice run 12, the last recorded run before these, read hold -29.0 ps at FF, 440 pins over the slew
 limit, 89.3 ps of clock-pin slew and 58.6 ps of port register skew, and 0.388% of drop.

@@ -8,104 +8,86 @@ them into five scratchpad banks that a tensor core reads on its own 512-bit port
 ASAP7 PDK for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C: a top level, `sgu_top`, with four hardened
 instances of `sgu_slice` and 29 SRAM macros.
 
-![Placed top level (top run 18): the top region at the west end with the reorder store in pairs along its south and north edges, four slices east of it on the clock corridor](doc/images/sgu_top_placed.png)
+![Routed top (top run 21): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
 
-![Routed slice (slice run 11, which slice run 12 repeats): the five banks along the north edge, the station and pipeline column at the west](doc/images/sgu_slice_routed.png)
+The picture is the flow's final routing picture of top run 21, scaled to 1,600 pixels and 64
+colours by `make top-routed-picture`; `doc/images/sgu_slice_routed.png` is slice run 15's, and
+`doc/images/sgu_top_placed.png` the placed top of top run 18.
 
-![Routed top (top run 18): the top region at the west end routes clean; its 100 violations sit at the slices' bus pins](doc/images/sgu_top_routed.png)
-
-The slice picture is the flow's own final routing picture of slice run 11, scaled down by
-`make slice-routed-picture`; the top's is the flow's final routing picture of top run 18, scaled to
-1,600 pixels and 64 colours by `make top-routed-picture`, and the placed top is `make top-image` of
-top run 18.
-
-**Status: not signed off.** The RTL is frozen at commit 4a7a9e3 (one change after the first freeze
-at 5676c83, for the reset crossings that the slice's sign-off found). The slice is routed to GDS with
-zero detailed-routing violations (slice run 12), and its recorded sign-off run ended SIGNOFF OPEN, 24
-checks passed, on hold (-29.0 ps at FF, 145 endpoints), clock-pin slew (89 ps against 60 on 2 pins),
-one port register's skew (58.6 ps against 47) and 440 data pins over the slew limit. Its
-constraints, crossings, routing, DRC and LVS checks pass.
-
-The top region was rebuilt after the first full pass: the reorder store's register files stand in
-back-to-back pairs along the region's south and north edges, each pin side on a channel sized from
-its pins and the track supply, and the clock tree is built without non-default rules. The top now
-routes to 100 violations (top run 18, from 20,541 after the first iteration of top run 14), none of
-them in the top region: all 100 are on M6 where the return bus leaves the slices, because the
-slices' bus pins stand 49 to 71 nm from their 0.288 um supply straps, which need 0.072 um. The
-slice's pin plan is fixed for its next build (`runs/top-10-store-rows.rst`). The slice's clock tree
-is rebuilt as a placed trunk over tiles (slice run 13: 269 to 292 ps inside the slice at SS at the
-tree stage, against 390 to 532 ps on run 12), routed in trial only. Neither change has been through
-a slice build and a top built on its views yet. Top run 18 has been through its ECO, its GDS and a full sign-off run, recorded in
-`runs/signoff.csv`: SIGNOFF OPEN, 22 checks passed, open on routing, DRC, LVS, slack (hold -7.9 ps
-at FF on 9 endpoints; setup met), clocks (clock-pin slew), electrical and the slice's level
-(`runs/top-10-store-rows.rst`). Every miss is listed in
-`signoff/pending` and below.
+**Status: not signed off.** Both levels route to zero violations and pass sign-off's routing,
+DRC and LVS checks, and every sign-off check that fails on the recorded runs stands in
+`signoff/pending`; neither level gives SIGNOFF PASS. Slice run 15's sign-off ends SIGNOFF FAIL on
+its static drop (0.753% against 0.4%, at the top of the channel between banks 2 and 3) and on the
+pending row for its clocks, which now pass and whose row is removed; hold (-10.3 ps at FF) and
+slew are open. Top run 21's sign-off ends SIGNOFF FAIL only on the three pending rows that found
+nothing to fail (routing, DRC, LVS, removed); hold (-16.1 ps at FF), the context table's clock
+branch (port register skew 95.6 ps, clock-pin slew 101.8 ps), 14 slew pins and the slice's level
+are open. The RTL is frozen at commit 80408f4, which fixed a fault that a directed testbench run
+found after the first freeze (`runs/bench-03-empty-burst.rst`). The figures below come from the
+flow of commit 8b94ac0 (slice run 15) and 80408f4 (top run 21, whose tree and routing read slice
+run 14's tree database and whose ECO, final stage and sign-off read slice run 15's final views),
+recorded in commit 6dee8b1.
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured | run and commit |
 |---|---|---|---|
-| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.6 ps at SS, met at every corner in both modes; hold -29.0 ps at FF (145 of 10,564 endpoints), -11.2 at TT, -7.6 at SS | slice run 12, sign-off (as run 11) |
-| Main clock, slice, global routes after their repair | 943 ps, slack >= 0 | setup -26.6 ps, hold -14.0 ps (before the repair -50.0 / -80.1 ps) | slice run 12 (as run 11) |
-| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.5 ps at SS, met at every corner in both modes; hold -7.9 ps at FF on 9 of 15,961 endpoints (top run 14: setup -25.5 ps, hold -85.1 ps) | top run 18 (the top flow of commit 6ab1531), recorded sign-off |
-| Sustained rate | >= 990 lines per 1000 cycles | 995 | bench run workload |
-| Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, workload traffic |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check |
-| Slice utilization (cells and taps over core less macros) | 52% | 51.6% at the floorplan (73.8% counting macros) | slice run 4, outline unchanged since |
-| Channels between slices | <= 12 um | 11.61 and 3 x 11.66 um | top run 14 |
-| SLVT share | <= 35% of cells | slice 0.30%, top 13.23%, chip 2.40% on the final databases | `make slvt-share`, slice run 12 and top run 14 |
-| Static IR drop, slice share | <= 0.4% | 0.388% | slice run 12, sign-off |
-| Static IR drop, top share | <= 1.6% | 1.03% on VDD, 0.83% on VSS (top run 14, rows above the reorder store cut); 8.89% on top run 12, whose rail above the store had no via | top run 14, sign-off's IR check |
-| Flat timing, both levels, extracted | slack >= 0 | func SS setup -25.5 ps on 6 endpoints (the top's `u_registers.line_count[31]`; the slices' scan inputs are now timed in the shift mode only, with `scan_en` held at 0 as sign-off does); hold -85.1 ps at FF on 1,435 endpoints in both modes; shift setup met | `make flat`, slice run 12 and top run 14 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 922.2 ps and 289.3 ps at SS, flat, on extracted wires; top run 18's tree on its global routes: 995.3 ps and 272.3 ps (the top's root padded from about 353 to 488 ps to meet the slices); slice run 13's tree alone: 277 to 305 ps inside the slice on its global routes | `make flat`, slice run 12 and top run 14; top run 18; slice run 13 |
-| Static IR drop, both levels added | <= 2% | 0.388% + 1.030% = 1.418% | `make flat`, slice run 12 and top run 14 |
-| Routing, slice | no violations | detailed routing: 0 violations in 29 iterations; sign-off's routing, DRC and LVS checks pass | slice run 12 |
-| Routing, top | no violations | 101 router violations after 29 iterations, all on M6 at the slices' bus pins, none in the top region; sign-off adds 58 shorts of north-edge read-data ports with the M5 straps' ends, 1 LVS short, and DRC markers on the 0.8 um M7 straps (231 in the sampled windows) and at those ports (top run 14: 20,541 router violations, 743 LVS shorts) | top run 18, recorded sign-off |
-| Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) with the top region at 42% (727.596 x 116.972 um on top run 12) | slice run 12, top run 14's floorplan |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58, each clock gate's flops together; the shift simulation of the whole chip passes on the routed netlists (21 chains, top run 14 with slice run 12); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | slice run 11; top runs 13 and 14 |
-| Power, slice | -- | 58.3 mW at TT on the workload (45.0 mW of it in the banks' models) | slice run 12, sign-off |
-| Size | about 110,000 cells, 29 macros | 4 x 34,347 + 29,752 = 167,140 cells placed with taps, 29 macros | slice run 5, top run 7 |
+| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +8.6 ps at SS, met at every corner in both modes; hold -10.3 ps at FF on 12 of 10,564 endpoints, +4.9 at TT, +11.0 at SS | slice run 15, 8b94ac0 |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.4 ps at SS, met at every corner in both modes; hold -16.1 ps at FF on 19 of 15,961 endpoints, -7.6 at TT, -1.7 at SS | top run 21, 80408f4 |
+| Sustained rate | >= 990 lines per 1000 cycles | 995 (sign-off's bench figure; `make bench` counts 993) | bench run workload, 80408f4 |
+| Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, 80408f4 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, 80408f4 |
+| Mutants | at least 85% | top 96.7% of all draws (survivor 27) and 95% of control draws (survivor 94), both proved equivalent (`make mutant-proofs`); slice 100% | sign-off's mutant check, 80408f4 |
+| Slice utilization (cells and taps over core less macros) | 52% | 51.5% at the floorplan (73.7% counting macros); 57.7% as routed | `make flat`, slice run 15 |
+| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 21's floorplan |
+| SLVT share | <= 35% of cells | slice 0.46%, top 11.34%, chip 2.28% | `make flat`, slice run 15 and top run 21 |
+| Static IR drop, slice share | <= 0.4% | 0.753% (VSS), 0.713% (VDD): open | slice run 15, sign-off |
+| Static IR drop, top share | <= 1.6% | 0.911% (VDD), 0.832% (VSS) | top run 21, sign-off |
+| Static IR drop, both levels added | <= 2% | 0.753% + 0.911% = 1.664% | `make flat`, slice run 15 and top run 21 |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -39.2 ps on 106 endpoints (inside slice 0 behind its read-address port); hold -23.5 ps at FF on 105 endpoints in both modes; shift setup met | `make flat`, slice run 15 and top run 21 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 687.8 ps and 162.0 ps at SS; 530.7 and 114.3 ps at TT; 453.6 and 97.0 ps at FF (top run 14 with slice run 12: 922.2 and 289.3 ps at SS) | `make flat`, slice run 15 and top run 21 |
+| Clock-pin slew (TT) | <= 60 ps | slice 30.5 ps; top 101.8 ps on 20 pins of the context table | sign-off, slice run 15 and top run 21 |
+| Port register skew | <= 47.2 ps | slice 30.9 ps; top 95.6 ps at SS on 255 of 1,740 port registers | sign-off, slice run 15 and top run 21 |
+| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass | slice run 15, top run 21 |
+| Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) | both floorplans, unchanged since slice run 4 and top run 14 |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 15 and top run 21 |
+| Reset | no control output unknown after reset | passes (798 cycles after release) | `make reset-sim`, 80408f4 |
+| Power at TT on the workload | -- | slice 59.0 mW (45.0 mW of it in the banks' models); top 91.1 mW (80.2 mW in macros) | sign-off, slice run 15 and top run 21 |
+| Size | about 110,000 cells, 29 macros | 4 x 36,197 + 29,055 = 173,843 cells placed, 29 macros | slice run 15, top run 21 |
 
-Slice run 12 and top run 12 were made from the commits that carry their records in `runs/`
-(`runs/slice-07-reset-hold.rst`, `runs/top-06-north-strip.rst`); slice run 11's figures, which run 12
-repeats, are in `runs/slice-06-grt-repair.rst`, and the earlier figures are as stated in their
-records. Sign-off's own figures for each run are in `runs/signoff.csv`.
+Sign-off's own figures for each run are in `runs/signoff.csv`, and each run's record in `runs/`
+(`runs/slice-10-pins-and-tree.rst`, `runs/top-11-route-to-zero.rst`).
 
 ## What is closed and what is open
 
 Closed: the specification and its review table, the Murphi models of the scoreboard, the frozen
-RTL of both levels, the top-level testbench with its reference model (all twelve runs pass), the
+RTL of both levels, the top-level testbench with its reference model (thirteen runs pass), the
 slice's own testbench (four runs), sign-off's mutant and coverage bars at both levels, the
-constraints of both modes at both levels, full scan at both levels with its chain checks, the
-slice's detailed routing (zero violations), its GDS, its IR drop, and its sign-off crossings,
-routing, DRC and LVS checks, the scan shift simulation of the whole chip on the routed netlists,
-the SLVT share, and the four-state reset simulation (passes). The top's constraints, crossings,
-structure, equivalence, gate-level simulation and power checks pass on its routed database.
+constraints of both modes at both levels, full scan at both levels with its chain checks,
+detailed routing at both levels (zero violations), the GDS of both levels with the slices merged,
+sign-off's routing, DRC, LVS, crossings, equivalence, gate-level simulation and power checks at
+both levels, the top's static drop and the drop of both levels added, the scan shift simulation
+of the whole chip on the routed netlists, the SLVT share, the four-state reset simulation, the
+bus plan (`doc/bus_plan.rst`) and the hand-off views (`make views`).
 
 Open, each listed in `signoff/pending`:
 
-- Slice: hold (-29.0 ps at FF; the repair on the global routes left -14.0 ps where setup also
-  binds); clock-pin slew (89 ps at TT against 60, 2 pins) and one port register's skew (58.6 ps
-  against 47); 440 data pins over the slew limit at SS (the worst on a 38-load net in `u_prefix`
-  that the repair's estimate passed), 3 hold buffers over their capacitance limit, and scan_out[0]
-  and scan_out[1] without a port buffer. A hold ECO on the routed database now runs in four
-  sessions, since extraction rewrites the router's wires (`SLICE_ECO_HOLD=1`,
-  `runs/slice-08-hold-eco.rst`); on a trial it met hold with 10 ps to spare at every corner before
-  routing, and its routing held at one violation, so it stays off in the committed flow.
-- Top (top run 18, recorded sign-off): 101 M6 violations at the slices' bus pins, which stand
-  closer to the slices' wide supply straps than M6 allows (the slice's pin plan is fixed for its
-  next build, not yet built); 58 shorts and one LVS short where the north-edge `rd<s>_rdata` ports
-  overlap the ends of the top's M5 straps; the top's M7 straps at 0.8 um, wider than M7's 0.64 um
-  (DRC, 231 markers in the sampled windows); hold -7.9 ps at FF on 9 endpoints; clock-pin slew
-  67.7 ps against 60 on 34 pins; 13 pins over the slew limit; and the slice's level, whose sign-off
-  is OPEN. presetn's budget now passes sign-off's constraint check: its gate on `apb_ready` is a
-  clocked path, so the SDC counts it from pclk's mean arrival.
-- Both levels: flat timing (func SS setup -25.5 ps, hold -85.1 ps at FF), insertion delay and skew
-  over both levels (922.2 ps and 289.3 ps at SS against 600 and 100). The slices' trees took 430 ps
-  and the top's root was padded to meet them; slice run 13 rebuilds the slice's tree to 269 to
-  292 ps at the tree stage, and the trunk to the top's root alone takes about 353 ps against the
-  specification's 290 ps entry budget (`doc/specification.rst`, clock plan).
-- Size is about 52% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
+- Slice: the static drop at the top of the channel between banks 2 and 3 (0.753%), whose rows
+  reach only one M5 strap beside five BUFx16f clock buffers; hold -10.3 ps at FF on 12 endpoints;
+  238 pins over the slew limit at SS (the worst on a 38-load net in `u_prefix`, routed twice as
+  long as the global route's estimate) and scan_out[0] to scan_out[2] without a port buffer.
+- Top: hold -16.1 ps at FF on 19 endpoints, mostly from `mret_data` into the capture registers;
+  port register skew (95.6 ps) and clock-pin slew (101.8 ps) in the context table, whose clock
+  gates stand about 49 um from their trees; 14 pins over the slew limit; and the slice's level.
+- The hold ECO with buffers (`SLICE_ECO_HOLD=1`, `TOP_ECO_HOLD=1`) meets hold before routing at
+  both levels, but the router stops on a pin beside a new buffer (DRT-1231), so it stays off.
+- Both levels: flat timing (func SS setup -39.2 ps, hold -23.5 ps at FF) and insertion and skew
+  over both levels at SS (687.8 and 162.0 ps against 600 and 100). The trunk reaches the top's
+  root at about 310 ps on the tree stage's estimate against the 290 ps entry budget, and the top's
+  own tree takes about 320 ps below it (`doc/specification.rst`, clock plan).
+- `make signoff` from a clean checkout has not been run on this flow; its last run was on commit
+  a743fb9 (below). No release is marked.
+- Size is about 58% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
   unit. The locked `cells` limits (48,000 for the slice and 28,000 for the top) are twice the
   specification's estimates of 24,000 and 14,000 and are left as locked.
 
@@ -133,6 +115,27 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' final netlists (`make scan-shift-fault` shows it failing) |
 | `make reset-sim` | four-state Icarus simulation: no control output unknown after reset (`make reset-sim-fault`) |
 | `make flat` | flat timing of both levels on extracted parasitics, clock insertion and skew, IR sum, SLVT share and utilization (`make flat-fault`) |
+| `make views` | the hand-off views of both levels in `build/views`, listed in its `MANIFEST` (`make views-fault` shows its checks failing) |
+| `make bus-plan` | the bus plan's tables (`doc/bus_plan_tables.rst`) from both sign-off runs, the flat sessions and the return path (`make bus-plan-fault`) |
+| `make mutant-proofs` | the sby proofs that the surviving mutant draws change no output (`MUTANT_PROOF_FAULT=1` shows them failing) |
+
+## Hand-off views
+
+`make views` (and `make signoff`) collects the hand-off set in `build/views`:
+
+| view | file | made by | corner |
+|---|---|---|---|
+| GDS of the top with the four slices merged | `sgu_top.gds` | `make top-final` | all |
+| LEF abstracts | `sgu_top.lef`, `sgu_slice.lef` | `make views`, `make top-final-views` | all |
+| Liberty, one session a corner, estimates | `sgu_top_{ss,tt,ff}.lib`, `sgu_slice_{ss,tt,ff}.lib` | `make views`, `make top-final-views` | SS, TT, FF |
+| gate-level netlists | `sgu_top.v`, `sgu_slice.v` | each level's sign-off run | all |
+| SPEF | `sgu_{top,slice}_{ss,tt,ff}.spef` | each level's sign-off run | SS, TT, FF |
+| SDC by mode | `sgu_{top,slice}_{func,func_signoff,shift}.sdc` | committed in `flow/sdc` | all |
+
+Every Liberty view rests on the typical-only models of `fakeregfile_64x64`, `fakeregfile_128x64`
+and `fakeram_256x128`, so every timing figure through them is an estimate; the GDS holds those
+three macros as the kit's empty cells. On top run 21 and slice run 15 the set was built and its
+check passed.
 
 `build/` holds every result and is rebuilt from committed files. The slice's sign-off functional mode reads
 the flow's functional SDC and `flow/sdc/sgu_slice_func_signoff.sdc`, which holds `scan_en` at 0; the
@@ -150,7 +153,9 @@ iteration again left 20,541 violations, and its ECO again gave -25.54 ps of setu
 hold, as top run 14) and its sign-off ended SIGNOFF OPEN with 20 checks passed (the lock check not
 applicable, the record check open under the pending row of that commit). The scan shift, reset
 simulation and return path passed and the flat timing failed, as on the recorded runs. The whole
-target took 414 minutes and exited with status 1, since the flat timing fails.
+target took 414 minutes and exited with status 1, since the flat timing fails. It has not been run on the present
+flow. A clean build also builds the top's tree on the present slice's tree database, while top
+run 21's tree read slice run 14's, whose pads differ.
 
 ## Layout of the repository
 
