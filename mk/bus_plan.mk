@@ -35,7 +35,7 @@ BUS_PLAN_CASES := tests/cases/bus_plan
 BUS_PLAN_FAULT := $(BUS_PLAN_BUILD)/fault
 bus_plan_case = python3 scripts/bus_plan.py --run "hand-made case" --stages $(BUS_PLAN_CASES)/stages.tsv \
 	--modes func shift --setup-corner SS --hold-corner FF --sdc $(BUS_PLAN_CASES)/slice_func.sdc \
-	--spec doc/specification.rst --history none --return-path $(BUS_PLAN_CASES)/return_path.log \
+	--spec doc/specification.rst --history none --return-path $(BUS_PLAN_CASES)/return_path.txt \
 	--slice-signoff-timing $(BUS_PLAN_CASES)/signoff_timing --out $(BUS_PLAN_FAULT)/$(1).rst
 
 # Run a case that must fail and find its reason: name, arguments, expected text
