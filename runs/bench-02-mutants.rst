@@ -121,18 +121,18 @@ Planted faults
 
 Three faults were planted in scratch copies to show the new checks fail.
 
-==================================================  =====================  ===============================================
-fault                                               bench before           bench now
-==================================================  =====================  ===============================================
-bank write shows one edge late, a read at the next  12 of 12 pass          11 of 12 fail on read data, for example
-edge gets the old word                                                     ``slice 1: value row 2 issued at edge 467,
-                                                                           bank 2 read 0...0, expected 6041...``
-bank port takes writes one edge later and the read  12 of 12 pass          11 of 12 fail on ``rd_rvalid`` timing
+==================================================  ========================  ===============================================
+fault                                               bench before              bench now
+==================================================  ========================  ===============================================
+bank write shows one edge late, a read at the next  12 of 12 pass             11 of 12 fail on read data, for example
+edge gets the old word                                                        ``slice 1: value row 2 issued at edge 467,
+                                                                              bank 2 read 0...0, expected 6041...``
+bank port takes writes one edge later and the read  12 of 12 pass             11 of 12 fail on ``rd_rvalid`` timing
 block moves with it (return path one cycle longer)
-two more register stages between the shift network  10 of 12 pass; the     11 of 12 fail on ``rd_rvalid`` timing, read
-and the writer                                      wait limit caught it   data and ``rd_ready``
+two more register stages between the shift network  10 of 12 pass; the        11 of 12 fail on ``rd_rvalid`` timing, read
+and the writer                                      wait limit caught it      data and ``rd_ready``
                                                     in one_slice and modes
-==================================================  =====================  ===============================================
+==================================================  ========================  ===============================================
 
 The apb run passes on all three, since it reads only an idle unit. On the unchanged RTL every run of
 both benches passes.
