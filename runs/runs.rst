@@ -88,6 +88,7 @@ top 20     top      4_1 tree       --          --          --      --          -
 top 21     top      5_1 grt        -102.4      -5,007      -25.7   --          --     RTL fix, straps aligned                 top-11-route-to-zero.rst
 top 21     top      5_2 routed     --          --          --      --          0      8 DRT iterations                        top-11-route-to-zero.rst
 top 21     top      5_4 ECO        +5.4        0           -16.0   --          0      73 threshold swaps, wires kept          top-11-route-to-zero.rst
+top 22     top      5_1 grt        -79.2       -560        -9.8    --          --     trial: gates at their registers, ICGx4  top-11-route-to-zero.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst

@@ -149,3 +149,29 @@ The flat setup misses are inside slice 0 behind its read-address port (``u_banks
 slice 0's registers see the clock 537.6 to 602.7 ps after the port and slice 3's 610.9 to 676.0 ps,
 since the taps were trimmed on the tree stage's wire estimate. Not run: the clean-checkout
 ``make signoff`` on this flow.
+
+Top run 22: the clock gates at their registers (trial, to global routes)
+-----------------------------------------------------------------------
+
+A copy of top run 21 was taken from its tree stage again, with every clock gate moved to the
+centroid of its registers and upsized to ICGx4 before the tree was built (97 gates). The top's own
+tree became about 60 ps faster (top registers' mean 579.8 ps before the taps were trimmed, against
+639.3 ps), so the slices' latest tap now sets the target and the top's root takes two pad buffers.
+No enable path broke::
+
+    Clock: 97 clock gates moved to their registers as ICGx4
+    Clock: top registers 6392, mean 579.8 ps, target 617.0 ps with 284.3 ps inside the slices
+    Clock: clock_top_root padded with 2 buffers to 622.3 ps, target 617.0 ps
+
+==============================================  =====================  =====================
+figure (flow's own)                             top run 21             top run 22 (trial)
+==============================================  =====================  =====================
+tree stage, insertion / skew at SS              743.5 / 102.4 ps       732.4 / 106.6 ps
+global routes, setup after repair               -102.4 ps              -79.2 ps
+global routes, hold after repair                -25.7 ps               -9.8 ps
+global routes, insertion / skew at SS           817.7 / 150.3 ps       774.6 / 132.2 ps
+==============================================  =====================  =====================
+
+The change is in the committed flow (``flow/top/cts_pre.tcl``); the trial was not routed, so the
+recorded figures stay those of top run 21, and sign-off's port register skew and clock-pin slew
+on the moved gates are not measured yet.
