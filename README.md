@@ -26,7 +26,10 @@ are open. The RTL is frozen at commit 80408f4, which fixed a fault that a direct
 found after the first freeze (`runs/bench-03-empty-burst.rst`). The figures below come from the
 flow of commit 8b94ac0 (slice run 15) and 80408f4 (top run 21, whose tree and routing read slice
 run 14's tree database and whose ECO, final stage and sign-off read slice run 15's final views),
-recorded in commit 6dee8b1.
+recorded in commit 6dee8b1. The committed top flow also moves each clock gate to its registers
+before the tree is built (commit 74a62f8); that change was judged on global routes only (top run
+22: setup -79.2 ps and hold -9.8 ps there, against -102.4 and -25.7 on top run 21) and has not
+been routed or signed off.
 
 ## Targets and results
 
