@@ -151,7 +151,7 @@ since the taps were trimmed on the tree stage's wire estimate. Not run: the clea
 ``make signoff`` on this flow.
 
 Top run 22: the clock gates at their registers (trial, to global routes)
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 A copy of top run 21 was taken from its tree stage again, with every clock gate moved to the
 centroid of its registers and upsized to ICGx4 before the tree was built (97 gates). The top's own
