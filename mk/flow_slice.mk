@@ -125,20 +125,22 @@ SLICE_FINAL_SETTINGS = $(SLICE_LATE_DONT_USE)
 SLICE_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_slice_func.sdc ECO_LAYER_ADJUSTMENT='M2-M6 0.10' \
   ECO_SETUP_FREE_FROM=scan_en ECO_MODE=vt
 
-# The hold ECO then repairs slew, capacitance and hold on the swapped database at all three corners
-# and reroutes only the nets that it touches. Its hold margin of 10 ps covers the 4 to 6 ps by which
-# hold inside the block reads worse in flat timing, and the change of the rerouted wires.
+# The hold ECO then repairs hold on the swapped database at all three corners, buffers the scan
+# outputs, and reroutes only the nets that it touches. Its hold margin of 10 ps covers the 4 to 6 ps
+# by which hold inside the block reads worse in flat timing, and the change of the rerouted wires.
+# Its slew repair stays off (ECO_REPAIR_DESIGN=0, see flow/common/eco_hold.tcl).
 # It runs in four sessions: extraction, repair, detailed routing, report. extract_parasitics rewrites
 # the wires of every routed net, and a detailed routing that starts from such wires stood at about
 # 670,000 violations at 30% of its first iteration, whether it ran in the extracting session or read
 # a database written there. Only the first and last sessions extract, and neither writes a database.
-# It runs only with SLICE_ECO_HOLD=1.
-SLICE_ECO_HOLD ?= 0
+# The routing runs again after a DRT-1231 stop (flow/common/eco_hold_route.sh). SLICE_ECO_HOLD=0
+# leaves it out.
+SLICE_ECO_HOLD ?= 1
 SLICE_ECO_HOLD_ON = $(filter 1,$(SLICE_ECO_HOLD))
-SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=0 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
   ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFERED_PORTS='scan_out[*]'
 SLICE_ECO_HOLD_INPUTS = flow/common/eco_hold_common.tcl flow/common/eco_hold_extract.tcl \
-  flow/common/eco_hold.tcl flow/common/eco_hold_route.tcl flow/common/eco_hold_report.tcl
+  flow/common/eco_hold.tcl flow/common/eco_hold_route.tcl flow/common/eco_hold_route.sh flow/common/eco_hold_report.tcl
 SLICE_ECO_HOLD_RUN = $(SLICE_ROUTE_ORFS) $(SLICE_ECO_ARGS) $(SLICE_ECO_HOLD_ARGS) run
 
 .PHONY: slice-cts slice-route slice-eco slice-final
@@ -174,11 +176,17 @@ $(SLICE_BUILD)/eco.done: $(SLICE_BUILD)/route.done $(SLICE_BUILD)/eco.sha256
 	  RUN_LOG_NAME_STEM=5_6_eco_hold_extract)
 	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=5_6_eco_hold)
-	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_route.tcl \
-	  RUN_LOG_NAME_STEM=5_7_eco_hold_route)
-	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_report.tcl \
-	  RUN_LOG_NAME_STEM=5_8_eco_hold_report)
+	$(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_ROUTE))
 	touch $@
+
+# The hold ECO's routing and report alone, from its placed database (5_6_eco_hold_placed.odb)
+SLICE_ECO_HOLD_ROUTE = flow/common/eco_hold_route.sh $(SLICE_BUILD)/logs/asap7/sgu_slice/base/5_7_eco_hold_route.log \
+	  $(SLICE_RESULTS)/5_7_eco_hold_retouch.txt $(ECO_ROUTE_ATTEMPTS) \
+	  $(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_route; \
+	$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_report.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_report
+.PHONY: slice-eco-hold-route
+slice-eco-hold-route:
+	$(SLICE_ECO_HOLD_ROUTE)
 
 # Metal fill, final report, netlist and GDS
 slice-final: $(SLICE_BUILD)/final.done

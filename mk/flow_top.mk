@@ -144,10 +144,13 @@ top-scan-fault: $(TOP_RESULTS)/3_place.odb
 	@grep -q 'does not take scan_en on SE' $(TOP_WORK)/scan_fault.txt || { echo "scan: FAIL, open clock gate enable not found"; exit 1; }
 	@echo "scan: the check fails on the damaged chains, as it must"
 
-# Slice views from the slice's database with its clock tree built, for the top's tree and routing
-# The views carry the slice's own tree as its clock tree paths, which the taps allow for.
-TOP_SLICE_CLOCKED ?= $(TOP_SLICE_DATABASES)/4_cts.odb
-TOP_SLICE_CLOCKED_SPEF =
+# Slice views from the slice's routed database and its extracted parasitics, for the top's tree and
+# routing. The views carry the slice's own tree as its clock tree paths, which the taps allow for.
+# Top run 21 balanced its taps on the slice's tree-stage views (slice run 14's 4_cts.odb), whose
+# estimated latency differs from the routed slice's: flat, the slices' registers then spread from
+# 537.6 to 676.0 ps at SS. So the tree waits for the routed slice.
+TOP_SLICE_CLOCKED ?= $(TOP_SLICE_DATABASES)/6_final.odb
+TOP_SLICE_CLOCKED_SPEF ?= $(TOP_SLICE_DATABASES)/6_final.spef
 TOP_CLOCKED_ABSTRACT = $(TOP_WORK)/abstract-clocked
 TOP_CLOCKED_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK)/views SLICE_LEF= SLICE_LIB= NUM_CORES=4 run \
@@ -242,15 +245,18 @@ TOP_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_top_func.sdc ECO_LAYER_ADJUSTMENT=
 
 TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) SLICE_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_ss.lib
 
-# The hold ECO then repairs slew, capacitance and hold on the swapped database at all three corners
-# with hold buffers and delay cells, and routes only the nets that it touches, as the slice's does
-# (flow/common/eco_hold.tcl). It runs with TOP_ECO_HOLD=1.
-TOP_ECO_HOLD ?= 0
+# The hold ECO then repairs hold on the swapped database at all three corners with hold buffers and
+# delay cells, and routes only the nets that it touches, as the slice's does (flow/common/eco_hold.tcl).
+# TOP_ECO_HOLD=0 leaves it out.
+TOP_ECO_HOLD ?= 1
 TOP_ECO_HOLD_ON = $(filter 1,$(TOP_ECO_HOLD))
-TOP_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R \
+TOP_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=0 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R \
 	ECO_BUFFERED_PORTS= ECO_SLICE_TYPICAL_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_tt.lib
 TOP_ECO_HOLD_INPUTS = $(addprefix flow/common/,eco_hold_common.tcl eco_hold_extract.tcl eco_hold.tcl \
-	eco_hold_route.tcl eco_hold_report.tcl)
+	eco_hold_route.tcl eco_hold_route.sh eco_hold_report.tcl)
+
+# Routing attempts for a hold ECO, each after a DRT-1231 stop (flow/common/eco_hold_route.sh)
+ECO_ROUTE_ATTEMPTS ?= 6
 TOP_ECO_HOLD_RUN = $(TOP_FINAL_ORFS) $(TOP_ECO_ARGS) $(TOP_ECO_HOLD_ARGS) run
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_FINAL_ABSTRACT)/sgu_slice.lef FORCE
@@ -268,10 +274,16 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
 		RUN_LOG_NAME_STEM=5_6_eco_hold_extract)
 	$(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=5_6_eco_hold)
-	$(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_route.tcl \
-		RUN_LOG_NAME_STEM=5_7_eco_hold_route)
-	$(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_report.tcl \
-		RUN_LOG_NAME_STEM=5_8_eco_hold_report)
+	$(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_ROUTE))
+
+# The hold ECO's routing and report alone, from its placed database (5_6_eco_hold_placed.odb)
+TOP_ECO_HOLD_ROUTE = flow/common/eco_hold_route.sh $(TOP_WORK)/logs/asap7/sgu_top/base/5_7_eco_hold_route.log \
+		$(TOP_RESULTS)/5_7_eco_hold_retouch.txt $(ECO_ROUTE_ATTEMPTS) \
+		$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_route; \
+	$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_report.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_report
+.PHONY: top-eco-hold-route
+top-eco-hold-route:
+	$(TOP_ECO_HOLD_ROUTE)
 
 top-eco: $(TOP_RESULTS)/5_route.odb
 

@@ -72,9 +72,17 @@ set wired_before [eco_hold_wired_nets]
 set_global_routing_layer_adjustment {*}$::env(ECO_LAYER_ADJUSTMENT)
 global_route -start_incremental -allow_congestion
 
-# Repair slew, capacitance and fanout on the extracted wires
-repair_design -verbose
-puts "ECO hold: [expr {[llength [$block getInsts]] - [dict size $instances_before]}] cells added by repair_design"
+# Repair slew, capacitance and fanout on the extracted wires, where ECO_REPAIR_DESIGN is 1
+# The buffers that it adds are placed on the estimate of their new wires. On slice run 15 its 14
+# cells took the slow corner's setup from +8.8 ps to -26.9 ps once routed, through a BUFx16f on a
+# 15-load net in u_writer whose routed wire gave 754 ps of slew at its far end, and it left 163 slew
+# misses against 238 before.
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design -verbose
+  puts "ECO hold: [expr {[llength [$block getInsts]] - [dict size $instances_before]}] cells added by repair_design"
+} else {
+  puts "ECO hold: no slew repair (ECO_REPAIR_DESIGN=0)"
+}
 
 # Buffer the scan outputs that logic drives straight
 # Sign-off wants a buffer at each output that switches; the flow placed none on the chains' ends.

@@ -8,6 +8,68 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_6_eco_hold_placed.odb 5_6_eco_hold_placed.sdc
 set block [ord::get_db_block]
 
+# Take the wires off every net of each cell whose pin stopped an earlier attempt with DRT-1231
+# (eco_hold_route.sh lists those pins), and of every cell that stands as that one does under the M5
+# supply straps: the same master and orientation at the same offset from its nearest VDD strap.
+# On the slice both pins that stopped the router were the SI pins of SDFHx1 cells flipped about x,
+# 0.654 um west of a strap's centre line, whose via stack down to the rails covers the pin; a net
+# the ECO did not touch kept its old wire to such a pin, and once the router ripped that wire up it
+# found no access point for it. Every net keeps its guides from the ECO's global route.
+set retouch $::env(RESULTS_DIR)/5_7_eco_hold_retouch.txt
+if {[file exists $retouch]} {
+  set straps {}
+  foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  set straps [lsort -integer -unique $straps]
+  if {![llength $straps]} { error "ECO hold route: no M5 VDD straps found" }
+  proc eco_strap_offset {inst straps} {
+    set x [lindex [$inst getLocation] 0]
+    set best ""
+    foreach centre $straps {
+      if {$best eq "" || abs($x - $centre) < abs($best)} { set best [expr {$x - $centre}] }
+    }
+    return $best
+  }
+  set stream [open $retouch]
+  set pins [split [string trim [read $stream]] "\n"]
+  close $stream
+  set classes [dict create]
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "ECO hold route: no cell for the pin $pin in $retouch" }
+    set class [list [[$inst getMaster] getName] [$inst getOrient] [eco_strap_offset $inst $straps]]
+    dict set classes $class $pin
+    puts "ECO hold route: $pin stopped an earlier attempt; its cell's class is $class"
+  }
+  set cells 0
+  set nets 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set match 0
+    dict for {class pin} $classes {
+      if {[lindex $class 0] eq $master && [lindex $class 1] eq [$inst getOrient]} { set match 1 }
+    }
+    if {!$match} continue
+    if {![dict exists $classes [list $master [$inst getOrient] [eco_strap_offset $inst $straps]]]} continue
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[llength [$net getGuides]] == 0} { error "ECO hold route: [$net getName] has no guides" }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr nets
+      }
+    }
+  }
+  puts "ECO hold route: $cells cells in [dict size $classes] classes under the straps, $nets more wires taken off"
+}
+
 # Count the nets still to route
 set unrouted 0
 foreach net [$block getNets] {

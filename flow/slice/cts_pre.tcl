@@ -56,19 +56,54 @@ foreach inst [$block getInsts] {
   clock_halves $gated $name $west_half $east_half $trunk_buffer
 }
 
+# The centre line of the VDD strap on M5 nearest to x whose whole span over a row at y lies on that
+# row, so that a cell there sits on the strap's vias down to the rails. A strap in a bank's halo
+# crosses no row and has no such vias.
+proc clock_strap_x {x y width} {
+  set block [ord::get_db_block]
+  set row_box ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    lappend row_box [list [$box xMin] [$box xMax]]
+  }
+  set best ""
+  foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {$y < [$box yMin] || $y > [$box yMax]} continue
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set on_row 0
+      foreach span $row_box {
+        lassign $span x0 x1
+        if {$centre - $width / 2 >= $x0 && $centre + $width / 2 <= $x1} { set on_row 1 }
+      }
+      if {!$on_row} continue
+      if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
+    }
+  }
+  if {$best eq ""} { error "Clock trunk: no M5 VDD strap crosses a row at y [expr {$y / 1000.0}] um" }
+  return $best
+}
+
 # Ungated registers and the banks on the entry buffer
-# Each bank gets a buffer of its own beside its clock pin, in the channel that the pin faces and
-# outside the tree builder's nets. The pins stand near the top of the banks, 84 um above the strip.
+# Each bank gets a BUFx4 of its own in the channel that its clock pin faces, outside the tree
+# builder's nets, on the channel's nearest M5 strap column. The pins stand near the top of the banks,
+# 84 um above the strip, where the rows of the channel between banks 2 and 3 reach one strap pair
+# only. On slice run 15 a BUFx16f a row below bank 3's pin, 4.3 um from that pair along the rails,
+# read a static drop of 0.71%, the slice's worst, against 0.4%.
+set bank_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ungated_taps [clock_split $entry_net $tiles $trunk_buffer tile_ungated]
 foreach iterm $bank_pins {
   set bank [$iterm getInst]
-  set bank_box [$bank getBBox]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set side [expr {$pin_x < ([$bank_box xMin] + [$bank_box xMax]) / 2 ? -1 : 1}]
   set name [string map {/ _ . _ [ _ ] _ \\ {}} [$bank getName]]
-  set bank_buffer [clock_insert $entry_net {} bank_$name $trunk_buffer \
-    [expr {$pin_x + $side * [$trunk_buffer getWidth]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $row}]]
+  set buffer_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $row}]
+  set buffer_x [clock_strap_x $pin_x $buffer_y [$bank_master getWidth]]
+  set bank_buffer [clock_insert $entry_net {} bank_$name $bank_master $buffer_x $buffer_y]
+  puts [format "Clock trunk: bank buffer %s at (%.3f, %.3f), pin at x %.3f" [$bank_buffer getName] \
+    [expr {$buffer_x / 1000.0}] [expr {$buffer_y / 1000.0}] [expr {$pin_x / 1000.0}]]
   $iterm connect [[$bank_buffer findITerm Y] getNet]
   lappend ::clock_taps $bank_buffer
 }
