@@ -73,10 +73,12 @@ set_global_routing_layer_adjustment {*}$::env(ECO_LAYER_ADJUSTMENT)
 global_route -start_incremental -allow_congestion
 
 # Repair slew, capacitance and fanout on the extracted wires, where ECO_REPAIR_DESIGN is 1
-# The buffers that it adds are placed on the estimate of their new wires. On slice run 15 its 14
-# cells took the slow corner's setup from +8.8 ps to -26.9 ps once routed, through a BUFx16f on a
-# 15-load net in u_writer whose routed wire gave 754 ps of slew at its far end, and it left 163 slew
-# misses against 238 before.
+# It runs before any cell is added: after the hold buffers, on top run 23's trial, it stopped with
+# RSZ-0074 on a net that a hold buffer had split and the incremental global route had not yet
+# routed. The buffers that it adds are placed on the estimate of their new wires. On slice run 15
+# its 14 cells took the slow corner's setup from +8.8 ps to -26.9 ps once routed, through a BUFx16f
+# on a 15-load net in u_writer whose routed wire gave 754 ps of slew at its far end, and it left
+# 163 slew misses against 238 before, so the slice leaves it off.
 if {$::env(ECO_REPAIR_DESIGN)} {
   repair_design -verbose
   puts "ECO hold: [expr {[llength [$block getInsts]] - [dict size $instances_before]}] cells added by repair_design"
@@ -111,6 +113,19 @@ foreach port $buffered_ports {
   }
   puts "ECO hold: port buffer on $name, driven by [$driver getName] ([[$driver getMaster] getName]),\
     [expr {[llength [$net getITerms]] - 2}] functional loads left on the driver"
+}
+
+# Repair setup by sizing up and swapping pins, where ECO_SETUP_SIZING is 1
+# The threshold-swap ECO before this stage keeps every outline; a path whose cells are all SLVT
+# already is left to this one. On top run 23 the swaps left -7.9 ps at SS on the enable of
+# u_staging's clock gate, every cell on the path SLVT. A resized cell is legalized and its nets
+# routed again below, as a hold buffer's are. Its margin is ECO_SIZING_MARGIN: on top run 23's trial
+# a margin of 5 ps left +5.4 ps on the estimate and -4.1 ps once routed, on the carry chain into
+# u_registers.line_count[31].
+if {[info exists ::env(ECO_SETUP_SIZING)] && $::env(ECO_SETUP_SIZING)} {
+  repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -setup_margin $::env(ECO_SIZING_MARGIN) \
+    -repair_tns 100 -verbose
+  eco_hold_report sized
 }
 
 # Repair hold at every corner, keeping setup within its margin
