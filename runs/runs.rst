@@ -43,7 +43,13 @@ slice 15   slice    4_1 tree       +8.5        0           +3.7    --          -
 slice 15   slice    5_1 grt        -12.1       -12.3       +1.3    --          --     repaired on the global routes           slice-10-pins-and-tree.rst
 slice 15   slice    5_4 ECO        +8.6        0           -10.3   --          0      12 threshold swaps; 9 DRT iterations    slice-10-pins-and-tree.rst
 slice 15   slice    sign-off       +8.6        0           -10.3   --          0      FAIL (ir 0.75%), 24 passed; recorded    slice-10-pins-and-tree.rst
+slice 15   slice    hold ECO       -26.9       -65.0       +9.3    --          0      trial: slew repair on, 2 attempts       slice-11-hold-eco-routed.rst
 slice 16   slice    5_2 routed     --          --          --      --          20.1k  M5 at 2.7 um, stopped in iteration 0    slice-10-pins-and-tree.rst
+slice 17   slice    4_1 tree       +8.5        0           +3.3    --          --     bank clock buffers BUFx4 on M5 straps   slice-11-hold-eco-routed.rst
+slice 17   slice    5_1 grt        +4.5        0           +4.2    --          --     repaired on the global routes           slice-11-hold-eco-routed.rst
+slice 17   slice    5_4 ECO        -0.3        -0.3        -6.4    --          0      20 threshold swaps; 6 DRT iterations    slice-11-hold-eco-routed.rst
+slice 17   slice    hold ECO       -0.1        -0.1        +7.9    --          0      328 hold buffers, 2 routing attempts    slice-11-hold-eco-routed.rst
+slice 17   slice    sign-off       -0.1        -0.1        +7.9    --          0      OPEN, 24 passed; recorded               slice-11-hold-eco-routed.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst

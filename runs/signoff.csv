@@ -1,18 +1,18 @@
 name,figure,value
 sgu_slice,bench_lines_per_kcycle,995
-sgu_slice,cell_area_um2,4714.52
+sgu_slice,cell_area_um2,4734.52
 sgu_slice,core_area_um2,15318.1
 sgu_slice,die_area_um2,15410.3
 sgu_slice,excepted_endpoints,4
 sgu_slice,exceptions,5
-sgu_slice,hold_slack_ns,-0.010331
+sgu_slice,hold_slack_ns,0.007887
 sgu_slice,max_delays_ns,0.943
 sgu_slice,period_ns,0.943
-sgu_slice,power_mw,58.9636
-sgu_slice,setup_slack_ns,0.008571
+sgu_slice,power_mw,58.9415
+sgu_slice,setup_slack_ns,-0.000118
 sgu_slice,synth_cells,33784
 sgu_slice,timed_endpoints,23270
-sgu_slice,wire_length_um,378654
+sgu_slice,wire_length_um,379864
 sgu_top,bench_lines_per_kcycle,995
 sgu_top,cell_area_um2,4543.64
 sgu_top,core_area_um2,86078
