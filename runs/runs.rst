@@ -95,6 +95,12 @@ top 21     top      5_1 grt        -102.4      -5,007      -25.7   --          -
 top 21     top      5_2 routed     --          --          --      --          0      8 DRT iterations                        top-11-route-to-zero.rst
 top 21     top      5_4 ECO        +5.4        0           -16.0   --          0      73 threshold swaps, wires kept          top-11-route-to-zero.rst
 top 22     top      5_1 grt        -79.2       -560        -9.8    --          --     trial: gates at their registers, ICGx4  top-11-route-to-zero.rst
+top 23     top      4_1 tree       -6.1        -11.7       +7.6    --          --     97 gates moved as ICGx4; routed views   top-12-gates-and-hold-eco.rst
+top 23     top      5_1 grt        -94.7       -732        +1.1    --          --     slice pins within 16.5 ps at SS         top-12-gates-and-hold-eco.rst
+top 23     top      5_2 routed     --          --          --      --          0      5 DRT iterations, 18 minutes            top-12-gates-and-hold-eco.rst
+top 23     top      5_4 ECO        -7.9        -7.9        -2.3    --          0      76 threshold swaps                      top-12-gates-and-hold-eco.rst
+top 23     top      hold ECO       +8.1        0           +9.7    --          0      53 resized, 166 hold buffers            top-12-gates-and-hold-eco.rst
+top 23     top      sign-off       +8.1        0           +9.7    --          0      OPEN, 26 passed; recorded               top-12-gates-and-hold-eco.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst
