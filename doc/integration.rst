@@ -6,7 +6,7 @@ four slices inside. It sits between the shader core's L1, which its west edge
 faces, and the tensor cores, which read it through the four ports on its north
 edge. This document lists what you must provide and what you may assume. The
 ports, their budgets and their behaviour are in the interface specification.
-Figures name the runs that made them: top run 21 with slice run 15.
+Figures name the runs that made them: top run 23 with slice run 17.
 
 Clock
 -----
@@ -22,25 +22,26 @@ registers are clocked at that time.
    :widths: 25 25 25 25
 
    * - Corner
-     - Mean at the top's registers
+     - Mean at the top's port registers
      - Earliest to latest sink
      - Skew over both levels
    * - SS
-     - 540.7 ps
-     - 525.7 to 687.8 ps
-     - 162.0 ps
+     - 511.2 ps
+     - 484.3 to 661.6 ps
+     - 177.3 ps
    * - TT
-     - 427.6 ps
-     - 416.4 to 530.7 ps
-     - 114.3 ps
+     - 411.3 ps
+     - 383.1 to 501.6 ps
+     - 118.5 ps
    * - FF
-     - 370.1 ps
-     - 356.6 to 453.6 ps
-     - 97.0 ps
+     - 360.4 ps
+     - 329.9 to 420.8 ps
+     - 90.8 ps
 
-The means are sign-off's at the top; the spread and skew come from the flat
-script over both levels. The specification's limits are 600 ps of insertion and
-100 ps of skew, so at SS and TT the block misses them (see Known misses).
+The means are sign-off's at the top's 1,740 port registers; the spread and skew
+come from the flat script over both levels. The specification's limits are
+600 ps of insertion and 100 ps of skew, so the block misses both at SS and the
+skew at TT (see Known misses).
 
 ``pclk`` is a 5 ns clock on the west edge, asynchronous to ``clk``. Every
 crossing between the two is inside the block.
@@ -132,16 +133,16 @@ netlists. The 12 flops of the reset synchronizers are off the chains.
 Power
 -----
 
-The block draws 91.1 mW at the top and 59.0 mW in each slice at TT on the
-workload, 327 mW in all, of which the SRAM models take 80.2 mW at the top and
-45.0 mW in each slice. The models' power is an estimate: the kit gives the
+The block draws 91.0 mW at the top and 58.9 mW in each slice at TT on the
+workload, 326.7 mW in all (sign-off's power check; each slice counts with its
+own run's figure). The models' power is an estimate: the kit gives the
 register files and scratchpads one typical view each. The top carries power on
 an M8 and M9 mesh and signals on M1 to M7, with ``VDD`` and ``VSS`` pins on M9.
 
 The IR budget of 2% a rail is shared as 1.6% for the top and 0.4% for each
 slice. Sign-off feeds each level over its top-layer supply pins. The top
-measured 0.911% and a slice 0.753%, 1.664% added. The slice misses its share at
-the top of one bank channel (see Known misses). The bump sites are yours: the
+measured 0.910% and a slice 0.406%, 1.317% added. The slice misses its share by
+0.006 points on VSS at one clock buffer (see Known misses). The bump sites are yours: the
 figures assume supply at every top-layer pin, which a bump pitch of about
 50 um on M9 approaches.
 
@@ -161,16 +162,16 @@ Known misses
 
 The block is not signed off. These misses stand, each with its figure:
 
-* Hold at FF: -16.1 ps at the top on 19 endpoints, most of them from
-  ``mret_data`` into the reorder store's capture registers, and -10.3 ps in
-  each slice on 12 endpoints. Flat over both levels, -23.5 ps. Keep the L1's
-  return data stable for that much longer than its hold budget asks.
-* Setup, flat: -39.2 ps at SS inside slice 0 behind its read-address port,
-  because slice 0's registers see the clock earlier than slice 3's.
-* Clock: insertion 687.8 ps and skew 162.0 ps at SS. The context table's
-  registers (port registers of ``desc_*``) spread 95.6 ps from the top's mean,
-  and 20 of their clock pins see 101.8 ps of slew at TT.
-* Slew: 14 pins at the top and 238 in each slice over the 320 ps limit at SS;
-  ``scan_out[0]`` to ``scan_out[2]`` of each slice have no port buffer.
-* Static drop: 0.753% in each slice, at the top of the channel between banks 2
-  and 3, against 0.4%.
+* Setup, flat: -16.7 ps at SS on 15 endpoints inside slice 0 behind its
+  read-address port (``u_banks/chip_enable``). Hold is met at every corner in
+  both modes, flat and at each level.
+* Setup, slice: the output path from ``rst_n`` to ``rd<s>_rvalid`` is 0.1 ps
+  short of its budget at SS in each slice; flat, through the top, it has
+  60.9 ps to spare at ``rd3_rvalid``.
+* Clock: insertion 661.6 ps and skew 177.3 ps at SS, and skew 118.5 ps at TT.
+  In each slice the port registers spread 54.1 ps at SS against 47.2. At the
+  top, 10 reorder store capture registers see 66.5 ps of clock slew at TT.
+* Slew: 8 pins at the top, up to 324.4 ps, and 263 in each slice over the
+  320 ps limit at SS; one hold buffer in each slice drives 0.1 fF over its limit.
+* Static drop: 0.406% on VSS in each slice, at a station tile's clock root
+  buffer in the west column, against 0.4%.

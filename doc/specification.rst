@@ -634,12 +634,12 @@ it, and leaves 30 ps of the 600 ps for the spread of the levels' means.
      -
    * - total
      - 600 ps
-     - 687.8 ps
+     - 661.6 ps (687.8 ps on top run 21)
 
 The measured column is top run 21 at its tree stage (clock wires estimated on
 M5, with the slices' latency from slice run 14's tree database), except the
-total, which is the flat figure of top run 21 with slice run 15 on extracted
-wires (skew 162.0 ps). At TT the same tree takes about 0.77 and at FF about
+total, which is the flat figure of top run 23 with slice run 17 on extracted
+wires (skew 177.3 ps; top run 21 with slice run 15: 687.8 and 162.0 ps). At TT the same tree takes about 0.77 and at FF about
 0.66 of its SS delay (530.7 and 453.6 ps flat), so a tree within the SS limits
 has the same margin at the other corners. The trunk is a chain from the port
 west along the corridor, one ``BUFx16f`` (SLVT) below each slice's clock pin
@@ -683,9 +683,12 @@ The estimate takes every clock wire at M5's resistance and gives the trunk's
 double width no credit, so each 160 um stage reads about 70 ps (0.44 ps/um),
 against 38 ps for each 80 um stage of top run 18 (0.5 ps/um). The top's root is
 reached at about 310 ps, 20 ps over the entry budget, and the top's own tree,
-with its gated branches, takes about 320 ps more, 40 ps over its budget. No
-level is padded to meet another: the slices' taps are padded to the top's
-mean (1 to 11 buffers on top run 21) and the top's root gets none.
+with its gated branches, takes about 320 ps more, 40 ps over its budget. The
+slices' taps are padded to the common target (1 to 11 buffers on top run 21,
+0 to 10 on top run 23). On top run 21 the top's root got no pad; on top run 23,
+whose tree read the slices' latency from the routed slice, slice 0's unpadded
+tap set the target and the top's root got 2 pad buffers (617.7 ps target at the
+top's registers on the estimate).
 
 Clock gates are ``ICGx*`` cells behind the project's wrapper, with their test
 enable on ``scan_en``, and gate every pipeline stage, the release register and

@@ -8,58 +8,59 @@ them into five scratchpad banks that a tensor core reads on its own 512-bit port
 ASAP7 PDK for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C: a top level, `sgu_top`, with four hardened
 instances of `sgu_slice` and 29 SRAM macros.
 
-![Routed top (top run 21): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
+![Routed top (top run 23): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
 
-The picture is the flow's final routing picture of top run 21, scaled to 1,600 pixels and 64
-colours by `make top-routed-picture`; `doc/images/sgu_slice_routed.png` is slice run 15's, and
-`doc/images/sgu_top_placed.png` the placed top of top run 18.
+The picture is the flow's final routing picture of top run 23, scaled to 1,600 pixels and 64
+colours by `make top-routed-picture`; `doc/images/sgu_slice_routed.png` is slice run 17's, scaled
+to 1,200 pixels by the command of `make slice-routed-picture`, and `doc/images/sgu_top_placed.png`
+the placed top of top run 18.
 
-**Status: not signed off.** Both levels route to zero violations and pass sign-off's routing,
-DRC and LVS checks, and every sign-off check that fails on the recorded runs stands in
-`signoff/pending`; neither level gives SIGNOFF PASS. Slice run 15's sign-off ends SIGNOFF FAIL on
-its static drop (0.753% against 0.4%, at the top of the channel between banks 2 and 3) and on the
-pending row for its clocks, which now pass and whose row is removed; hold (-10.3 ps at FF) and
-slew are open. Top run 21's sign-off ends SIGNOFF FAIL only on the three pending rows that found
-nothing to fail (routing, DRC, LVS, removed); hold (-16.1 ps at FF), the context table's clock
-branch (port register skew 95.6 ps, clock-pin slew 101.8 ps), 14 slew pins and the slice's level
-are open. The RTL is frozen at commit 80408f4, which fixed a fault that a directed testbench run
-found after the first freeze (`runs/bench-03-empty-burst.rst`). The figures below come from the
-flow of commit 8b94ac0 (slice run 15) and 80408f4 (top run 21, whose tree and routing read slice
-run 14's tree database and whose ECO, final stage and sign-off read slice run 15's final views),
-recorded in commit 6dee8b1. The committed top flow also moves each clock gate to its registers
-before the tree is built (commit 74a62f8); that change was judged on global routes only (top run
-22: setup -79.2 ps and hold -9.8 ps there, against -102.4 and -25.7 on top run 21) and has not
-been routed or signed off.
+**Status: not signed off.** Both levels route to zero violations, and both recorded sign-off
+runs end SIGNOFF OPEN: every check that fails stands in `signoff/pending`, and none gives
+SIGNOFF PASS. Hold is met at every corner in both modes at both levels and flat. Slice run 17
+passes 24 checks; open are one output path 0.1 ps short of its budget (rst_n to rd_rvalid), 263
+pins over the slew limit, port register skew (54.1 ps against 47.2) and the VSS drop (0.406%
+against 0.4%). Top run 23 passes 26 checks, slack among them; open are 10 clock pins at 66.5 ps
+of slew at TT, 8 pins up to 324.4 ps of slew against 320, and the slice's level. Flat over both
+levels, setup misses by 16.7 ps at SS inside slice 0, and insertion and skew miss at SS
+(661.6 and 177.3 ps against 600 and 100). The RTL is frozen at commit 80408f4, which fixed a
+fault that a directed testbench run found after the first freeze
+(`runs/bench-03-empty-burst.rst`). The figures below come from slice run 17 (flow commit
+15a8485) and top run 23 (flow commits 15a8485 to routing and 7e113ed for its ECO; its tree and
+routing read slice run 15's final views, its ECO, final stage and sign-off slice run 17's),
+recorded in commits ead2f56 and f3b51a9. The top was rebuilt from top run 21's placed database
+and the slice from slice run 15's: a build from a clean checkout runs every stage from synthesis
+and has not been run on this flow.
 
 ## Targets and results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +8.6 ps at SS, met at every corner in both modes; hold -10.3 ps at FF on 12 of 10,564 endpoints, +4.9 at TT, +11.0 at SS | slice run 15, 8b94ac0 |
-| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +5.4 ps at SS, met at every corner in both modes; hold -16.1 ps at FF on 19 of 15,961 endpoints, -7.6 at TT, -1.7 at SS | top run 21, 80408f4 |
+| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | register setup +13.5 ps at SS; hold +7.9 ps at FF, +12.6 at TT, +18.1 at SS, both modes; one output path, rst_n to rd_rvalid, -0.1 ps at SS against its budget | slice run 17, 15a8485 |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +8.1 ps at SS, +148.8 at TT, +214.9 at FF; hold +9.7 ps at FF, +15.5 at TT, +11.9 at SS; every slack item passes in both modes | top run 23, 7e113ed |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 (sign-off's bench figure; `make bench` counts 993) | bench run workload, 80408f4 |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, 80408f4 |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, 80408f4 |
-| Mutants | at least 85% | top 96.7% of all draws (survivor 27) and 95% of control draws (survivor 94), both proved equivalent (`make mutant-proofs`); slice 100% | sign-off's mutant check, 80408f4 |
-| Slice utilization (cells and taps over core less macros) | 52% | 51.5% at the floorplan (73.7% counting macros); 57.7% as routed | `make flat`, slice run 15 |
-| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 21's floorplan |
-| SLVT share | <= 35% of cells | slice 0.46%, top 11.34%, chip 2.28% | `make flat`, slice run 15 and top run 21 |
-| Static IR drop, slice share | <= 0.4% | 0.753% (VSS), 0.713% (VDD): open | slice run 15, sign-off |
-| Static IR drop, top share | <= 1.6% | 0.911% (VDD), 0.832% (VSS) | top run 21, sign-off |
-| Static IR drop, both levels added | <= 2% | 0.753% + 0.911% = 1.664% | `make flat`, slice run 15 and top run 21 |
-| Flat timing, both levels, extracted | slack >= 0 | func SS setup -39.2 ps on 106 endpoints (inside slice 0 behind its read-address port); hold -23.5 ps at FF on 105 endpoints in both modes; shift setup met | `make flat`, slice run 15 and top run 21 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 687.8 ps and 162.0 ps at SS; 530.7 and 114.3 ps at TT; 453.6 and 97.0 ps at FF (top run 14 with slice run 12: 922.2 and 289.3 ps at SS) | `make flat`, slice run 15 and top run 21 |
-| Clock-pin slew (TT) | <= 60 ps | slice 30.5 ps; top 101.8 ps on 20 pins of the context table | sign-off, slice run 15 and top run 21 |
-| Port register skew | <= 47.2 ps | slice 30.9 ps; top 95.6 ps at SS on 255 of 1,740 port registers | sign-off, slice run 15 and top run 21 |
-| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass | slice run 15, top run 21 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 23 and slice run 17 (RTL 80408f4) |
+| Mutants | at least 85% | top 93.3% of all draws (28 of 30 caught; survivors 27 and 30) and 95% of control draws (survivor 94); all three survivors are proved equivalent by `make mutant-proofs`, which sign-off does not count; slice 100% | sign-off's mutant check, top run 23 and slice run 17 (RTL 80408f4) |
+| Slice utilization (cells and taps over core less macros) | 52% | 51.5% at the floorplan (73.7% counting macros); 57.9% as routed | `make flat`, slice run 17 |
+| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 23's floorplan (unchanged since top run 21) |
+| SLVT share | <= 35% of cells | slice 0.47%, top 11.31%, chip 2.28% | `make flat`, slice run 17 and top run 23 |
+| Static IR drop, slice share | <= 0.4% | 0.406% (VSS, at a station tile's root buffer): open; 0.344% (VDD) | slice run 17, sign-off |
+| Static IR drop, top share | <= 1.6% | 0.910% (VDD), 0.833% (VSS) | top run 23, sign-off |
+| Static IR drop, both levels added | <= 2% | 0.406% + 0.910% = 1.317% | `make flat`, slice run 17 and top run 23 |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -16.7 ps on 15 endpoints (inside slice 0 behind its read-address port); hold met at every corner in both modes (+3.2 ps at FF); shift setup met | `make flat`, slice run 17 and top run 23 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 661.6 ps and 177.3 ps at SS; 501.6 and 118.5 ps at TT; 420.8 and 90.8 ps at FF (top run 21 with slice run 15: 687.8 and 162.0 ps at SS) | `make flat`, slice run 17 and top run 23 |
+| Clock-pin slew (TT) | <= 60 ps | slice passes; top 66.5 ps on 10 of 6,456 pins behind one scoreboard leaf buffer | sign-off, slice run 17 and top run 23 |
+| Port register skew | <= 47.2 ps | slice 54.1 ps at SS (183 of 1,143 port registers); top passes | sign-off, slice run 17 and top run 23 |
+| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass | slice run 17, top run 23 |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) | both floorplans, unchanged since slice run 4 and top run 14 |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 15 and top run 21 |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 17 and top run 23 |
 | Reset | no control output unknown after reset | passes (798 cycles after release) | `make reset-sim`, 80408f4 |
-| Power at TT on the workload | -- | slice 59.0 mW (45.0 mW of it in the banks' models); top 91.1 mW (80.2 mW in macros) | sign-off, slice run 15 and top run 21 |
-| Size | about 110,000 cells, 29 macros | 4 x 36,197 + 29,055 = 173,843 cells placed, 29 macros | slice run 15, top run 21 |
+| Power at TT on the workload | -- | slice 58.9 mW; top 91.0 mW alone, 326.7 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 17 and top run 23 |
+| Size | about 110,000 cells, 29 macros | 4 x 36,403 + 29,195 = 174,807 cells placed, 29 macros | slice run 17, top run 23 (`make flat`) |
 
 Sign-off's own figures for each run are in `runs/signoff.csv`, and each run's record in `runs/`
-(`runs/slice-10-pins-and-tree.rst`, `runs/top-11-route-to-zero.rst`).
+(`runs/slice-11-hold-eco-routed.rst`, `runs/top-12-gates-and-hold-eco.rst`).
 
 ## What is closed and what is open
 
@@ -69,25 +70,26 @@ slice's own testbench (four runs), sign-off's mutant and coverage bars at both l
 constraints of both modes at both levels, full scan at both levels with its chain checks,
 detailed routing at both levels (zero violations), the GDS of both levels with the slices merged,
 sign-off's routing, DRC, LVS, crossings, equivalence, gate-level simulation and power checks at
-both levels, the top's static drop and the drop of both levels added, the scan shift simulation
-of the whole chip on the routed netlists, the SLVT share, the four-state reset simulation, the
-bus plan (`doc/bus_plan.rst`) and the hand-off views (`make views`).
+both levels, hold at both levels and flat (the hold ECO with buffers, now on by default, routes
+to zero after its DRT-1231 restarts), setup at the top, the top's port register skew, the top's
+static drop and the drop of both levels added, the scan shift simulation of the whole chip on the
+routed netlists, the SLVT share, the four-state reset simulation, the bus plan
+(`doc/bus_plan.rst`) and the hand-off views (`make views`).
 
 Open, each listed in `signoff/pending`:
 
-- Slice: the static drop at the top of the channel between banks 2 and 3 (0.753%), whose rows
-  reach only one M5 strap beside five BUFx16f clock buffers; hold -10.3 ps at FF on 12 endpoints;
-  238 pins over the slew limit at SS (the worst on a 38-load net in `u_prefix`, routed twice as
-  long as the global route's estimate) and scan_out[0] to scan_out[2] without a port buffer.
-- Top: hold -16.1 ps at FF on 19 endpoints, mostly from `mret_data` into the capture registers;
-  port register skew (95.6 ps) and clock-pin slew (101.8 ps) in the context table, whose clock
-  gates stand about 49 um from their trees; 14 pins over the slew limit; and the slice's level.
-- The hold ECO with buffers (`SLICE_ECO_HOLD=1`, `TOP_ECO_HOLD=1`) meets hold before routing at
-  both levels, but the router stops on a pin beside a new buffer (DRT-1231), so it stays off.
-- Both levels: flat timing (func SS setup -39.2 ps, hold -23.5 ps at FF) and insertion and skew
-  over both levels at SS (687.8 and 162.0 ps against 600 and 100). The trunk reaches the top's
-  root at about 310 ps on the tree stage's estimate against the 290 ps entry budget, and the top's
-  own tree takes about 320 ps below it (`doc/specification.rst`, clock plan).
+- Slice: the output path rst_n to rd_rvalid, 0.1 ps short of its budget at SS; 263 pins over
+  the slew limit at SS (the worst on a 38-load net in `u_prefix`, routed twice as long as the
+  global route's estimate) and one hold buffer 0.1 fF over its capacitance limit; port register
+  skew 54.1 ps at SS (30.9 ps, passing, on slice run 15, with a tree stage whose arrivals match
+  this run's); and the VSS drop of 0.406% at a station tile's root buffer in the west column.
+- Top: clock-pin slew 66.5 ps at TT on 10 scoreboard capture registers behind one leaf buffer,
+  whose 24 sinks spread over 35 by 29 um; 8 pins up to 324.4 ps of slew at SS; and the slice's
+  level.
+- Both levels: flat setup at SS (-16.7 ps inside slice 0 behind its read-address port) and
+  insertion and skew at SS (661.6 and 177.3 ps against 600 and 100; at TT the skew, 118.5 ps).
+  Flat at SS the top's registers see the clock from 504.7 to 586.5 ps and the slices' from 484.3
+  (slice 0) to 661.6 ps (slice 3); each slice's registers span about 102 ps.
 - `make signoff` from a clean checkout has not been run on this flow; its last run was on commit
   a743fb9 (below). No release is marked.
 - Size is about 58% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
@@ -111,7 +113,8 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 | `make slice-place`, `make top-place` | each level's flow through detailed placement |
 | `make slice-cts`, `make top-cts` | each level's clock tree, with setup and hold repaired at SS and FF |
 | `make slice-route`, `make top-route` | global and detailed routing, and filler cells |
-| `make slice-eco`, `make top-eco` | the timing ECO on the extracted routed database (threshold swaps, wires kept) |
+| `make slice-eco`, `make top-eco` | the timing ECO on the extracted routed database: threshold swaps with the wires kept, then the hold ECO (hold buffers, at the top also slew repair and setup sizing) with only the touched nets routed again, restarted after a DRT-1231 stop (`SLICE_ECO_HOLD=0`, `TOP_ECO_HOLD=0` leave it out) |
+| `make slice-eco-hold-route`, `make top-eco-hold-route` | the hold ECO's routing and report alone, from its placed database |
 | `make slice-final`, `make top-final` | each level through the ECO, the final report and GDS |
 | `make slice-early`, `make top-early` | sign-off's constraint and tap checks on the placed database or netlist |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the checks below |
@@ -137,8 +140,8 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 
 Every Liberty view rests on the typical-only models of `fakeregfile_64x64`, `fakeregfile_128x64`
 and `fakeram_256x128`, so every timing figure through them is an estimate; the GDS holds those
-three macros as the kit's empty cells. On top run 21 and slice run 15 the set was built and its
-check passed.
+three macros as the kit's empty cells. On top run 23 and slice run 17 the set was built and its
+check passed (23 files).
 
 `build/` holds every result and is rebuilt from committed files. The slice's sign-off functional mode reads
 the flow's functional SDC and `flow/sdc/sgu_slice_func_signoff.sdc`, which holds `scan_en` at 0; the
@@ -157,8 +160,9 @@ hold, as top run 14) and its sign-off ended SIGNOFF OPEN with 20 checks passed (
 applicable, the record check open under the pending row of that commit). The scan shift, reset
 simulation and return path passed and the flat timing failed, as on the recorded runs. The whole
 target took 414 minutes and exited with status 1, since the flat timing fails. It has not been run on the present
-flow. A clean build also builds the top's tree on the present slice's tree database, while top
-run 21's tree read slice run 14's, whose pads differ.
+flow. A clean build also builds the top's placement on the present slice's tree database and its
+tree on the present slice's routed database, while top run 23's placement read slice run 14's tree
+database and its tree slice run 15's routed one.
 
 ## Layout of the repository
 
