@@ -98,10 +98,20 @@ verdict                                     FAIL                    OPEN, 24 pas
 ==========================================  ======================  ======================
 
 The port register skew rose from 30.9 to 54.1 ps (u_station/bout_data[235] at 235.3 ps against a
-mean of 289.4). The tree stage's tile arrivals of the station's tiles equal slice run 15's within
-0.3 ps, and the hold ECO moved bout_data[235]'s clock arrival by 0.4 ps (read at SS on the
-extracted wires before and after it), so the change came with the routing of the rebuilt tree;
-its cause was not found.
+mean of 289.4). The tree stage's arrivals of the station's tiles equal slice run 15's within 0.3 ps,
+and the hold ECO moved bout_data[235]'s clock by 0.4 ps (read at SS on the extracted wires before
+and after it). The clock path of that register at SS on the two final databases shows the cause::
+
+                                           slice run 15             slice run 17
+    clkbuf_entry/Y                         BUFx16f_L   33.35 ps     BUFx16f_SL  28.96 ps
+    u_station/u_clock_gate/u_icg/GCLK      ICGx4_R    105.49 ps     ICGx4_SL    76.35 ps
+    u_station/bout_data[235]/CLK                      288.52 ps                254.72 ps
+
+The threshold-swap ECO of slice run 17 swapped both clock cells to SLVT
+(``5_4_eco_swaps.txt``): the station's gated branch came 34 ps early. The ECO now keeps every cell
+that drives a clock net (``set_dont_touch`` in ``flow/common/eco_timing.tcl``) and stops if one
+changes. Rerun as a trial on slice run 17's routed database, the swap stage kept 674 clock cells,
+swapped 18 cells and ended at the same -0.3 ps; that change was not routed or signed off.
 
 What is left
 ------------
@@ -111,4 +121,5 @@ What is left
   not run on the slice.
 - 263 slew pins, the worst on u_prefix's 38-load XNOR net; the fix on the global routes is not
   built.
-- The drop of 0.406% on VSS at a station tile's root buffer, and the port register skew.
+- The drop of 0.406% on VSS at a station tile's root buffer, and the port register skew, whose
+  fix (clock cells kept from the threshold swaps) is committed and not yet run through sign-off.

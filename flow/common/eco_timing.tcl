@@ -63,8 +63,29 @@ if {$mode eq "vt"} {
   # A cell swap reports its nets to the global router, which crashes (signal 11 in addDirtyNet)
   # unless its incremental state is started; the global routes are not used after it
   global_route -start_incremental -allow_congestion
+  # Keep the clock network's cells as the tree stage left them: on slice run 17 the swaps took the
+  # clock entry buffer and u_station's clock gate to SLVT, which brought the station's registers
+  # 34 ps earlier than on slice run 15 and its port register skew from 30.9 to 54.1 ps
+  set clock_cells [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [get_cells -quiet [$inst getName]]
+      if {[llength $cell] != 1} { error "ECO: clock network cell [$inst getName] not found by the timer" }
+      set_dont_touch $cell
+      dict set clock_cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  puts "ECO: [dict size $clock_cells] clock network cells kept from the swaps"
   # The last-gasp phase resizes as well as swapping (INVx1 to INVx2 on slice run 11): skip it
   repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  dict for {name master} $clock_cells {
+    if {[[[$block findInst $name] getMaster] getName] ne $master} {
+      error "ECO: the threshold swap changed the clock network cell $name"
+    }
+  }
   set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

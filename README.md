@@ -81,8 +81,8 @@ Open, each listed in `signoff/pending`:
 - Slice: the output path rst_n to rd_rvalid, 0.1 ps short of its budget at SS; 263 pins over
   the slew limit at SS (the worst on a 38-load net in `u_prefix`, routed twice as long as the
   global route's estimate) and one hold buffer 0.1 fF over its capacitance limit; port register
-  skew 54.1 ps at SS (30.9 ps, passing, on slice run 15, with a tree stage whose arrivals match
-  this run's); and the VSS drop of 0.406% at a station tile's root buffer in the west column.
+  skew 54.1 ps at SS, because the threshold-swap ECO took the clock entry buffer and the
+  station's clock gate to SLVT (the ECO now keeps clock cells, not yet signed off); and the VSS drop of 0.406% at a station tile's root buffer in the west column.
 - Top: clock-pin slew 66.5 ps at TT on 10 scoreboard capture registers behind one leaf buffer,
   whose 24 sinks spread over 35 by 29 um; 8 pins up to 324.4 ps of slew at SS; and the slice's
   level.
