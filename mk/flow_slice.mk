@@ -128,7 +128,7 @@ SLICE_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_slice_func.sdc ECO_LAYER_ADJUSTM
 # The hold ECO then repairs hold on the swapped database at all three corners, buffers the scan
 # outputs, and reroutes only the nets that it touches. Its hold margin of 10 ps covers the 4 to 6 ps
 # by which hold inside the block reads worse in flat timing, and the change of the rerouted wires.
-# Its slew repair stays off (ECO_REPAIR_DESIGN=0, see flow/common/eco_hold.tcl).
+# repair_design stays off (ECO_REPAIR_DESIGN=0, see flow/common/eco_hold.tcl).
 # It runs in four sessions: extraction, repair, detailed routing, report. extract_parasitics rewrites
 # the wires of every routed net, and a detailed routing that starts from such wires stood at about
 # 670,000 violations at 30% of its first iteration, whether it ran in the extracting session or read
@@ -136,10 +136,26 @@ SLICE_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_slice_func.sdc ECO_LAYER_ADJUSTM
 # The routing runs again after a DRT-1231 stop (flow/common/eco_hold_route.sh). SLICE_ECO_HOLD=0
 # leaves it out.
 SLICE_ECO_HOLD ?= 1
+# Slew repair at each miss's driver on the extracted wires (flow/common/eco_slew.tcl), ahead of the
+# hold buffers. Slice run 17 left 263 pins over the slew limit at SS, among them a 38-load net that
+# repair_design never visits.
+SLICE_ECO_SLEW ?= 1
+# Its setup sizing stays off: on slice run 18 it took the ECO's estimate from -0.3 ps to +14.6 ps, and
+# the rerouted wires left rst_n to rd_rvalid at -9.2 ps, against -0.1 ps on slice run 17 without it.
+# That path crosses the slice from its south pin to its north pins on one 94 um wire, which the
+# repeater stage (flow/common/eco_repeaters.tcl) splits: a repeater halfway on each net of a path
+# under 10 ps of setup slack whose driver stands over 60 um from the path's next pin.
+# The root buffers of the station's three tiles, in the west column where slice run 18's static drop
+# on VSS peaked (0.407% at the root of tile west0, midway between two M5 VSS straps), are centred on
+# the nearest VSS strap (flow/common/eco_strap_move.tcl).
 SLICE_ECO_HOLD_ON = $(filter 1,$(SLICE_ECO_HOLD))
-SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=0 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-  ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFERED_PORTS='scan_out[*]'
-SLICE_ECO_HOLD_INPUTS = flow/common/eco_hold_common.tcl flow/common/eco_hold_extract.tcl \
+SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=0 ECO_SETUP_SIZING=0 ECO_SIZING_MARGIN=10 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+  ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFERED_PORTS='scan_out[*]' \
+  ECO_SLEW_REPAIR=$(SLICE_ECO_SLEW) ECO_SLEW_MARGIN=10 ECO_SLEW_SETUP_ROOM=25 \
+  ECO_SLEW_BUFFER_CELL=BUFx12f_ASAP7_75t_R ECO_SLEW_WIRE_BUFFER_CELL=BUFx4f_ASAP7_75t_R \
+  ECO_REPEATER_LENGTH=60 ECO_REPEATER_SLACK=10 ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_SL \
+  ECO_STRAP_CELLS='clkbuf_0_clknet_tile_u_station_*' ECO_STRAP_NET=VSS ECO_STRAP_LAYER=M5 ECO_STRAP_WINDOW=2
+SLICE_ECO_HOLD_INPUTS = flow/common/eco_hold_common.tcl flow/common/eco_hold_extract.tcl flow/common/eco_slew.tcl flow/common/eco_repeaters.tcl flow/common/eco_clock_slew.tcl flow/common/eco_strap_move.tcl \
   flow/common/eco_hold.tcl flow/common/eco_hold_route.tcl flow/common/eco_hold_route.sh flow/common/eco_hold_report.tcl
 SLICE_ECO_HOLD_RUN = $(SLICE_ROUTE_ORFS) $(SLICE_ECO_ARGS) $(SLICE_ECO_HOLD_ARGS) run
 
@@ -186,6 +202,13 @@ SLICE_ECO_HOLD_ROUTE = flow/common/eco_hold_route.sh $(SLICE_BUILD)/logs/asap7/s
 	$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_report.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_report
 .PHONY: slice-eco-hold-route
 slice-eco-hold-route:
+	$(SLICE_ECO_HOLD_ROUTE)
+
+# The hold ECO alone from the swapped database (5_5_eco_swapped.odb): repair, routing and report
+.PHONY: slice-eco-hold
+slice-eco-hold:
+	$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_hold_extract
+	$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
 	$(SLICE_ECO_HOLD_ROUTE)
 
 # Metal fill, final report, netlist and GDS

@@ -247,12 +247,17 @@ TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) SLICE_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_ss.
 
 # The hold ECO then repairs hold on the swapped database at all three corners with hold buffers and
 # delay cells, and routes only the nets that it touches, as the slice's does (flow/common/eco_hold.tcl).
-# TOP_ECO_HOLD=0 leaves it out.
+# TOP_ECO_HOLD=0 leaves it out. After repair_design, the net-by-net slew repair (eco_slew.tcl) mends
+# what it leaves: top run 23 ended with 8 pins over the slew limit at SS once routed. The clock
+# buffers whose sinks' slew exceeds 55 ps at the typical corner are then sized up (eco_clock_slew.tcl):
+# top run 23 had 10 capture registers of u_scoreboard at 66.5 ps against sign-off's 60 ps.
 TOP_ECO_HOLD ?= 1
 TOP_ECO_HOLD_ON = $(filter 1,$(TOP_ECO_HOLD))
 TOP_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_SETUP_SIZING=1 ECO_SIZING_MARGIN=20 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R \
-	ECO_BUFFERED_PORTS= ECO_SLICE_TYPICAL_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_tt.lib
-TOP_ECO_HOLD_INPUTS = $(addprefix flow/common/,eco_hold_common.tcl eco_hold_extract.tcl eco_hold.tcl \
+	ECO_BUFFERED_PORTS= ECO_SLICE_TYPICAL_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_tt.lib \
+	ECO_SLEW_REPAIR=1 ECO_SLEW_MARGIN=10 ECO_SLEW_SETUP_ROOM=25 ECO_SLEW_BUFFER_CELL=BUFx12f_ASAP7_75t_R \
+	ECO_SLEW_WIRE_BUFFER_CELL=BUFx4f_ASAP7_75t_R ECO_SLEW_LIMIT=320 ECO_CLOCK_SLEW=55 ECO_CLOCK_SLEW_SCENE=typical
+TOP_ECO_HOLD_INPUTS = $(addprefix flow/common/,eco_hold_common.tcl eco_hold_extract.tcl eco_hold.tcl eco_slew.tcl eco_clock_slew.tcl eco_repeaters.tcl eco_strap_move.tcl \
 	eco_hold_route.tcl eco_hold_route.sh eco_hold_report.tcl)
 
 # Routing attempts for a hold ECO, each after a DRT-1231 stop (flow/common/eco_hold_route.sh)
@@ -284,6 +289,12 @@ TOP_ECO_HOLD_ROUTE = flow/common/eco_hold_route.sh $(TOP_WORK)/logs/asap7/sgu_to
 .PHONY: top-eco-hold-route
 top-eco-hold-route:
 	$(TOP_ECO_HOLD_ROUTE)
+
+# The hold ECO's repair session alone, from the swapped database and its extraction
+# (5_5_eco_swapped.odb, 5_6_eco_hold_before.spef); top-eco-hold-route then routes its result
+.PHONY: top-eco-hold-repair
+top-eco-hold-repair:
+	$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
 
 top-eco: $(TOP_RESULTS)/5_route.odb
 

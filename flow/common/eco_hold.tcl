@@ -72,6 +72,13 @@ set wired_before [eco_hold_wired_nets]
 set_global_routing_layer_adjustment {*}$::env(ECO_LAYER_ADJUSTMENT)
 global_route -start_incremental -allow_congestion
 
+# Centre the named cells on a supply strap, where ECO_STRAP_CELLS is set (eco_strap_move.tcl)
+set ::eco_free_instances [dict create]
+set ::eco_strap_moved {}
+if {[info exists ::env(ECO_STRAP_CELLS)] && $::env(ECO_STRAP_CELLS) ne ""} {
+  source [file join [file dirname [info script]] eco_strap_move.tcl]
+}
+
 # Repair slew, capacitance and fanout on the extracted wires, where ECO_REPAIR_DESIGN is 1
 # It runs before any cell is added: after the hold buffers, on top run 23's trial, it stopped with
 # RSZ-0074 on a net that a hold buffer had split and the incremental global route had not yet
@@ -84,6 +91,23 @@ if {$::env(ECO_REPAIR_DESIGN)} {
   puts "ECO hold: [expr {[llength [$block getInsts]] - [dict size $instances_before]}] cells added by repair_design"
 } else {
   puts "ECO hold: no slew repair (ECO_REPAIR_DESIGN=0)"
+}
+
+# Repair slew net by net at each miss's driver, where ECO_SLEW_REPAIR is 1 (eco_slew.tcl)
+if {[info exists ::env(ECO_SLEW_REPAIR)] && $::env(ECO_SLEW_REPAIR)} {
+  source [file join [file dirname [info script]] eco_slew.tcl]
+  eco_hold_report slew
+}
+
+# Clock buffers sized up where their sinks' slew is over ECO_CLOCK_SLEW ps (eco_clock_slew.tcl)
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) > 0} {
+  source [file join [file dirname [info script]] eco_clock_slew.tcl]
+}
+
+# Repeaters on the long wires of short setup paths, where ECO_REPEATER_LENGTH is above 0 (eco_repeaters.tcl)
+if {[info exists ::env(ECO_REPEATER_LENGTH)] && $::env(ECO_REPEATER_LENGTH) > 0} {
+  source [file join [file dirname [info script]] eco_repeaters.tcl]
+  eco_hold_report repeated
 }
 
 # Buffer the scan outputs that logic drives straight
@@ -177,10 +201,16 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $instances_before $name]} continue
   if {[list {*}[$inst getLocation] [[$inst getMaster] getName]] ne [dict get $instances_before $name]} continue
+  if {[dict exists $::eco_free_instances $name]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+# The cells moved onto a strap stay where they were put, and their free neighbours move aside
+foreach inst $::eco_strap_moved {
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 detailed_placement
 foreach inst $locked {
