@@ -50,6 +50,9 @@ slice 17   slice    5_1 grt        +4.5        0           +4.2    --          -
 slice 17   slice    5_4 ECO        -0.3        -0.3        -6.4    --          0      20 threshold swaps; 6 DRT iterations    slice-11-hold-eco-routed.rst
 slice 17   slice    hold ECO       -0.1        -0.1        +7.9    --          0      328 hold buffers, 2 routing attempts    slice-11-hold-eco-routed.rst
 slice 17   slice    sign-off       -0.1        -0.1        +7.9    --          0      OPEN, 24 passed; recorded               slice-11-hold-eco-routed.rst
+slice 18   slice    hold ECO       -9.2        -18.2       +8.6    --          0      clock cells kept; sizing on; --only     slice-12-slew-repeaters-straps.rst
+slice 19   slice    hold ECO       -491.0      -49,344     +8.2    --          0      slew buffers at load centroids          slice-12-slew-repeaters-straps.rst
+slice 20   slice    hold ECO       -309.0      -21,797     +6.4    --          0      as 19, station roots on VSS straps      slice-12-slew-repeaters-straps.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst

@@ -9,9 +9,11 @@
 # ECO_SLEW_MARGIN percent for the wires that the ECO routes again, and mends each net at its driver:
 # - a buffer or inverter (the output ports' buffers among them) is sized up within its family,
 #   to the smallest size of at least twice its drive, where one is free to use;
-# - any other cell gets a new buffer that drives all the net's loads: at the loads' centroid for
-#   three loads or more, so that the old driver sees one short wire and one pin, else beside the
-#   driver, so that the buffer drives the long wire. Its setup must have ECO_SLEW_SETUP_ROOM ps;
+# - a buffer or inverter of the largest size is listed and left;
+# - any other cell gets a new buffer (ECO_SLEW_BUFFER_CELL) beside it that drives all the net's
+#   loads over the net's old wire, where setup has ECO_SLEW_SETUP_ROOM ps. Slice run 19 placed
+#   such buffers at their loads' centroid: once routed, the wire to the centroid and the wire on
+#   from it put 362 ps and 451 ps into one path of u_writer, and setup fell to -491 ps at SS;
 # - a clock net, a net driven by an input port, or one whose setup has no room is listed and left.
 # New and resized cells are legalized and their nets routed again by eco_hold.tcl.
 
@@ -167,6 +169,11 @@ proc eco_slew_repair {} {
     # A buffer or inverter: size it up
     if {[llength [eco_slew_drive $master]]} {
       set bigger [eco_slew_size_up $master]
+      if {$bigger eq ""} { set bigger [eco_slew_size_up $master 1] }
+      if {$bigger eq ""} {
+        lappend left "$net_name (driver [$inst getName] $master, the largest of its family)"
+        continue
+      }
       if {$bigger ne ""} {
         replace_cell [get_cells [$inst getName]] $bigger
         incr sized
@@ -181,30 +188,10 @@ proc eco_slew_repair {} {
       lappend left "$net_name (driver [$inst getName] $master, setup slack [sta::format_time $slack 1] ps)"
       continue
     }
-    if {[llength $loads] >= 3} {
-      set x 0.0
-      set y 0.0
-      foreach load $loads {
-        lassign $load kind name object
-        if {$kind eq "pin"} {
-          lassign [$object getAvgXY] ok lx ly
-        } else {
-          set box [$object getBBox]
-          set lx [expr {([$box xMin] + [$box xMax]) / 2.0}]
-          set ly [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        }
-        set x [expr {$x + $lx}]
-        set y [expr {$y + $ly}]
-      }
-      set x [expr {$x / [llength $loads] / $dbu}]
-      set y [expr {$y / [llength $loads] / $dbu}]
-      set cell $::env(ECO_SLEW_BUFFER_CELL)
-    } else {
-      lassign [$driver getAvgXY] ok x y
-      set x [expr {$x / double($dbu)}]
-      set y [expr {$y / double($dbu)}]
-      set cell $::env(ECO_SLEW_WIRE_BUFFER_CELL)
-    }
+    lassign [$driver getAvgXY] ok x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set cell $::env(ECO_SLEW_BUFFER_CELL)
     set load_objects {}
     foreach load $loads {
       lassign $load kind name

@@ -90,6 +90,13 @@ Open, each listed in `signoff/pending`:
   insertion and skew at SS (661.6 and 177.3 ps against 600 and 100; at TT the skew, 118.5 ps).
   Flat at SS the top's registers see the clock from 504.7 to 586.5 ps and the slices' from 484.3
   (slice 0) to 661.6 ps (slice 3); each slice's registers span about 102 ps.
+- The hold ECO's new stages (net-by-net slew repair, repeaters on long short-slack wires, clock
+  leaf sizing and station roots moved onto VSS straps, `flow/common/eco_*.tcl`) are committed and
+  on by default but not signed off. Slice run 18 (clock cells kept) fixed the port register skew in
+  sign-off's clock check run alone; slice runs 19 and 20 placed the slew stage's buffers at their
+  loads' centroid and missed setup by up to 491 ps once routed; the stage now puts them beside
+  their drivers, a version not yet run (`runs/slice-12-slew-repeaters-straps.rst`). Every figure
+  above still comes from slice run 17 and top run 23.
 - `make signoff` from a clean checkout has not been run on this flow; its last run was on commit
   a743fb9 (below). No release is marked.
 - Size is about 58% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
@@ -115,6 +122,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 | `make slice-route`, `make top-route` | global and detailed routing, and filler cells |
 | `make slice-eco`, `make top-eco` | the timing ECO on the extracted routed database: threshold swaps with the wires kept, then the hold ECO (hold buffers, at the top also slew repair and setup sizing) with only the touched nets routed again, restarted after a DRT-1231 stop (`SLICE_ECO_HOLD=0`, `TOP_ECO_HOLD=0` leave it out) |
 | `make slice-eco-hold-route`, `make top-eco-hold-route` | the hold ECO's routing and report alone, from its placed database |
+| `make slice-eco-hold`, `make top-eco-hold-repair` | the slice's hold ECO (extraction, repair, routing) from its swapped database; the top's repair session alone |
 | `make slice-final`, `make top-final` | each level through the ECO, the final report and GDS |
 | `make slice-early`, `make top-early` | sign-off's constraint and tap checks on the placed database or netlist |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the checks below |
