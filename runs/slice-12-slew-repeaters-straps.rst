@@ -108,7 +108,7 @@ What is left
 ------------
 
 - Slice run 21, with the slew stage's buffers beside their drivers, was started and stopped before
-  its repair finished, when the session's time ran out; it has no results.
+  its repair finished; it has no results.
 - The recorded slice sign-off is still slice run 17's. Of run 17's misses, run 18 showed the
   port register skew fixed (clock cells kept); the output path, the slew pins and the drop remain.
 - ``build/slice`` holds run 19's database, which must not be used for the top: the top's records
