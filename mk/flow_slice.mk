@@ -156,7 +156,8 @@ SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=0 ECO_SETUP_SIZING=0 
   ECO_REPEATER_LENGTH=60 ECO_REPEATER_SLACK=10 ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_SL \
   ECO_STRAP_CELLS='clkbuf_0_clknet_tile_u_station_*' ECO_STRAP_NET=VSS ECO_STRAP_LAYER=M5 ECO_STRAP_WINDOW=2
 SLICE_ECO_HOLD_INPUTS = flow/common/eco_hold_common.tcl flow/common/eco_hold_extract.tcl flow/common/eco_slew.tcl flow/common/eco_repeaters.tcl flow/common/eco_clock_slew.tcl flow/common/eco_strap_move.tcl \
-  flow/common/eco_hold.tcl flow/common/eco_hold_route.tcl flow/common/eco_hold_route.sh flow/common/eco_hold_report.tcl
+  flow/common/eco_hold.tcl flow/common/eco_hold_route.tcl flow/common/eco_hold_route.sh flow/common/eco_hold_report.tcl \
+  flow/slice/eco_route_seed.txt
 SLICE_ECO_HOLD_RUN = $(SLICE_ROUTE_ORFS) $(SLICE_ECO_ARGS) $(SLICE_ECO_HOLD_ARGS) run
 
 .PHONY: slice-cts slice-route slice-eco slice-final
@@ -196,7 +197,7 @@ $(SLICE_BUILD)/eco.done: $(SLICE_BUILD)/route.done $(SLICE_BUILD)/eco.sha256
 	touch $@
 
 # The hold ECO's routing and report alone, from its placed database (5_6_eco_hold_placed.odb)
-SLICE_ECO_HOLD_ROUTE = flow/common/eco_hold_route.sh $(SLICE_BUILD)/logs/asap7/sgu_slice/base/5_7_eco_hold_route.log \
+SLICE_ECO_HOLD_ROUTE = ECO_ROUTE_SEED=$(CURDIR)/flow/slice/eco_route_seed.txt flow/common/eco_hold_route.sh $(SLICE_BUILD)/logs/asap7/sgu_slice/base/5_7_eco_hold_route.log \
 	  $(SLICE_RESULTS)/5_7_eco_hold_retouch.txt $(ECO_ROUTE_ATTEMPTS) \
 	  $(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_route; \
 	$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_report.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_report

@@ -219,8 +219,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-# Detailed routing, fill and GDS
-TOP_ROUTE_ORFS = $(TOP_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/route.mk NUM_CORES=8
+# Detailed routing, fill and GDS. The thread count is pinned, since a run repeats exactly only at a
+# fixed count; top runs 21 to 23 ran at 8.
+TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_ORFS = $(TOP_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/route.mk NUM_CORES=$(TOP_ROUTE_THREADS)
 
 .PHONY: top-route top-eco top-final
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE

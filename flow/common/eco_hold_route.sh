@@ -9,10 +9,26 @@
 # that stands as it does under the supply straps, and the routing runs again from the same placed
 # database. Any other failure, a pin that comes back, or
 # ATTEMPTS runs without success stop the stage.
+#
+# ECO_ROUTE_SEED, when set, names a file of pins known to stop the router on this placement (one a
+# line, '#' starts a comment). They go into RETOUCH before the first attempt, so that a known stop
+# does not cost a failed attempt. A seed file that is missing, or that lists no pin, stops the stage.
 set -euo pipefail
 log=$1 retouch=$2 attempts=$3
 shift 3
 rm -f "$retouch"
+if [ -n "${ECO_ROUTE_SEED:-}" ]; then
+  if [ ! -f "$ECO_ROUTE_SEED" ]; then
+    echo "ECO hold route: seed file $ECO_ROUTE_SEED is missing" >&2
+    exit 1
+  fi
+  sed -e 's/#.*//' -e 's/[[:space:]]*$//' -e '/^$/d' "$ECO_ROUTE_SEED" > "$retouch"
+  if [ ! -s "$retouch" ]; then
+    echo "ECO hold route: seed file $ECO_ROUTE_SEED lists no pin" >&2
+    exit 1
+  fi
+  echo "ECO hold route: $(wc -l < "$retouch") seeded pins from $ECO_ROUTE_SEED"
+fi
 for attempt in $(seq 1 "$attempts"); do
   if "$@"; then
     echo "ECO hold route: routed at attempt $attempt"
