@@ -138,8 +138,13 @@ SLICE_ECO_ARGS = ECO_SDC=$(CURDIR)/flow/sdc/sgu_slice_func.sdc ECO_LAYER_ADJUSTM
 SLICE_ECO_HOLD ?= 1
 # Slew repair at each miss's driver on the extracted wires (flow/common/eco_slew.tcl), ahead of the
 # hold buffers. Slice run 17 left 263 pins over the slew limit at SS, among them a 38-load net that
-# repair_design never visits.
-SLICE_ECO_SLEW ?= 1
+# repair_design never visits. It stays off at the slice: on slice run 21 it sized 204 drivers, and
+# the long nets among them were routed again with detours. bout_data[328], whose port buffer stands
+# at the west edge 143 um from its port, went from 177 um (mostly M6) to 385 um (60 um on M3) and its
+# slew from 335 to 1,052 ps; u_station/net4315 went from 179 to 275 um and put setup at -168.5 ps at
+# SS. The ECO's count after routing was 126 slew misses. A long wire needs repeaters placed before
+# routing, not a stronger driver (runs/slice-13-slew-sizing-detours.rst).
+SLICE_ECO_SLEW ?= 0
 # Its setup sizing stays off: on slice run 18 it took the ECO's estimate from -0.3 ps to +14.6 ps, and
 # the rerouted wires left rst_n to rd_rvalid at -9.2 ps, against -0.1 ps on slice run 17 without it.
 # That path crosses the slice from its south pin to its north pins on one 94 um wire, which the
@@ -148,13 +153,14 @@ SLICE_ECO_SLEW ?= 1
 # The root buffers of the station's three tiles, in the west column where slice run 18's static drop
 # on VSS peaked (0.407% at the root of tile west0, midway between two M5 VSS straps), are centred on
 # the nearest VSS strap (flow/common/eco_strap_move.tcl).
+SLICE_ECO_STRAP ?= 1
 SLICE_ECO_HOLD_ON = $(filter 1,$(SLICE_ECO_HOLD))
 SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=0 ECO_SETUP_SIZING=0 ECO_SIZING_MARGIN=10 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
   ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFERED_PORTS='scan_out[*]' \
   ECO_SLEW_REPAIR=$(SLICE_ECO_SLEW) ECO_SLEW_MARGIN=10 ECO_SLEW_SETUP_ROOM=40 \
   ECO_SLEW_BUFFER_CELL=BUFx12f_ASAP7_75t_R \
   ECO_REPEATER_LENGTH=60 ECO_REPEATER_SLACK=10 ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_SL \
-  ECO_STRAP_CELLS='clkbuf_0_clknet_tile_u_station_*' ECO_STRAP_NET=VSS ECO_STRAP_LAYER=M5 ECO_STRAP_WINDOW=2
+  ECO_STRAP_CELLS='$(if $(filter 1,$(SLICE_ECO_STRAP)),clkbuf_0_clknet_tile_u_station_*)' ECO_STRAP_NET=VSS ECO_STRAP_LAYER=M5 ECO_STRAP_WINDOW=2
 SLICE_ECO_HOLD_INPUTS = flow/common/eco_hold_common.tcl flow/common/eco_hold_extract.tcl flow/common/eco_slew.tcl flow/common/eco_repeaters.tcl flow/common/eco_clock_slew.tcl flow/common/eco_strap_move.tcl \
   flow/common/eco_hold.tcl flow/common/eco_hold_route.tcl flow/common/eco_hold_route.sh flow/common/eco_hold_report.tcl \
   flow/slice/eco_route_seed.txt

@@ -8,6 +8,15 @@
 # set_max_transition is not reported by the timer here) and gives each clock net with a sink over
 # ECO_CLOCK_SLEW ps the next larger buffer of its driver's family and threshold. A driver that is no
 # buffer, or has no larger size, is listed.
+#
+# With ECO_CLOCK_SLEW_MODE=split, such a net is split instead: its sinks are halved at the median
+# of the longer side of their bounding box, and the half whose centre lies farther from the driver
+# goes to a new buffer of the driver's own cell, placed at that half's centre and fed from the
+# driver's input net, so that both halves keep one buffer stage below the same tree node. Sizing
+# did not serve on top run 24: each sized leaf net was routed again, and the longer routes left
+# u_scoreboard's capture registers at 68.3 ps (66.5 before) and the leaf of u_contexts' context 7,
+# whose wire went from 105 to 140 um, at 74.1 ps. Half the sinks over half the box need about half
+# the wire, whatever the new route adds.
 
 set ::eco_slew_procs_only 1
 source [file join [file dirname [info script]] eco_slew.tcl]
@@ -27,9 +36,69 @@ proc eco_clock_pin_slew {pin scene file} {
   return [expr {max($rise, $fall)}]
 }
 
+# Split one clock net: the sinks' half farther from the driver goes to a new buffer in parallel
+proc eco_clock_split {block net inst over index} {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    error "ECO clock slew: [$net getName] is driven by [$inst getName] ([$master getName]), not a buffer"
+  }
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+  }
+  if {$input eq "" || $input eq "NULL"} { error "ECO clock slew: [$inst getName] has no input net" }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { error "ECO clock slew: no location for a sink of [$net getName]" }
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 4} { error "ECO clock slew: [$net getName] has [llength $sinks] sinks, too few to split" }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  lassign [$inst getLocation] dx dy
+  set centres {}
+  foreach group $groups {
+    set cx [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+    lappend centres [list $cx $cy [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+  }
+  set far [expr {[lindex $centres 0 2] > [lindex $centres 1 2] ? 0 : 1}]
+  lassign [lindex $centres $far] cx cy
+  set name eco_clock_split_$index
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set split [odb::dbNet_create $block ${name}_net]
+  $split setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $input }
+    if {[$iterm isOutputSignal]} { $iterm connect $split }
+  }
+  foreach sink [lindex $groups $far] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $split
+  }
+  $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set dbu [$block getDbUnitsPerMicron]
+  puts "ECO clock slew: [$net getName] split ($over sinks over): [llength [lindex $groups $far]] of\
+    [llength $sinks] sinks to ${name}_buffer ([$master getName]) at ([format %.2f [expr {$cx / double($dbu)}]],\
+    [format %.2f [expr {$cy / double($dbu)}]]), fed from [$input getName]"
+}
+
 proc eco_clock_slew {} {
   set block [ord::get_db_block]
   set limit $::env(ECO_CLOCK_SLEW)
+  set mode [expr {[info exists ::env(ECO_CLOCK_SLEW_MODE)] ? $::env(ECO_CLOCK_SLEW_MODE) : "size"}]
+  if {$mode ni {size split}} { error "ECO clock slew: ECO_CLOCK_SLEW_MODE is $mode, not size or split" }
+  set split_count 0
   set scene $::env(ECO_CLOCK_SLEW_SCENE)
   set file $::env(REPORTS_DIR)/5_6_eco_clock_slew_pin.txt
   set nets [dict create]
@@ -63,6 +132,10 @@ proc eco_clock_slew {} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {$mode eq "split"} {
+      eco_clock_split $block $net $inst [llength $names] [incr split_count]
+      continue
+    }
     set bigger [expr {[string match BUF* $master] ? [eco_slew_size_up $master 1] : ""}]
     if {$bigger eq ""} {
       puts "ECO clock slew: left $net_name, driver [$inst getName] ($master) has no larger buffer"
@@ -73,7 +146,12 @@ proc eco_clock_slew {} {
     puts "ECO clock slew: [$inst getName] $master -> $bigger ([llength $names] sinks over,\
       [expr {[llength [$net getITerms]] - 1}] sinks)"
   }
-  puts "ECO clock slew: $sized clock buffers sized up"
+  if {$mode eq "split"} {
+    global_connect
+    puts "ECO clock slew: [expr {$split_count}] clock nets split"
+  } else {
+    puts "ECO clock slew: $sized clock buffers sized up"
+  }
 }
 
 eco_clock_slew
