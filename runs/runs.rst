@@ -53,6 +53,10 @@ slice 17   slice    sign-off       -0.1        -0.1        +7.9    --          0
 slice 18   slice    hold ECO       -9.2        -18.2       +8.6    --          0      clock cells kept; sizing on; --only     slice-12-slew-repeaters-straps.rst
 slice 19   slice    hold ECO       -491.0      -49,344     +8.2    --          0      slew buffers at load centroids          slice-12-slew-repeaters-straps.rst
 slice 20   slice    hold ECO       -309.0      -21,797     +6.4    --          0      as 19, station roots on VSS straps      slice-12-slew-repeaters-straps.rst
+slice 21   slice    hold ECO       -168.5      -7,237      +7.5    --          0      slew sizing; long nets rerouted longer  slice-13-slew-sizing-detours.rst
+slice 22   slice    hold ECO       -53.4       -1,088      +5.7    --          0      repeater, roots on straps, no sizing    slice-13-slew-sizing-detours.rst
+slice 23   slice    hold ECO       +4.6        0           +8.7    --          0      repeater and hold buffers only          slice-13-slew-sizing-detours.rst
+slice 23   slice    sign-off       +5.5        0           +8.7    --          0      --only: slack, clocks pass; 258 slew    slice-13-slew-sizing-detours.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst
@@ -104,6 +108,10 @@ top 23     top      5_2 routed     --          --          --      --          0
 top 23     top      5_4 ECO        -7.9        -7.9        -2.3    --          0      76 threshold swaps                      top-12-gates-and-hold-eco.rst
 top 23     top      hold ECO       +8.1        0           +9.7    --          0      53 resized, 166 hold buffers            top-12-gates-and-hold-eco.rst
 top 23     top      sign-off       +8.1        0           +9.7    --          0      OPEN, 26 passed; recorded               top-12-gates-and-hold-eco.rst
+top 24     top      hold ECO       +7.8        0           +3.4    --          0      slew stage; 5 clock leaves sized        top-13-slew-and-clock-leaves.rst
+top 24     top      sign-off       +7.8        0           +3.4    --          0      FAIL (stale row), 26 passed; recorded   top-13-slew-and-clock-leaves.rst
+top 25     top      hold ECO       +8.9        0           +1.1    --          0      5 clock leaves split                    top-13-slew-and-clock-leaves.rst
+top 25     top      sign-off       +8.9        0           +1.1    --          0      OPEN, 28 passed; recorded               top-13-slew-and-clock-leaves.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst

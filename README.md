@@ -8,27 +8,30 @@ them into five scratchpad banks that a tensor core reads on its own 512-bit port
 ASAP7 PDK for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C: a top level, `sgu_top`, with four hardened
 instances of `sgu_slice` and 29 SRAM macros.
 
-![Routed top (top run 23): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
+![Routed top (top run 25): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
 
-The picture is the flow's final routing picture of top run 23, scaled to 1,600 pixels and 64
+The picture is the flow's final routing picture of top run 25, scaled to 1,600 pixels and 64
 colours by `make top-routed-picture`; `doc/images/sgu_slice_routed.png` is slice run 17's, scaled
 to 1,200 pixels by the command of `make slice-routed-picture`, and `doc/images/sgu_top_placed.png`
 the placed top of top run 18.
 
-**Status: not signed off.** Both levels route to zero violations, and both recorded sign-off
-runs end SIGNOFF OPEN: every check that fails stands in `signoff/pending`, and none gives
-SIGNOFF PASS. Hold is met at every corner in both modes at both levels and flat. Slice run 17
-passes 24 checks; open are one output path 0.1 ps short of its budget (rst_n to rd_rvalid), 263
-pins over the slew limit, port register skew (54.1 ps against 47.2) and the VSS drop (0.406%
-against 0.4%). Top run 23 passes 26 checks, slack among them; open are 10 clock pins at 66.5 ps
-of slew at TT, 8 pins up to 324.4 ps of slew against 320, and the slice's level. Flat over both
-levels, setup misses by 16.7 ps at SS inside slice 0, and insertion and skew miss at SS
-(661.6 and 177.3 ps against 600 and 100). The RTL is frozen at commit 80408f4, which fixed a
-fault that a directed testbench run found after the first freeze
-(`runs/bench-03-empty-burst.rst`). The figures below come from slice run 17 (flow commit
-15a8485) and top run 23 (flow commits 15a8485 to routing and 7e113ed for its ECO; its tree and
-routing read slice run 15's final views, its ECO, final stage and sign-off slice run 17's),
-recorded in commits ead2f56 and f3b51a9. The top was rebuilt from top run 21's placed database
+**Status: not signed off.** Both levels route to zero violations. The top's recorded sign-off
+(top run 25) ends SIGNOFF OPEN with 28 checks passed; its only open check is levels, because the
+slice's recorded sign-off (slice run 17) is SIGNOFF OPEN with 24 passed. Every check that fails
+stands in `signoff/pending`, and neither level gives SIGNOFF PASS. Hold is met at every corner in
+both modes at both levels and flat. Open at the slice (run 17): one output path 0.1 ps short of
+its budget (rst_n to rd_rvalid), 263 pins over the slew limit, port register skew (54.1 ps
+against 47.2) and the VSS drop (0.406% against 0.4%). Slice run 23, an ECO of the same routed
+database with the clock network's cells kept and a repeater on rst_n's wire, passes slack and
+clocks in sign-off's checks run alone, but is not recorded, because the top was not rebuilt on its
+views (`runs/slice-13-slew-sizing-detours.rst`). Flat over both levels, setup misses by 15.9 ps
+at SS inside slice 0, and insertion and skew miss at SS (661.6 and 177.3 ps against 600 and 100).
+The RTL is frozen at commit 80408f4, which fixed a fault that a directed testbench run found
+after the first freeze (`runs/bench-03-empty-burst.rst`). The figures below come from slice run 17
+(flow commit 15a8485) and top run 25 (flow commits 15a8485 to routing, 7e113ed for its threshold
+swaps and 29c6460 for its hold ECO; its tree and routing read slice run 15's final views, its ECO,
+final stage and sign-off slice run 17's), recorded in commits ead2f56 and the commit that adds
+`runs/top-13-slew-and-clock-leaves.rst`. The top was rebuilt from top run 21's placed database
 and the slice from slice run 15's: a build from a clean checkout runs every stage from synthesis
 and has not been run on this flow.
 
@@ -37,30 +40,30 @@ and has not been run on this flow.
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | register setup +13.5 ps at SS; hold +7.9 ps at FF, +12.6 at TT, +18.1 at SS, both modes; one output path, rst_n to rd_rvalid, -0.1 ps at SS against its budget | slice run 17, 15a8485 |
-| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +8.1 ps at SS, +148.8 at TT, +214.9 at FF; hold +9.7 ps at FF, +15.5 at TT, +11.9 at SS; every slack item passes in both modes | top run 23, 7e113ed |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +8.9 ps at SS, +145.1 at TT, +188.6 at FF; hold +1.1 ps at FF, +15.0 at TT, +13.1 at SS; every slack item passes in both modes | top run 25, 29c6460 |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 (sign-off's bench figure; `make bench` counts 993) | bench run workload, 80408f4 |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, 80408f4 |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 23 and slice run 17 (RTL 80408f4) |
-| Mutants | at least 85% | top 93.3% of all draws (28 of 30 caught; survivors 27 and 30) and 95% of control draws (survivor 94); all three survivors are proved equivalent by `make mutant-proofs`, which sign-off does not count; slice 100% | sign-off's mutant check, top run 23 and slice run 17 (RTL 80408f4) |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 25 and slice run 17 (RTL 80408f4) |
+| Mutants | at least 85% | top 93.3% of all draws (28 of 30 caught; survivors 27 and 30) and 95% of control draws (survivor 94); all three survivors are proved equivalent by `make mutant-proofs`, which sign-off does not count; slice 100% | sign-off's mutant check, top run 25 and slice run 17 (RTL 80408f4) |
 | Slice utilization (cells and taps over core less macros) | 52% | 51.5% at the floorplan (73.7% counting macros); 57.9% as routed | `make flat`, slice run 17 |
-| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 23's floorplan (unchanged since top run 21) |
-| SLVT share | <= 35% of cells | slice 0.47%, top 11.31%, chip 2.28% | `make flat`, slice run 17 and top run 23 |
+| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 25's floorplan (unchanged since top run 21) |
+| SLVT share | <= 35% of cells | slice 0.47%, top 11.34%, chip 2.29% | `make flat`, slice run 17 and top run 25 |
 | Static IR drop, slice share | <= 0.4% | 0.406% (VSS, at a station tile's root buffer): open; 0.344% (VDD) | slice run 17, sign-off |
-| Static IR drop, top share | <= 1.6% | 0.910% (VDD), 0.833% (VSS) | top run 23, sign-off |
-| Static IR drop, both levels added | <= 2% | 0.406% + 0.910% = 1.317% | `make flat`, slice run 17 and top run 23 |
-| Flat timing, both levels, extracted | slack >= 0 | func SS setup -16.7 ps on 15 endpoints (inside slice 0 behind its read-address port); hold met at every corner in both modes (+3.2 ps at FF); shift setup met | `make flat`, slice run 17 and top run 23 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 661.6 ps and 177.3 ps at SS; 501.6 and 118.5 ps at TT; 420.8 and 90.8 ps at FF (top run 21 with slice run 15: 687.8 and 162.0 ps at SS) | `make flat`, slice run 17 and top run 23 |
-| Clock-pin slew (TT) | <= 60 ps | slice passes; top 66.5 ps on 10 of 6,456 pins behind one scoreboard leaf buffer | sign-off, slice run 17 and top run 23 |
-| Port register skew | <= 47.2 ps | slice 54.1 ps at SS (183 of 1,143 port registers); top passes | sign-off, slice run 17 and top run 23 |
-| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass | slice run 17, top run 23 |
+| Static IR drop, top share | <= 1.6% | 0.912% (VDD), 0.833% (VSS) | top run 25, sign-off |
+| Static IR drop, both levels added | <= 2% | 0.406% + 0.912% = 1.318% | `make flat`, slice run 17 and top run 25 |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -15.9 ps on 12 endpoints (inside slice 0 behind its read-address port); hold met at every corner in both modes (+1.1 ps at FF); shift setup met | `make flat`, slice run 17 and top run 25 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 661.6 ps and 177.3 ps at SS; 501.6 and 118.5 ps at TT; 424.0 and 94.1 ps at FF (top run 21 with slice run 15: 687.8 and 162.0 ps at SS) | `make flat`, slice run 17 and top run 25 |
+| Clock-pin slew (TT) | <= 60 ps | slice passes; top 56.8 ps, none of 6,456 pins over (top run 23: 66.5 ps on 10 pins) | sign-off, slice run 17 and top run 25 |
+| Port register skew | <= 47.2 ps | slice 54.1 ps at SS (183 of 1,143 port registers; 35.3 ps on slice run 23, not recorded); top 37.7 ps, passes | sign-off, slice run 17 and top run 25 |
+| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass | slice run 17, top run 25 |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) | both floorplans, unchanged since slice run 4 and top run 14 |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 17 and top run 23 |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 17 and top run 25 |
 | Reset | no control output unknown after reset | passes (798 cycles after release) | `make reset-sim`, 80408f4 |
-| Power at TT on the workload | -- | slice 58.9 mW; top 91.0 mW alone, 326.7 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 17 and top run 23 |
-| Size | about 110,000 cells, 29 macros | 4 x 36,403 + 29,195 = 174,807 cells placed, 29 macros | slice run 17, top run 23 (`make flat`) |
+| Power at TT on the workload | -- | slice 58.9 mW; top 91.0 mW alone, 326.8 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 17 and top run 25 |
+| Size | about 110,000 cells, 29 macros | 4 x 36,403 + 29,216 = 174,828 cells placed, 29 macros | slice run 17, top run 25 (`make flat`) |
 
 Sign-off's own figures for each run are in `runs/signoff.csv`, and each run's record in `runs/`
-(`runs/slice-11-hold-eco-routed.rst`, `runs/top-12-gates-and-hold-eco.rst`).
+(`runs/slice-11-hold-eco-routed.rst`, `runs/top-13-slew-and-clock-leaves.rst`).
 
 ## What is closed and what is open
 
@@ -71,32 +74,50 @@ constraints of both modes at both levels, full scan at both levels with its chai
 detailed routing at both levels (zero violations), the GDS of both levels with the slices merged,
 sign-off's routing, DRC, LVS, crossings, equivalence, gate-level simulation and power checks at
 both levels, hold at both levels and flat (the hold ECO with buffers, now on by default, routes
-to zero after its DRT-1231 restarts), setup at the top, the top's port register skew, the top's
+to zero after its DRT-1231 restarts), setup at the top, the top's port register skew, clock-pin slew
+and electrical checks (top run 25), the top's
 static drop and the drop of both levels added, the scan shift simulation of the whole chip on the
 routed netlists, the SLVT share, the four-state reset simulation, the bus plan
 (`doc/bus_plan.rst`) and the hand-off views (`make views`).
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending`, with the attempts made on each:
 
-- Slice: the output path rst_n to rd_rvalid, 0.1 ps short of its budget at SS; 263 pins over
-  the slew limit at SS (the worst on a 38-load net in `u_prefix`, routed twice as long as the
-  global route's estimate) and one hold buffer 0.1 fF over its capacitance limit; port register
-  skew 54.1 ps at SS, because the threshold-swap ECO took the clock entry buffer and the
-  station's clock gate to SLVT (the ECO now keeps clock cells, not yet signed off); and the VSS drop of 0.406% at a station tile's root buffer in the west column.
-- Top: clock-pin slew 66.5 ps at TT on 10 scoreboard capture registers behind one leaf buffer,
-  whose 24 sinks spread over 35 by 29 um; 8 pins up to 324.4 ps of slew at SS; and the slice's
-  level.
-- Both levels: flat setup at SS (-16.7 ps inside slice 0 behind its read-address port) and
+- Slice slack: the output path rst_n to rd_rvalid, 0.1 ps short of its budget at SS on slice run
+  17. It crosses the slice on one 94 um wire. Setup sizing in the ECO made it -9.2 ps (run 18,
+  the wire rerouted); a repeater halfway on that wire passed in sign-off's slack check (run 23,
+  +5.5 ps at SS), but run 23 is not recorded, since the top was not rebuilt on its views.
+- Slice electrical: 263 pins over the slew limit at SS on run 17 (the worst, 620.8 ps, on a
+  38-load net in `u_prefix`; 89 are `bout_data` ports, a 143 um feedthrough from port buffers at
+  the west edge) and one hold buffer 0.1 fF over its capacitance limit. Three attempts missed:
+  `repair_design` in the ECO (slice run 15's trial: 163 pins left, 35 ps of setup lost), a fanout
+  limit on the global routes (1,278 pins on the estimate), and slew repair net by net at each
+  driver (run 21: the long nets it touched were rerouted with detours, bout_data[328] from 335 to
+  1,052 ps, setup -168.5 ps). What limits it: each ECO reroutes what it touches among the kept
+  wires, and long wires get longer; repeaters on the long nets have to be placed before routing,
+  which reruns the slice from placement and is not built.
+- Slice clocks: port register skew 54.1 ps at SS on run 17, because the threshold-swap ECO took
+  the clock entry buffer and the station's clock gate to SLVT. The ECO now keeps the clock
+  network's cells; runs 18 and 23 pass the check (35.3 ps on run 23), neither recorded.
+- Slice IR: the VSS drop of 0.406% (against 0.4%) at a station tile's root buffer midway between
+  two M5 VSS straps in the west column. The bank clock buffers on the straps (run 15) removed the
+  earlier peak of 0.75%; moving the tile roots onto a strap (runs 20 and 22) displaced a long
+  net's driver in the same row and cost 53 ps of setup, so that stage is off and its effect on the
+  drop is not measured; run 23 reads 0.40686%.
+- Top: the slice's level only (the slice's sign-off is OPEN). The top's clock-pin slew (66.5 ps on
+  top run 23) took three attempts: clock gates at their registers before the tree (top run 23,
+  from 101.8 ps), leaf buffers sized up (top run 24: 74.1 ps, the sized nets rerouted longer), and
+  leaf nets split in two (top run 25: 56.8 ps, passes).
+- Both levels: flat setup at SS (-15.9 ps on 12 endpoints inside slice 0 behind its read-address
+  port, where slice 0's registers see the clock about 88 ps before the top's input reference) and
   insertion and skew at SS (661.6 and 177.3 ps against 600 and 100; at TT the skew, 118.5 ps).
-  Flat at SS the top's registers see the clock from 504.7 to 586.5 ps and the slices' from 484.3
-  (slice 0) to 661.6 ps (slice 3); each slice's registers span about 102 ps.
-- The hold ECO's new stages (net-by-net slew repair, repeaters on long short-slack wires, clock
-  leaf sizing and station roots moved onto VSS straps, `flow/common/eco_*.tcl`) are committed and
-  on by default but not signed off. Slice run 18 (clock cells kept) fixed the port register skew in
-  sign-off's clock check run alone; slice runs 19 and 20 placed the slew stage's buffers at their
-  loads' centroid and missed setup by up to 491 ps once routed; the stage now puts them beside
-  their drivers, a version not yet run (`runs/slice-12-slew-repeaters-straps.rst`). Every figure
-  above still comes from slice run 17 and top run 23.
+  Flat at SS the top's registers see the clock from 505.4 to 589.1 ps and the slices' from 484.3
+  (slice 0) to 661.6 ps (slice 3); each slice's registers span about 102 ps. The trunk and the
+  slices' trees are those of top run 23 and slice run 17; rebuilding them reruns both levels from
+  the tree stage, which this flow has not done since.
+- The ECO stages are committed with these settings: at the slice, the clock network's cells kept
+  in the threshold swaps, the repeater stage on, slew repair and strap moves off
+  (`SLICE_ECO_SLEW`, `SLICE_ECO_STRAP`), which is slice run 23's ECO; at the top, slew repair and
+  split clock leaves on, which is top run 25's.
 - `make signoff` from a clean checkout has not been run on this flow; its last run was on commit
   a743fb9 (below). No release is marked.
 - Size is about 58% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
