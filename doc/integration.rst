@@ -6,7 +6,7 @@ four slices inside. It sits between the shader core's L1, which its west edge
 faces, and the tensor cores, which read it through the four ports on its north
 edge. This document lists what you must provide and what you may assume. The
 ports, their budgets and their behaviour are in the interface specification.
-Figures name the runs that made them: top run 25 with slice run 17.
+Figures name the runs that made them: top run 26 with slice run 23.
 
 Clock
 -----
@@ -26,17 +26,17 @@ registers are clocked at that time.
      - Earliest to latest sink
      - Skew over both levels
    * - SS
-     - 512.2 ps
-     - 484.3 to 661.6 ps
-     - 177.3 ps
+     - 512.5 ps
+     - 505.4 to 666.7 ps
+     - 161.3 ps
    * - TT
-     - 412.3 ps
-     - 383.1 to 501.6 ps
-     - 118.5 ps
+     - 412.6 ps
+     - 402.0 to 504.4 ps
+     - 102.4 ps
    * - FF
-     - 361.4 ps
-     - 329.9 to 424.0 ps
-     - 94.1 ps
+     - 361.7 ps
+     - 340.9 to 425.8 ps
+     - 84.9 ps
 
 The means are sign-off's at the top's 1,740 port registers; the spread and skew
 come from the flat script over both levels. The specification's limits are
@@ -141,8 +141,8 @@ an M8 and M9 mesh and signals on M1 to M7, with ``VDD`` and ``VSS`` pins on M9.
 
 The IR budget of 2% a rail is shared as 1.6% for the top and 0.4% for each
 slice. Sign-off feeds each level over its top-layer supply pins. The top
-measured 0.912% and a slice 0.406%, 1.318% added. The slice misses its share by
-0.006 points on VSS at one clock buffer (see Known misses). The bump sites are yours: the
+measured 0.912% and a slice 0.407%, 1.319% added. The slice misses its share by
+0.007 points on VSS at one clock buffer (see Known misses). The bump sites are yours: the
 figures assume supply at every top-layer pin, which a bump pitch of about
 50 um on M9 approaches.
 
@@ -162,17 +162,15 @@ Known misses
 
 The block is not signed off. These misses stand, each with its figure:
 
-* Setup, flat: -15.9 ps at SS on 12 endpoints inside slice 0 behind its
+* Setup, flat: -21.0 ps at SS on 79 endpoints inside slice 0 (and -2.0 ps in slice 1) behind its
   read-address port (``u_banks/chip_enable``). Hold is met at every corner in
   both modes, flat and at each level.
-* Setup, slice: the output path from ``rst_n`` to ``rd<s>_rvalid`` is 0.1 ps
-  short of its budget at SS in each slice; flat, through the top, it has
-  61.3 ps to spare at ``rd3_rvalid``.
-* Clock: insertion 661.6 ps and skew 177.3 ps at SS, and skew 118.5 ps at TT.
-  In each slice the port registers spread 54.1 ps at SS against 47.2. The
-  top's clock-pin slew is within its limit (56.8 ps at TT against 60).
-* Slew: 263 pins in each slice over the 320 ps limit at SS, 89 of them the
+* Clock: insertion 666.7 ps and skew 161.3 ps at SS, and skew 102.4 ps at TT.
+  The port registers spread 35.3 ps at SS in each slice and 37.5 ps at the
+  top, against 47.2, and the top's clock-pin slew is within its limit (56.6 ps
+  at TT against 60).
+* Slew: 258 pins in each slice over the 320 ps limit at SS, 89 of them the
   ``bout_data`` feedthrough to the east edge; one hold buffer in each slice
-  drives 0.1 fF over its limit. The top has none over.
-* Static drop: 0.406% on VSS in each slice, at a station tile's clock root
+  drives 0.14 fF over its limit. The top has none over.
+* Static drop: 0.407% on VSS in each slice, at a station tile's clock root
   buffer in the west column, against 0.4%.

@@ -57,6 +57,7 @@ slice 21   slice    hold ECO       -168.5      -7,237      +7.5    --          0
 slice 22   slice    hold ECO       -53.4       -1,088      +5.7    --          0      repeater, roots on straps, no sizing    slice-13-slew-sizing-detours.rst
 slice 23   slice    hold ECO       +4.6        0           +8.7    --          0      repeater and hold buffers only          slice-13-slew-sizing-detours.rst
 slice 23   slice    sign-off       +5.5        0           +8.7    --          0      --only: slack, clocks pass; 258 slew    slice-13-slew-sizing-detours.rst
+slice 23   slice    sign-off       +5.5        0           +8.7    --          0      OPEN, 26 passed; recorded               slice-13-slew-sizing-detours.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst
@@ -112,6 +113,8 @@ top 24     top      hold ECO       +7.8        0           +3.4    --          0
 top 24     top      sign-off       +7.8        0           +3.4    --          0      FAIL (stale row), 26 passed; recorded   top-13-slew-and-clock-leaves.rst
 top 25     top      hold ECO       +8.9        0           +1.1    --          0      5 clock leaves split                    top-13-slew-and-clock-leaves.rst
 top 25     top      sign-off       +8.9        0           +1.1    --          0      OPEN, 28 passed; recorded               top-13-slew-and-clock-leaves.rst
+top 26     top      hold ECO       +10.6       0           +2.0    --          0      as 25 on slice run 23's views           top-13-slew-and-clock-leaves.rst
+top 26     top      sign-off       +10.6       0           +2.0    --          0      OPEN, 28 passed; recorded               top-13-slew-and-clock-leaves.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst

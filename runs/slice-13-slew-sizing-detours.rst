@@ -99,4 +99,54 @@ Slice run 23: repeater and hold buffers only
 --------------------------------------------
 
 Run 23 is run 22 with ``SLICE_ECO_STRAP=0``: of the new stages only the repeater, on slice run 18's
-swapped database, whose clock network cells were kept. Its results follow once it has run.
+swapped database, whose clock network cells were kept. These are now the committed settings of the
+slice's ECO. The ECO's own figures::
+
+    ECO repeaters: BUFx12f_ASAP7_75t_SL at (34.52, 56.05) on u_read_port/net4609, 96.1 um ..., path slack -0.3 ps
+    ECO hold: 273 hold buffers; 277 cells new, moved or resized; 4200 nets touched
+    ECO hold repaired: slow setup worst +4.46 ps; fast hold worst +10.02 ps; 229 slew misses
+    ECO hold route: 4253 nets to route; routed at attempt 1
+    ECO hold after:    slow setup worst  +4.60 ps, 0 endpoints below 0
+    ECO hold after:    fast hold  worst  +8.71 ps, 0 endpoints below 0
+    ECO hold after:    260 slew and 0 capacitance misses
+
+Sign-off's slack, clocks, electrical and ir checks run alone on it (``--only``, in
+``build/signoff/slice23-only``) found slack and clocks passing and both pending rows stale::
+
+    setup/func/SS         +5.5 ps  bin_valid to u_station/u_clock_gate/u_icg/ENA
+    output_setup/func/SS  +6.3 ps  rst_n to rd_ready          (slice run 17: -0.1 ps to rd_rvalid)
+    hold/func/FF          +8.7 ps  u_prefix/out_data[511] to u_shift_low/out_data[511]
+    port_skew/func/SS     35.3 ps  (at most 47.15)            (slice run 17: 54.1 ps)
+    slew/func/SS          258 pins over; worst u_prefix/_2057_/A 618.9 ps
+    capacitance/func/SS   1 pin over; hold7629/Y 23.18 fF (at most 23.04)
+    drop/VSS              0.40686% at clkbuf_0_clknet_tile_u_station_gated_clk_west0
+
+The top was then rebuilt on run 23's views (top run 26, ``runs/top-13-slew-and-clock-leaves.rst``),
+the slack and clocks rows were removed, and run 23's full sign-off was recorded; its result is
+below.
+
+Slice run 23, recorded
+----------------------
+
+``signoff run signoff/sgu_slice.toml -j 5 --record`` on slice run 23, with the rows of slack and
+clocks removed from ``signoff/pending``::
+
+    OPEN  electrical   1 of 13 items passed     slew/func/SS: 258 pins over; worst u_prefix/_2057_/A 618.9 ps
+    PASS  slack        39 of 39 items passed
+    PASS  clocks                                port register skew 35.3 ps at SS; clock-pin slew 30.6 ps at TT
+    OPEN  ir           1 of 2 items passed      drop/VSS: 0.40686% (at most 0.4), clkbuf_0_clknet_tile_u_station_gated_clk_west0
+    SIGNOFF OPEN sgu_slice (not signed off): 26 passed; open: ir, electrical
+
+Before and after
+----------------
+
+    figure                          slice run 17     slice run 21   slice run 22   slice run 23
+    setup at SS (sign-off or ECO)   -0.1 ps          -168.5 (ECO)   -53.4 (ECO)    +5.5 ps
+    hold at FF                      +7.9 ps          +7.5 (ECO)     +5.7 (ECO)     +8.7 ps
+    slew pins at SS                 263              126 (ECO)      276 (ECO)      258
+    port register skew at SS        54.1 ps          --             --             35.3 ps
+    VSS drop                        0.406%           --             --             0.40686%
+    verdict                         OPEN, 24 passed  not run        not run        OPEN, 26 passed
+
+The ECO's own slew counts (126, 276 and 260) come from its own extraction, not sign-off's; on run
+23 sign-off counted 258. The top was rebuilt on run 23's views as top run 26.

@@ -101,3 +101,36 @@ Before and after
 
 The pending rows of electrical and clocks are removed. Top runs 24 and 25 read slice run 17's
 views, as top run 23 did.
+
+Top run 26: the same ECO on slice run 23's views
+------------------------------------------------
+
+Slice run 23 (``runs/slice-13-slew-sizing-detours.rst``) passed its slack and clocks checks, so the
+top's ECO ran again from its routed database (``5_3_fillcell.odb`` of top run 23) on slice run 23's
+final views, with top run 25's settings: the threshold swaps (865 clock network cells kept), slew
+repair (8 nets: 3 drivers sized, 3 buffers), the same five clock leaves split, hold buffers at all
+three corners. The ECO's own report after routing: setup +10.56 ps at SS, hold +1.99 ps at FF, 3
+slew misses; its routing ended at the first attempt.
+
+Sign-off was first run while the slice's sign-off of run 23 was still running and had emptied its
+folder: the top's levels check found no run of the slice's that judged this GDS, and its power
+check counted no power for the slices (91.0 mW in all). That run is not the record; sign-off was run
+again once the slice's report was written, and that run is recorded
+(``signoff run signoff/sgu_top.toml -j 8 --record``)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        326.7 mW on the workload at TT, each slice at slice run 23's 58.93 mW
+    OPEN  levels       build/signoff/sgu_slice/report.json says OPEN
+    SIGNOFF OPEN sgu_top (not signed off): 28 passed; open: levels
+
+    slack (sign-off, extracted)      setup        hold
+    func SS                          +10.6 ps     +9.8 ps
+    func TT                          +155.7 ps    +15.0 ps
+    func FF                          +201.1 ps    +2.0 ps
+    shift SS / TT / FF               +476.7 / +622.9 / +703.5 ps
+
+Clock-pin slew is 56.6 ps at TT (0 of 6,456 pins over), port register skew 37.5 ps at SS, no pin
+over the slew limit, and the static drop 0.912% on VDD and 0.833% on VSS, as on top run 25.
+
