@@ -8,9 +8,9 @@ them into five scratchpad banks that a tensor core reads on its own 512-bit port
 ASAP7 PDK for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C: a top level, `sgu_top`, with four hardened
 instances of `sgu_slice` and 29 SRAM macros.
 
-![Routed top (top run 25): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
+![Routed top (top run 26): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
 
-The picture is the flow's final routing picture of top run 25, scaled to 1,600 pixels and 64
+The picture is the flow's final routing picture of top run 26, scaled to 1,600 pixels and 64
 colours by `make top-routed-picture`; `doc/images/sgu_slice_routed.png` is slice run 23's, scaled
 to 1,200 pixels by the command of `make slice-routed-picture`, and `doc/images/sgu_top_placed.png`
 the placed top of top run 18.
