@@ -152,8 +152,11 @@ SLICE_ECO_SLEW ?= 0
 # under 10 ps of setup slack whose driver stands over 60 um from the path's next pin.
 # The root buffers of the station's three tiles, in the west column where slice run 18's static drop
 # on VSS peaked (0.407% at the root of tile west0, midway between two M5 VSS straps), are centred on
-# the nearest VSS strap (flow/common/eco_strap_move.tcl).
-SLICE_ECO_STRAP ?= 1
+# the nearest VSS strap (flow/common/eco_strap_move.tcl) where SLICE_ECO_STRAP is 1. It stays off:
+# on slice run 22 the move displaced a long net's driver in the station row (u_station/place4226, a
+# BUFx2 whose net runs 105 um to u_keep), which cost 53 ps of setup at SS once rerouted. Slice run 23,
+# the recorded one, ran with it off.
+SLICE_ECO_STRAP ?= 0
 SLICE_ECO_HOLD_ON = $(filter 1,$(SLICE_ECO_HOLD))
 SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=0 ECO_SETUP_SIZING=0 ECO_SIZING_MARGIN=10 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
   ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFERED_PORTS='scan_out[*]' \
