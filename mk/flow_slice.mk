@@ -105,16 +105,29 @@ SLICE_XP_CELLS := A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221x
 SLICE_LATE_DONT_USE := *x1p*_ASAP7* DFFHQx4_ASAP7* $(addsuffix _ASAP7*,$(SLICE_XP_CELLS))
 SLICE_LATE_ORFS = $(SLICE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/late.mk NUM_CORES=$(SLICE_LATE_THREADS) \
   DONT_USE_CELLS='$(SLICE_LATE_DONT_USE)'
-SLICE_ROUTE_ORFS = $(SLICE_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/route.mk
+# Slew repair on the global routes (flow/slice/global_route_slew.tcl): the SDC's limit less
+# SLICE_GRT_SLEW_MARGIN percent, since the routed wires load their drivers more than the global
+# routes' estimate; a net whose farthest load stands over SLICE_GRT_REPEATER_LENGTH um away gets a
+# repeater halfway, another driver a buffer or a larger size
+SLICE_GRT_SLEW_MARGIN     ?= 40
+SLICE_GRT_CAP_MARGIN      ?= 20
+SLICE_GRT_REPEATER_LENGTH ?= 70
+SLICE_GRT_REPEATER_CELL   ?= BUFx6f_ASAP7_75t_R
+SLICE_GRT_BUFFER_CELL     ?= BUFx12f_ASAP7_75t_R
+SLICE_GRT_ARGS = SLICE_GRT_SLEW_MARGIN=$(SLICE_GRT_SLEW_MARGIN) SLICE_GRT_CAP_MARGIN=$(SLICE_GRT_CAP_MARGIN) \
+  SLICE_GRT_REPEATER_LENGTH=$(SLICE_GRT_REPEATER_LENGTH) SLICE_GRT_REPEATER_CELL=$(SLICE_GRT_REPEATER_CELL) \
+  SLICE_GRT_BUFFER_CELL=$(SLICE_GRT_BUFFER_CELL)
+SLICE_ROUTE_ORFS = $(SLICE_LATE_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/route.mk $(SLICE_GRT_ARGS)
 SLICE_CTS_INPUTS = flow/slice/late.mk flow/slice/cts_pre.tcl flow/slice/cts_post.tcl \
-  flow/slice/clock_trunk.tcl flow/sdc/sgu_slice_func.sdc
+  flow/slice/clock_trunk.tcl flow/common/eco_strap_move.tcl flow/sdc/sgu_slice_func.sdc
 SLICE_ROUTE_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/slice/global_route_pre.tcl \
+  flow/slice/global_route_slew.tcl flow/common/eco_slew.tcl \
   flow/slice/global_route_post.tcl flow/common/global_route_repair.tcl
 SLICE_ECO_INPUTS = flow/slice/late.mk flow/slice/route.mk flow/common/eco_timing.tcl flow/common/eco_common.tcl \
   flow/common/eco_apply.tcl flow/sdc/sgu_slice_func.sdc $(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_INPUTS))
 SLICE_FINAL_INPUTS = flow/slice/late.mk flow/slice/route.mk
 SLICE_CTS_SETTINGS = $(SLICE_LATE_DONT_USE)
-SLICE_ROUTE_SETTINGS = $(SLICE_LATE_DONT_USE)
+SLICE_ROUTE_SETTINGS = $(SLICE_LATE_DONT_USE) $(SLICE_GRT_ARGS)
 SLICE_ECO_SETTINGS = $(strip $(SLICE_LATE_DONT_USE) $(SLICE_ECO_ARGS) $(if $(SLICE_ECO_HOLD_ON),$(SLICE_ECO_HOLD_ARGS)))
 SLICE_FINAL_SETTINGS = $(SLICE_LATE_DONT_USE)
 
@@ -158,7 +171,7 @@ SLICE_ECO_SLEW ?= 0
 # the recorded one, ran with it off.
 SLICE_ECO_STRAP ?= 0
 SLICE_ECO_HOLD_ON = $(filter 1,$(SLICE_ECO_HOLD))
-SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=0 ECO_SETUP_SIZING=0 ECO_SIZING_MARGIN=10 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_HOLD_AT_LOAD=20 ECO_REPAIR_DESIGN=0 ECO_SETUP_SIZING=0 ECO_SIZING_MARGIN=10 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
   ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFERED_PORTS='scan_out[*]' \
   ECO_SLEW_REPAIR=$(SLICE_ECO_SLEW) ECO_SLEW_MARGIN=10 ECO_SLEW_SETUP_ROOM=40 \
   ECO_SLEW_BUFFER_CELL=BUFx12f_ASAP7_75t_R \

@@ -193,6 +193,54 @@ foreach path $leftovers {
     setup slack there [sta::format_time $setup_slack 2] ps"
 }
 puts "ECO hold: $delay_cells delay cells for leftover endpoints"
+
+# Put each new hold buffer beside its load, where ECO_HOLD_AT_LOAD (um) is above 0
+# The repair drops a hold buffer at its driver, and the buffer then drives the whole wire on to the
+# load. On slice run 24a two HB4xp67 beside u_banks/data[232] and data[235] drove 39 and 49 fF of
+# routed wire to inverters at bank 1's write-data pins, 1,184 ps of slew, and setup fell to
+# -321 ps at SS. A buffer with one load that stands further than ECO_HOLD_AT_LOAD um from it moves to
+# the load, so that the original driver keeps the long wire and the delay cell drives a short one.
+# Chains move from their end back, a pass at a time; legalization below finds the free sites.
+if {[info exists ::env(ECO_HOLD_AT_LOAD)] && $::env(ECO_HOLD_AT_LOAD) > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_HOLD_AT_LOAD) * $dbu}]
+  set moved_to_load 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved_now 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $instances_before [$inst getName]]} continue
+      # Only the hold repair's buffers and the delay cells above, not the repeaters or port buffers
+      if {![regexp {(^|/)(hold[0-9]+|eco_delay_[0-9]+)$} [$inst getName]]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isFiller]} continue
+      set out ""
+      set in ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set out $iterm } elseif {[$iterm isInputSignal]} { set in $iterm }
+      }
+      if {$out eq "" || $in eq "" || [$out getNet] eq "NULL"} continue
+      set loads {}
+      foreach iterm [[$out getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] != 1 || [llength [[$out getNet] getBTerms]] > 0} continue
+      lassign [[lindex $loads 0] getAvgXY] ok lx ly
+      lassign [$out getAvgXY] ok2 ox oy
+      if {!$ok || !$ok2} continue
+      if {abs($lx - $ox) + abs($ly - $oy) <= $reach} continue
+      set box [$inst getBBox]
+      $inst setLocation [expr {round($lx - [$box getDX] / 2.0)}] [expr {round($ly - [$box getDY] / 2.0)}]
+      incr moved_now
+      if {$pass == 1} {
+        puts "ECO hold: [$inst getName] ([$master getName]) moved beside its load\
+          [[[lindex $loads 0] getInst] getName], [format %.1f [expr {(abs($lx - $ox) + abs($ly - $oy)) / double($dbu)}]] um away"
+      }
+    }
+    incr moved_to_load $moved_now
+    if {$moved_now == 0} break
+  }
+  puts "ECO hold: $moved_to_load moves of new buffers to their loads (over $::env(ECO_HOLD_AT_LOAD) um)"
+}
 eco_hold_report repaired
 
 # Legalize only the new and resized cells: lock every cell that kept its place and cell

@@ -8,6 +8,21 @@ estimate_parasitics -placement
 # Pad the early tiles and banks to the latest tile's arrival at the slow corner
 # Each pad drives one buffer's input, so a BUFx4 serves.
 set ::clock_taps [clock_drop_tile_buffers $::clock_taps]
+
+# Supply drop: centre the station tiles' root buffers on the nearest M5 VSS strap
+# Slice runs 17 and 23 peaked at 0.406% and 0.407% on VSS, against 0.4%, at the root buffer of the
+# station's tile west0 (a BUFx16f), midway between the M5 VSS straps at x 5.916 and 11.316 um. The
+# ECO that moved these roots on the routed database (slice runs 20 and 22) displaced a long net's
+# driver beside them; here the cells round them are legalized before any wire is routed. The roots
+# stay locked through this stage's legalizations.
+set ::env(ECO_STRAP_CELLS) {clkbuf_0_clknet_tile_u_station_*}
+set ::env(ECO_STRAP_NET) VSS
+set ::env(ECO_STRAP_LAYER) M5
+set ::env(ECO_STRAP_WINDOW) 2
+source [file dirname [info script]]/../common/eco_strap_move.tcl
+if {[llength [get_cells -quiet $::env(ECO_STRAP_CELLS)]] == 0} { error "Clock trunk: no station tile root buffer found" }
+foreach inst $::eco_strap_moved { $inst setPlacementStatus LOCKED }
+
 clock_balance $::clock_taps BUFx4_ASAP7_75t_L
 global_connect
 detailed_placement
@@ -27,6 +42,7 @@ set_false_path -setup -from [get_ports scan_en]
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+foreach inst $::eco_strap_moved { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 
 # Report the tree and the timing

@@ -19,3 +19,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # repair's reroute clears the global routes (EST-0005 on the estimate that follows)
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Slew repair on the global routes (flow/slice/global_route_slew.tcl): its settings come from
+# mk/flow_slice.mk and must be given
+$(foreach v,SLICE_GRT_SLEW_MARGIN SLICE_GRT_CAP_MARGIN SLICE_GRT_REPEATER_LENGTH SLICE_GRT_REPEATER_CELL SLICE_GRT_BUFFER_CELL,$(if $($(v)),,$(error route.mk: $(v) is not set)))
+export SLICE_GRT_SLEW_MARGIN SLICE_GRT_CAP_MARGIN SLICE_GRT_REPEATER_LENGTH SLICE_GRT_REPEATER_CELL SLICE_GRT_BUFFER_CELL
