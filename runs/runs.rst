@@ -58,6 +58,12 @@ slice 22   slice    hold ECO       -53.4       -1,088      +5.7    --          0
 slice 23   slice    hold ECO       +4.6        0           +8.7    --          0      repeater and hold buffers only          slice-13-slew-sizing-detours.rst
 slice 23   slice    sign-off       +5.5        0           +8.7    --          0      --only: slack, clocks pass; 258 slew    slice-13-slew-sizing-detours.rst
 slice 23   slice    sign-off       +5.5        0           +8.7    --          0      OPEN, 26 passed; recorded               slice-13-slew-sizing-detours.rst
+slice 24a  slice    5_1 grt        +5.7        0           +1.0    549 edges   --     slew margin 40%: 641 cells added        slice-14-grt-slew-margin.rst
+slice 24b  slice    5_1 grt        -22.8       -40         -0.6    453 edges   --     slew margin 50%: 1,137 cells added      slice-14-grt-slew-margin.rst
+slice 24a  slice    hold ECO       -321.0      -463        +7.4    --          0      HB4xp67 on 49 fF wires; 33 slew         slice-14-grt-slew-margin.rst
+slice 24c  slice    hold ECO       --          --          --      --          --     slew stage stopped (EST-0104)           slice-14-grt-slew-margin.rst
+slice 24   slice    hold ECO       +3.9        0           +8.8    --          0      hold buffers at loads; 31 slew          slice-14-grt-slew-margin.rst
+slice 24   slice    sign-off       +4.1        0           +8.8    --          0      OPEN, 27 passed; recorded               slice-14-grt-slew-margin.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst
@@ -115,6 +121,8 @@ top 25     top      hold ECO       +8.9        0           +1.1    --          0
 top 25     top      sign-off       +8.9        0           +1.1    --          0      OPEN, 28 passed; recorded               top-13-slew-and-clock-leaves.rst
 top 26     top      hold ECO       +10.6       0           +2.0    --          0      as 25 on slice run 23's views           top-13-slew-and-clock-leaves.rst
 top 26     top      sign-off       +10.6       0           +2.0    --          0      OPEN, 28 passed; recorded               top-13-slew-and-clock-leaves.rst
+top 27     top      hold ECO       -50.8       -84         +2.0    --          0      as 26 on slice run 24's views           top-14-slice-24-views.rst
+top 27     top      sign-off       -52.7       -88         +2.0    --          0      OPEN, 27 passed (slack, levels)         top-14-slice-24-views.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst
