@@ -6,7 +6,7 @@ four slices inside. It sits between the shader core's L1, which its west edge
 faces, and the tensor cores, which read it through the four ports on its north
 edge. This document lists what you must provide and what you may assume. The
 ports, their budgets and their behaviour are in the interface specification.
-Figures name the runs that made them: top run 26 with slice run 23.
+Figures name the runs that made them: top run 27 with slice run 24.
 
 Clock
 -----
@@ -26,17 +26,17 @@ registers are clocked at that time.
      - Earliest to latest sink
      - Skew over both levels
    * - SS
-     - 512.5 ps
-     - 505.4 to 666.7 ps
-     - 161.3 ps
+     - 511.9 ps
+     - 505.2 to 670.6 ps
+     - 165.4 ps
    * - TT
-     - 412.6 ps
-     - 402.0 to 504.4 ps
-     - 102.4 ps
+     - 412.1 ps
+     - 404.4 to 513.7 ps
+     - 109.3 ps
    * - FF
-     - 361.7 ps
-     - 340.9 to 425.8 ps
-     - 84.9 ps
+     - 361.2 ps
+     - 341.5 to 426.9 ps
+     - 85.4 ps
 
 The means are sign-off's at the top's 1,740 port registers; the spread and skew
 come from the flat script over both levels. The specification's limits are
@@ -133,16 +133,14 @@ netlists. The 12 flops of the reset synchronizers are off the chains.
 Power
 -----
 
-The block draws 91.0 mW at the top and 58.9 mW in each slice at TT on the
-workload, 326.8 mW in all (sign-off's power check; each slice counts with its
-own run's figure). The models' power is an estimate: the kit gives the
+The block draws 327.7 mW in all at TT on the workload, 59.2 mW of it in each
+slice (sign-off's power check; each slice counts with its own run's figure). The models' power is an estimate: the kit gives the
 register files and scratchpads one typical view each. The top carries power on
 an M8 and M9 mesh and signals on M1 to M7, with ``VDD`` and ``VSS`` pins on M9.
 
 The IR budget of 2% a rail is shared as 1.6% for the top and 0.4% for each
 slice. Sign-off feeds each level over its top-layer supply pins. The top
-measured 0.912% and a slice 0.407%, 1.319% added. The slice misses its share by
-0.007 points on VSS at one clock buffer (see Known misses). The bump sites are yours: the
+measured 0.912% and a slice 0.331%, 1.243% added; both shares are met. The bump sites are yours: the
 figures assume supply at every top-layer pin, which a bump pitch of about
 50 um on M9 approaches.
 
@@ -162,15 +160,16 @@ Known misses
 
 The block is not signed off. These misses stand, each with its figure:
 
-* Setup, flat: -21.0 ps at SS on 79 endpoints inside slice 0 (and -2.0 ps in slice 1) behind its
-  read-address port (``u_banks/chip_enable``). Hold is met at every corner in
-  both modes, flat and at each level.
-* Clock: insertion 666.7 ps and skew 161.3 ps at SS, and skew 102.4 ps at TT.
-  The port registers spread 35.3 ps at SS in each slice and 37.5 ps at the
-  top, against 47.2, and the top's clock-pin slew is within its limit (56.6 ps
+* Setup, flat: -60.6 ps at SS on 49 endpoints: the scan outputs ``scan_out[20]``
+  and ``scan_out[16]`` (the chain ends of slices 3 and 2, which the functional
+  mode times at half the period; the top's own sign-off finds -52.7 ps there),
+  slice 0's read-address input into ``u_banks/chip_enable`` (-24.3 ps; -5.2 ps
+  in slice 1) and inputs from the descriptor port (-7.2 ps). Hold is met at
+  every corner in both modes, flat and at each level.
+* Clock: insertion 670.6 ps and skew 165.4 ps at SS, and skew 109.3 ps at TT.
+  The port registers spread 46.8 ps at SS in each slice and 37.6 ps at the
+  top, against 47.2, and the top's clock-pin slew is within its limit (56.9 ps
   at TT against 60).
-* Slew: 258 pins in each slice over the 320 ps limit at SS, 89 of them the
-  ``bout_data`` feedthrough to the east edge; one hold buffer in each slice
-  drives 0.14 fF over its limit. The top has none over.
-* Static drop: 0.407% on VSS in each slice, at a station tile's clock root
-  buffer in the west column, against 0.4%.
+* Slew: 31 pins in each slice over the 320 ps limit at SS (14 at TT and FF),
+  among them nine ``bout_data`` ports of the feedthrough to the east edge and
+  ``scan_out[3]``. Capacitance is within its limits. The top has none over.
