@@ -156,7 +156,14 @@ SLICE_ECO_HOLD ?= 1
 # at the west edge 143 um from its port, went from 177 um (mostly M6) to 385 um (60 um on M3) and its
 # slew from 335 to 1,052 ps; u_station/net4315 went from 179 to 275 um and put setup at -168.5 ps at
 # SS. The ECO's count after routing was 126 slew misses. A long wire needs repeaters placed before
-# routing, not a stronger driver (runs/slice-13-slew-sizing-detours.rst).
+# routing, not a stronger driver (runs/slice-13-slew-sizing-detours.rst). Slice run 25 tried it again
+# on slice run 24's database, which the global-route repair (flow/slice/global_route_slew.tcl) had
+# brought to 25 misses: with the ECO's first repair_design ahead of it (it had stopped there with
+# EST-0104, flow/common/eco_hold.tcl) it sized 23 drivers and buffered 8 nets, and a second pass
+# after the hold repair (ECO_SLEW_AFTER_HOLD) split the far loads of three nets; the estimate then
+# read no miss, but once routed among the kept wires setup was -119.9 ps at SS (the split buffer on
+# scan_out[3] took a 55.8 fF input wire) and 14 pins missed (u_banks/data[437] 745 ps).
+# It stays off (runs/slice-15-eco-slew-again.rst).
 SLICE_ECO_SLEW ?= 0
 # Its setup sizing stays off: on slice run 18 it took the ECO's estimate from -0.3 ps to +14.6 ps, and
 # the rerouted wires left rst_n to rd_rvalid at -9.2 ps, against -0.1 ps on slice run 17 without it.
@@ -173,7 +180,7 @@ SLICE_ECO_STRAP ?= 0
 SLICE_ECO_HOLD_ON = $(filter 1,$(SLICE_ECO_HOLD))
 SLICE_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_HOLD_AT_LOAD=20 ECO_REPAIR_DESIGN=0 ECO_SETUP_SIZING=0 ECO_SIZING_MARGIN=10 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
   ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFERED_PORTS='scan_out[*]' \
-  ECO_SLEW_REPAIR=$(SLICE_ECO_SLEW) ECO_SLEW_MARGIN=10 ECO_SLEW_SETUP_ROOM=40 \
+  ECO_SLEW_REPAIR=$(SLICE_ECO_SLEW) ECO_SLEW_AFTER_HOLD=$(SLICE_ECO_SLEW) ECO_SLEW_MARGIN=10 ECO_SLEW_SETUP_ROOM=40 ECO_SLEW_SPLIT_GROUP=20 ECO_SLEW_SPLIT_LENGTH=30 ECO_SLEW_SPLIT_ROOM=10 \
   ECO_SLEW_BUFFER_CELL=BUFx12f_ASAP7_75t_R \
   ECO_REPEATER_LENGTH=60 ECO_REPEATER_SLACK=10 ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_SL \
   ECO_STRAP_CELLS='$(if $(filter 1,$(SLICE_ECO_STRAP)),clkbuf_0_clknet_tile_u_station_*)' ECO_STRAP_NET=VSS ECO_STRAP_LAYER=M5 ECO_STRAP_WINDOW=2
@@ -221,7 +228,7 @@ $(SLICE_BUILD)/eco.done: $(SLICE_BUILD)/route.done $(SLICE_BUILD)/eco.sha256
 # The hold ECO's routing and report alone, from its placed database (5_6_eco_hold_placed.odb)
 SLICE_ECO_HOLD_ROUTE = ECO_ROUTE_SEED=$(CURDIR)/flow/slice/eco_route_seed.txt flow/common/eco_hold_route.sh $(SLICE_BUILD)/logs/asap7/sgu_slice/base/5_7_eco_hold_route.log \
 	  $(SLICE_RESULTS)/5_7_eco_hold_retouch.txt $(ECO_ROUTE_ATTEMPTS) \
-	  $(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_route; \
+	  $(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_route && \
 	$(SLICE_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_report.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_report
 .PHONY: slice-eco-hold-route
 slice-eco-hold-route:

@@ -167,19 +167,20 @@ $(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib: $(TOP_STAMPS)/abstract-clocked
 	$(TOP_CLOCKED_VIEWS) CORNER=BC VIEW_CORNER=ff RUN_LOG_NAME_STEM=slice_views_clocked_ff
 
 # Slice views from the slice's final database and its extracted parasitics, one corner a session,
-# for the top's ECO, its final report and sign-off
+# for the top's ECO, its final report and sign-off, with the slice's clock latency at each corner
+# for the ECO's pad trim (flow/top/eco_clock_pads.tcl)
 TOP_SLICE_FINAL = $(TOP_SLICE_DATABASES)/6_final.odb
 TOP_SLICE_FINAL_SPEF = $(TOP_SLICE_DATABASES)/6_final.spef
 TOP_FINAL_ABSTRACT = $(TOP_WORK)/abstract-final
 TOP_FINAL_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK)/views SLICE_LEF= SLICE_LIB= NUM_CORES=4 run \
-	RUN_SCRIPT=$(CURDIR)/flow/top/slice_views.tcl VIEW_ODB=$(TOP_SLICE_FINAL) \
+	RUN_SCRIPT=$(CURDIR)/flow/top/slice_views_clocked.tcl VIEW_ODB=$(TOP_SLICE_FINAL) \
 	VIEW_SDC=$(TOP_SLICE_SDC) VIEW_SPEF=$(TOP_SLICE_FINAL_SPEF) VIEW_DIR=$(TOP_FINAL_ABSTRACT)
 
 .PHONY: top-final-views
 $(TOP_STAMPS)/abstract-final: FORCE
 	@test -f $(TOP_SLICE_FINAL) -a -f $(TOP_SLICE_FINAL_SPEF) || { echo "top: the slice's final database and parasitics are missing: make slice-final"; exit 1; }
-	$(call top_stamp,flow/top/slice_views.tcl $(TOP_SLICE_FINAL) $(TOP_SLICE_FINAL_SPEF) $(TOP_SLICE_SDC),views ss ff tt)
+	$(call top_stamp,flow/top/slice_views.tcl flow/top/slice_views_clocked.tcl flow/top/clock_arrival.tcl $(TOP_SLICE_FINAL) $(TOP_SLICE_FINAL_SPEF) $(TOP_SLICE_SDC),views ss ff tt)
 
 $(TOP_FINAL_ABSTRACT)/sgu_slice.lef: $(TOP_STAMPS)/abstract-final
 	rm -rf $(TOP_FINAL_ABSTRACT)
@@ -257,10 +258,17 @@ TOP_ECO_HOLD ?= 1
 TOP_ECO_HOLD_ON = $(filter 1,$(TOP_ECO_HOLD))
 TOP_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_SETUP_SIZING=1 ECO_SIZING_MARGIN=20 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R \
 	ECO_BUFFERED_PORTS= ECO_SLICE_TYPICAL_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_tt.lib \
-	ECO_SLEW_REPAIR=1 ECO_SLEW_MARGIN=10 ECO_SLEW_SETUP_ROOM=40 ECO_SLEW_BUFFER_CELL=BUFx12f_ASAP7_75t_R \
-	ECO_SLEW_LIMIT=320 ECO_CLOCK_SLEW=55 ECO_CLOCK_SLEW_SCENE=typical ECO_CLOCK_SLEW_MODE=split
+	ECO_SLEW_REPAIR=1 ECO_SLEW_MARGIN=10 ECO_SLEW_SETUP_ROOM=40 ECO_SLEW_SPLIT_GROUP=20 ECO_SLEW_SPLIT_LENGTH=0 ECO_SLEW_SPLIT_ROOM=10 ECO_SLEW_BUFFER_CELL=BUFx12f_ASAP7_75t_R \
+	ECO_SLEW_LIMIT=320 ECO_CLOCK_SLEW=55 ECO_CLOCK_SLEW_SCENE=typical ECO_CLOCK_SLEW_MODE=split \
+	$(if $(filter 1,$(TOP_ECO_CLOCK_PADS)),ECO_CLOCK_PADS=$(CURDIR)/flow/top/eco_clock_pads.tcl ECO_CLOCK_PADS_TOLERANCE=2 ECO_CLOCK_PADS_BIAS=4 ECO_CLOCK_FILE_CELL=BUFx12f_ASAP7_75t_SL ECO_CLOCK_FILE_SETUP=15) \
+	TOP_SLICE_LATENCY_FINAL=$(TOP_FINAL_ABSTRACT)/sgu_slice_latency_ss.txt
 TOP_ECO_HOLD_INPUTS = $(addprefix flow/common/,eco_hold_common.tcl eco_hold_extract.tcl eco_hold.tcl eco_slew.tcl eco_clock_slew.tcl eco_repeaters.tcl eco_strap_move.tcl \
-	eco_hold_route.tcl eco_hold_route.sh eco_hold_report.tcl)
+	eco_hold_route.tcl eco_hold_route.sh eco_hold_report.tcl) \
+	$(if $(filter 1,$(TOP_ECO_CLOCK_PADS)),flow/top/eco_clock_pads.tcl flow/top/clock_arrival.tcl)
+# Ahead of the hold repair, the slices' tap pads are trimmed on the extracted trunk (flow/top/eco_clock_pads.tcl):
+# the tree stage pads on placement estimates, and routed, slices 1 to 3 came out 19, 55 and 72 ps later
+# than the top's registers at SS (top run 27, flat).
+TOP_ECO_CLOCK_PADS ?= 1
 
 # Routing attempts for a hold ECO, each after a DRT-1231 stop (flow/common/eco_hold_route.sh)
 ECO_ROUTE_ATTEMPTS ?= 6
@@ -286,7 +294,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
 # The hold ECO's routing and report alone, from its placed database (5_6_eco_hold_placed.odb)
 TOP_ECO_HOLD_ROUTE = flow/common/eco_hold_route.sh $(TOP_WORK)/logs/asap7/sgu_top/base/5_7_eco_hold_route.log \
 		$(TOP_RESULTS)/5_7_eco_hold_retouch.txt $(ECO_ROUTE_ATTEMPTS) \
-		$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_route; \
+		$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_route && \
 	$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_report.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_report
 .PHONY: top-eco-hold-route
 top-eco-hold-route:

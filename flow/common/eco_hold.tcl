@@ -86,12 +86,37 @@ if {[info exists ::env(ECO_STRAP_CELLS)] && $::env(ECO_STRAP_CELLS) ne ""} {
 # its 14 cells took the slow corner's setup from +8.8 ps to -26.9 ps once routed, through a BUFx16f
 # on a 15-load net in u_writer whose routed wire gave 754 ps of slew at its far end, and it left
 # 163 slew misses against 238 before, so the slice leaves it off.
+# Some repair_design runs first in any case: the resizer takes the netlist changes that follow (its
+# own, and the edits made here through the database) into its parasitics state only once it has
+# run. Without it, on slice run 24's database, the first timing query after eco_slew.tcl's sizing
+# stopped with EST-0104 ("inconsistent parasitics state"), and on the top the repair after the pad
+# trim's edits did. Where ECO_REPAIR_DESIGN is 0 and the slew stage is on, it runs with the
+# design's slew limit lifted, so that only the cells' own Liberty limits are repaired (on slice run
+# 24's swapped database: 3 nets, one buffer); the SDC's slew limit is then set again. With both off
+# (the slice), the hold repair is the session's first edit, as on slice run 24.
 if {$::env(ECO_REPAIR_DESIGN)} {
   repair_design -verbose
   puts "ECO hold: [expr {[llength [$block getInsts]] - [dict size $instances_before]}] cells added by repair_design"
+} elseif {[info exists ::env(ECO_SLEW_REPAIR)] && $::env(ECO_SLEW_REPAIR)} {
+  set ::eco_slew_procs_only 1
+  source [file join [file dirname [info script]] eco_slew.tcl]
+  unset ::eco_slew_procs_only
+  set_max_transition 100000 [current_design]
+  repair_design -verbose
+  set_max_transition [eco_slew_limit $::env(ECO_SDC)] [current_design]
+  puts "ECO hold: [expr {[llength [$block getInsts]] - [dict size $instances_before]}] cells added by repair_design\
+    to the cells' own limits (ECO_REPAIR_DESIGN=0)"
 } else {
   puts "ECO hold: no slew repair (ECO_REPAIR_DESIGN=0)"
 }
+
+# Trim clock pads on the extracted wires, where ECO_CLOCK_PADS names a script (the top's
+# flow/top/eco_clock_pads.tcl), before any repair sees the clock
+if {[info exists ::env(ECO_CLOCK_PADS)] && $::env(ECO_CLOCK_PADS) ne ""} {
+  source $::env(ECO_CLOCK_PADS)
+  eco_hold_report pads
+}
+
 
 # Repair slew net by net at each miss's driver, where ECO_SLEW_REPAIR is 1 (eco_slew.tcl)
 if {[info exists ::env(ECO_SLEW_REPAIR)] && $::env(ECO_SLEW_REPAIR)} {
@@ -240,6 +265,18 @@ if {[info exists ::env(ECO_HOLD_AT_LOAD)] && $::env(ECO_HOLD_AT_LOAD) > 0} {
     if {$moved_now == 0} break
   }
   puts "ECO hold: $moved_to_load moves of new buffers to their loads (over $::env(ECO_HOLD_AT_LOAD) um)"
+}
+
+# Repair slew again at each miss's driver once the hold buffers stand, where ECO_SLEW_AFTER_HOLD is 1
+# A hold buffer moved beside its far load leaves the long wire to its driver: on slice run 24 the
+# flops u_banks/address[25] and u_banks/data[232] (SDFHx1) drove such wires to hold buffers at
+# bank 1, and sign-off read up to 528 ps of slew at the buffers' inputs. The pass is the one above
+# (eco_slew.tcl) on the placement estimate of the new nets: such a driver gets a buffer beside it.
+if {[info exists ::env(ECO_SLEW_AFTER_HOLD)] && $::env(ECO_SLEW_AFTER_HOLD)} {
+  set ::eco_slew_procs_only 1
+  source [file join [file dirname [info script]] eco_slew.tcl]
+  unset ::eco_slew_procs_only
+  eco_slew_repair _after_hold
 }
 eco_hold_report repaired
 

@@ -112,14 +112,99 @@ proc eco_slew_find_iterm {block name} {
   return [$block findITerm "[string map {[ \\[ ] \\]} $path]/$term"]
 }
 
-proc eco_slew_repair {} {
+# Split the far loads of a net whose driver is already the largest of its family
+# Its slew comes from the wire's resistance, which a stronger driver does not mend: on slice run 24
+# the BUFx24 u_writer/wire7904 still gave 370 ps at nine loads 40 um away and two more 97 um away,
+# and the BUFx24 on scan_out[3] 369 ps at the port 119 um away. The loads go into groups, each the
+# loads within ECO_SLEW_SPLIT_GROUP um of the group's nearest load to the driver; every group whose
+# nearest load is over ECO_SLEW_SPLIT_LENGTH um away gets a buffer (ECO_SLEW_BUFFER_CELL) halfway
+# between the driver and the group's centroid, which drives that group alone, where setup through
+# the group has ECO_SLEW_SPLIT_ROOM ps: a repeater halfway along a long wire takes about as much
+# delay out of the wire as it adds, so the room asked is less than a buffer beside a driver needs.
+# The groups hang side by side on the driver, which suits loads in a cluster or two: on the top's
+# trial for top run 28, the reset net's four loads along 570 um each got a buffer halfway, and
+# sign-off then read 466 ps at the farthest buffer's input, where top run 27's routed wire had met
+# the limit. The top therefore sets ECO_SLEW_SPLIT_LENGTH to 0.
+# Returns the count of buffers, or "" where none was placed.
+proc eco_slew_split {net driver loads tag} {
+  # ECO_SLEW_SPLIT_LENGTH of 0 leaves every such net as it is
+  if {$::env(ECO_SLEW_SPLIT_LENGTH) <= 0} { return "" }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$driver getAvgXY] ok x0 y0
+  if {!$ok} { error "ECO slew: no location for the driver of [$net getName]" }
+  set placed {}
+  foreach load $loads {
+    lassign $load kind name object
+    if {$kind eq "pin"} {
+      lassign [$object getAvgXY] ok x y
+      if {!$ok} { error "ECO slew: no location for $name" }
+    } else {
+      set box [$object getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend placed [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $load]
+  }
+  set group_reach [expr {$::env(ECO_SLEW_SPLIT_GROUP) * $dbu}]
+  set groups {}
+  foreach item [lsort -real -index 0 $placed] {
+    lassign $item distance x y load
+    set found -1
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex $groups $g 0] d gx gy
+      if {abs($x - $gx) + abs($y - $gy) <= $group_reach} { set found $g; break }
+    }
+    if {$found < 0} {
+      lappend groups [list $item]
+    } else {
+      lset groups $found [concat [lindex $groups $found] [list $item]]
+    }
+  }
+  set count 0
+  foreach group $groups {
+    if {[lindex $group 0 0] <= $::env(ECO_SLEW_SPLIT_LENGTH) * $dbu} continue
+    set sx 0.0
+    set sy 0.0
+    set group_loads {}
+    foreach item $group {
+      set sx [expr {$sx + [lindex $item 1]}]
+      set sy [expr {$sy + [lindex $item 2]}]
+      lappend group_loads [lindex $item 3]
+    }
+    set slack [eco_slew_setup_slack $group_loads]
+    if {$slack < $::env(ECO_SLEW_SPLIT_ROOM) * 1e-12} {
+      puts "ECO slew: no split of [$net getName] for [llength $group] loads, setup slack [sta::format_time $slack 1] ps"
+      continue
+    }
+    set x [expr {($x0 + $sx / [llength $group]) / 2.0 / $dbu}]
+    set y [expr {($y0 + $sy / [llength $group]) / 2.0 / $dbu}]
+    set objects {}
+    foreach load $group_loads {
+      lassign $load kind name
+      lappend objects [expr {$kind eq "pin" ? [get_pins $name] : [get_ports $name]}]
+    }
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER_CELL) -load_pins $objects -location [list $x $y] \
+      -buffer_name eco_slew${tag}_split_[incr ::eco_slew_splits] -net_name eco_slew${tag}_split_net
+    incr count
+    puts "ECO slew: $::env(ECO_SLEW_BUFFER_CELL) at ([format %.2f $x], [format %.2f $y]) on [$net getName] for\
+      [llength $group] loads from [format %.1f [expr {[lindex $group 0 0] / double($dbu)}]] um, setup slack\
+      [expr {$slack >= 1.0 ? "unconstrained" : "[sta::format_time $slack 1] ps"}]"
+  }
+  return [expr {$count ? $count : ""}]
+}
+set ::eco_slew_splits 0
+if {![info exists ::eco_slew_sized]} { set ::eco_slew_sized [dict create] }
+
+# TAG names a later pass (its buffers and report), such as the one after the hold repair
+proc eco_slew_repair {{tag ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set sdc_limit [eco_slew_limit $::env(ECO_SDC)]
   set target [expr {$sdc_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
   set room [expr {$::env(ECO_SLEW_SETUP_ROOM) * 1e-12}]
-  set names [eco_slew_violators $target $sdc_limit $::env(REPORTS_DIR)/5_6_eco_slew_before.rpt]
-  puts "ECO slew: [llength $names] pins over [format %.1f $target] ps (the limit $sdc_limit ps less\
+  set names [eco_slew_violators $target $sdc_limit $::env(REPORTS_DIR)/5_6_eco_slew${tag}_before.rpt]
+  puts "ECO slew$tag: [llength $names] pins over [format %.1f $target] ps (the limit $sdc_limit ps less\
     $::env(ECO_SLEW_MARGIN)%)"
 
   # Group the pins by net
@@ -166,16 +251,32 @@ proc eco_slew_repair {} {
     set master [[$inst getMaster] getName]
     set worst_pin [lindex $pins 0]
 
-    # A buffer or inverter: size it up
+    # A buffer or inverter: size it up, unless an earlier pass sized it and it is still over; such a
+    # net's far loads are split off as a largest driver's are (on slice run 24, scan_out[3]: its
+    # repeater went from BUFx6f to BUFx12 to BUFx24 over two passes, and the estimate still read
+    # 368 ps at the port, 119 um away)
+    if {[llength [eco_slew_drive $master]] && [dict exists $::eco_slew_sized $net_name]} {
+      set split [eco_slew_split $net $driver $loads $tag]
+      if {$split ne ""} {
+        incr buffered $split
+        continue
+      }
+    }
     if {[llength [eco_slew_drive $master]]} {
       set bigger [eco_slew_size_up $master]
       if {$bigger eq ""} { set bigger [eco_slew_size_up $master 1] }
       if {$bigger eq ""} {
-        lappend left "$net_name (driver [$inst getName] $master, the largest of its family)"
+        set split [eco_slew_split $net $driver $loads $tag]
+        if {$split eq ""} {
+          lappend left "$net_name (driver [$inst getName] $master, the largest of its family)"
+        } else {
+          incr buffered $split
+        }
         continue
       }
       if {$bigger ne ""} {
         replace_cell [get_cells [$inst getName]] $bigger
+        dict set ::eco_slew_sized $net_name 1
         incr sized
         puts "ECO slew: [$inst getName] $master -> $bigger on $net_name ([llength $pins] pins over, [llength $loads] loads)"
         continue
@@ -198,7 +299,7 @@ proc eco_slew_repair {} {
       lappend load_objects [expr {$kind eq "pin" ? [get_pins $name] : [get_ports $name]}]
     }
     insert_buffer -buffer_cell $cell -load_pins $load_objects -location [list $x $y] \
-      -buffer_name eco_slew_buffer_[incr buffered] -net_name eco_slew_net
+      -buffer_name eco_slew${tag}_buffer_[incr buffered] -net_name eco_slew${tag}_net
     puts "ECO slew: $cell at ([format %.2f $x], [format %.2f $y]) after [$inst getName] ($master) on $net_name,\
       [llength $loads] loads, setup slack [expr {$slack >= 1.0 ? "unconstrained" : "[sta::format_time $slack 1] ps"}]"
   }
