@@ -6,7 +6,7 @@ four slices inside. It sits between the shader core's L1, which its west edge
 faces, and the tensor cores, which read it through the four ports on its north
 edge. This document lists what you must provide and what you may assume. The
 ports, their budgets and their behaviour are in the interface specification.
-Figures name the runs that made them: top run 27 with slice run 24.
+Figures name the runs that made them: top run 28 with slice run 24.
 
 Clock
 -----
@@ -26,22 +26,22 @@ registers are clocked at that time.
      - Earliest to latest sink
      - Skew over both levels
    * - SS
-     - 511.9 ps
-     - 505.2 to 670.6 ps
-     - 165.4 ps
+     - 512.0 ps
+     - 503.9 to 599.3 ps
+     - 95.5 ps
    * - TT
-     - 412.1 ps
-     - 404.4 to 513.7 ps
-     - 109.3 ps
+     - 412.2 ps
+     - 385.9 to 478.3 ps
+     - 92.4 ps
    * - FF
-     - 361.2 ps
-     - 341.5 to 426.9 ps
-     - 85.4 ps
+     - 361.3 ps
+     - 313.9 to 423.9 ps
+     - 110.0 ps
 
 The means are sign-off's at the top's 1,740 port registers; the spread and skew
 come from the flat script over both levels. The specification's limits are
-600 ps of insertion and 100 ps of skew, so the block misses both at SS and the
-skew at TT (see Known misses).
+600 ps of insertion and 100 ps of skew, so the block misses the skew at FF (see
+Known misses); the spread is the late arrivals'.
 
 ``pclk`` is a 5 ns clock on the west edge, asynchronous to ``clk``. Every
 crossing between the two is inside the block.
@@ -160,16 +160,19 @@ Known misses
 
 The block is not signed off. These misses stand, each with its figure:
 
-* Setup, flat: -60.6 ps at SS on 49 endpoints: the scan outputs ``scan_out[20]``
-  and ``scan_out[16]`` (the chain ends of slices 3 and 2, which the functional
-  mode times at half the period; the top's own sign-off finds -52.7 ps there),
-  slice 0's read-address input into ``u_banks/chip_enable`` (-24.3 ps; -5.2 ps
-  in slice 1) and inputs from the descriptor port (-7.2 ps). Hold is met at
-  every corner in both modes, flat and at each level.
-* Clock: insertion 670.6 ps and skew 165.4 ps at SS, and skew 109.3 ps at TT.
-  The port registers spread 46.8 ps at SS in each slice and 37.6 ps at the
-  top, against 47.2, and the top's clock-pin slew is within its limit (56.9 ps
-  at TT against 60).
+* Setup, flat: -16.8 ps at SS on 4 endpoints, the scan outputs ``scan_out[12]``,
+  ``[8]``, ``[16]`` and ``[20]`` (the chain ends of the four slices, which the
+  functional mode times at half the period; the top's own sign-off meets them,
+  +20.5 ps). The read ports' address inputs meet setup (``rd0_addr`` +6.0 ps).
+* Hold, flat: -15.9 ps at FF on 40 paths from input ports (``scan_in[3]``,
+  ``mret_data``) into the top's registers. The flat check counts the input
+  budgets from the mean clock arrival over all registers, the slices' included;
+  the top's own sign-off, where the slices are timing views, counts them from
+  the top's own registers and meets hold (+0.85 ps at FF).
+* Clock: skew 110.0 ps at FF; insertion and skew pass at SS (599.3 and 95.5 ps)
+  and TT. The port registers spread 46.8 ps at SS in each slice and 37.7 ps at
+  the top, against 47.2, and the top's clock-pin slew is within its limit (57.8
+  ps at TT against 60).
 * Slew: 31 pins in each slice over the 320 ps limit at SS (14 at TT and FF),
   among them nine ``bout_data`` ports of the feedthrough to the east edge and
   ``scan_out[3]``. Capacitance is within its limits. The top has none over.

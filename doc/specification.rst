@@ -634,14 +634,18 @@ it, and leaves 30 ps of the 600 ps for the spread of the levels' means.
      -
    * - total
      - 600 ps
-     - 670.6 ps (687.8 ps on top run 21)
+     - 599.3 ps (670.6 ps on top run 27, 687.8 ps on top run 21)
 
 The measured column is top run 21 at its tree stage (clock wires estimated on
 M5, with the slices' latency from slice run 14's tree database), except the
-total, which is the flat figure of top run 27 with slice run 24 on extracted
-wires (skew 165.4 ps; top run 26 with slice run 23: 666.7 and 161.3 ps; top run 25 with slice run 17: 661.6 and 177.3 ps; top run 21 with slice run 15: 687.8 and 162.0 ps). At TT the same tree takes about 0.77 and at FF about
+total, which is the flat figure of top run 28 with slice run 24 on extracted
+wires (skew 95.5 ps, after the ECO's trim of the slices' tap pads; top run 27 with slice run 24:
+670.6 and 165.4 ps; top run 26 with slice run 23: 666.7 and 161.3 ps; top run 25 with slice run 17: 661.6 and 177.3 ps; top run 21 with slice run 15: 687.8 and 162.0 ps). At TT the same tree takes about 0.77 and at FF about
 0.66 of its SS delay (530.7 and 453.6 ps flat), so a tree within the SS limits
-has the same margin at the other corners. The trunk is a chain from the port
+has the same margin at the other corners. That holds for a tree built in one
+kind of stage; the pads on the slices' taps do not scale with the trunk's wires,
+and on top run 28, whose ECO trimmed them to match the slices at SS, the skew is
+110.0 ps at FF against 95.5 ps at SS. The trunk is a chain from the port
 west along the corridor, one ``BUFx16f`` (SLVT) below each slice's clock pin
 and none between, on a rule of double width and spacing, with a slice's tap at
 each trunk buffer and the top's root at the region's south-east corner.

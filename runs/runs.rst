@@ -64,6 +64,8 @@ slice 24a  slice    hold ECO       -321.0      -463        +7.4    --          0
 slice 24c  slice    hold ECO       --          --          --      --          --     slew stage stopped (EST-0104)           slice-14-grt-slew-margin.rst
 slice 24   slice    hold ECO       +3.9        0           +8.8    --          0      hold buffers at loads; 31 slew          slice-14-grt-slew-margin.rst
 slice 24   slice    sign-off       +4.1        0           +8.8    --          0      OPEN, 27 passed; recorded               slice-14-grt-slew-margin.rst
+slice 25a  slice    5_1 grt        -56.4       -500        +5.6    588 edges   --     chain ends at their ports; stopped      slice-15-eco-slew-again.rst
+slice 25b  slice    hold ECO       -119.9      -172        +9.0    --          0      ECO slew stage again; 14 slew, dropped  slice-15-eco-slew-again.rst
 top 1      top      3_5 placed     -518.2      -4,837      --      --          --     29,811 cells, die 723.65 x 111.57 um    top-01-placement.rst
 top 6      top      3_5 placed     -37.8       -257        --      --          --     25,222 cells                            top-02-reset-corridor.rst
 top 7      top      3_5 placed     -22.4       -43.1       --      --          --     25,222 cells, 8.4% SLVT                 top-02-reset-corridor.rst
@@ -123,6 +125,10 @@ top 26     top      hold ECO       +10.6       0           +2.0    --          0
 top 26     top      sign-off       +10.6       0           +2.0    --          0      OPEN, 28 passed; recorded               top-13-slew-and-clock-leaves.rst
 top 27     top      hold ECO       -50.8       -84         +2.0    --          0      as 26 on slice run 24's views           top-14-slice-24-views.rst
 top 27     top      sign-off       -52.7       -88         +2.0    --          0      OPEN, 27 passed (slack, levels)         top-14-slice-24-views.rst
+top 28t    top      hold ECO       -9.0        -9          +1.0    --          0      trial: pads to LVT, RVT; files sized   top-15-clock-pad-trim.rst
+top 28t    top      sign-off       -9.0        -9          +1.0    --          0      --only: slew 2 pins, clock slew 72.7    top-15-clock-pad-trim.rst
+top 28     top      hold ECO       +2.1        0           +0.9    --          0      7 pads out, 12 file buffers sized       top-15-clock-pad-trim.rst
+top 28     top      sign-off       +2.1        0           +0.9    --          0      OPEN, 28 passed (levels); recorded      top-15-clock-pad-trim.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst
