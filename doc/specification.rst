@@ -692,7 +692,12 @@ slices' taps are padded to the common target (1 to 11 buffers on top run 21,
 0 to 10 on top run 23). On top run 21 the top's root got no pad; on top run 23,
 whose tree read the slices' latency from the routed slice, slice 0's unpadded
 tap set the target and the top's root got 2 pad buffers (617.7 ps target at the
-top's registers on the estimate).
+top's registers on the estimate). Routed, each pad is slower than its estimate,
+so the top's ECO trims the pads on the extracted trunk
+(``flow/top/eco_clock_pads.tcl``): on top run 28 it took 1, 3 and 3 pads out of
+slices 1 to 3's taps and resized two more, which matched the slices' mean
+arrivals to the top's registers at SS within 11.1 ps on the session's extracted
+wires.
 
 Clock gates are ``ICGx*`` cells behind the project's wrapper, with their test
 enable on ``scan_en``, and gate every pipeline stage, the release register and

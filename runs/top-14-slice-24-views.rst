@@ -34,8 +34,10 @@ clock-to-scan_out[3] arc 602.6 ps at the smallest load and 700.4 ps at 92 fF, ag
 822.2 ps in slice run 23's: inside the slice, the chain end ``u_keep/out_data[21]`` now reaches its
 port through a BUFx16f and the two BUFx6f repeaters that the global-route slew repair added, the
 last driving 57 fF to the port (403 ps of slew at the port; the slice's own output setup there is
-+35.0 ps against its 471 ps budget). The top's wire from each slice's scan_out[3] pin to its port
-buffer carries 54 fF. Neither level's budget gives the top's wire a share.
++35.0 ps against its 471 ps budget). Correction (read again with top run 28): the 54.4 fF in the
+report above is the load that the timer puts on the slice's pin, not the top's wire; extracted, the
+top's port buffer stands 1.0 to 1.3 um from each slice's ``scan_out[3]``, and slice 0's net to it
+carries 0.11 fF.
 
 Sign-off, recorded
 ------------------
