@@ -165,10 +165,12 @@ The block is not signed off. These misses stand, each with its figure:
   functional mode times at half the period; the top's own sign-off meets them,
   +20.5 ps). The read ports' address inputs meet setup (``rd0_addr`` +6.0 ps).
 * Hold, flat: -15.9 ps at FF on 40 paths from input ports (``scan_in[3]``,
-  ``mret_data``) into the top's registers. The flat check counts the input
-  budgets from the mean clock arrival over all registers, the slices' included;
-  the top's own sign-off, where the slices are timing views, counts them from
-  the top's own registers and meets hold (+0.85 ps at FF).
+  ``mret_data``) into the top's registers. The constraints count the input
+  budgets from the register whose clock arrival lies nearest the mean; flat,
+  the slices' registers are among the candidates, and that register is clocked
+  at 307.7 ps at FF against the mean of 361.3 ps at the top's port registers. The top's own sign-off,
+  where the slices are timing views, takes one of the top's registers and meets
+  hold (+0.85 ps at FF).
 * Clock: skew 110.0 ps at FF; insertion and skew pass at SS (599.3 and 95.5 ps)
   and TT. The port registers spread 46.8 ps at SS in each slice and 37.7 ps at
   the top, against 47.2, and the top's clock-pin slew is within its limit (57.8

@@ -119,10 +119,13 @@ pass there and at TT. At FF the slices whose pads came out are early: slice 3's 
 313.9 to 376.5 ps against slice 0's 341.5 to 404.1 ps, since the pads' delay falls more from SS to
 FF than the trunk's wires do; the skew at FF is then 110.0 ps. The flat hold misses at FF are
 input ports into the top's registers (``scan_in[3]`` to ``u_scoreboard.captured_data[268]``,
-``mret_data`` into ``captured_data``): the flat check takes its port reference from the mean
-arrival over all registers, the slices' included, and that mean fell with the slices at FF. The
-top's own sign-off, whose port budgets count from the top's registers, meets hold there (+0.85
-ps). The flat setup misses are the four slices' chain ends, whose clock-to-output arc in slice run
+``mret_data`` into ``captured_data``): the constraints' port budgets count from the register whose
+clock arrival lies nearest the mean at every corner (sign-off's ``at_mean_arrival``), and flat,
+with the slices' registers among the candidates, that register is clocked at 307.7 ps at FF, while
+the top's port registers' mean there is 361.3 ps. The top's own sign-off, where the slices are timing views, takes
+one of the top's registers and meets hold there (+0.85 ps). A copy of top run 28's hold ECO with a
+hold margin of 25 ps on every path from an input port found no such path below it in the top's own
+timing and added nothing, so the margin was not kept. The flat setup misses are the four slices' chain ends, whose clock-to-output arc in slice run
 24 still carries the two global-route repeaters.
 
 Not solved here: the pads cannot match the slices to the top at SS and FF at once; a tap whose

@@ -105,9 +105,12 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
 - Top levels: the slice's sign-off is OPEN.
 - Both levels, flat: setup at SS misses by -16.8 ps on the four slices' chain ends (the top's own
   sign-off meets them, +20.5 ps, with port budgets counted from the top's registers), and hold at
-  FF by -15.9 ps on 40 input-port paths into the top's registers: the flat check takes its port
-  reference from the mean arrival over all registers, the slices' included, which fell at FF with
-  the pad trim (top run 27: +2.0 ps). The read-address inputs now meet (rd0_addr -24.3 ps on top
+  FF by -15.9 ps on 40 input-port paths into the top's registers: the constraints' port budgets
+  count from the register whose clock arrival lies nearest the mean at every corner, and flat, with
+  the slices' registers among the candidates, that register is clocked at 307.7 ps at FF against
+  the mean of 361.3 ps at the top's port registers, since the pad trim left the slices early at FF (top run 27: +2.0 ps);
+  a hold margin of 25 ps on the input paths in the top's ECO found no path below it in the top's
+  own timing, so it was not kept. The read-address inputs now meet (rd0_addr -24.3 ps on top
   run 27, +6.0 ps now). Attempts: the trunk balanced to the slices' views (top run 23), the slice's
   clock cells kept at their threshold (slice run 23), a what-if of more clock delay ahead of slices
   0 and 1 (not built), the chain ends stitched beside their ports (slice run 25a, stopped), and the
