@@ -86,18 +86,27 @@ Software
 Software issues descriptors on ``desc_*`` and counts ``desc_done`` pulses, which
 come in acceptance order. A descriptor stream sustains the full rate only with
 descriptors of at least 23 lines, index lines included, at return latencies up
-to 56 cycles (24 lines at 60), and with at least 8 lines for each list line. It
-can stop the descriptor port with
-``CTRL.DESC_ENABLE``, limit the outstanding lines with ``SLOT_LIMIT``, and read
-errors from ``ERROR``.
+to 56 cycles (24 lines at 60), with at least 8 lines for each list line, and
+with at least as many lines as the block rows that the index reader walks, up to
+the last tile's row, because the reader walks one block row a cycle and gives a
+ring line back only once it has passed it. A descriptor with rows = 4095 and its
+one tile in row 4019, for example, holds the index fetcher for 3,981 cycles at
+any latency. Above a latency of about 50 the eight row-pointer ring lines also
+slow the fetch (one line in 8.8 cycles at 56). Software can stop the descriptor
+port with ``CTRL.DESC_ENABLE``, limit the outstanding lines with
+``SLOT_LIMIT``, and read errors from ``ERROR``.
 
 Resets
 ------
 
 ``rst_n`` resets the main domain and ``presetn`` the APB interface, each alone.
-Both are active low and may be asserted asynchronously. Hold each low for at
-least 4 ``pclk`` cycles with both clocks running, because the block's flops
-reset synchronously. The block synchronizes the release itself.
+Both are active low. Assert ``rst_n`` from a register on ``clk``, so that it
+reaches its port with the edge of ``clk`` (0 ps), and ``presetn`` within 250 ps
+of ``pclk``'s mean arrival. Either may be released at any time, because the
+block synchronizes the release itself. Within these budgets no transfer
+completes at the first edge of a reset. Hold each low for at least 4 ``pclk``
+cycles with both clocks running, because the block's flops reset
+synchronously.
 
 Scan
 ----
@@ -140,9 +149,9 @@ an M8 and M9 mesh and signals on M1 to M7, with ``VDD`` and ``VSS`` pins on M9.
 
 The IR budget of 2% a rail is shared as 1.6% for the top and 0.4% for each
 slice. Sign-off feeds each level over its top-layer supply pins. The top
-measured 0.912% and a slice 0.331%, 1.243% added; both shares are met. The bump sites are yours: the
-figures assume supply at every top-layer pin, which a bump pitch of about
-50 um on M9 approaches.
+measured 1.442% (top run 28) and a slice 0.331% (slice run 24), 1.773% added;
+both shares are met. The bump sites are yours: the figures assume supply at
+every top-layer pin, which a bump pitch of about 50 um on M9 approaches.
 
 Hand-off views
 --------------

@@ -52,16 +52,16 @@ Ports of sgu_top
      - 1
      - in
      - west
-     - async
-     -
-     - main reset, active low
+     - clk
+     - 0 at the edge
+     - main reset, active low, asserted on ``clk``, released at any time
    * - ``presetn``
      - 1
      - in
      - west
-     - async
-     -
-     - APB reset, active low
+     - pclk
+     - 250
+     - APB reset, active low, asserted on ``pclk``, released at any time
    * - ``desc_valid``
      - 1
      - in
@@ -434,7 +434,9 @@ Descriptors
 -----------
 
 A descriptor is accepted at an edge where ``desc_valid`` and ``desc_ready`` are
-both 1, and ``desc_data`` is sampled only then. ``desc_ready`` is 1 when one of
+both 1, and ``desc_data`` is sampled only then. ``desc_valid`` may fall
+before acceptance, and a descriptor is taken only at an edge at which
+``desc_valid`` and ``desc_ready`` are both 1. ``desc_ready`` is 1 when one of
 the eight descriptor contexts is free, ``CTRL.DESC_ENABLE`` is 1 and the main
 domain is out of reset. A context is held from acceptance until the descriptor
 retires, which needs all its data lines released and all its list lines
@@ -549,8 +551,8 @@ Read port
 ---------
 
 A read is accepted at an edge where ``rd_valid`` and ``rd_ready`` are both 1,
-and ``rd_addr`` is sampled then. ``rd_ready`` is a register that is 1 exactly
-when the two-entry read queue has room for a read at the next edge. Every
+and ``rd_addr`` is sampled then. ``rd_ready`` is a register that is 1 after an edge
+exactly when fewer than two reads are held in the queue after that edge. Every
 accepted read is served, in acceptance order, with one ``rd_rvalid`` pulse that
 carries ``rd_rdata``. The port has no backpressure on read data. ``rd_rdata``
 comes from a clock-gated output register that loads only with a read's data, so
@@ -577,8 +579,8 @@ banks, and an index read at any edge at which it loads one for bank 4 (every
 line writes bank 4).
 
 A blocked read is served through a gap request. In slice s, ``rd_rvalid``
-comes at most 19+2s cycles after acceptance for a read that enters an empty
-queue, and at most 28+4s cycles after acceptance for any read.
+comes at most 19+2s cycles after acceptance for a read that is at the head of
+the queue after the edge that accepts it, and at most 28+4s cycles after acceptance for any read.
 
 Data and compaction
 -------------------
@@ -675,14 +677,14 @@ register or field is ignored without an error. Reads of reserved bits return 0.
      - DEPTH (64)
      - [6:0] most outstanding lines. 0 stops new requests, and values above
        ``SCOREBOARD_DEPTH`` act as it. Reads return the value written. A write
-       takes effect one cycle after it is performed
+       at edge W governs the grants from edge W+2
    * - 0x00C
      - STATUS
      - RO
      -
      - [3:0] contexts in use (0 to 8), [14:8] outstanding lines, [16] drop window
        active, [17] idle (no context in use, no line outstanding, no
-       ``desc_done`` pending)
+       ``desc_done`` pending, the cycle in which ``desc_done`` is 1 included)
    * - 0x010
      - ERROR
      - RW1C
@@ -701,7 +703,11 @@ register or field is ignored without an error. Reads of reserved bits return 0.
      - data lines released, counted when the release register loads, mod 2^32
 
 A register write takes effect at one main-domain edge while the access is
-pending, and a read samples the register at one such edge.
+pending, and a read samples the register at one such edge. Every field that the
+access writes takes its value at one edge W. ``desc_ready`` follows
+``DESC_ENABLE`` from edge W+1, whether it is cleared or set, a ``SLOT_LIMIT``
+write governs the grants from edge W+2, and an error registered at edge W
+survives an ``ERROR`` clear at W.
 
 Where requests meet
 -------------------
@@ -758,11 +764,11 @@ Where requests meet
        slice reloads both pointers. An earlier ``desc_done`` does not protect
        data from a later descriptor.
    * - ``SLOT_LIMIT`` lowered below the outstanding count
-     - From the cycle after the write, no grant until the count is below the
-       new limit. Outstanding lines complete normally.
+     - From edge W+2, with the write at edge W, no grant until the count is
+       below the new limit. Outstanding lines complete normally.
    * - ``DESC_ENABLE`` cleared
-     - ``desc_ready`` is 0 from the second edge after the write takes effect.
-       Accepted descriptors run to completion.
+     - ``desc_ready`` is 0 from edge W+1, with the write at edge W. Accepted
+       descriptors run to completion.
    * - ``mreq_ready`` low for a long time
      - The request queue fills and the arbiter stops granting, so no slot is
        allocated and no tag is issued twice.
@@ -770,19 +776,24 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released through a
-reset synchronizer in each level (the top has one for each, and every slice has
-its own for ``rst_n``). ``desc_ready``, ``mret_ready``, ``mreq_valid``,
-``rd<s>_ready`` and ``rd<s>_rvalid`` are ANDed with the raw ``rst_n`` (in a slice
-with its own ``rst_n`` input), and ``apb_ready`` with the raw ``presetn``. Every
-ready and valid register resets to 0 and rises only after its own level's
-synchronized reset has released, so no port accepts a transfer in the two
-cycles in which the raw reset is high and the synchronized reset still holds
-the logic. No transfer completes on any edge while a reset is low, the first
-one included. Inside each level the logic takes the registered ready and valid,
-not the gated port, so the raw reset reaches only the ports and the reset
-synchronizers. Each reset must be held low for at least 4 ``pclk`` cycles with
-both clocks running.
+``rst_n`` is asserted from a register on ``clk`` and reaches its port with the
+edge of ``clk`` (0 ps, counted from the edge at the port, not from the mean
+clock arrival), and ``presetn`` within 250 ps of ``pclk``'s mean arrival. Either
+may be released at any time, and is released through a reset synchronizer in
+each level (the top has one for each, and every slice has its own for
+``rst_n``). Inside the block the assertion reaches every reset synchronizer
+within one cycle. ``desc_ready``, ``mret_ready``, ``mreq_valid``,
+``rd<s>_ready`` and ``rd<s>_rvalid`` are ANDed with the raw ``rst_n`` (in a
+slice with its own ``rst_n`` input), and ``apb_ready`` with the raw ``presetn``.
+Every ready and valid register resets to 0 and rises only after its own level's
+synchronized reset has released, so no port accepts a transfer in the two cycles
+in which the raw reset is high and the synchronized reset still holds the logic.
+With each reset asserted within its budget, no transfer completes on any edge
+while it is low, the first one included. A reset asserted later than its budget
+may let a transfer complete at the first edge after it. Inside each level the
+logic takes the registered ready and valid, not the gated port, so the raw reset
+reaches only the ports and the reset synchronizers. Each reset must be held low
+for at least 4 ``pclk`` cycles with both clocks running.
 
 Main reset alone
 ~~~~~~~~~~~~~~~~

@@ -378,8 +378,9 @@ request travels west one slice a cycle, and the top leaves one release cycle
 empty for it. The empty cycle then travels east with the bus and reaches every
 slice's write stage as an edge without a write, where the read is issued.
 
-For a read accepted at edge h into an empty queue of slice s, the bound follows
-from the registers on the way.
+For a read accepted at edge h in slice s that is at the head of the queue after
+that edge, whether it entered an empty queue or the read before it is issued at
+h, the bound follows from the registers on the way.
 
 .. list-table:: Longest wait of a read at the head
    :header-rows: 1
@@ -423,7 +424,7 @@ In the worst case it was accepted at h+1 and is issued at h+27+4s.
      - 2
      - 2
      - 2
-   * - at the head of an empty queue, 19+2s
+   * - at the head after its acceptance edge, 19+2s
      - 19
      - 21
      - 23
@@ -524,9 +525,21 @@ fetcher is granted at most once in 8 cycles, so it needs at least 8 cycles for
 each index line. It moves on to the next descriptor only when all lines of the
 current one are requested. A stream of descriptors with I index lines and N
 lines in all therefore runs at most at N/(8I) lines a cycle. A descriptor with
-rows = 4095 and one tile, for example, has 257 index lines and holds the
-fetcher for 2,056 cycles, during which the index lines of later descriptors
-wait. Descriptors meant to run at full rate need N >= 8I.
+rows = 4095 and one tile, for example, has 257 index lines, which take at least
+2,048 cycles to request, and the index lines of later descriptors wait behind
+them.
+
+The fetcher also waits for ring lines. A ring line is held from its grant until
+the index reader gives it back, and the reader walks one block row a cycle and
+gives a line back once it has passed it. While the reader skips rows that hold
+no tile, it gives a row-pointer line back about every 16 cycles, so the same
+descriptor with its tile in row 4019 takes 3,981 cycles at any latency. There
+are eight row-pointer ring lines, so above a latency of about 50, where each
+takes more than 64 cycles from grant to return, they limit the fetch. At a
+latency of 56 each takes about 70 cycles, one line in 8.8 cycles, and the 257
+lines with the tile in rows 0 to 15 take 2,270 cycles. Descriptors meant to run at full rate therefore need N >= 8I, and also
+at least as many lines as the block rows that the reader walks, since it walks
+one row a cycle while the descriptor's N lines take N cycles at full rate.
 
 Expected rates of the bench runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,8 +561,8 @@ Expected rates of the bench runs
    * - one_slice
      - back-to-back one-tile descriptors of 16 lines (all go to slice 0),
        latency 16, a value read on port 0 whenever ``rd0_ready`` is 1
-     - 900 to 1000 lines per 1000 cycles (estimate), no read longer than the
-       bound for slice 0
+     - at least 909 lines per 1000 cycles, no read longer than the bound for
+       slice 0
 
 In the workload, the 60-cycle turnaround at a latency of 56 leaves 4 of the 64
 slots spare. Gap requests are rare, because tiles are dealt round robin and
@@ -563,13 +576,17 @@ single slice only as a series of one-tile descriptors, which all go to slice 0.
 Such a descriptor has 18 lines, and with eight contexts it keeps full supply
 while 7 x 18 >= 2D+38, that is up to a latency of 41. With every data line
 going to slice 0, a read port that always has a second read queued is served
-only by gap cycles and by the release cycles of index lines. Each read is then
-issued 10 edges after the one before it, and each one issued by a gap costs one
-release cycle, so a stream into one slice runs at worst at 9/10 of full rate
-(900 lines per 1000 cycles). The two index lines of each descriptor leave two
-cycles in 18 without a write in slice 0, which serve some reads without a gap,
-so the one_slice run is expected between 900 and 1000. The run states the
-figure.
+only by gap cycles and by the release cycles of index lines. A read waits 8
+cycles for a free bank cycle before it raises its gap request, the release then
+leaves an empty cycle two edges later, and each read issued by a gap costs one
+release cycle. A release cycle of an index line often serves a read that has
+already raised its gap request, so the next read starts its wait sooner, and
+gap requests come more often than once in ten release cycles. A stream into one
+slice with a read always waiting, and every line in 2:4 mode so that every line
+writes the value banks, therefore runs at about 870 lines per 1000 cycles at
+worst (estimate). In the one_slice run a third of the descriptors are in
+zero-group mode, and the run holds the rate to at least 909 lines per 1000
+cycles (915 on the present RTL, ``make bench``).
 
 Clock plan
 ----------
