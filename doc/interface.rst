@@ -645,8 +645,9 @@ followed by an access phase (``apb_enable`` = 1) that lasts until ``apb_ready``
 is 1. The unit forwards the access from its setup phase and does not use
 ``apb_enable``. The access is performed in the main domain through a four-phase
 handshake, so the number of wait states depends on the clocks' phases and on how
-recently the previous access ended. A testbench must wait for ``apb_ready`` and
-must not count cycles. ``apb_ready`` and ``apb_slverr`` are one-cycle pulses.
+recently the previous access ended. A master must wait for ``apb_ready`` rather
+than count cycles. At the functional clocks every access completes within 13
+access cycles. ``apb_ready`` and ``apb_slverr`` are one-cycle pulses.
 
 An unmapped or unaligned address (``apb_addr[1:0]`` not 0) gives
 ``apb_slverr`` = 1 and no effect, after the handshake. A write to a read-only
@@ -848,16 +849,25 @@ APB access during the main reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The APB interface sees the main reset through a reset synchronizer on ``pclk``
-whose input is the main domain's synchronized reset. It sees the assertion at
-once, and the end two ``pclk`` edges after the main domain's synchronized reset
-releases. An access that begins while it sees the reset completes in its first
-access cycle with ``apb_slverr`` = 1, ``apb_rdata`` = 0 and no effect. For an
-access that is pending when ``rst_n`` falls, the reset takes priority over an
-acknowledge still on its way, and the access completes with ``apb_slverr`` = 1
-and no effect within 4 ``pclk`` cycles. Only an access whose acknowledge the
-APB side had already seen before the reset completes normally, with the data
-read before the reset. An access that begins after the interface sees the end
-of the reset completes normally.
+whose input is the main domain's synchronized reset, followed by one more
+register on ``pclk``. Every decision of the interface is taken from that
+register, so all of its registers see one settled value at each edge. Let P be
+the first ``pclk`` edge after the synchronized reset falls (the next edge when
+the fall lands in the setup window of the first). The register takes the reset
+at P, and the interface answers as in reset from edge P+1. It sees the end of
+the reset three ``pclk`` edges after the synchronized reset releases, or four
+when the synchronizer's first stage resolves late.
+
+An access that begins while the interface sees the reset completes in its first
+access cycle, or within its first 4 access cycles when the acknowledge of the
+access before it is still dropping, with ``apb_slverr`` = 1, ``apb_rdata`` = 0 and no
+effect. An access that is pending when ``rst_n`` falls completes normally, with
+the data read before the reset, if the interface takes its acknowledge at an
+edge up to P. Otherwise the reset takes priority over an acknowledge still on
+its way, and the access completes with ``apb_slverr`` = 1 and no effect within
+4 ``pclk`` cycles of the fall of ``rst_n``. No request is left pending toward
+the main domain, so an access that begins after the interface sees the end of
+the reset completes normally.
 
 Modes and scan
 --------------

@@ -557,7 +557,8 @@ Expected rates of the bench runs
      - 1000 lines per 1000 cycles less release bubbles, at least 990
    * - latency60
      - the same with every latency 60
-     - 1000 less one line for each release bubble, since no slot is spare
+     - 1000 less one line for each release bubble, since no slot is spare, at
+       least 990
    * - one_slice
      - back-to-back one-tile descriptors of 16 lines (all go to slice 0),
        latency 16, a value read on port 0 whenever ``rd0_ready`` is 1
@@ -1154,7 +1155,7 @@ RTL freeze
 
 The RTL was first frozen at commit 5676c83. From the freeze on, an RTL change
 needs a reason from a report, a review finding or a failing test, and names it
-in its commit. Two changes have been made since.
+in its commit. Three changes have been made since.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -1174,9 +1175,17 @@ in its commit. Two changes have been made since.
        or more descriptors without lines the index fetcher read contexts that
        later descriptors had taken.
      - A context retires only once the index fetcher has passed it.
+   * - COMMIT_APB
+     - The flag that tells the APB state machine that the main domain is out
+       of reset fell asynchronously to ``pclk`` and fed five of its registers
+       as data. A fall inside an edge's setup window could leave a request high
+       in idle, and every later access then hung until ``presetn``. The
+       testbench run ``apb_split`` forces that state.
+     - The flag is registered once more on ``pclk`` and every decision is taken
+       from it, and idle drives the request low.
 
-The RTL is frozen at commit 80408f4, the last commit that changed ``rtl/``. The
-outline below is unchanged by either change (the floorplan derives the same
+The RTL is frozen at commit COMMIT_APB, the last commit that changed ``rtl/``.
+The outline below is unchanged by these changes (the floorplan derives the same
 die).
 
 .. list-table:: Outlines from the frozen netlist

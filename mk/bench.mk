@@ -33,16 +33,32 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_TB)
 	  $(BENCH_RTL) $(BENCH_TB) -v $(BENCH_CELLS) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_BUILD)/build.log; echo "bench: FAIL, build, see $(BENCH_BUILD)/build.log"; exit 1; }
 
+# The APB interface and the registers alone, for runs that deposit state inside the interface, which sign-off's
+# bench must not do. It builds in a folder of its own under BENCH_BUILD from the same BENCH_RTL_DIR.
+APB_BENCH_BINARY = $(BENCH_BUILD)/apb/obj_dir/Vsgu_apb_tb
+APB_BENCH_RUNS := apb_split apb_reset_sweep
+APB_BENCH_RTL = $(BENCH_RTL_DIR)/common/sgu_reset_sync.sv $(BENCH_RTL_DIR)/common/sgu_sync.sv \
+                $(BENCH_RTL_DIR)/top/sgu_apb_interface.sv $(BENCH_RTL_DIR)/top/sgu_registers.sv
+APB_BENCH_TB := tb/sgu_ref_model.sv tb/sgu_apb_driver.sv tb/apb/sgu_apb_tb.sv
+
+$(APB_BENCH_BINARY): $(APB_BENCH_RTL) $(APB_BENCH_TB)
+	@mkdir -p $(BENCH_BUILD)/apb
+	@echo "bench: building the APB bench with Verilator"
+	@verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal --timescale 1ns/1ps \
+	  --top-module sgu_apb_tb -Mdir $(BENCH_BUILD)/apb/obj_dir -o Vsgu_apb_tb \
+	  $(APB_BENCH_RTL) $(APB_BENCH_TB) > $(BENCH_BUILD)/apb/build.log 2>&1 \
+	  || { tail -40 $(BENCH_BUILD)/apb/build.log; echo "bench: FAIL, APB bench build, see $(BENCH_BUILD)/apb/build.log"; exit 1; }
+
 .PHONY: bench-build
-bench-build: $(BENCH_BINARY)
+bench-build: $(BENCH_BINARY) $(APB_BENCH_BINARY)
 
 # One run, judged by its last line before the simulator's own report
 define bench_run
 .PHONY: bench-$(1)
-bench-$(1): $(BENCH_BINARY)
+bench-$(1): $(2)
 	@echo "bench: $(1): running"
 	@start=$$$$(date +%s.%N); \
-	$(BENCH_BINARY) +test=$(1) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_BUILD)/$(1).log \
+	$(2) +test=$(1) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_BUILD)/$(1).log \
 	  | grep --line-buffered -E '^\[|BENCH|FIGURE'; \
 	seconds=$$$$(echo "$$$$(date +%s.%N) - $$$$start" | bc); \
 	if [ "$$$$(grep -v '^- ' $(BENCH_BUILD)/$(1).log | tail -n 1)" = "BENCH PASS" ] \
@@ -53,12 +69,13 @@ bench-$(1): $(BENCH_BINARY)
 	fi
 endef
 
-$(foreach run,$(BENCH_RUNS) $(BENCH_MISSES),$(eval $(call bench_run,$(run))))
+$(foreach run,$(BENCH_RUNS) $(BENCH_MISSES),$(eval $(call bench_run,$(run),$(BENCH_BINARY))))
+$(foreach run,$(APB_BENCH_RUNS),$(eval $(call bench_run,$(run),$(APB_BENCH_BINARY))))
 
 .PHONY: bench
-bench: $(BENCH_BINARY)
+bench: $(BENCH_BINARY) $(APB_BENCH_BINARY)
 	@failed=0; missed=0; fixed=""; start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(APB_BENCH_RUNS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run || failed=$$((failed + 1)); \
 	done; \
 	for run in $(BENCH_MISSES); do \
@@ -71,13 +88,56 @@ bench: $(BENCH_BINARY)
 	done; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	if [ $$failed -eq 0 ]; then \
-	  printf 'bench: all %d runs pass, %.1f s together, listed misses failing as recorded: %d\n' $(words $(BENCH_RUNS)) $$seconds $$missed; \
+	  printf 'bench: all %d runs pass, %.1f s together, listed misses failing as recorded: %d\n' $(words $(BENCH_RUNS) $(APB_BENCH_RUNS)) $$seconds $$missed; \
 	else \
-	  printf 'bench: FAIL, %d of %d runs failed, %.1f s together, listed misses failing as recorded: %d\n' $$failed $(words $(BENCH_RUNS)) \
+	  printf 'bench: FAIL, %d of %d runs failed, %.1f s together, listed misses failing as recorded: %d\n' $$failed $(words $(BENCH_RUNS) $(APB_BENCH_RUNS)) \
 	    $$seconds $$missed; \
 	fi; \
 	if [ -n "$$fixed" ]; then echo "bench: FAIL, listed misses now pass:$$fixed; move them to BENCH_RUNS"; exit 1; fi; \
 	[ $$failed -eq 0 ]
+
+# Planted faults, each applied to a copy of the RTL under BUILD. A target passes only when the run that must catch
+# its fault fails with the expected message.
+BENCH_FAULT_CASES := tests/cases/bench
+
+# Copy the RTL into $(1)/rtl and change it with the command $(2), which must leave exactly $(3) lines of diff on $(4)
+define bench_fault_copy
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r rtl $(1)/rtl
+	@$(2)
+	@changed=$$(diff rtl/$(4) $(1)/rtl/$(4) | grep -c '^[<>]'); \
+	if [ "$$changed" -ne $(3) ]; then echo "bench-fault: FAIL, $$changed lines of $(4) changed, expected $(3)"; exit 1; fi; \
+	echo "bench-fault: $(4) changed in $(1)/rtl ($$changed lines)"
+endef
+
+# Run $(2) on the copy in $(1), and require it to fail with the message $(3)
+define bench_fault_run
+	@if $(MAKE) --no-print-directory bench-$(2) BENCH_RTL_DIR=$(1)/rtl BENCH_BUILD=$(1)/sim > $(1)/$(2).out 2>&1; then \
+	  cat $(1)/$(2).out; echo "bench-fault: FAIL, $(2) passed on the planted fault"; exit 1; \
+	fi
+	@grep -E '^bench: .*(FAIL|running)' $(1)/$(2).out | tail -2
+	@grep -qF -- '$(3)' $(1)/sim/$(2).log \
+	  || { tail -20 $(1)/$(2).out; echo "bench-fault: FAIL, $(2) failed for another reason"; exit 1; }
+	@echo "bench-fault: $(2) fails on the planted fault, as it must: $$(grep -m1 -F -- '$(3)' $(1)/sim/$(2).log)"
+endef
+
+# The APB interface as it was before its main-alive flag was registered once more and idle drove the request low
+APB_SPLIT_FAULT_BUILD := $(BUILD)/apb-split-fault
+
+.PHONY: bench-apb-split-fault
+bench-apb-split-fault:
+	$(call bench_fault_copy,$(APB_SPLIT_FAULT_BUILD),patch -s -p1 -d $(APB_SPLIT_FAULT_BUILD) < $(BENCH_FAULT_CASES)/apb_alive_unregistered.patch,15,top/sgu_apb_interface.sv)
+	$(call bench_fault_run,$(APB_SPLIT_FAULT_BUILD),apb_split,first read after the split: read of ID begun at Q+3 answered)
+	$(call bench_fault_run,$(APB_SPLIT_FAULT_BUILD),apb_reset_sweep,expected rdata 0 from P+1)
+
+# A slot counted free one edge after its release, one cycle more in every slot's turnaround
+LATENCY60_FAULT_BUILD := $(BUILD)/latency60-fault
+
+.PHONY: bench-latency60-fault
+bench-latency60-fault:
+	$(call bench_fault_copy,$(LATENCY60_FAULT_BUILD),sed -i -f $(BENCH_FAULT_CASES)/slot_free_late.sed $(LATENCY60_FAULT_BUILD)/rtl/top/sgu_scoreboard.sv,2,top/sgu_scoreboard.sv)
+	$(call bench_fault_run,$(LATENCY60_FAULT_BUILD),latency60,expected at least 990)
 
 # Return path latency, reorder store read to bank write, in simulation
 .PHONY: return-path

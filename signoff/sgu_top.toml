@@ -124,9 +124,10 @@ from = ["u_registers.access_rdata", "u_registers.access_error"]
 modes = ["func"]
 reason = "read data and error are held from before the acknowledge rises until the request falls, and the interface takes them only on the synchronized acknowledge"
 
-# Engine-alive flag for the APB side
+# Main domain's reset into the APB side
 [[crossing]]
 scheme = "reset"
 from = ["u_main_reset_sync.sync_rst_n"]
+to = ["u_apb.u_main_reset_capture.*"]
 modes = ["func"]
-reason = "the main domain's synchronized reset reaches the APB side only through a reset synchronizer of pclk, whose output tells the interface that the engine is out of reset"
+reason = "the main domain's synchronized reset clears the two stages of a reset synchronizer on pclk and is released through them; the APB state machine decides only on that synchronizer's output registered once more on pclk, so both the assertion and the release reach it on pclk edges"

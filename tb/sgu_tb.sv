@@ -965,13 +965,20 @@ module sgu_tb;
   endtask
 
   task automatic test_latency60();
+    int rate;
     set_reads(25);
     responder.latency_min = 60;
     responder.latency_max = 60;
     warm_up_dones = 4;
     run_stream(4000, 8, 32, 13, 16, 5, 8);
+    rate = rate_per_kcycle();
     note($sformatf("latency60: %0d lines per 1000 cycles at a fixed return latency of 60 cycles over %0d cycles",
-                   rate_per_kcycle(), rate_window()));
+                   rate, rate_window()));
+
+    // No slot is spare at this latency, so one more cycle in a slot's turnaround costs about 15 lines in 1000
+    if (rate < 990) begin
+      fail($sformatf("latency60 stream ran at %0d lines per 1000 cycles, expected at least 990", rate));
+    end
     finish_run();
   endtask
 
@@ -1466,6 +1473,12 @@ module sgu_tb;
     finish_run();
   endtask
 
+  // Name a pclk edge after P, the first edge after the main reset falls
+  function automatic string edge_from(longint unsigned edge_number, longint unsigned reset_edge);
+    if (edge_number >= reset_edge) return $sformatf("P+%0d", edge_number - reset_edge);
+    return $sformatf("P-%0d", reset_edge - edge_number);
+  endfunction
+
   // rst_n alone, asserted at a phase of the clock in mid-traffic
   task automatic main_reset_at(input real phase, input bit zero_first, input bit ack_in_flight, input int probe_tag,
                                input int probe_edge);
@@ -1474,8 +1487,14 @@ module sgu_tb;
     int access_cycles;
     longint unsigned stale_before;
     longint unsigned fall_pclk;
+    longint unsigned reset_edge;
+    longint unsigned answer_edge;
     gather_job zero_job;
     int id;
+    int follow_id;
+    bit pending;
+    string what;
+    string outcome;
 
     for (int k = 0; k < CONTEXTS - 3; k++) submit(stream_job(k, 8, 32, 16, 16, 8, 8));
     while (requests_total < 150 || responder.outstanding() < 20) begin
@@ -1502,8 +1521,13 @@ module sgu_tb;
     if (!(desc_valid && desc_ready)) fail("reset_main: no descriptor offered to a free context at the reset point");
     rst_n = 1'b0;
     fall_pclk = apb.pclk_cycle;
-    note($sformatf("reset_main: rst_n asserted at %0.2f of the clock period, %s", phase,
-                   apb.results.exists(id) ? "after the APB read completed" : "with an APB read pending"));
+    pending = !apb.results.exists(id);
+    outcome = "after the APB read completed";
+    if (pending) outcome = "with an APB read pending";
+    note($sformatf("reset_main: rst_n asserted at %0.2f of the clock period, %s", phase, outcome));
+
+    // Queue a read behind the pending one, so that it begins while the interface sees the reset
+    if (pending) follow_id = apb.submit(0, ID_ADDRESS, '0);
 
     // Offer a descriptor without lines first after this reset
     if (zero_first) begin
@@ -1513,13 +1537,47 @@ module sgu_tb;
     end
 
     while (!apb.results.exists(id)) @(posedge pclk);
-    if (ack_in_flight && !apb.results[id].slverr) fail("APB read with its acknowledge in flight at the main reset answered without slverr");
+
+    // The interface takes the reset at P, the first pclk edge after the fall, and answers as in reset from P+1. It
+    // sets apb_ready one edge before the master sees it, so the edge of its answer tells which outcome is due.
+    reset_edge = fall_pclk + 1;
+    answer_edge = apb.results[id].start_cycle + longint'(apb.results[id].access_cycles);
+    what = ack_in_flight ? "APB read with its acknowledge in flight at the main reset" : "APB read pending at the main reset";
+    if (ack_in_flight && !pending) fail($sformatf("%s completed before rst_n fell", what));
     if (apb.results[id].aborted) fail("APB read pending at the main reset was aborted");
-    else if (apb.results[id].slverr ? apb.results[id].rdata != '0 : apb.results[id].rdata != ID_VALUE) begin
+    else if (!apb.results[id].slverr && answer_edge > reset_edge) begin
+      fail($sformatf("%s answered without slverr at pclk edge %s, after the interface took the reset at P", what,
+                     edge_from(answer_edge, reset_edge)));
+    end else if (apb.results[id].slverr && answer_edge <= reset_edge) begin
+      fail($sformatf("%s answered slverr at pclk edge %s, before the interface answers as in reset at P+1", what,
+                     edge_from(answer_edge, reset_edge)));
+    end else if (apb.results[id].slverr ? apb.results[id].rdata != '0 : apb.results[id].rdata != ID_VALUE) begin
       fail($sformatf("APB read pending at the main reset answered slverr %0d with 0x%08h", apb.results[id].slverr,
                      apb.results[id].rdata));
     end
     if (apb.pclk_cycle > fall_pclk + 5) fail("APB read pending at the main reset completed more than 4 pclk cycles later");
+    outcome = "with the data read before the reset";
+    if (apb.results[id].slverr) outcome = "with slverr";
+    note($sformatf("reset_main: the APB read was answered at pclk edge %s %s", edge_from(answer_edge, reset_edge),
+                   outcome));
+
+    // The read queued behind it gets slverr within 4 pclk cycles, while the acknowledge before it drops
+    if (pending) begin
+      while (!apb.results.exists(follow_id)) @(posedge pclk);
+      if (apb.results[follow_id].start_cycle + 1 <= reset_edge) begin
+        fail("the APB read queued at the main reset began before the interface took the reset");
+      end
+      if (apb.results[follow_id].aborted || !apb.results[follow_id].slverr || apb.results[follow_id].rdata != '0) begin
+        fail($sformatf("APB read begun in the main reset behind a pending one answered slverr %0d with 0x%08h",
+                       apb.results[follow_id].slverr, apb.results[follow_id].rdata));
+      end
+      if (apb.results[follow_id].access_cycles > 4) begin
+        fail($sformatf("APB read begun in the main reset behind a pending one took %0d access cycles, more than 4",
+                       apb.results[follow_id].access_cycles));
+      end
+      note($sformatf("reset_main: the APB read begun in the reset behind it took %0d access cycles",
+                     apb.results[follow_id].access_cycles));
+    end
 
     // APB answers at once with slverr while the main domain is in reset
     repeat (4) @(posedge pclk);

@@ -32,15 +32,24 @@ module sgu_apb_interface (
 
   apb_state_t state;
 
+  logic main_captured;
   logic main_alive;
   logic ack_seen;
 
-  // See the main reset in the pclk domain at once, and its end two pclk edges after the main domain leaves it
+  // Capture the main reset in the pclk domain: its assertion clears the capture at once, and its end
+  // reaches the capture's output two pclk edges after the main domain leaves it
   sgu_reset_sync u_main_reset_capture (
     .clk         (pclk),
     .async_rst_n (main_rst_n),
-    .sync_rst_n  (main_alive)
+    .sync_rst_n  (main_captured)
   );
+
+  // The capture's output falls asynchronously to pclk, so register it once more: every register of
+  // the state machine decides on this one value, which is settled at each edge. It has no reset, so
+  // that it follows the main domain through an APB reset too
+  always_ff @(posedge pclk) begin
+    main_alive <= main_captured;
+  end
 
   sgu_sync #(
     .WIDTH (1)
@@ -65,6 +74,8 @@ module sgu_apb_interface (
       apb_rdata <= 32'd0;
       case (state)
         APB_IDLE: begin
+          // No request stays high in idle
+          access_request <= 1'b0;
           if (apb_sel && !apb_ready) begin
             if (!main_alive) begin
               apb_ready <= 1'b1;

@@ -70,7 +70,7 @@ Sign-off's own figures for each run are in `runs/signoff.csv`, and each run's re
 ## What is closed and what is open
 
 Closed: the specification and its review table, the Murphi models of the scoreboard, the frozen
-RTL of both levels, the top-level testbench with its reference model (thirteen runs pass), the
+RTL of both levels, the top-level testbench with its reference model (thirteen runs pass) and the APB interface's own bench (two runs), the
 slice's own testbench (four runs), sign-off's mutant and coverage bars at both levels, the
 constraints of both modes at both levels, full scan at both levels with its chain checks,
 detailed routing at both levels (zero violations), the GDS of both levels with the slices merged,
@@ -145,7 +145,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 | command | what it does |
 |---|---|
 | `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the return-path measurement, the slice flow through placement, sign-off's early checks of both levels, and the floorplan and scan target check, side by side in four lanes that share 15 cores (`CI_THREADS=8 make check` takes fewer) |
-| `make bench` | the thirteen testbench runs on the RTL (Verilator): the twelve of sign-off's bench and `empty_burst`, which repeats the last phase of `back_to_back` alone; then any listed misses, whose failures it reports without failing |
+| `make bench` | fifteen testbench runs on the RTL (Verilator): the twelve of sign-off's bench, `empty_burst`, which repeats the last phase of `back_to_back` alone, and the two runs of the APB interface's own bench (`apb_split`, `apb_reset_sweep`), which place state inside the interface as sign-off's bench must not; then any listed misses, whose failures it reports without failing (`make bench-apb-split-fault` and `make bench-latency60-fault` show the APB runs and latency60 failing on planted faults) |
 | `make slice-bench` | the slice's own testbench, four runs with the slice driven alone |
 | `make model` | the two Murphi models of the scoreboard, with their planted faults |
 | `make return-path` | measures the cycles from each reorder read to its bank write in simulation |
