@@ -1175,7 +1175,7 @@ in its commit. Three changes have been made since.
        or more descriptors without lines the index fetcher read contexts that
        later descriptors had taken.
      - A context retires only once the index fetcher has passed it.
-   * - COMMIT_APB
+   * - fee9da1
      - The flag that tells the APB state machine that the main domain is out
        of reset fell asynchronously to ``pclk`` and fed five of its registers
        as data. A fall inside an edge's setup window could leave a request high
@@ -1184,7 +1184,7 @@ in its commit. Three changes have been made since.
      - The flag is registered once more on ``pclk`` and every decision is taken
        from it, and idle drives the request low.
 
-The RTL is frozen at commit COMMIT_APB, the last commit that changed ``rtl/``.
+The RTL is frozen at commit fee9da1, the last commit that changed ``rtl/``.
 The outline below is unchanged by these changes (the floorplan derives the same
 die).
 
