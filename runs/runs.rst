@@ -132,4 +132,5 @@ top 28     top      sign-off       +2.1        0           +0.9    --          0
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst
+bench 4    top      RTL bench      --          --          --      --          --     15 runs; APB split fails on 80408f4     bench-04-apb-reset-split.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================
