@@ -6,7 +6,7 @@ four slices inside. It sits between the shader core's L1, which its west edge
 faces, and the tensor cores, which read it through the four ports on its north
 edge. This document lists what you must provide and what you may assume. The
 ports, their budgets and their behaviour are in the interface specification.
-Figures name the runs that made them: top run 28 with slice run 24.
+Figures name the runs that made them: top run 29 with slice run 26.
 
 Clock
 -----
@@ -26,17 +26,17 @@ registers are clocked at that time.
      - Earliest to latest sink
      - Skew over both levels
    * - SS
-     - 512.0 ps
-     - 503.9 to 599.3 ps
-     - 95.5 ps
+     - 522.9 ps
+     - 517.8 to 608.7 ps
+     - 90.8 ps
    * - TT
-     - 412.2 ps
-     - 385.9 to 478.3 ps
-     - 92.4 ps
+     - 420.8 ps
+     - 395.6 to 495.0 ps
+     - 99.4 ps
    * - FF
-     - 361.3 ps
-     - 313.9 to 423.9 ps
-     - 110.0 ps
+     - 368.5 ps
+     - 322.1 to 438.5 ps
+     - 116.4 ps
 
 The means are sign-off's at the top's 1,740 port registers; the spread and skew
 come from the flat script over both levels. The specification's limits are
@@ -131,7 +131,7 @@ inverts its data.
      - 1,597 flops each
    * - 4
      - ``pclk``
-     - 58 flops
+     - 59 flops
    * - 5 to 20, four a slice
      - ``clk``
      - 1,237 flops, and 1,238 on the fourth chain of each slice
@@ -142,15 +142,15 @@ netlists. The 12 flops of the reset synchronizers are off the chains.
 Power
 -----
 
-The block draws 327.7 mW in all at TT on the workload, 59.2 mW of it in each
+The block draws 328.0 mW in all at TT on the workload, 59.2 mW of it in each
 slice (sign-off's power check; each slice counts with its own run's figure). The models' power is an estimate: the kit gives the
 register files and scratchpads one typical view each. The top carries power on
 an M8 and M9 mesh and signals on M1 to M7, with ``VDD`` and ``VSS`` pins on M9.
 
 The IR budget of 2% a rail is shared as 1.6% for the top and 0.4% for each
 slice. Sign-off feeds each level over its top-layer supply pins. The top
-measured 1.442% (top run 28) and a slice 0.331% (slice run 24), 1.773% added;
-both shares are met. The bump sites are yours: the figures assume supply at
+measured 1.642% (top run 29), over its share, and a slice 0.331% (slice run
+26), 1.973% added, within the budget. The bump sites are yours: the figures assume supply at
 every top-layer pin, which a bump pitch of about 50 um on M9 approaches.
 
 Hand-off views
@@ -169,21 +169,21 @@ Known misses
 
 The block is not signed off. These misses stand, each with its figure:
 
-* Setup, flat: -16.8 ps at SS on 4 endpoints, the scan outputs ``scan_out[12]``,
-  ``[8]``, ``[16]`` and ``[20]`` (the chain ends of the four slices, which the
-  functional mode times at half the period; the top's own sign-off meets them,
-  +20.5 ps). The read ports' address inputs meet setup (``rd0_addr`` +6.0 ps).
-* Hold, flat: -15.9 ps at FF on 40 paths from input ports (``scan_in[3]``,
+* Setup, flat: -16.5 ps at SS on 8 endpoints, the slices' chain ends
+  (``scan_out[8]`` and ``[12]`` first), which the functional mode times at
+  half the period. The top's own sign-off meets them (+21.2 ps).
+* Hold, flat: -35.4 ps at FF on 293 paths from input ports (``scan_in[1]``,
   ``mret_data``) into the top's registers. The constraints count the input
-  budgets from the register whose clock arrival lies nearest the mean; flat,
-  the slices' registers are among the candidates, and that register is clocked
-  at 307.7 ps at FF against the mean of 361.3 ps at the top's port registers. The top's own sign-off,
-  where the slices are timing views, takes one of the top's registers and meets
-  hold (+0.85 ps at FF).
-* Clock: skew 110.0 ps at FF; insertion and skew pass at SS (599.3 and 95.5 ps)
-  and TT. The port registers spread 46.8 ps at SS in each slice and 37.7 ps at
-  the top, against 47.2, and the top's clock-pin slew is within its limit (57.8
-  ps at TT against 60).
+  budgets from the register whose clock arrival lies nearest the mean, and
+  flat the slices' registers are among the candidates.
+* Hold, top: -10.6 ps at FF on 8 scan shift paths between ``u_scoreboard``'s
+  capture registers, on both sides of a clock leaf that the ECO split.
+* Static drop, top: 1.642% on VDD against its share of 1.6%, at a register
+  file's clock buffer. Both levels added give 1.973%, within 2%.
+* Clock: insertion 608.7 ps at SS against 600, at a register file's write clock,
+  and skew 116.4 ps at FF against 100. The port registers spread 46.8 ps at SS
+  in each slice and 41.9 ps at the top, against 47.2, and the top's clock-pin
+  slew is within its limit (56.1 ps at TT against 60).
 * Slew: 31 pins in each slice over the 320 ps limit at SS (14 at TT and FF),
   among them nine ``bout_data`` ports of the feedthrough to the east edge and
   ``scan_out[3]``. Capacitance is within its limits. The top has none over.

@@ -125,10 +125,15 @@ top 26     top      hold ECO       +10.6       0           +2.0    --          0
 top 26     top      sign-off       +10.6       0           +2.0    --          0      OPEN, 28 passed; recorded               top-13-slew-and-clock-leaves.rst
 top 27     top      hold ECO       -50.8       -84         +2.0    --          0      as 26 on slice run 24's views           top-14-slice-24-views.rst
 top 27     top      sign-off       -52.7       -88         +2.0    --          0      OPEN, 27 passed (slack, levels)         top-14-slice-24-views.rst
-top 28t    top      hold ECO       -9.0        -9          +1.0    --          0      trial: pads to LVT, RVT; files sized   top-15-clock-pad-trim.rst
+top 28t    top      hold ECO       -9.0        -9          +1.0    --          0      trial: pads LVT, RVT; files sized       top-15-clock-pad-trim.rst
 top 28t    top      sign-off       -9.0        -9          +1.0    --          0      --only: slew 2 pins, clock slew 72.7    top-15-clock-pad-trim.rst
 top 28     top      hold ECO       +2.1        0           +0.9    --          0      7 pads out, 12 file buffers sized       top-15-clock-pad-trim.rst
 top 28     top      sign-off       +2.1        0           +0.9    --          0      OPEN, 28 passed (levels); recorded      top-15-clock-pad-trim.rst
+slice 26   slice    sign-off       +4.1        0           +8.8    --          0      clean rebuild, equal to slice run 24    top-16-apb-fix-clean-build.rst
+top 29     top      5_1 grt        -81.6       -2,720      -8.6    --          --     RTL fee9da1, from synthesis             top-16-apb-fix-clean-build.rst
+top 29     top      5_2 routed     --          --          --      --          0      8 DRT iterations, 20 minutes            top-16-apb-fix-clean-build.rst
+top 29     top      hold ECO       +7.1        0           -10.6   --          0      5 pads out, 18 file buffers sized       top-16-apb-fix-clean-build.rst
+top 29     top      sign-off       +6.9        0           -10.6   --          0      FAIL, 26 passed (slack, ir); recorded   top-16-apb-fix-clean-build.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst

@@ -8,64 +8,60 @@ them into five scratchpad banks that a tensor core reads on its own 512-bit port
 ASAP7 PDK for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C: a top level, `sgu_top`, with four hardened
 instances of `sgu_slice` and 29 SRAM macros.
 
-![Routed top (top run 28): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
+![Routed top (top run 29): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
 
-The picture is the flow's final routing picture of top run 28, scaled to 1,600 pixels and 64
+The picture is the flow's final routing picture of top run 29, scaled to 1,600 pixels and 64
 colours by `make top-routed-picture`; `doc/images/sgu_slice_routed.png` is slice run 24's, scaled
 to 1,200 pixels by `make slice-routed-picture`, and `doc/images/sgu_top_placed.png` the placed
 top of top run 18.
 
-**Status: not signed off.** Both levels route to zero violations. The slice's recorded sign-off
-(slice run 24) ends SIGNOFF OPEN with 27 checks passed; its only open check is electrical, 31 pins
-over the slew limit at SS (258 on slice run 23). The top's recorded sign-off (top run 28, on slice
-run 24's views) ends SIGNOFF OPEN with 28 passed; its only open check is levels, because the slice
-is OPEN. Top run 28's ECO took 7 of the 20 delay buffers out of the slices' clock taps on the
-extracted trunk and sped up the register files' clocks, which closed the top's output setup on the
-slices' chain ends (-52.7 ps on top run 27, +20.5 ps now). Every check that fails stands in
-`signoff/pending`. Setup and hold are met at every corner in both modes at each level. Flat over
-both levels, setup misses by -16.8 ps at SS on the four slices' chain ends (the slice's
-clock-to-scan_out[3] arc still carries two global-route repeaters), hold misses at FF by -15.9 ps
-on input ports into the top's registers, whose flat reference moved with the slices' clocks, and
-the skew at FF is 110.0 ps against 100 (insertion and skew now pass at SS and TT: 599.3 and 95.5
-ps at SS). The RTL is frozen at commit 80408f4, which fixed a fault that a directed testbench run
-found after the first freeze (`runs/bench-03-empty-burst.rst`). The figures below come from slice
-run 24 (flow commit 0401979, rebuilt from placement: `runs/slice-14-grt-slew-margin.rst`) and top
-run 28 (flow commits 15a8485 to routing, as top run 26, and 84c6740 for its ECO and final stage on
-slice run 24's views: `runs/top-15-clock-pad-trim.rst`), recorded in commit 84c6740. The top was
-rebuilt from top run 21's placed database, and its tree and routing read slice run 15's final
-views; a build from a clean checkout runs every stage from synthesis and has not been run on this
-flow.
+**Status: not signed off.** Both levels were built this time from an empty build folder, every
+stage from synthesis, on the RTL of commit fee9da1, which registers the APB interface's view of the
+main reset once more on `pclk` (`runs/bench-04-apb-reset-split.rst`). Both route to zero violations.
+The slice's sign-off (slice run 26) ends SIGNOFF OPEN with 27 checks passed, with the same figures as
+slice run 24 to the last digit; its only open check is electrical, 31 pins over the slew limit at SS.
+The top's sign-off (top run 29, on slice run 26's views) ends SIGNOFF FAIL with 26 checks passed:
+hold at FF misses by -10.6 ps on 8 scan shift paths inside `u_scoreboard`'s capture registers, the
+static drop on VDD is 1.642% against 1.6%, and levels is open because the slice is OPEN. Both
+misses came with the rebuild: the ECO's clock slew stage split a leaf of the capture clock whose
+routed net came out 20 ps later than its estimate, and the pad trim sized all 18 register file clock
+buffers (12 on top run 28). Both now stand in `signoff/pending`. Setup is met at every corner in both
+modes at each level. Flat over both levels, setup misses by -16.5 ps at SS on the slices' chain
+ends, hold at FF by -35.4 ps on input ports into the top's registers, the insertion at SS is 608.7
+ps and the skew at FF 116.4 ps. The figures below come from slice run 26 (`make slice-final`) and
+top run 29 (`make top-final`), both on the flow of commit fee9da1, recorded in `runs/signoff.csv`
+(`runs/top-16-apb-fix-clean-build.rst`).
 
 ## Targets and results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +4.6 ps at SS (an input to the station's clock gate), +119.8 at TT, +187.3 at FF; output paths +4.1 ps at SS (rst_n to rd_ready); hold +8.8 ps at FF, +17.0 at TT, +23.8 at SS, both modes; every slack item passes | slice run 24, 0401979 |
-| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +2.1 ps at SS (the enable of u_staging's clock gate), +156.6 at TT, +225.7 at FF; output setup +20.5 ps at SS (a slice's chain end, scan_out[12]); hold +0.85 ps at FF, +15.0 at TT, +25.4 at SS, both modes; every slack item passes (top run 27: output setup -52.7 ps) | top run 28, 84c6740 |
-| Sustained rate | >= 990 lines per 1000 cycles | 995 (sign-off's bench figure; `make bench` counts 993) | bench run workload, 80408f4 |
-| Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, 80408f4 |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 28 and slice run 24 (RTL 80408f4) |
-| Mutants | at least 85% | top 93.3% of all draws (28 of 30 caught; survivors 27 and 30) and 95% of control draws (survivor 94); all three survivors are proved equivalent by `make mutant-proofs`, which sign-off does not count; slice 100% | sign-off's mutant check, top run 28 and slice run 24 (RTL 80408f4) |
-| Slice utilization (cells and taps over core less macros) | 52% | 51.5% at the floorplan (73.7% counting macros); 58.9% as routed | `make flat`, slice run 24 |
-| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 28's floorplan (unchanged since top run 21) |
-| SLVT share | <= 35% of cells | slice 0.44%, top 11.30%, chip 2.23% | `make flat`, slice run 24 and top run 28 |
-| Static IR drop, slice share | <= 0.4% | 0.331% (VSS), 0.328% (VDD): passes (slice run 23: 0.407% on VSS) | slice run 24, sign-off |
-| Static IR drop, top share | <= 1.6% | 1.442% (VDD, at a register file's clock buffer that the ECO sized; 0.912% on top run 27), 0.833% (VSS) | top run 28, sign-off |
-| Static IR drop, both levels added | <= 2% | 0.331% + 1.442% = 1.773% | `make flat`, slice run 24 and top run 28 |
-| Flat timing, both levels, extracted | slack >= 0 | func SS setup -16.8 ps on 4 endpoints (the four slices' chain ends, scan_out[12], [8], [16], [20]); the read-address inputs now meet (rd0_addr +6.0 ps, -24.3 on top run 27); met at TT (+86.7) and FF (+144.9); hold at FF -15.9 ps on 40 input-port paths into the top's registers (top run 27: +2.0 ps), met at SS and TT; shift met | `make flat`, slice run 24 and top run 28 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 599.3 and 95.5 ps at SS; 478.3 and 92.4 ps at TT; 423.9 and 110.0 ps at FF (top run 27: 670.6 and 165.4 ps at SS) | `make flat`, slice run 24 and top run 28 |
-| Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 57.8 ps, none of 6,456 pins over | sign-off, slice run 24 and top run 28 |
-| Port register skew | <= 47.2 ps | slice 46.8 ps at SS (slice run 23: 35.3 ps); top 37.7 ps; both pass | sign-off, slice run 24 and top run 28 |
-| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass | slice run 24, top run 28 |
+| Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +4.1 ps at SS, +119.8 at TT, +187.3 at FF; hold +8.8 ps at FF, +17.0 at TT, +23.8 at SS, both modes; every slack item passes (the same as slice run 24) | slice run 26, fee9da1 |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +6.9 ps at SS (desc_valid to a context's clock gate enable), +148.7 at TT, +216.4 at FF; output setup +21.2 ps at SS (a slice's chain end, scan_out[12]); hold -10.6 ps at FF on 8 scan shift paths in u_scoreboard's capture registers (fails), +0.56 at TT, +7.6 at SS, both modes (top run 28: hold +0.85 ps at FF) | top run 29, fee9da1 |
+| Sustained rate | >= 990 lines per 1000 cycles | 995 (sign-off's bench figure; `make bench` counts 993); latency60 1000, held to at least 990 | bench runs workload and latency60, fee9da1 |
+| Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, fee9da1 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 29 and slice run 26 (RTL fee9da1) |
+| Mutants | at least 85% | top 93.3% of all draws (28 of 30 caught; survivors 27 and 30) and 95% of control draws (survivor 94); all three survivors are proved equivalent by `make mutant-proofs`, which sign-off does not count; slice 100% | sign-off's mutant check, top run 29 and slice run 26 (RTL fee9da1) |
+| Slice utilization (cells and taps over core less macros) | 52% | 51.5% at the floorplan (73.7% counting macros); 58.9% as routed | `make flat`, slice run 26 |
+| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 29's floorplan (unchanged since top run 21) |
+| SLVT share | <= 35% of cells | slice 0.44%, top 12.52%, chip 2.45% | `make flat`, slice run 26 and top run 29 |
+| Static IR drop, slice share | <= 0.4% | 0.331% (VSS), 0.328% (VDD): passes | slice run 26, sign-off |
+| Static IR drop, top share | <= 1.6% | 1.642% (VDD, at the clock buffer of the north-most register file, which the ECO sized with all 18 file buffers; fails; 1.442% on top run 28), 0.833% (VSS) | top run 29, sign-off |
+| Static IR drop, both levels added | <= 2% | 0.331% + 1.642% = 1.973% | `make flat`, slice run 26 and top run 29 |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -16.5 ps on 8 endpoints (the slices' chain ends, scan_out[8] and [12] first); met at TT (+84.0) and FF; hold at FF -35.4 ps on 293 endpoints, input ports into the top's registers (scan_in[1] and mret_data first; top run 28: -15.9 ps on 40), met at SS (+7.6) and TT (+0.56); shift setup met | `make flat`, slice run 26 and top run 29 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 608.7 and 90.8 ps at SS (insertion fails, at a register file's write clock); 495.0 and 99.4 ps at TT; 438.5 and 116.4 ps at FF (skew fails); top run 28: 599.3 and 95.5 ps at SS, 110.0 ps of skew at FF | `make flat`, slice run 26 and top run 29 |
+| Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 56.1 ps, none of 6,457 pins over | sign-off, slice run 26 and top run 29 |
+| Port register skew | <= 47.2 ps | slice 46.8 ps at SS; top 41.9 ps; both pass | sign-off, slice run 26 and top run 29 |
+| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass | slice run 26, top run 29 |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) | both floorplans, unchanged since slice run 4 and top run 14 |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 58; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 24 and top run 28 |
-| Reset | no control output unknown after reset | passes (798 cycles after release) | `make reset-sim`, 80408f4 |
-| Power at TT on the workload | -- | slice 59.2 mW; top 327.8 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 24 and top run 28 |
-| Size | about 110,000 cells, 29 macros | 4 x 37,001 + 29,212 = 177,216 cells placed, 29 macros | slice run 24, top run 28 (`make flat`) |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 59; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 26 and top run 29 |
+| Reset | no control output unknown after reset | passes (798 cycles after release) | `make reset-sim`, fee9da1 |
+| Power at TT on the workload | -- | slice 59.2 mW; top 328.0 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 26 and top run 29 |
+| Size | about 110,000 cells, 29 macros | 4 x 37,001 + 29,605 = 177,609 cells placed, 29 macros | slice run 26, top run 29 (`make flat`) |
 
 Sign-off's own figures for each run are in `runs/signoff.csv`, and each run's record in `runs/`
-(`runs/slice-14-grt-slew-margin.rst`, `runs/top-15-clock-pad-trim.rst`; the slice's later attempts in
-`runs/slice-15-eco-slew-again.rst`).
+(`runs/top-16-apb-fix-clean-build.rst` for slice run 26 and top run 29; the slice's flow in
+`runs/slice-14-grt-slew-margin.rst`, its later attempts in `runs/slice-15-eco-slew-again.rst`).
 
 ## What is closed and what is open
 
@@ -75,11 +71,10 @@ slice's own testbench (four runs), sign-off's mutant and coverage bars at both l
 constraints of both modes at both levels, full scan at both levels with its chain checks,
 detailed routing at both levels (zero violations), the GDS of both levels with the slices merged,
 sign-off's routing, DRC, LVS, crossings, equivalence, gate-level simulation and power checks at
-both levels, hold at both levels (the hold ECO with buffers, now on by default, routes to zero
-after its DRT-1231 restarts; flat, hold misses at FF on input ports, see below), setup at both
-levels, the top's slack, port register skew, clock-pin slew and electrical checks (top run 28),
-the slice's port register skew and clock-pin slew (slice run 24), the static drop of each level
-and the drop of both levels added, the scan shift simulation of the whole chip on the
+both levels, hold at the slice (the hold ECO with buffers, on by default, routes to zero after
+its DRT-1231 restarts), setup at both levels, the top's port register skew, clock-pin slew and
+electrical checks (top run 29), the slice's port register skew and clock-pin slew (slice run 26),
+the slice's static drop and the drop of both levels added, the scan shift simulation of the whole chip on the
 routed netlists, the SLVT share, the four-state reset simulation, the bus plan
 (`doc/bus_plan.rst`) and the hand-off views (`make views`).
 
@@ -97,15 +92,26 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   (slice run 25b: no miss on the estimate, but 14 pins and setup -119.9 ps at SS once routed, so
   not kept: `runs/slice-15-eco-slew-again.rst`). What limits it: nets whose routed wire comes out
   over 1.67 times their global route, which the ECO then routes again among the kept wires.
-- Closed on top run 28: the top's slack. Output setup at SS had missed by -52.7 ps on the chain
-  ends of slices 3 and 2 (top run 27); the ECO now takes the surplus delay buffers out of the
-  slices' clock taps on the extracted trunk (`flow/top/eco_clock_pads.tcl`), and the same outputs
-  pass by +20.5 ps (`runs/top-15-clock-pad-trim.rst`). Stitching each slice chain's last flop
-  beside its port (slice run 25a) was tried as well and stopped at the global route.
+- Top slack (top run 29): hold at FF misses by -10.6 ps on 8 scan shift paths in `u_scoreboard`'s
+  capture registers, in both modes. The ECO's clock slew stage split a leaf of the capture clock,
+  and the hold repair after it met +10.0 ps at FF on the estimate of the split buffer's new net;
+  routed, that net clocked the split sinks at 407.0 ps against 329.4 ps at the others. Top run 28
+  had closed the top's slack (output setup from -52.7 to +20.5 ps with the pad trim,
+  `runs/top-15-clock-pad-trim.rst`); its database was built from older databases, and the build
+  from synthesis differs. Attempts on top run 29: a second hold round on the routed database, which
+  stopped with EST-0104 at its first resizer call (three times, `runs/top-16-apb-fix-clean-build.rst`),
+  and the ECO with a hold margin of 20 ps (top run 30), whose repair reached +10.6 ps at FF on
+  the estimate, not 20.
+- Top static drop (top run 29): 1.642% on VDD against 1.6%, at the clock buffer of the north-most
+  register file; the pad trim sized all 18 file clock buffers to BUFx12f (12 on top run 28, 1.442%).
+  Centring them on M5 VDD straps in the second hold round stopped with EST-0104.
 - Top levels: the slice's sign-off is OPEN.
-- Both levels, flat: setup at SS misses by -16.8 ps on the four slices' chain ends (the top's own
-  sign-off meets them, +20.5 ps, with port budgets counted from the top's registers), and hold at
-  FF by -15.9 ps on 40 input-port paths into the top's registers: the constraints' port budgets
+- Both levels, flat (top run 29 with slice run 26): setup at SS misses by -16.5 ps on 8 endpoints,
+  the slices' chain ends (the top's own sign-off meets them, +21.2 ps, with port budgets counted
+  from the top's registers), and hold at FF by -35.4 ps on 293 input-port paths into the top's
+  registers; insertion at SS 608.7 ps and skew at FF 116.4 ps. On top run 28 with slice run 24 the
+  figures were -16.8 ps, -15.9 ps on 40 paths, 599.3 ps and 110.0 ps, and what follows was found
+  on that run. Hold at FF missed on the input ports because the constraints' port budgets
   count from the register whose clock arrival lies nearest the mean at every corner, and flat, with
   the slices' registers among the candidates, that register is clocked at 307.7 ps at FF against
   the mean of 361.3 ps at the top's port registers, since the pad trim left the slices early at FF (top run 27: +2.0 ps);
@@ -128,9 +134,9 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   network's cells kept in the threshold swaps, the repeater stage on, slew repair and strap moves
   off (`SLICE_ECO_SLEW`, `SLICE_ECO_STRAP`), and hold buffers beside their far loads, which is slice run
   24's ECO; at the top, slew repair, split clock leaves and the clock pad trim on, the far-load
-  split of the slew stage off (`ECO_SLEW_SPLIT_LENGTH=0`), which is top run 28's.
-- `make signoff` from a clean checkout has not been run on this flow; its last run was on commit
-  a743fb9 (below). No release is marked.
+  split of the slew stage off (`ECO_SLEW_SPLIT_LENGTH=0`), which is top runs 28 and 29's.
+- `make signoff` as one target has not been run on this flow. Its steps were run from an empty
+  build folder for slice run 26 and top run 29 (below). No release is marked.
 - Size is about 58% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
   unit. The locked `cells` limits (48,000 for the slice and 28,000 for the top) are twice the
   specification's estimates of 24,000 and 14,000 and are left as locked.
@@ -180,7 +186,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 
 Every Liberty view rests on the typical-only models of `fakeregfile_64x64`, `fakeregfile_128x64`
 and `fakeram_256x128`, so every timing figure through them is an estimate; the GDS holds those
-three macros as the kit's empty cells. On top run 28 and slice run 24 the set was built and its
+three macros as the kit's empty cells. On top run 29 and slice run 26 the set was built and its
 check passed (23 files).
 
 `build/` holds every result and is rebuilt from committed files. The slice's sign-off functional mode reads
@@ -190,19 +196,17 @@ flow leaves it free so that it also repairs the shift paths. The top's reads
 pins, which would match no path under the case analysis, is set by the flow's floorplan hook
 instead of the shared SDC.
 
-`make signoff` was run once from a clean checkout of commit a743fb9 (the flow of slice run 12 and
-top run 14), beside other runs on a 15-core machine. The slice reached GDS in 2 h 49 min and its
-sign-off took 18 min more; it ended SIGNOFF OPEN with 24 checks passed, as slice run 12 did, and its
-record check found every figure within 2% of `runs/signoff.csv` (its lock check was not
-applicable in that folder, which has no locked limits beside it). The top reached GDS at 4 h 46 min from the start (its first routing
-iteration again left 20,541 violations, and its ECO again gave -25.54 ps of setup and -85.06 ps of
-hold, as top run 14) and its sign-off ended SIGNOFF OPEN with 20 checks passed (the lock check not
-applicable, the record check open under the pending row of that commit). The scan shift, reset
-simulation and return path passed and the flat timing failed, as on the recorded runs. The whole
-target took 414 minutes and exited with status 1, since the flat timing fails. It has not been run on the present
-flow. A clean build also builds the top's placement on the present slice's tree database and its
-tree on the present slice's routed database, while top run 23's placement read slice run 14's tree
-database and its tree slice run 15's routed one.
+Slice run 26 and top run 29 were built from an empty build folder on a 15-core machine, with the
+steps of `make signoff` started by hand so that the top could start beside the slice: `make
+slice-final` (1 h 58 min to GDS), `make top-place` once the slice's tree database existed and `make
+top-final` once its final database did (1 h 31 min more to GDS), each level's `signoff run` with
+`--record` (23 min for the slice at 6 jobs, 27 min for the top at 8 jobs beside a trial), then
+`make scan-shift`, `make flat`, `make views`, `make reset-sim` and `make return-path`. The slice's
+figures equal slice run 24's, whose database had been rebuilt from placement, so the slice's flow
+repeats exactly at its fixed thread counts. The top's did not stay at top run 28's, whose routing and
+tree came from older databases: hold at FF and the top's static drop fail (see above). `make signoff`
+as one target was last run on commit a743fb9, the flow of slice run 12 and top run 14 (414 minutes,
+status 1 on the flat timing).
 
 ## Layout of the repository
 
