@@ -92,3 +92,14 @@ than its estimate. The repair did not reach the margin at FF on the estimate::
     ECO hold repaired: slow    hold  worst 39.58 ps, 0 endpoints below 0
     ECO hold repaired: slow    setup worst 5.39 ps, 0 endpoints below 0
     ECO hold repaired: fast    hold  worst 10.64 ps, 0 endpoints below 0
+
+Routed, it was far worse than top run 29, and it was not kept::
+
+    ECO hold after: slow    hold  worst -35.30 ps, 1 endpoints below 0
+    ECO hold after: slow    setup worst -213.48 ps, 6 endpoints below 0, TNS -320.53 ps
+    ECO hold after: fast    hold  worst -60.90 ps, 39 endpoints below 0, TNS -355.22 ps
+    ECO hold after: 21 slew and 4 capacitance misses
+
+The wider margin added hold buffers on many more paths, and the nets routed again among the kept
+wires came out long, as the slice's ECO reroutes did (slice runs 21 and 25b). A margin is no cure for
+one net whose estimate is off; the split leaf needs its routed wire in the hold repair's timing.

@@ -100,8 +100,8 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   `runs/top-15-clock-pad-trim.rst`); its database was built from older databases, and the build
   from synthesis differs. Attempts on top run 29: a second hold round on the routed database, which
   stopped with EST-0104 at its first resizer call (three times, `runs/top-16-apb-fix-clean-build.rst`),
-  and the ECO with a hold margin of 20 ps (top run 30), whose repair reached +10.6 ps at FF on
-  the estimate, not 20.
+  and the ECO with a hold margin of 20 ps (top run 30), which once routed gave -60.9 ps of
+  hold at FF and -213.5 ps of setup at SS, its rerouted nets long, so it was not kept.
 - Top static drop (top run 29): 1.642% on VDD against 1.6%, at the clock buffer of the north-most
   register file; the pad trim sized all 18 file clock buffers to BUFx12f (12 on top run 28, 1.442%).
   Centring them on M5 VDD straps in the second hold round stopped with EST-0104.
