@@ -133,7 +133,8 @@ slice 26   slice    sign-off       +4.1        0           +8.8    --          0
 top 29     top      5_1 grt        -81.6       -2,720      -8.6    --          --     RTL fee9da1, from synthesis             top-16-apb-fix-clean-build.rst
 top 29     top      5_2 routed     --          --          --      --          0      8 DRT iterations, 20 minutes            top-16-apb-fix-clean-build.rst
 top 29     top      hold ECO       +7.1        0           -10.6   --          0      5 pads out, 18 file buffers sized       top-16-apb-fix-clean-build.rst
-top 29     top      sign-off       +6.9        0           -10.6   --          0      FAIL, 26 passed (slack, ir); recorded   top-16-apb-fix-clean-build.rst
+top 29     top      sign-off       +6.9        0           -10.6   --          0      FAIL, 26 passed (before pending rows)   top-16-apb-fix-clean-build.rst
+top 29     top      sign-off       +6.9        0           -10.6   --          0      OPEN, 26 passed (slack, ir); recorded   top-16-apb-fix-clean-build.rst
 top 30     top      hold ECO       -213.5      -321        -60.9   --          0      trial: hold margin 20 ps; not kept      top-16-apb-fix-clean-build.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst

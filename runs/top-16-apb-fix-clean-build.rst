@@ -1,5 +1,5 @@
 Top run 29 and slice run 26: both levels from an empty build, with the APB fix
-================================================================================
+==============================================================================
 
 Both levels were built from an empty build folder on a new machine. Slice run 26 is the slice's
 committed flow from synthesis (``make slice-final``, 6 threads to the tree stage and 8 after it),
@@ -41,7 +41,7 @@ hold ECO estimate, hold at FF           --                            +10.0 ps
 sign-off setup at SS                    +2.1 ps                       +6.9 ps
 sign-off hold at FF                     +0.85 ps                      -10.6 ps, 8 endpoints
 sign-off static drop, VDD               1.442%                        1.642%
-sign-off verdict                        OPEN, 28 passed               FAIL, 26 passed
+sign-off verdict                        OPEN, 28 passed               OPEN, 26 passed
 ======================================  ============================  =====================
 
 A first sign-off run was stopped once it had shown the two misses below, to free its cores; the
@@ -56,19 +56,25 @@ Hold: the ECO's clock slew stage split a leaf of ``u_scoreboard``'s capture cloc
 24 sinks behind ``eco_clock_split_4_buffer``, a BUFx12f fed from the leaf's parent net. The hold
 repair that follows met +10.0 ps at FF on the estimate of that buffer's new net; routed, the net
 clocked the split sinks at 407.0 ps at FF against 329.4 ps at the unsplit ones, and
-eight scan shift paths from the unsplit half into the split half missed. The fix is a second hold
-round on the routed database (``TOP_ECO_HOLD_ROUND2``, on by default): extraction of the routed
-first round, hold repair alone with the clock, slew and sizing stages off, and routing of the nets
-that it touches. Its first three attempts stopped with EST-0104 (inconsistent parasitics state):
-twice after a strap move (below), and once at the hold repair itself with no edit before it, so the
-round keeps the first round's repair_design ahead of the hold repair, which is the session order
-that has worked on this level.
+eight scan shift paths from the unsplit half into the split half missed. A second hold round on the
+routed database was written (extraction of the routed first round, hold repair with the clock pad,
+slew, clock slew and sizing stages off, and routing of the nets that it touches), and it stopped
+with EST-0104 (inconsistent parasitics state) at its first resizer call every time: after a strap
+move (below), with a repair_design to the cells' own limits ahead of that move, with no edit before
+the hold repair, and with the first round's full repair_design ahead of it. The first round's
+session on the swapped database never stopped so, and no cause was found in the time left. The
+round was taken out of the flow again; only the hold margin became a setting
+(``TOP_ECO_HOLD_MARGIN``), which top run 30 tried (below).
 
 Static drop: the pad trim sized every register file's clock buffer to BUFx12f this time (12 of 18
 on top run 28, where the drop was 1.442%), and the peak sits at the buffer of the north-most file
 row. A move of the 18 buffers onto the nearest M5 VDD strap in the second round, as the slice's
-tree stage does for its station roots, stopped with EST-0104 on the first timing query after the
-moves, with and without a repair_design ahead of them, so the second round runs without it.
+tree stage does for its station roots, stopped with EST-0104 as above, so the drop stays open.
+
+With both misses added to ``signoff/pending``, the same database was signed off again with
+``--record`` (6 jobs, its own output folder): every figure as before, and the verdict::
+
+    SIGNOFF OPEN sgu_top (not signed off): 26 passed; open: ir, slack, levels
 
 Both levels, flat (``make flat`` on the recorded sign-off runs)::
 

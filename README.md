@@ -20,12 +20,13 @@ stage from synthesis, on the RTL of commit fee9da1, which registers the APB inte
 main reset once more on `pclk` (`runs/bench-04-apb-reset-split.rst`). Both route to zero violations.
 The slice's sign-off (slice run 26) ends SIGNOFF OPEN with 27 checks passed, with the same figures as
 slice run 24 to the last digit; its only open check is electrical, 31 pins over the slew limit at SS.
-The top's sign-off (top run 29, on slice run 26's views) ends SIGNOFF FAIL with 26 checks passed:
-hold at FF misses by -10.6 ps on 8 scan shift paths inside `u_scoreboard`'s capture registers, the
+The top's sign-off (top run 29, on slice run 26's views) ends SIGNOFF OPEN with 26 checks passed
+(its first recorded run ended FAIL, before the two new rows stood in `signoff/pending`): hold at FF
+misses by -10.6 ps on 8 scan shift paths inside `u_scoreboard`'s capture registers, the
 static drop on VDD is 1.642% against 1.6%, and levels is open because the slice is OPEN. Both
 misses came with the rebuild: the ECO's clock slew stage split a leaf of the capture clock whose
 routed net came out 20 ps later than its estimate, and the pad trim sized all 18 register file clock
-buffers (12 on top run 28). Both now stand in `signoff/pending`. Setup is met at every corner in both
+buffers (12 on top run 28). Setup is met at every corner in both
 modes at each level. Flat over both levels, setup misses by -16.5 ps at SS on the slices' chain
 ends, hold at FF by -35.4 ps on input ports into the top's registers, the insertion at SS is 608.7
 ps and the skew at FF 116.4 ps. The figures below come from slice run 26 (`make slice-final`) and
@@ -99,7 +100,7 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   had closed the top's slack (output setup from -52.7 to +20.5 ps with the pad trim,
   `runs/top-15-clock-pad-trim.rst`); its database was built from older databases, and the build
   from synthesis differs. Attempts on top run 29: a second hold round on the routed database, which
-  stopped with EST-0104 at its first resizer call (three times, `runs/top-16-apb-fix-clean-build.rst`),
+  stopped with EST-0104 at its first resizer call (four times, `runs/top-16-apb-fix-clean-build.rst`),
   and the ECO with a hold margin of 20 ps (top run 30), which once routed gave -60.9 ps of
   hold at FF and -213.5 ps of setup at SS, its rerouted nets long, so it was not kept.
 - Top static drop (top run 29): 1.642% on VDD against 1.6%, at the clock buffer of the north-most
