@@ -81,7 +81,7 @@ routed netlists, the SLVT share, the four-state reset simulation, the bus plan
 
 Open, each listed in `signoff/pending`, with the attempts made on each:
 
-- Slice electrical: 31 pins over the slew limit at SS on slice run 24 (14 at TT and FF; 258 at
+- Slice electrical: 31 pins over the slew limit at SS on slice runs 24 and 26 (14 at TT and FF; 258 at
   SS on slice run 23). The worst are the inputs of two hold buffers at bank 1's write data (528
   and 495 ps), the 11 loads of a BUFx12 in `u_writer` over 39 fF of routed wire, nine `bout_data`
   ports and `scan_out[3]`. Three attempts: `repair_design` in the ECO (slice run 15's trial: 163
