@@ -90,8 +90,9 @@ to 56 cycles (24 lines at 60), with at least 8 lines for each list line, and
 with at least as many lines as the block rows that the index reader walks, up to
 the last tile's row, because the reader walks one block row a cycle and gives a
 ring line back only once it has passed it. A descriptor with rows = 4095 and its
-one tile in row 4019, for example, holds the index fetcher for 3,981 cycles at
-any latency. Above a latency of about 50 the eight row-pointer ring lines also
+one tile in row 4019, for example, holds the index fetcher for about 3,985
+cycles plus the return latency (4,041 at 56), since the reader starts its walk
+only when the first row-pointer line has returned. Above a latency of about 50 the eight row-pointer ring lines also
 slow the fetch (one line in 8.8 cycles at 56). Software can stop the descriptor
 port with ``CTRL.DESC_ENABLE``, limit the outstanding lines with
 ``SLOT_LIMIT``, and read errors from ``ERROR``.

@@ -532,8 +532,10 @@ them.
 The fetcher also waits for ring lines. A ring line is held from its grant until
 the index reader gives it back, and the reader walks one block row a cycle and
 gives a line back once it has passed it. While the reader skips rows that hold
-no tile, it gives a row-pointer line back about every 16 cycles, so the same
-descriptor with its tile in row 4019 takes 3,981 cycles at any latency. There
+no tile, it gives a row-pointer line back about every 16 cycles, and it starts
+its walk only when the first row-pointer line has returned, so the same
+descriptor with its tile in row 4019 takes about 3,985 cycles plus the return
+latency (4,041 at 56) from its first index request to its last. There
 are eight row-pointer ring lines, so above a latency of about 50, where each
 takes more than 64 cycles from grant to return, they limit the fetch. At a
 latency of 56 each takes about 70 cycles, one line in 8.8 cycles, and the 257
@@ -562,8 +564,8 @@ Expected rates of the bench runs
    * - one_slice
      - back-to-back one-tile descriptors of 16 lines (all go to slice 0),
        latency 16, a value read on port 0 whenever ``rd0_ready`` is 1
-     - at least 909 lines per 1000 cycles, no read longer than the bound for
-       slice 0
+     - about 870 lines per 1000 cycles at worst (estimate), no read longer
+       than the bound for slice 0
 
 In the workload, the 60-cycle turnaround at a latency of 56 leaves 4 of the 64
 slots spare. Gap requests are rare, because tiles are dealt round robin and
@@ -585,9 +587,12 @@ already raised its gap request, so the next read starts its wait sooner, and
 gap requests come more often than once in ten release cycles. A stream into one
 slice with a read always waiting, and every line in 2:4 mode so that every line
 writes the value banks, therefore runs at about 870 lines per 1000 cycles at
-worst (estimate). In the one_slice run a third of the descriptors are in
-zero-group mode, and the run holds the rate to at least 909 lines per 1000
-cycles (915 on the present RTL, ``make bench``).
+worst (estimate). A line in zero-group mode leaves the value banks free for a
+read only when it keeps no granule, so a stream's rate above that worst case
+rests on the share of such lines. The one_slice run, with a third of its
+descriptors in zero-group mode and the bench's own data, measures 915 lines per
+1000 cycles (``make bench``) and fails below 909; that bar holds for its traffic
+only.
 
 Clock plan
 ----------
