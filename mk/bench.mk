@@ -36,7 +36,7 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_TB)
 # The APB interface and the registers alone, for runs that deposit state inside the interface, which sign-off's
 # bench must not do. It builds in a folder of its own under BENCH_BUILD from the same BENCH_RTL_DIR.
 APB_BENCH_BINARY = $(BENCH_BUILD)/apb/obj_dir/Vsgu_apb_tb
-APB_BENCH_RUNS := apb_split apb_reset_sweep
+APB_BENCH_RUNS := apb_split apb_reset_sweep apb_error_reset
 APB_BENCH_RTL = $(BENCH_RTL_DIR)/common/sgu_reset_sync.sv $(BENCH_RTL_DIR)/common/sgu_sync.sv \
                 $(BENCH_RTL_DIR)/top/sgu_apb_interface.sv $(BENCH_RTL_DIR)/top/sgu_registers.sv
 APB_BENCH_TB := tb/sgu_ref_model.sv tb/sgu_apb_driver.sv tb/apb/sgu_apb_tb.sv
@@ -130,6 +130,14 @@ bench-apb-split-fault:
 	$(call bench_fault_copy,$(APB_SPLIT_FAULT_BUILD),patch -s -p1 -d $(APB_SPLIT_FAULT_BUILD) < $(BENCH_FAULT_CASES)/apb_alive_unregistered.patch,15,top/sgu_apb_interface.sv)
 	$(call bench_fault_run,$(APB_SPLIT_FAULT_BUILD),apb_split,first read after the split: read of ID begun at Q+3 answered)
 	$(call bench_fault_run,$(APB_SPLIT_FAULT_BUILD),apb_reset_sweep,expected rdata 0 from P+1)
+
+# The registers as they were before the error flag was kept through a main reset
+APB_ERROR_FAULT_BUILD := $(BUILD)/apb-error-fault
+
+.PHONY: bench-apb-error-fault
+bench-apb-error-fault:
+	$(call bench_fault_copy,$(APB_ERROR_FAULT_BUILD),patch -s -p1 -d $(APB_ERROR_FAULT_BUILD) < $(BENCH_FAULT_CASES)/access_error_reset.patch,8,top/sgu_registers.sv)
+	$(call bench_fault_run,$(APB_ERROR_FAULT_BUILD),apb_error_reset,expected slverr with 0)
 
 # A slot counted free one edge after its release, one cycle more in every slot's turnaround
 LATENCY60_FAULT_BUILD := $(BUILD)/latency60-fault

@@ -122,7 +122,7 @@ reason = "the access is held from before the request rises until its acknowledge
 scheme = "qualified"
 from = ["u_registers.access_rdata", "u_registers.access_error"]
 modes = ["func"]
-reason = "read data and error are held from before the acknowledge rises until the request falls, and the interface takes them only on the synchronized acknowledge"
+reason = "read data and error flag are loaded only when an access is performed, before its acknowledge rises, and held until the next access is performed, through a main reset too; the interface takes them only on the synchronized acknowledge"
 
 # Main domain's reset into the APB side
 [[crossing]]

@@ -94,22 +94,22 @@ module sgu_registers #(
   assign write_slot_limit = perform & mapped & access_write & (index == INDEX_SLOT_LIMIT);
   assign write_error = perform & mapped & access_write & (index == INDEX_ERROR);
 
-  // Answer with the read value, and hold it while the acknowledge is high
+  // Acknowledge each access, and hold the acknowledge while the request is high
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_ack <= 1'b0;
-      access_error <= 1'b0;
     end else if (perform) begin
       access_ack <= 1'b1;
-      access_error <= ~mapped;
     end else if (!request_seen) begin
       access_ack <= 1'b0;
     end
   end
 
-  // Keep the read data through a main reset, because the APB side can still complete on an acknowledge it saw before the reset
+  // Keep the answer, error flag and read data alike, through a main reset: the APB side can still complete on an
+  // acknowledge that it took before the reset, up to one pclk edge after rst_n falls
   always_ff @(posedge clk) begin
     if (perform) begin
+      access_error <= ~mapped;
       access_rdata <= (mapped && !access_write) ? read_value : 32'd0;
     end
   end

@@ -387,6 +387,60 @@ module sgu_apb_tb;
     if (normal_count == 0 || slverr_count == 0) fail("the sweep did not reach both outcomes of a pending read");
   endtask
 
+  // One main reset that falls a time after the setup edge of an access that the registers answer with an error:
+  // whether the interface takes the acknowledge up to P or the reset from P+1, the access completes with slverr
+  task automatic error_during_reset(input real offset, input bit write, input int address, inout int normal_count,
+                                    inout int reset_count);
+    int id;
+    longint unsigned setup_edge;
+    longint unsigned reset_edge;
+    longint unsigned answer_edge;
+    real fall_time;
+
+    setup_edge = apb.pclk_cycle + 6;
+    apb.hold_until = setup_edge - 1;
+    id = apb.submit(write, address, 32'h0000_0001);
+    fall_time = pclk_edge_time(setup_edge) + offset;
+    wait_until(fall_time);
+    if (apb.results.exists(id)) begin
+      fail($sformatf("bench: access completed before rst_n fell %0.2f ns after its setup edge", offset));
+      return;
+    end
+    rst_n = 1'b0;
+    reset_edge = apb.pclk_cycle + 1;
+    request_low_from = reset_edge + 2;
+    wait_result(id);
+    answer_edge = apb.results[id].start_cycle + longint'(apb.results[id].access_cycles);
+    if (answer_edge <= reset_edge) normal_count++;
+    else reset_count++;
+    if (apb.results[id].aborted || !apb.results[id].slverr || apb.results[id].rdata != '0) begin
+      fail($sformatf("%s of 0x%03h pending at a main reset %0.2f ns after its setup edge answered slverr %0d with 0x%08h at %s, expected slverr with 0",
+                     write ? "write" : "read", address, offset, apb.results[id].slverr, apb.results[id].rdata,
+                     edge_from(answer_edge, reset_edge)));
+    end
+    repeat (4) @(posedge pclk);
+    leave_main_reset($sformatf("error access, reset at %0.2f ns", offset));
+  endtask
+
+  // Unmapped and unaligned accesses pending while the main reset falls at 50 points over the four pclk cycles after
+  // their setup edge, as in apb_reset_sweep: every one completes with slverr, also where the interface takes the
+  // acknowledge at P with clk edges between the fall and P
+  task automatic test_apb_error_reset();
+    int normal_count;
+    int reset_count;
+    int address [4] = '{'h01C, 'h002, 'h020, 'h101};
+    bit write [4] = '{1'b0, 1'b0, 1'b1, 1'b0};
+    normal_count = 0;
+    reset_count = 0;
+    for (int k = 0; k < 50; k++) begin
+      error_during_reset(0.15 + 0.4 * real'(k), write[k % 4], address[k % 4], normal_count, reset_count);
+    end
+    expect_read(ID_ADDRESS, ID_VALUE, "read after the last reset");
+    note($sformatf("apb_error_reset: %0d error accesses answered on the acknowledge up to P and %0d on the reset, all with slverr",
+                   normal_count, reset_count));
+    if (normal_count == 0 || reset_count == 0) fail("the sweep did not reach both outcomes of a pending access");
+  endtask
+
   initial begin : run
     if (!$value$plusargs("test=%s", test_name)) test_name = "apb_split";
     #0;
@@ -395,6 +449,7 @@ module sgu_apb_tb;
     case (test_name)
       "apb_split": test_apb_split();
       "apb_reset_sweep": test_apb_reset_sweep();
+      "apb_error_reset": test_apb_error_reset();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;
