@@ -1164,7 +1164,7 @@ RTL freeze
 
 The RTL was first frozen at commit 5676c83. From the freeze on, an RTL change
 needs a reason from a report, a review finding or a failing test, and names it
-in its commit. Three changes have been made since.
+in its commit. Four changes have been made since.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -1192,8 +1192,16 @@ in its commit. Three changes have been made since.
        testbench run ``apb_split`` forces that state.
      - The flag is registered once more on ``pclk`` and every decision is taken
        from it, and idle drives the request low.
+   * - 11d69c9
+     - The main reset cleared the registers' error flag, which the APB side
+       still takes with an acknowledge seen up to edge P, one ``pclk`` edge
+       after ``rst_n`` falls: an unmapped or unaligned access pending then
+       could complete with ``apb_slverr`` = 0. The testbench run
+       ``apb_error_reset`` fails on the old RTL.
+     - The error flag has no reset and is loaded only when an access is
+       performed, as the read data is.
 
-The RTL is frozen at commit fee9da1, the last commit that changed ``rtl/``.
+The RTL is frozen at commit 11d69c9, the last commit that changed ``rtl/``.
 The outline below is unchanged by these changes (the floorplan derives the same
 die).
 
