@@ -201,8 +201,8 @@ TOP_LATE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/late.mk \
 .PHONY: top-cts top-grt
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib FORCE
 	$(call top_stamp,$(TOP_STAMPS)/place $(TOP_STAMPS)/abstract-clocked flow/top/late.mk \
-		$(addprefix flow/top/,cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_arrival.tcl) \
-		flow/common/macro_clock.tcl flow/sdc/sgu_top_func.sdc,$(TOP_LATE_DONT_USE))
+		$(addprefix flow/top/,cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_arrival.tcl clock_tree_slew.tcl) \
+		$(addprefix flow/common/,macro_clock.tcl eco_clock_slew.tcl eco_slew.tcl eco_strap_move.tcl) flow/sdc/sgu_top_func.sdc,$(TOP_LATE_DONT_USE))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_LATE_ORFS) clean_cts

@@ -154,4 +154,4 @@ proc eco_clock_slew {} {
   }
 }
 
-eco_clock_slew
+if {![info exists ::eco_clock_slew_procs_only]} { eco_clock_slew }

@@ -8,6 +8,55 @@ estimate_parasitics -placement
 # Hang the register files' clock pins on the register tree beside its nearest leaves
 clock_files_attach $::env(TOP_FILE_CLOCK_BUFFER)
 
+# Size up the tree's nodes whose loads see a slow edge (clock_tree_slew.tcl)
+source [file dirname [info script]]/clock_tree_slew.tcl
+
+# Supply drop: centre the register files' clock buffers on the nearest M5 VDD strap
+# Top run 29 peaked at 1.642% on VDD, against 1.6%, at the clock buffer of a register file's read
+# clock, which the ECO had sized to BUFx12f with the other 17: each drew 22 to 31 uW, and stood
+# beside its file's clock pin wherever that fell between the straps, 5.4 um apart, so its current
+# ran up to 2.7 um along the M1 and M2 rails. Here they stand on a strap before any wire is routed,
+# as the slice's station roots do on VSS, and stay locked through this stage's legalizations.
+# The buffers stand at their pins' height until legalization, so each first takes the row nearest it
+# that no other file's buffer takes within 3 um: a file's read and write clock buffers start side by
+# side, and would otherwise end on one strap in one row.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set taken {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match clock_file_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x || [$box xMax] < $x + $width} continue
+    lappend candidates [list $row [expr {abs([$box yMin] - $y)}] [$box yMin]]
+  }
+  set chosen ""
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate row distance row_y
+    set free 1
+    foreach used $taken {
+      lassign $used used_y used_x
+      if {$used_y == $row_y && abs($used_x - $x) < 3 * $dbu} { set free 0; break }
+    }
+    if {$free} { set chosen $candidate; break }
+  }
+  if {$chosen eq ""} { error "Clock: no free row under [$inst getName]" }
+  lassign $chosen row distance row_y
+  lappend taken [list $row_y $x]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+}
+set ::env(ECO_STRAP_CELLS) {clock_file_*}
+set ::env(ECO_STRAP_NET) VDD
+set ::env(ECO_STRAP_LAYER) M5
+set ::env(ECO_STRAP_WINDOW) 2
+source [file dirname [info script]]/../common/eco_strap_move.tcl
+if {[llength [get_cells -quiet clock_file_*]] == 0} { error "Clock: no register file clock buffer found" }
+foreach inst $::eco_strap_moved { $inst setPlacementStatus LOCKED }
+
 # Feed each slice from its trunk buffer, early by the mean latency of the slice's own tree
 set slice_latency [lindex [dict get [clock_slice_latency $::env(TOP_SLICE_LATENCY_SLOW)] registers] 2]
 clock_taps_trim $::env(TOP_TAP_BUFFER) $slice_latency
@@ -34,6 +83,7 @@ if {$::env(TOP_HOLD_REPAIR)} {
 }
 detailed_placement
 check_placement -verbose
+foreach inst $::eco_strap_moved { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 
 # Report the tree and the timing

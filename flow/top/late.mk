@@ -33,7 +33,14 @@ export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
 export TOP_TRUNK_SPAN         = 170
 export TOP_TAP_BUFFER         = BUFx4_ASAP7_75t_SL
 export TOP_PAD_STEP           = 15
-export TOP_FILE_CLOCK_BUFFER  = BUFx4_ASAP7_75t_SL
+# The register files' clock buffers take the cell that the ECO's pad trim gave all 18 of them on
+# top run 29, so that the tree stage places, repairs and routes them as they end
+export TOP_FILE_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_SL
+# The tree's nodes whose loads see more than this at the slow corner, on the placement estimate,
+# are sized up or split (clock_tree_slew.tcl)
+export TOP_TREE_SLEW          = 60
+export TOP_TREE_SLEW_SCENE    = slow
+export TOP_TREE_BUFFER        = BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 
