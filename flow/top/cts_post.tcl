@@ -17,9 +17,10 @@ source [file dirname [info script]]/clock_tree_slew.tcl
 # beside its file's clock pin wherever that fell between the straps, 5.4 um apart, so its current
 # ran up to 2.7 um along the M1 and M2 rails. Here they stand on a strap before any wire is routed,
 # as the slice's station roots do on VSS, and stay locked through this stage's legalizations.
-# The buffers stand at their pins' height until legalization, so each first takes the row nearest it
-# that no other file's buffer takes within 3 um: a file's read and write clock buffers start side by
-# side, and would otherwise end on one strap in one row.
+# The buffers stand beside their pins until legalization, where no row may reach (a file's clock pins
+# lie on its west edge, inside its halo), so each first takes the place in a row nearest it, counted
+# in both directions, that no other file's buffer takes within 3 um: a file's read and write clock
+# buffers start side by side, and would otherwise end on one strap in one row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set taken {}
@@ -30,24 +31,30 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set candidates {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] > $x || [$box xMax] < $x + $width} continue
-    lappend candidates [list $row [expr {abs([$box yMin] - $y)}] [$box yMin]]
+    if {[$box xMax] - [$box xMin] < $width} continue
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    lappend candidates [list $row [expr {abs([$box yMin] - $y) + abs($row_x - $x)}] [$box yMin] $row_x]
   }
   set chosen ""
   foreach candidate [lsort -integer -index 1 $candidates] {
-    lassign $candidate row distance row_y
+    lassign $candidate row distance row_y row_x
     set free 1
     foreach used $taken {
       lassign $used used_y used_x
-      if {$used_y == $row_y && abs($used_x - $x) < 3 * $dbu} { set free 0; break }
+      if {$used_y == $row_y && abs($used_x - $row_x) < 3 * $dbu} { set free 0; break }
     }
     if {$free} { set chosen $candidate; break }
   }
-  if {$chosen eq ""} { error "Clock: no free row under [$inst getName]" }
-  lassign $chosen row distance row_y
-  lappend taken [list $row_y $x]
+  if {$chosen eq ""} { error "Clock: no free row for [$inst getName]" }
+  lassign $chosen row distance row_y row_x
+  if {$distance > 10 * $dbu} {
+    error "Clock: the nearest free row place for [$inst getName] lies [expr {$distance / double($dbu)}] um from it"
+  }
+  lappend taken [list $row_y $row_x]
   $inst setOrient [$row getOrient]
-  $inst setLocation $x $row_y
+  $inst setLocation $row_x $row_y
+  puts "Clock: [$inst getName] to ([expr {$row_x / double($dbu)}], [expr {$row_y / double($dbu)}]),\
+    [expr {$distance / double($dbu)}] um from its first place"
 }
 set ::env(ECO_STRAP_CELLS) {clock_file_*}
 set ::env(ECO_STRAP_NET) VDD
