@@ -255,12 +255,14 @@ TOP_FINAL_ORFS = $(TOP_ROUTE_ORFS) SLICE_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_ss.
 # buffers whose sinks' slew exceeds 55 ps at the typical corner are then sized up (eco_clock_slew.tcl):
 # top run 23 had 10 capture registers of u_scoreboard at 66.5 ps against sign-off's 60 ps.
 TOP_ECO_HOLD ?= 1
+# A few slow clock sinks left on a split net get a buffer of their own (eco_clock_slew.tcl)
+TOP_ECO_CLOCK_ISOLATE ?= 0
 TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_HOLD_ON = $(filter 1,$(TOP_ECO_HOLD))
 TOP_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REPAIR_DESIGN=1 ECO_SETUP_SIZING=1 ECO_SIZING_MARGIN=20 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R \
 	ECO_BUFFERED_PORTS= ECO_SLICE_TYPICAL_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_tt.lib \
 	ECO_SLEW_REPAIR=1 ECO_SLEW_MARGIN=10 ECO_SLEW_SETUP_ROOM=40 ECO_SLEW_SPLIT_GROUP=20 ECO_SLEW_SPLIT_LENGTH=0 ECO_SLEW_SPLIT_ROOM=10 ECO_SLEW_BUFFER_CELL=BUFx12f_ASAP7_75t_R \
-	ECO_SLEW_LIMIT=320 ECO_CLOCK_SLEW=55 ECO_CLOCK_SLEW_SCENE=typical ECO_CLOCK_SLEW_MODE=split \
+	ECO_SLEW_LIMIT=320 ECO_CLOCK_SLEW=55 ECO_CLOCK_SLEW_SCENE=typical ECO_CLOCK_SLEW_MODE=split ECO_CLOCK_ISOLATE=$(TOP_ECO_CLOCK_ISOLATE) \
 	$(if $(filter 1,$(TOP_ECO_CLOCK_PADS)),ECO_CLOCK_PADS=$(CURDIR)/flow/top/eco_clock_pads.tcl ECO_CLOCK_PADS_TOLERANCE=2 ECO_CLOCK_PADS_BIAS=4 ECO_CLOCK_FILE_CELL=BUFx12f_ASAP7_75t_SL ECO_CLOCK_FILE_SETUP=15) \
 	TOP_SLICE_LATENCY_FINAL=$(TOP_FINAL_ABSTRACT)/sgu_slice_latency_ss.txt
 TOP_ECO_HOLD_INPUTS = $(addprefix flow/common/,eco_hold_common.tcl eco_hold_extract.tcl eco_hold.tcl eco_slew.tcl eco_clock_slew.tcl eco_repeaters.tcl eco_strap_move.tcl \

@@ -93,6 +93,34 @@ proc eco_clock_split {block net inst over index} {
     [format %.2f [expr {$cy / double($dbu)}]]), fed from [$input getName]"
 }
 
+# Give a few slow sinks of a clock net a buffer of their own, in series at their centre
+# On top run 31's first ECO, u_release.bus_valid hung straight on a second-level node of the register
+# tree, 108 um from its driver, with 20 leaf and file buffers 10 to 45 um away: halving the net at the
+# median moved ten of those to a new buffer and left the far register where it was, at 137.7 ps of
+# slew at typical once routed. Where ECO_CLOCK_ISOLATE is 1, a buffer of the driver's cell then
+# goes in series in front of those sinks alone, placed at their centre by the resizer
+# (insert_buffer), so that they keep about the depth of their siblings behind the leaf buffers.
+proc eco_clock_isolate {block net inst names index} {
+  set master [[$inst getMaster] getName]
+  set xs {}
+  set ys {}
+  foreach name $names {
+    set iterm [eco_slew_find_iterm $block $name]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { error "ECO clock slew: no location for $name" }
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  set name eco_clock_isolate_$index
+  insert_buffer -buffer_cell $master -load_pins [get_pins $names] -location [list $cx $cy] \
+    -buffer_name ${name}_buffer -net_name ${name}_net
+  puts "ECO clock slew: [$net getName]: [llength $names] of [expr {[llength [$net getITerms]] - 1}] sinks over\
+    behind ${name}_buffer ($master) at ([format %.2f $cx], [format %.2f $cy]): [join $names {, }]"
+}
+
 proc eco_clock_slew {} {
   set block [ord::get_db_block]
   set limit $::env(ECO_CLOCK_SLEW)
@@ -133,7 +161,21 @@ proc eco_clock_slew {} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {$mode eq "split"} {
+      set sink_count [expr {[llength [$net getITerms]] - 1}]
       eco_clock_split $block $net $inst [llength $names] [incr split_count]
+      # Where ECO_CLOCK_ISOLATE is 1, a few slow sinks among many, at most one in eight, that end on
+      # one net after the halving also get a buffer of their own in front of them
+      if {[info exists ::env(ECO_CLOCK_ISOLATE)] && $::env(ECO_CLOCK_ISOLATE) && [string match BUF* $master]
+          && [llength $names] <= max(1, $sink_count / 8)} {
+        set after_nets [lsort -unique [lmap name $names {[[eco_slew_find_iterm $block $name] getNet] getName}]]
+        if {[llength $after_nets] == 1} {
+          set after_net [$block findNet [lindex $after_nets 0]]
+          foreach iterm [$after_net getITerms] {
+            if {[$iterm isOutputSignal]} { set after_inst [$iterm getInst] }
+          }
+          eco_clock_isolate $block $after_net $after_inst $names [incr split_count]
+        }
+      }
       continue
     }
     set bigger [expr {[string match BUF* $master] ? [eco_slew_size_up $master 1] : ""}]
