@@ -6,7 +6,7 @@ four slices inside. It sits between the shader core's L1, which its west edge
 faces, and the tensor cores, which read it through the four ports on its north
 edge. This document lists what you must provide and what you may assume. The
 ports, their budgets and their behaviour are in the interface specification.
-Figures name the runs that made them: top run 29 with slice run 26.
+Figures name the runs that made them: top run 31 with slice run 26.
 
 Clock
 -----
@@ -26,19 +26,19 @@ registers are clocked at that time.
      - Earliest to latest sink
      - Skew over both levels
    * - SS
-     - 522.9 ps
-     - 517.8 to 608.7 ps
-     - 90.8 ps
+     - 514.1 ps
+     - 513.5 to 596.9 ps
+     - 83.4 ps
    * - TT
-     - 420.8 ps
-     - 395.6 to 495.0 ps
-     - 99.4 ps
+     - 414.3 ps
+     - 388.4 to 483.1 ps
+     - 94.7 ps
    * - FF
-     - 368.5 ps
-     - 322.1 to 438.5 ps
-     - 116.4 ps
+     - 363.5 ps
+     - 316.0 to 429.0 ps
+     - 113.0 ps
 
-The means are sign-off's at the top's 1,740 port registers; the spread and skew
+The means are sign-off's at the top's 1,743 port registers; the spread and skew
 come from the flat script over both levels. The specification's limits are
 600 ps of insertion and 100 ps of skew, so the block misses the skew at FF (see
 Known misses); the spread is the late arrivals'.
@@ -143,15 +143,15 @@ netlists. The 12 flops of the reset synchronizers are off the chains.
 Power
 -----
 
-The block draws 328.0 mW in all at TT on the workload, 59.2 mW of it in each
+The block draws 327.8 mW in all at TT on the workload, 59.2 mW of it in each
 slice (sign-off's power check; each slice counts with its own run's figure). The models' power is an estimate: the kit gives the
 register files and scratchpads one typical view each. The top carries power on
 an M8 and M9 mesh and signals on M1 to M7, with ``VDD`` and ``VSS`` pins on M9.
 
 The IR budget of 2% a rail is shared as 1.6% for the top and 0.4% for each
 slice. Sign-off feeds each level over its top-layer supply pins. The top
-measured 1.642% (top run 29), over its share, and a slice 0.331% (slice run
-26), 1.973% added, within the budget. The bump sites are yours: the figures assume supply at
+measured 1.314% on VSS and 0.859% on VDD (top run 31), within its share, and
+a slice 0.331% (slice run 26), 1.645% added, within the budget. The bump sites are yours: the figures assume supply at
 every top-layer pin, which a bump pitch of about 50 um on M9 approaches.
 
 Hand-off views
@@ -170,21 +170,19 @@ Known misses
 
 The block is not signed off. These misses stand, each with its figure:
 
-* Setup, flat: -16.5 ps at SS on 8 endpoints, the slices' chain ends
-  (``scan_out[8]`` and ``[12]`` first), which the functional mode times at
-  half the period. The top's own sign-off meets them (+21.2 ps).
-* Hold, flat: -35.4 ps at FF on 293 paths from input ports (``scan_in[1]``,
+* Setup, flat: -15.5 ps at SS on 4 endpoints, the slices' chain ends
+  (``scan_out[8]`` first), which the functional mode times at half the period.
+  The top's own sign-off meets them (+21.1 ps).
+* Hold, flat: -17.9 ps at FF on 291 paths from input ports (``desc_data``,
   ``mret_data``) into the top's registers. The constraints count the input
   budgets from the register whose clock arrival lies nearest the mean, and
   flat the slices' registers are among the candidates.
-* Hold, top: -10.6 ps at FF on 8 scan shift paths between ``u_scoreboard``'s
-  capture registers, on both sides of a clock leaf that the ECO split.
-* Static drop, top: 1.642% on VDD against its share of 1.6%, at a register
-  file's clock buffer. Both levels added give 1.973%, within 2%.
-* Clock: insertion 608.7 ps at SS against 600, at a register file's write clock,
-  and skew 116.4 ps at FF against 100. The port registers spread 46.8 ps at SS
-  in each slice and 41.9 ps at the top, against 47.2, and the top's clock-pin
-  slew is within its limit (56.1 ps at TT against 60).
+* Clock: skew 113.0 ps at FF against 100, between the slices' earliest
+  registers and the register files' clock pins; insertion (596.9 ps at SS) and
+  skew at SS and TT are within their limits. One register's clock pin in the
+  top, ``u_release.bus_valid``, sees 137.7 ps of slew at TT against 60; the
+  other 6,456 are within it. The port registers spread 46.8 ps at SS in each
+  slice and 26.7 ps at the top, against 47.2.
 * Slew: 31 pins in each slice over the 320 ps limit at SS (14 at TT and FF),
   among them nine ``bout_data`` ports of the feedthrough to the east edge and
   ``scan_out[3]``. Capacitance is within its limits. The top has none over.

@@ -657,13 +657,16 @@ it, and leaves 30 ps of the 600 ps for the spread of the levels' means.
      -
    * - total
      - 600 ps
-     - 608.7 ps (599.3 ps on top run 28, 670.6 ps on top run 27)
+     - 596.9 ps (608.7 ps on top run 29, 599.3 ps on top run 28, 670.6 ps on
+       top run 27)
 
 The measured column is top run 21 at its tree stage (clock wires estimated on
 M5, with the slices' latency from slice run 14's tree database), except the
-total, which is the flat figure of top run 29 with slice run 26 on extracted
-wires (skew 90.8 ps at the register files' write clocks, after the ECO's trim of the slices' tap
-pads and its sizing of all 18 file clock buffers; top run 28 with slice run 24: 599.3 and 95.5 ps;
+total, which is the flat figure of top run 31 with slice run 26 on extracted
+wires (skew 83.4 ps, the latest sink in ``u_slice2``'s banks, after the ECO's trim of the slices'
+tap pads, on a tree stage that sizes its slow nodes and builds the register files' clock buffers
+as BUFx12f; top run 29 with slice run 26: 608.7 and 90.8 ps at the register files' write clocks,
+after the ECO's sizing of all 18 file clock buffers; top run 28 with slice run 24: 599.3 and 95.5 ps;
 top run 27 with slice run 24:
 670.6 and 165.4 ps; top run 26 with slice run 23: 666.7 and 161.3 ps; top run 25 with slice run 17: 661.6 and 177.3 ps; top run 21 with slice run 15: 687.8 and 162.0 ps). At TT the same tree takes about 0.77 and at FF about
 0.66 of its SS delay (530.7 and 453.6 ps flat), so a tree within the SS limits
@@ -724,7 +727,9 @@ slices 1 to 3's taps and resized two more, which matched the slices' mean
 arrivals to the top's registers at SS within 11.1 ps on the session's extracted
 wires. On top run 29 it took 0, 2 and 3 out and resized two, and slices 1 to 3
 came within 4.5 ps of the top's mean of 522.0 ps, slice 0, which has no pads,
-14.2 ps before it.
+14.2 ps before it. On top run 31 it took 1, 2 and 3 out and resized three, and
+slices 1 to 3 came within 7.9 ps of the top's mean of 514.5 ps (slice 0, with no
+pads, 6.7 ps before it).
 
 Clock gates are ``ICGx*`` cells behind the project's wrapper, with their test
 enable on ``scan_en``, and gate every pipeline stage, the release register and

@@ -136,6 +136,17 @@ top 29     top      hold ECO       +7.1        0           -10.6   --          0
 top 29     top      sign-off       +6.9        0           -10.6   --          0      FAIL, 26 passed (before pending rows)   top-16-apb-fix-clean-build.rst
 top 29     top      sign-off       +6.9        0           -10.6   --          0      OPEN, 26 passed (slack, ir); recorded   top-16-apb-fix-clean-build.rst
 top 30     top      hold ECO       -213.5      -321        -60.9   --          0      trial: hold margin 20 ps; not kept      top-16-apb-fix-clean-build.rst
+top 31a    top      5_1 grt        -78.6       -374        -10.0   --          --     file buffers on far rows; node sizing   top-17-error-flag-tree-nodes.rst
+top 31a    top      hold ECO       --          --          --      --          --     stopped: 116.5 ps on a file clock net    top-17-error-flag-tree-nodes.rst
+top 31t    top      5_1 grt        -76.7       --          -18.4   --          --     trial: far rows, no node sizing         top-17-error-flag-tree-nodes.rst
+slice 26   slice    sign-off       +4.1        0           +8.8    --          0      signed off again on the same GDS        top-17-error-flag-tree-nodes.rst
+top 31     top      5_1 grt        -76.7       -531        -9.2    --          --     RTL 11d69c9; 10 tree nodes sized        top-17-error-flag-tree-nodes.rst
+top 31     top      5_2 routed     --          --          --      --          0      8 DRT iterations, 14 minutes            top-17-error-flag-tree-nodes.rst
+top 31     top      hold ECO       +11.9       0           +2.4    --          0      6 pads out, 3 clock nets split          top-17-error-flag-tree-nodes.rst
+top 31     top      sign-off       +11.5       0           +2.4    --          0      clock slew 137.7 ps; stopped at DRC     top-17-error-flag-tree-nodes.rst
+top 31e2   top      hold ECO       -26.6       -156        +1.7    --          0      trial: series buffer, DRT-1231 restart  top-17-error-flag-tree-nodes.rst
+top 31e3   top      hold ECO       --          --          --      --          --     trial: halving and buffer; ended        top-17-error-flag-tree-nodes.rst
+top 31     top      sign-off       +11.5       0           +2.4    --          0      OPEN, 27 passed (clocks); recorded      top-17-error-flag-tree-nodes.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst
