@@ -287,32 +287,40 @@ module sgu_apb_tb;
     expect_read(SLOT_LIMIT_ADDRESS, 32'd64, "read after the split");
   endtask
 
+  // Submit an access whose setup phase is sampled five pclk edges on, and let rst_n fall a time after that edge while
+  // it is pending. Returns 0 if the access completed before the fall.
+  task automatic pend_at_reset(input bit write, input int address, input logic [31:0] wdata, input real offset,
+                               output int id, output longint unsigned reset_edge, output real fall_time, output bit ok);
+    longint unsigned setup_edge;
+    setup_edge = apb.pclk_cycle + 6;
+    apb.hold_until = setup_edge - 1;
+    id = apb.submit(write, address, wdata);
+    fall_time = pclk_edge_time(setup_edge) + offset;
+    wait_until(fall_time);
+    ok = !apb.results.exists(id);
+    if (!ok) begin
+      fail($sformatf("bench: access completed before rst_n fell %0.2f ns after its setup edge", offset));
+      return;
+    end
+    rst_n = 1'b0;
+    reset_edge = apb.pclk_cycle + 1;
+    request_low_from = reset_edge + 2;
+  endtask
+
   // One main reset that falls a time after the edge at which a read's setup phase is sampled
   task automatic reset_during_read(input real offset, inout int normal_count, inout int slverr_count);
     int id;
     int follow_id;
     int late_id;
-    longint unsigned setup_edge;
-    longint unsigned fall_pclk;
+    bit ok;
     longint unsigned reset_edge;
     longint unsigned answer_edge;
     longint unsigned done_edge;
     real fall_time;
     string outcome;
 
-    setup_edge = apb.pclk_cycle + 6;
-    apb.hold_until = setup_edge - 1;
-    id = apb.submit(0, ID_ADDRESS, '0);
-    fall_time = pclk_edge_time(setup_edge) + offset;
-    wait_until(fall_time);
-    if (apb.results.exists(id)) begin
-      fail($sformatf("bench: read completed before rst_n fell %0.2f ns after its setup edge", offset));
-      return;
-    end
-    rst_n = 1'b0;
-    fall_pclk = apb.pclk_cycle;
-    reset_edge = fall_pclk + 1;
-    request_low_from = reset_edge + 2;
+    pend_at_reset(1'b0, ID_ADDRESS, '0, offset, id, reset_edge, fall_time, ok);
+    if (!ok) return;
 
     // Queue a read behind the pending one, so that it begins while the interface sees the reset
     follow_id = apb.submit(0, ID_ADDRESS, '0);
@@ -392,23 +400,13 @@ module sgu_apb_tb;
   task automatic error_during_reset(input real offset, input bit write, input int address, inout int normal_count,
                                     inout int reset_count);
     int id;
-    longint unsigned setup_edge;
+    bit ok;
     longint unsigned reset_edge;
     longint unsigned answer_edge;
     real fall_time;
 
-    setup_edge = apb.pclk_cycle + 6;
-    apb.hold_until = setup_edge - 1;
-    id = apb.submit(write, address, 32'h0000_0001);
-    fall_time = pclk_edge_time(setup_edge) + offset;
-    wait_until(fall_time);
-    if (apb.results.exists(id)) begin
-      fail($sformatf("bench: access completed before rst_n fell %0.2f ns after its setup edge", offset));
-      return;
-    end
-    rst_n = 1'b0;
-    reset_edge = apb.pclk_cycle + 1;
-    request_low_from = reset_edge + 2;
+    pend_at_reset(write, address, 32'h0000_0001, offset, id, reset_edge, fall_time, ok);
+    if (!ok) return;
     wait_result(id);
     answer_edge = apb.results[id].start_cycle + longint'(apb.results[id].access_cycles);
     if (answer_edge <= reset_edge) normal_count++;
