@@ -16,28 +16,27 @@ to 1,200 pixels by `make slice-routed-picture`, and `doc/images/sgu_top_placed.p
 top of top run 18.
 
 **Status: not signed off.** The top was laid out again from synthesis on the RTL of commit 11d69c9,
-which keeps the registers' access error flag through a main reset as it keeps the read data, with
-a tree stage that sizes the tree's slow nodes and builds the register files' clock buffers on the M5
+which keeps the registers' access error flag through a main reset as it keeps the read data, with a
+tree stage that sizes the tree's slow nodes and builds the register files' clock buffers on the M5
 VDD straps (`runs/top-17-error-flag-tree-nodes.rst`). Both levels route to zero violations. The
 slice (slice run 26, unchanged) was signed off again on the same GDS: SIGNOFF OPEN with 27 checks
 passed, its only open check electrical, 31 pins over the slew limit at SS. The top's sign-off (top
-run 31, on slice run 26's views) ends SIGNOFF OPEN with 27 checks passed: setup and hold are met
-at every corner in both modes (hold +2.4 ps at FF, where top run 29 missed by -10.6 ps), the static
-drop is 0.859% on VDD and 1.314% on VSS (top run 29: 1.642% on VDD), and the open checks are clocks,
-one register's clock pin at 137.7 ps of slew at TT against 60, and levels, because the slice is
-OPEN. Flat over both levels the insertion at SS is 596.9 ps (top run 29: 608.7 ps), setup misses by
--15.5 ps at SS on the slices' chain ends, hold at FF by -17.9 ps on input ports into the top's
-registers and the skew at FF is 113.0 ps; those two are better than top run 29's (-35.4 and 116.4 ps)
-and worse than top run 28's (-15.9 and 110.0 ps). The figures below come from slice run 26 (`make
-slice-final`, flow of commit fee9da1) and top run 31 (`make top-final`, flow of commit a332c66),
-recorded in `runs/signoff.csv`.
+run 31, on slice run 26's views) ends SIGNOFF OPEN with 27 checks passed: setup and hold are met at
+every corner in both modes (hold +2.4 ps at FF), the static drop is 0.859% on VDD and 1.314% on VSS,
+and the open checks are clocks, one register's clock pin at 137.7 ps of slew at TT against 60, and
+levels, because the slice is OPEN. Flat over both levels the insertion at SS is 596.9 ps, setup
+misses by -15.5 ps at SS on the slices' chain ends, hold at FF by -17.9 ps on input ports into the
+top's registers and the skew at FF is 113.0 ps, 2.0 and 3.0 ps worse than the figures listed for top
+run 28 (-15.9 and 110.0 ps). The figures below come from slice run 26 (`make slice-final`, flow of
+commit fee9da1) and top run 31 (`make top-final`, flow of commit a332c66), recorded in
+`runs/signoff.csv`.
 
 ## Targets and results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +4.1 ps at SS, +119.8 at TT, +187.3 at FF; hold +8.8 ps at FF, +17.0 at TT, +23.8 at SS, both modes; every slack item passes (the same as slice run 24) | slice run 26, fee9da1 |
-| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +11.5 ps at SS (scan_in[3] to a capture register's scan input), +141.0 at TT, +196.2 at FF; output setup +21.1 ps at SS (a slice's chain end, scan_out[20]); hold +2.4 ps at FF, +14.9 at TT, +27.0 at SS, both modes (top run 29: hold -10.6 ps at FF) | top run 31, 11d69c9 |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +11.5 ps at SS (scan_in[3] to a capture register's scan input), +141.0 at TT, +196.2 at FF; output setup +21.1 ps at SS (a slice's chain end, scan_out[20]); hold +2.4 ps at FF, +14.9 at TT, +27.0 at SS, both modes | top run 31, 11d69c9 |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 (sign-off's bench figure; `make bench` counts 993); latency60 1000, held to at least 990 | bench runs workload and latency60, 11d69c9 |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, 11d69c9 |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 31 (RTL 11d69c9) and slice run 26 |
@@ -46,11 +45,11 @@ recorded in `runs/signoff.csv`.
 | Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 31's floorplan (unchanged since top run 21) |
 | SLVT share | <= 35% of cells | slice 0.44%, top 13.02%, chip 2.50% | `make flat`, slice run 26 and top run 31 |
 | Static IR drop, slice share | <= 0.4% | 0.331% (VSS), 0.328% (VDD): passes | slice run 26, sign-off |
-| Static IR drop, top share | <= 1.6% | 1.314% (VSS, at a register file's clock buffer), 0.859% (VDD): passes (top run 29: 1.642% on VDD) | top run 31, sign-off |
+| Static IR drop, top share | <= 1.6% | 1.314% (VSS, at a register file's clock buffer), 0.859% (VDD): passes | top run 31, sign-off |
 | Static IR drop, both levels added | <= 2% | 0.331% + 1.314% = 1.645% | `make flat`, slice run 26 and top run 31 |
-| Flat timing, both levels, extracted | slack >= 0 | func SS setup -15.5 ps on 4 endpoints (the slices' chain ends, scan_out[8] first); met at TT (+86.6) and FF; hold at FF -17.9 ps on 291 endpoints, input ports into the top's registers (desc_data[73] and mret_data first; top run 28: -15.9 ps on 40, top run 29: -35.4 ps on 293), met at SS (+23.8) and TT (+13.7); shift setup met | `make flat`, slice run 26 and top run 31 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 596.9 and 83.4 ps at SS (both pass; top run 29: 608.7 ps); 483.1 and 94.7 ps at TT; 429.0 and 113.0 ps at FF (skew fails; top run 28: 110.0, top run 29: 116.4) | `make flat`, slice run 26 and top run 31 |
-| Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 137.7 ps at one of 6,457 pins, u_release.bus_valid (fails; top run 29: 56.1 ps) | sign-off, slice run 26 and top run 31 |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -15.5 ps on 4 endpoints (the slices' chain ends, scan_out[8] first); met at TT (+86.6) and FF; hold at FF -17.9 ps on 291 endpoints, input ports into the top's registers (desc_data[73] and mret_data first; top run 28: -15.9 ps on 40), met at SS (+23.8) and TT (+13.7); shift setup met | `make flat`, slice run 26 and top run 31 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 596.9 and 83.4 ps at SS (both pass); 483.1 and 94.7 ps at TT; 429.0 and 113.0 ps at FF (skew fails; top run 28: 110.0) | `make flat`, slice run 26 and top run 31 |
+| Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 137.7 ps at one of 6,457 pins, u_release.bus_valid (fails) | sign-off, slice run 26 and top run 31 |
 | Port register skew | <= 47.2 ps | slice 46.8 ps at SS; top 26.7 ps; both pass | sign-off, slice run 26 and top run 31 |
 | Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass | slice run 26, top run 31 |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) | both floorplans, unchanged since slice run 4 and top run 14 |
@@ -106,9 +105,8 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   the slices' chain ends (the top's own sign-off meets them, +21.1 ps, with port budgets counted
   from the top's registers), hold at FF by -17.9 ps on 291 input-port paths into the top's
   registers, and the skew at FF is 113.0 ps against 100; the insertion at SS now passes (596.9 ps).
-  Top run 29 gave -16.5 ps, -35.4 ps on 293 paths, 608.7 ps and 116.4 ps; top run 28 with slice run
-  24 gave -16.8 ps, -15.9 ps on 40 paths, 599.3 ps and 110.0 ps, so hold at FF and the skew at FF
-  are 2.0 and 3.0 ps worse than on top run 28. Hold at FF misses on the input ports because the
+  Top run 28 with slice run 24 gave -16.8 ps, -15.9 ps on 40 paths, 599.3 ps and 110.0 ps, so hold
+  at FF and the skew at FF are 2.0 and 3.0 ps worse than on top run 28. Hold at FF misses on the input ports because the
   constraints' port budgets count from the register whose clock arrival lies nearest the mean at
   every corner, and flat, with the slices' registers among the candidates, that register is
   clocked at 309.5 ps at FF against 405.3 ps at the worst capture register: at FF the top's
@@ -121,15 +119,11 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   a what-if of more clock delay ahead of slices 0 and 1 (not built), the chain ends stitched beside
   their ports (slice run 25a, stopped), the pad trim (top run 28), and pads in LVT and RVT (top
   run 28's trial: 111.6 ps of skew at FF).
-- Closed on top run 31: the top's hold at FF (-10.6 ps on top run 29, +2.4 ps now) and its static
-  drop (1.642% on VDD on top run 29, 1.314% on VSS and 0.859% on VDD now), and the insertion over
-  both levels at SS (608.7 ps on top run 29). The tree stage now sizes every tree node whose loads
-  see more than 60 ps at the slow corner on its estimate (10 nodes, the register tree's
-  second-level nodes among them, whose BUFx8 had driven 16 to 21 buffers over 50 x 60 um), and
-  builds the register files' clock buffers as BUFx12f centred on the nearest M5 VDD strap, before
-  any wire is routed. The ECO's split of a capture clock leaf that made top run 29's hold miss did
-  not come back: its clock slew stage split two leaves of `u_contexts` and a second-level node of
-  the register tree.
+- Closed on top run 31: the top's hold at FF, its static drop and the insertion over both levels
+  at SS. The tree stage sizes every tree node whose loads see more than 60 ps at the slow corner on
+  its estimate (10 nodes, the register tree's second-level nodes among them, whose BUFx8 had driven
+  16 to 21 buffers over 50 x 60 um), and builds the register files' clock buffers as BUFx12f
+  centred on the nearest M5 VDD strap, before any wire is routed.
 - Closed on slice run 24: the slice's static drop (0.407% on VSS on slice run 23, 0.331% now): the
   station tiles' root buffers stand on the M5 VSS strap from the tree stage, before any wire is
   routed, where the same move as an ECO (slice runs 20 and 22) had displaced a long net's driver.
