@@ -258,16 +258,20 @@ TOP_ECO_HOLD ?= 1
 # A few slow clock sinks left on a split net get a buffer of their own (eco_clock_slew.tcl)
 TOP_ECO_CLOCK_ISOLATE ?= 0
 TOP_ECO_HOLD_MARGIN ?= 10
+# The hold repair asks this much more hold (ps) at the inputs that the top's registers capture than
+# the constraints do, for the mean over both levels that flat timing counts from (flow/top/port_hold.tcl)
+TOP_ECO_INPUT_HOLD ?= 10
 TOP_ECO_HOLD_ON = $(filter 1,$(TOP_ECO_HOLD))
 TOP_ECO_HOLD_ARGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REPAIR_DESIGN=1 ECO_SETUP_SIZING=1 ECO_SIZING_MARGIN=20 ECO_NEIGHBOUR_REACH=0.3 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R \
 	ECO_BUFFERED_PORTS= ECO_SLICE_TYPICAL_LIB=$(TOP_FINAL_ABSTRACT)/sgu_slice_tt.lib \
 	ECO_SLEW_REPAIR=1 ECO_SLEW_MARGIN=10 ECO_SLEW_SETUP_ROOM=40 ECO_SLEW_SPLIT_GROUP=20 ECO_SLEW_SPLIT_LENGTH=0 ECO_SLEW_SPLIT_ROOM=10 ECO_SLEW_BUFFER_CELL=BUFx12f_ASAP7_75t_R \
 	ECO_SLEW_LIMIT=320 ECO_CLOCK_SLEW=55 ECO_CLOCK_SLEW_SCENE=typical ECO_CLOCK_SLEW_MODE=split ECO_CLOCK_ISOLATE=$(TOP_ECO_CLOCK_ISOLATE) \
 	$(if $(filter 1,$(TOP_ECO_CLOCK_PADS)),ECO_CLOCK_PADS=$(CURDIR)/flow/top/eco_clock_pads.tcl ECO_CLOCK_PADS_TOLERANCE=2 ECO_CLOCK_PADS_BIAS=4 ECO_CLOCK_FILE_CELL=BUFx12f_ASAP7_75t_SL ECO_CLOCK_FILE_SETUP=15) \
-	TOP_SLICE_LATENCY_FINAL=$(TOP_FINAL_ABSTRACT)/sgu_slice_latency_ss.txt
+	TOP_SLICE_LATENCY_FINAL=$(TOP_FINAL_ABSTRACT)/sgu_slice_latency_ss.txt ECO_SDC_REPAIR=$(CURDIR)/flow/top/port_hold.tcl \
+	TOP_INPUT_HOLD_OFFSET=$(TOP_ECO_INPUT_HOLD)
 TOP_ECO_HOLD_INPUTS = $(addprefix flow/common/,eco_hold_common.tcl eco_hold_extract.tcl eco_hold.tcl eco_slew.tcl eco_clock_slew.tcl eco_repeaters.tcl eco_strap_move.tcl \
 	eco_hold_route.tcl eco_hold_route.sh eco_hold_report.tcl) \
-	$(if $(filter 1,$(TOP_ECO_CLOCK_PADS)),flow/top/eco_clock_pads.tcl flow/top/clock_arrival.tcl)
+	$(if $(filter 1,$(TOP_ECO_CLOCK_PADS)),flow/top/eco_clock_pads.tcl flow/top/clock_arrival.tcl) flow/top/port_hold.tcl
 # Ahead of the hold repair, the slices' tap pads are trimmed on the extracted trunk (flow/top/eco_clock_pads.tcl):
 # the tree stage pads on placement estimates, and routed, slices 1 to 3 came out 19, 55 and 72 ps later
 # than the top's registers at SS (top run 27, flat).
@@ -293,6 +297,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
 	$(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=5_6_eco_hold)
 	$(if $(TOP_ECO_HOLD_ON),$(TOP_ECO_HOLD_ROUTE))
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_8_eco_held.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_8_eco_held.sdc
 
 # The hold ECO's routing and report alone, from its placed database (5_6_eco_hold_placed.odb)
 TOP_ECO_HOLD_ROUTE = flow/common/eco_hold_route.sh $(TOP_WORK)/logs/asap7/sgu_top/base/5_7_eco_hold_route.log \
@@ -311,8 +317,33 @@ top-eco-hold-repair:
 
 top-eco: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call top_stamp,$(TOP_STAMPS)/eco flow/top/final_pre.tcl)
+# Threshold touch-up on the hold ECO's routed database (flow/common/eco_touch.tcl): setup paths under
+# 5 ps at SS on its own extraction get faster thresholds where hold allows, with no cell moved and no
+# wire changed; the swaps are applied to 5_8_eco_held.odb, which the ECO's recipe keeps, and the
+# result is 5_route.odb again. TOP_ECO_TOUCH=0 leaves the hold ECO's database as it is.
+TOP_ECO_TOUCH ?= 1
+TOP_ECO_TOUCH_ARGS = ECO_TOUCH_MARGIN=5
+TOP_ECO_TOUCH_RUN = $(TOP_FINAL_ORFS) $(TOP_ECO_ARGS) $(TOP_ECO_HOLD_ARGS) $(TOP_ECO_TOUCH_ARGS) run
+
+$(TOP_STAMPS)/touch: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call top_stamp,$(TOP_STAMPS)/eco $(if $(filter 1,$(TOP_ECO_TOUCH)),$(addprefix flow/common/,eco_touch.tcl eco_touch_apply.tcl eco_common.tcl eco_hold_common.tcl)),$(TOP_ECO_TOUCH) $(TOP_ECO_TOUCH_ARGS))
+
+$(TOP_RESULTS)/5_9_eco_touch.done: $(TOP_STAMPS)/touch
+	test -f $(TOP_RESULTS)/5_8_eco_held.odb
+	rm -f $@ $(TOP_RESULTS)/5_9_eco_touch_swaps.txt
+	cp $(TOP_RESULTS)/5_8_eco_held.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_8_eco_held.sdc $(TOP_RESULTS)/5_route.sdc
+	$(if $(filter 1,$(TOP_ECO_TOUCH)),$(TOP_ECO_TOUCH_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_touch.tcl \
+		RUN_LOG_NAME_STEM=5_9_eco_touch)
+	$(if $(filter 1,$(TOP_ECO_TOUCH)),$(TOP_ECO_TOUCH_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_touch_apply.tcl \
+		RUN_LOG_NAME_STEM=5_9_eco_touch_apply)
+	touch $@
+
+.PHONY: top-eco-touch
+top-eco-touch: $(TOP_RESULTS)/5_9_eco_touch.done
+
+$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_9_eco_touch.done FORCE
+	$(call top_stamp,$(TOP_STAMPS)/touch flow/top/final_pre.tcl)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 	$(TOP_FINAL_ORFS) clean_finish

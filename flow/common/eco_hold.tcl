@@ -56,6 +56,10 @@ foreach corner $::env(CORNERS) {
 }
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
+# Constraints that only the repair reads, where ECO_SDC_REPAIR names them (the top's port_hold.tcl)
+if {[info exists ::env(ECO_SDC_REPAIR)] && $::env(ECO_SDC_REPAIR) ne ""} {
+  source $::env(ECO_SDC_REPAIR)
+}
 # The functional mode keeps scan_en free only so that its shift paths get hold repair; it
 # switches only in shift mode, whose own constraints time it
 set_false_path -setup -from [get_ports $::env(ECO_SETUP_FREE_FROM)]

@@ -1,4 +1,5 @@
-# Top clock tree: size up the tree's nodes whose loads see a slow edge, before any repair
+# Top clock tree: a buffer of its own for a far register on an inner node, and the tree's nodes
+# whose loads see a slow edge sized up, before any repair
 #
 # The tree builder holds its nets to the library's slew limit (320 ps), not to the clock's. On top
 # run 29's tree, each of the four second-level nodes of the ungated register tree
@@ -43,6 +44,56 @@ proc clock_tree_slow_nodes {limit scene file} {
   return $slow
 }
 
+# Give each register that hangs straight on a node driving other tree buffers, farther than reach um
+# from it, a buffer of its own beside the register
+# On top run 31's tree the builder hung u_release.bus_valid straight on a second-level node of the
+# register tree (clkbuf_2_0_0_clock_top_root_net_regs), 108 um from that node's buffer and 60 um
+# east of its other 20 loads, all leaf and register file clock buffers. Routed, its clock pin saw
+# 137.7 ps of slew at TT against 60. The ECO's halving of that net left it on the unsplit half, and
+# a buffer of its own added there in the ECO stopped the ECO's routing (DRT-1231 beside it). Here the
+# buffer goes in before any wire is routed; it stands a buffer level below the node, as the node's
+# leaf buffers do, so the register keeps its place in the tree's timing.
+proc clock_tree_far_sinks {reach master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[[ord::get_db] findMaster $master_name] getWidth]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match delaybuf_* $name]} continue
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set net [$out getNet]
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        incr buffers
+      } elseif {![string match clkload* [$load getName]] && ![[$load getMaster] isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+    if {!$buffers} continue
+    lassign [$inst getLocation] node_x node_y
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {(abs($x - $node_x) + abs($y - $node_y)) / double($dbu)}]
+      if {$distance <= $reach} continue
+      $iterm disconnect
+      set buffer_net [clock_buffer clock_sink_$count $master_name [expr {$x - $width}] $y $net]
+      $iterm connect $buffer_net
+      puts [format "Clock tree sinks: %s/%s, %.1f um from %s (%d buffers), on clock_sink_%d" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance $name $buffers $count]
+      incr count
+    }
+  }
+  if {$count} { global_connect }
+  puts "Clock tree sinks: $count registers farther than $reach um from their node given a buffer of their own"
+}
+
 proc clock_tree_slew_repair {} {
   set limit $::env(TOP_TREE_SLEW)
   set scene $::env(TOP_TREE_SLEW_SCENE)
@@ -71,4 +122,5 @@ proc clock_tree_slew_repair {} {
   puts "Clock tree slew: $sized nodes sized to $bigger"
 }
 
+clock_tree_far_sinks $::env(TOP_TREE_SINK_REACH) $::env(TOP_TREE_SINK_BUFFER)
 clock_tree_slew_repair

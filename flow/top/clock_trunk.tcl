@@ -139,6 +139,57 @@ proc clock_files_attach {master_name} {
   global_connect
 }
 
+# Feed each register file clock buffer that comes late one level up the tree, where that brings it
+# nearer the top's registers' mean arrival
+# clock_files_attach feeds a file's buffer level with its nearest leaf buffer, by distance alone.
+# On top run 31 the files under the far ends of clkbuf_2_1_0_clock_top_root_net_regs came 40 ps
+# after the top's mean, flat at SS and at FF: u_scoreboard.u_store.g_shallow.g_part[3]'s clock pins
+# at 591.7 and 429.0 ps, against 551.4 and 389.2. At FF that pin was the late end of the skew over
+# both levels (113.0 ps), 10.3 ps after the top's latest register. A file later than the mean by
+# more than late ps at the slow corner, on the placement estimate, is fed from the input net of the
+# tree buffer that fed it, and the change is kept where the file's arrival comes nearer the mean.
+proc clock_files_balance {late} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set mean [lindex [clock_spread [clock_top_registers] slow] 2]
+  set moved 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match clock_file_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"]
+    if {[llength $loads] != 1} { error "Clock: [$inst getName] drives [llength $loads] pins" }
+    set arrival [clock_arrival_now $loads slow]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$arrival - $mean <= $late || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts [format "Clock: %s at %.1f ps, %+.1f ps from the mean, stays on %s" [$inst getName] $arrival \
+        [expr {$arrival - $mean}] [$feed getName]]
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+    set trial [clock_arrival_now $loads slow]
+    if {abs($trial - $mean) < abs($arrival - $mean)} {
+      incr moved
+      puts [format "Clock: %s from %.1f to %.1f ps (%+.1f ps from the mean), fed from %s in place of %s" \
+        [$inst getName] $arrival $trial [expr {$trial - $mean}] [$parent getName] [$feed getName]]
+    } else {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      puts [format "Clock: %s stays on %s at %.1f ps (%.1f ps one level up)" [$inst getName] [$feed getName] \
+        $arrival $trial]
+    }
+  }
+  puts [format "Clock: %d register file clock buffers fed one level up; top registers' mean %.1f ps at the slow corner" \
+    $moved $mean]
+}
+
 # Return the clock pins of the top's own registers, macros left out
 proc clock_top_registers {} {
   set pins {}

@@ -8,8 +8,12 @@ estimate_parasitics -placement
 # Hang the register files' clock pins on the register tree beside its nearest leaves
 clock_files_attach $::env(TOP_FILE_CLOCK_BUFFER)
 
-# Size up the tree's nodes whose loads see a slow edge (clock_tree_slew.tcl)
+# A buffer of their own for far registers on inner nodes, and the tree's nodes whose loads see a
+# slow edge sized up (clock_tree_slew.tcl)
 source [file dirname [info script]]/clock_tree_slew.tcl
+
+# Late register files fed one level up the tree
+clock_files_balance $::env(TOP_FILE_CLOCK_LATE)
 
 # Supply drop: centre the register files' clock buffers on the nearest M5 VDD strap
 # Top run 29 peaked at 1.642% on VDD, against 1.6%, at the clock buffer of a register file's read

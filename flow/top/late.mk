@@ -41,6 +41,13 @@ export TOP_FILE_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_SL
 export TOP_TREE_SLEW          = 60
 export TOP_TREE_SLEW_SCENE    = slow
 export TOP_TREE_BUFFER        = BUFx16f_ASAP7_75t_SL
+# A register on a node that drives other tree buffers, farther than this (um) from it, gets a
+# buffer of its own (clock_tree_slew.tcl)
+export TOP_TREE_SINK_REACH    = 60
+export TOP_TREE_SINK_BUFFER   = BUFx4_ASAP7_75t_SL
+# A register file whose clock comes later than the top's mean by more than this (ps, slow corner,
+# placement estimate) is fed one level up the tree (clock_files_balance in clock_trunk.tcl)
+export TOP_FILE_CLOCK_LATE    = 15
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 
