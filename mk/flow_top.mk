@@ -318,11 +318,12 @@ top-eco-hold-repair:
 top-eco: $(TOP_RESULTS)/5_route.odb
 
 # Threshold touch-up on the hold ECO's routed database (flow/common/eco_touch.tcl): setup paths under
-# 5 ps at SS on its own extraction get faster thresholds where hold allows, with no cell moved and no
-# wire changed; the swaps are applied to 5_8_eco_held.odb, which the ECO's recipe keeps, and the
+# 5 ps at SS on its own extraction get faster thresholds where hold allows, then hold paths under
+# 10 ps (with the input hold of flow/top/port_hold.tcl) slower ones where setup allows, with no cell
+# moved and no wire changed; the swaps are applied to 5_8_eco_held.odb, which the ECO's recipe keeps, and the
 # result is 5_route.odb again. TOP_ECO_TOUCH=0 leaves the hold ECO's database as it is.
 TOP_ECO_TOUCH ?= 1
-TOP_ECO_TOUCH_ARGS = ECO_TOUCH_MARGIN=5
+TOP_ECO_TOUCH_ARGS = ECO_TOUCH_MARGIN=5 ECO_TOUCH_HOLD_TARGET=10
 TOP_ECO_TOUCH_RUN = $(TOP_FINAL_ORFS) $(TOP_ECO_ARGS) $(TOP_ECO_HOLD_ARGS) $(TOP_ECO_TOUCH_ARGS) run
 
 $(TOP_STAMPS)/touch: $(TOP_RESULTS)/5_route.odb FORCE

@@ -11,7 +11,9 @@
 # constraints for the repair (the top's port_hold.tcl), hold is judged with them, as the hold ECO
 # judged it. The swaps go to 5_9_eco_touch_swaps.txt, which eco_touch_apply.tcl applies in a
 # session of its own, since the swaps here take the wires off their nets.
-# Settings (environment): ECO_SDC, ECO_SETUP_FREE_FROM, ECO_SDC_REPAIR, ECO_TOUCH_MARGIN (ps)
+# Then, where ECO_TOUCH_HOLD_TARGET is set, short paths get slower thresholds (below).
+# Settings (environment): ECO_SDC, ECO_SETUP_FREE_FROM, ECO_SDC_REPAIR, ECO_TOUCH_MARGIN and
+# ECO_TOUCH_HOLD_TARGET (ps)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_8_eco_held.odb 5_route.sdc
@@ -103,6 +105,62 @@ for {set round 1} {$round <= 20} {incr round} {
   if {!$undone} break
 }
 if {$undone} { error "ECO touch hold guard: swaps still undone after 20 rounds" }
+
+# Hold by slower thresholds, where ECO_TOUCH_HOLD_TARGET is above 0
+# The hold ECO's repair leaves some endpoints under its margin, and the routing after it moves
+# others. On top run 32 flat timing at FF missed by up to -17.2 ps at input paths into
+# u_scoreboard.captured_data and u_contexts whose slack at the top alone was +12 to +16 ps at FF,
+# with 150 to 270 ps of setup at SS. Each endpoint under ECO_TOUCH_HOLD_TARGET ps at any corner
+# (with ECO_SDC_REPAIR's constraints, as above) has the cells of its worst hold path, from the
+# endpoint back, swapped to a slower threshold (SLVT to LVT to RVT) while the endpoint is under the
+# target; a swap is kept only while the worst setup slack stays at or above ECO_TOUCH_MARGIN ps, or
+# does not fall. Registers, macros and the clock network's cells are left as they are.
+set hold_swaps 0
+if {[info exists ::env(ECO_TOUCH_HOLD_TARGET)] && $::env(ECO_TOUCH_HOLD_TARGET) > 0} {
+  set target [expr {$::env(ECO_TOUCH_HOLD_TARGET) * 1e-12}]
+  set floor [expr {$::env(ECO_TOUCH_MARGIN) * 1e-12}]
+  set order {SL L R}
+  set short [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui $target] -group_path_count 2000 -endpoint_path_count 1]
+  # Paths are read out at once: a swap updates the timing, and the path objects go stale with it
+  set ends [lmap path $short {get_full_name [get_property $path endpoint]}]
+  puts "ECO touch hold: [llength $ends] endpoints under $::env(ECO_TOUCH_HOLD_TARGET) ps"
+  set endpoints_met 0
+  foreach end $ends {
+    set path [lindex [find_timing_paths -path_delay min -to [get_pins $end]] 0]
+    set slack [$path slack]
+    set names {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} { lappend names [get_full_name $cell] }
+    }
+    foreach name $names {
+      if {$slack >= $target} break
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]]} continue
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [[$inst getMaster] getName] -> stem vt]} continue
+      foreach next [lrange $order [expr {[lsearch $order $vt] + 1}] end] {
+        set old [$inst getMaster]
+        set candidate [[ord::get_db] findMaster ${stem}${next}]
+        if {$candidate eq "NULL" || [$candidate getWidth] != [$old getWidth]} break
+        set setup_before [sta::worst_slack_cmd max]
+        if {![$inst swapMaster $candidate]} { error "ECO touch hold: cannot swap $name" }
+        set setup_after [sta::worst_slack_cmd max]
+        if {$setup_after < $floor && $setup_after < $setup_before} {
+          $inst swapMaster $old
+          break
+        }
+        incr hold_swaps
+        set slack [[lindex [find_timing_paths -path_delay min -to [get_pins $end]] 0] slack]
+        if {$slack >= $target} break
+      }
+    }
+    if {$slack >= $target} { incr endpoints_met }
+  }
+  puts "ECO touch hold: $hold_swaps cells swapped to a slower threshold, $endpoints_met of [llength $ends] endpoints brought to $::env(ECO_TOUCH_HOLD_TARGET) ps"
+}
 eco_touch_report swapped
 
 set stream [open $::env(RESULTS_DIR)/5_9_eco_touch_swaps.txt w]
@@ -115,4 +173,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $stream
-puts "ECO touch: $kept swaps kept, $reverted undone for hold"
+puts "ECO touch: $kept cells on another threshold in all, $reverted setup swaps undone for hold, $hold_swaps hold swaps"
