@@ -657,23 +657,18 @@ it, and leaves 30 ps of the 600 ps for the spread of the levels' means.
      -
    * - total
      - 600 ps
-     - 596.9 ps (608.7 ps on top run 29, 599.3 ps on top run 28, 670.6 ps on
-       top run 27)
+     - 596.9 ps
 
 The measured column is top run 21 at its tree stage (clock wires estimated on
 M5, with the slices' latency from slice run 14's tree database), except the
-total, which is the flat figure of top run 31 with slice run 26 on extracted
-wires (skew 83.4 ps, the latest sink in ``u_slice2``'s banks, after the ECO's trim of the slices'
-tap pads, on a tree stage that sizes its slow nodes and builds the register files' clock buffers
-as BUFx12f; top run 29 with slice run 26: 608.7 and 90.8 ps at the register files' write clocks,
-after the ECO's sizing of all 18 file clock buffers; top run 28 with slice run 24: 599.3 and 95.5 ps;
-top run 27 with slice run 24:
-670.6 and 165.4 ps; top run 26 with slice run 23: 666.7 and 161.3 ps; top run 25 with slice run 17: 661.6 and 177.3 ps; top run 21 with slice run 15: 687.8 and 162.0 ps). At TT the same tree takes about 0.77 and at FF about
-0.66 of its SS delay (530.7 and 453.6 ps flat), so a tree within the SS limits
-has the same margin at the other corners. That holds for a tree built in one
-kind of stage; the pads on the slices' taps do not scale with the trunk's wires,
-and on top run 28, whose ECO trimmed them to match the slices at SS, the skew is
-110.0 ps at FF against 95.5 ps at SS. The trunk is a chain from the port
+total, which is the flat figure of top run 32 with slice run 26 on extracted
+wires (skew 81.6 ps, the latest sink in ``u_slice2``'s banks). At TT and FF the
+insertion is 479.1 and 425.5 ps, 0.80 and 0.71 of SS. The levels do not scale
+alike: the slices' trees are LVT and the pads on their taps are cells, while the
+top's tree is SLVT with long wires, so matched at SS by the ECO's trim of the
+tap pads (the top's registers average 553.9 ps, the slices' 549.1 ps), the
+slices come early at FF (391.6 against 347.3 ps), and the skew over both levels
+is 109.4 ps at FF against 81.6 ps at SS. The trunk is a chain from the port
 west along the corridor, one ``BUFx16f`` (SLVT) below each slice's clock pin
 and none between, on a rule of double width and spacing, with a slice's tap at
 each trunk buffer and the top's root at the region's south-east corner.
@@ -722,14 +717,10 @@ whose tree read the slices' latency from the routed slice, slice 0's unpadded
 tap set the target and the top's root got 2 pad buffers (617.7 ps target at the
 top's registers on the estimate). Routed, each pad is slower than its estimate,
 so the top's ECO trims the pads on the extracted trunk
-(``flow/top/eco_clock_pads.tcl``): on top run 28 it took 1, 3 and 3 pads out of
-slices 1 to 3's taps and resized two more, which matched the slices' mean
-arrivals to the top's registers at SS within 11.1 ps on the session's extracted
-wires. On top run 29 it took 0, 2 and 3 out and resized two, and slices 1 to 3
-came within 4.5 ps of the top's mean of 522.0 ps, slice 0, which has no pads,
-14.2 ps before it. On top run 31 it took 1, 2 and 3 out and resized three, and
-slices 1 to 3 came within 7.9 ps of the top's mean of 514.5 ps (slice 0, with no
-pads, 6.7 ps before it).
+(``flow/top/eco_clock_pads.tcl``): on top run 32 it took 1, 2 and 3 pads out of
+slices 1 to 3's taps and resized three more, and slices 1 to 3 came within 5.7
+ps of its aim, 4 ps before the top's mean of 516.3 ps at SS on the session's
+extracted wires (slice 0, which has no pads, 8.5 ps before the mean).
 
 Clock gates are ``ICGx*`` cells behind the project's wrapper, with their test
 enable on ``scan_en``, and gate every pipeline stage, the release register and

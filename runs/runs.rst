@@ -147,6 +147,17 @@ top 31     top      sign-off       +11.5       0           +2.4    --          0
 top 31e2   top      hold ECO       -26.6       -156        +1.7    --          0      trial: series buffer, DRT-1231 restart  top-17-error-flag-tree-nodes.rst
 top 31e3   top      hold ECO       --          --          --      --          --     trial: halving and buffer; ended        top-17-error-flag-tree-nodes.rst
 top 31     top      sign-off       +11.5       0           +2.4    --          0      OPEN, 27 passed (clocks); recorded      top-17-error-flag-tree-nodes.rst
+top 32t    top      4_1 tree       -33.8       --          -14.8   --          --     trial: input hold 25 ps in the tree     top-18-far-register-input-hold.rst
+top 32b    top      4_1 tree       --          --          --      --          --     trial: file buffers 20 um from node     top-18-far-register-input-hold.rst
+top 32     top      4_1 tree       -21.2       -90         +6.8    --          --     far register on a buffer of its own     top-18-far-register-input-hold.rst
+top 32     top      5_1 grt        -85.8       -725        -5.5    --          --     178 cells added by the repair           top-18-far-register-input-hold.rst
+top 32     top      5_2 routed     --          --          --      --          0      7 DRT iterations, 18 minutes            top-18-far-register-input-hold.rst
+top 32     top      hold ECO       -0.02       -0.02       +9.5    --          0      6 pads out; 210 hold buffers            top-18-far-register-input-hold.rst
+top 32     top      sign-off       -0.7        -0.7        +9.5    --          --     slack, clocks, electrical only          top-18-far-register-input-hold.rst
+top 32a    top      touch-up       +10.1       0           +9.5    --          0      1 threshold swap                        top-18-far-register-input-hold.rst
+top 32a    top      sign-off       +9.4        0           +9.5    --          0      OPEN, 28 passed (levels)                top-18-far-register-input-hold.rst
+top 32     top      touch-up       +10.1       0           +9.5    --          0      and 50 slower swaps for hold            top-18-far-register-input-hold.rst
+top 32     top      sign-off       +9.4        0           +9.5    --          0      OPEN, 28 passed (levels); recorded      top-18-far-register-input-hold.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst

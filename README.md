@@ -8,58 +8,60 @@ them into five scratchpad banks that a tensor core reads on its own 512-bit port
 ASAP7 PDK for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C: a top level, `sgu_top`, with four hardened
 instances of `sgu_slice` and 29 SRAM macros.
 
-![Routed top (top run 31): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
+![Routed top (top run 32): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
 
-The picture is the flow's final routing picture of top run 31, scaled to 1,600 pixels and 64
+The picture is the flow's final routing picture of top run 32, scaled to 1,600 pixels and 64
 colours by `make top-routed-picture`; `doc/images/sgu_slice_routed.png` is slice run 24's, scaled
 to 1,200 pixels by `make slice-routed-picture`, and `doc/images/sgu_top_placed.png` the placed
 top of top run 18.
 
-**Status: not signed off.** The top was laid out again from synthesis on the RTL of commit 11d69c9,
-which keeps the registers' access error flag through a main reset as it keeps the read data, with a
-tree stage that sizes the tree's slow nodes and builds the register files' clock buffers on the M5
-VDD straps (`runs/top-17-error-flag-tree-nodes.rst`). Both levels route to zero violations. The
-slice (slice run 26, unchanged) was signed off again on the same GDS: SIGNOFF OPEN with 27 checks
-passed, its only open check electrical, 31 pins over the slew limit at SS. The top's sign-off (top
-run 31, on slice run 26's views) ends SIGNOFF OPEN with 27 checks passed: setup and hold are met at
-every corner in both modes (hold +2.4 ps at FF), the static drop is 0.859% on VDD and 1.314% on VSS,
-and the open checks are clocks, one register's clock pin at 137.7 ps of slew at TT against 60, and
-levels, because the slice is OPEN. Flat over both levels the insertion at SS is 596.9 ps, setup
-misses by -15.5 ps at SS on the slices' chain ends, hold at FF by -17.9 ps on input ports into the
-top's registers and the skew at FF is 113.0 ps, 2.0 and 3.0 ps worse than the figures listed for top
-run 28 (-15.9 and 110.0 ps). The figures below come from slice run 26 (`make slice-final`, flow of
-commit fee9da1) and top run 31 (`make top-final`, flow of commit a332c66), recorded in
-`runs/signoff.csv`.
+**Status: not signed off.** The top is laid out on the RTL of commit 11d69c9, which keeps the
+registers' access error flag through a main reset as it keeps the read data. Its tree stage sizes
+the tree's slow nodes, builds the register files' clock buffers on the M5 VDD straps and gives a
+register that hangs far from an inner tree node a buffer of its own; its hold ECO asks more hold
+at the inputs that the top's registers capture, for the mean over both levels that flat timing
+counts from, and a threshold touch-up follows it (`runs/top-18-far-register-input-hold.rst`).
+Both levels route to zero violations. The slice (slice run 26, unchanged) is signed off on the same
+GDS: SIGNOFF OPEN with 27 checks passed, its only open check electrical, 31 pins over the slew
+limit at SS. The top's sign-off (top run 32, on slice run 26's views) ends SIGNOFF OPEN with 28
+checks passed: setup and hold are met at every corner in both modes (setup +9.4 ps at SS, hold
++9.5 ps at FF), every clock pin is within 54.6 ps of slew at TT, the static drop is 0.859% on VDD
+and 1.301% on VSS, and the one open check is levels, because the slice is OPEN. Flat over both
+levels the insertion at SS is 596.9 ps, setup misses by -15.4 ps at SS on the slices' chain ends,
+hold at FF by -15.4 ps on input ports into the top's registers, and the skew at FF is 109.4 ps
+against 100, within the figures listed for top run 28 (-15.9 and 110.0 ps). The figures below come
+from slice run 26 (`make slice-final`, flow of commit fee9da1) and top run 32 (`make top-final`,
+flow of commit 17d80a1), recorded in `runs/signoff.csv`.
 
 ## Targets and results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +4.1 ps at SS, +119.8 at TT, +187.3 at FF; hold +8.8 ps at FF, +17.0 at TT, +23.8 at SS, both modes; every slack item passes (the same as slice run 24) | slice run 26, fee9da1 |
-| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +11.5 ps at SS (scan_in[3] to a capture register's scan input), +141.0 at TT, +196.2 at FF; output setup +21.1 ps at SS (a slice's chain end, scan_out[20]); hold +2.4 ps at FF, +14.9 at TT, +27.0 at SS, both modes | top run 31, 11d69c9 |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +9.4 ps at SS (desc_valid to a context's clock gate enable), +142.1 at TT, +189.1 at FF; output setup +21.7 ps at SS (a slice's chain end, scan_out[20]); hold +9.5 ps at FF, +17.2 at TT, +32.2 at SS, both modes | top run 32, 11d69c9 |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 (sign-off's bench figure; `make bench` counts 993); latency60 1000, held to at least 990 | bench runs workload and latency60, 11d69c9 |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, 11d69c9 |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 31 (RTL 11d69c9) and slice run 26 |
-| Mutants | at least 85% | top 93.3% of all draws (28 of 30 caught; survivors 27 and 30) and 95% of control draws (survivor 94); all three survivors are proved equivalent by `make mutant-proofs`, which sign-off does not count; slice 100% | sign-off's mutant check, top run 31 (RTL 11d69c9) and slice run 26 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 32 (RTL 11d69c9) and slice run 26 |
+| Mutants | at least 85% | top 93.3% of all draws (28 of 30 caught; survivors 27 and 30) and 95% of control draws (survivor 94); all three survivors are proved equivalent by `make mutant-proofs`, which sign-off does not count; slice 100% | sign-off's mutant check, top run 32 (RTL 11d69c9) and slice run 26 |
 | Slice utilization (cells and taps over core less macros) | 52% | 51.5% at the floorplan (73.7% counting macros); 58.9% as routed | `make flat`, slice run 26 |
-| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 31's floorplan (unchanged since top run 21) |
-| SLVT share | <= 35% of cells | slice 0.44%, top 13.02%, chip 2.50% | `make flat`, slice run 26 and top run 31 |
+| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 32's floorplan (unchanged since top run 21) |
+| SLVT share | <= 35% of cells | slice 0.44%, top 12.75%, chip 2.46% | `make flat`, slice run 26 and top run 32 |
 | Static IR drop, slice share | <= 0.4% | 0.331% (VSS), 0.328% (VDD): passes | slice run 26, sign-off |
-| Static IR drop, top share | <= 1.6% | 1.314% (VSS, at a register file's clock buffer), 0.859% (VDD): passes | top run 31, sign-off |
-| Static IR drop, both levels added | <= 2% | 0.331% + 1.314% = 1.645% | `make flat`, slice run 26 and top run 31 |
-| Flat timing, both levels, extracted | slack >= 0 | func SS setup -15.5 ps on 4 endpoints (the slices' chain ends, scan_out[8] first); met at TT (+86.6) and FF; hold at FF -17.9 ps on 291 endpoints, input ports into the top's registers (desc_data[73] and mret_data first; top run 28: -15.9 ps on 40), met at SS (+23.8) and TT (+13.7); shift setup met | `make flat`, slice run 26 and top run 31 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 596.9 and 83.4 ps at SS (both pass); 483.1 and 94.7 ps at TT; 429.0 and 113.0 ps at FF (skew fails; top run 28: 110.0) | `make flat`, slice run 26 and top run 31 |
-| Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 137.7 ps at one of 6,457 pins, u_release.bus_valid (fails) | sign-off, slice run 26 and top run 31 |
-| Port register skew | <= 47.2 ps | slice 46.8 ps at SS; top 26.7 ps; both pass | sign-off, slice run 26 and top run 31 |
-| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass | slice run 26, top run 31 |
+| Static IR drop, top share | <= 1.6% | 1.301% (VSS, at a register file's clock buffer), 0.859% (VDD): passes | top run 32, sign-off |
+| Static IR drop, both levels added | <= 2% | 0.331% + 1.301% = 1.632% | `make flat`, slice run 26 and top run 32 |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -15.4 ps on 4 endpoints (the slices' chain ends, scan_out[8] first); met at TT (+87.1) and FF; hold at FF -15.4 ps on 246 endpoints, input ports into the top's registers (scan_in[1] and mret_data first; top run 28: -15.9 ps on 40), met at SS (+23.8) and TT (+17.0); shift setup met | `make flat`, slice run 26 and top run 32 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 596.9 and 81.6 ps at SS (both pass); 479.1 and 90.5 ps at TT; 425.5 and 109.4 ps at FF (skew fails; top run 28: 110.0) | `make flat`, slice run 26 and top run 32 |
+| Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 54.6 ps; both pass | sign-off, slice run 26 and top run 32 |
+| Port register skew | <= 47.2 ps | slice 46.8 ps at SS; top 25.4 ps; both pass | sign-off, slice run 26 and top run 32 |
+| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass | slice run 26, top run 32 |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) | both floorplans, unchanged since slice run 4 and top run 14 |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 59; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 26 and top run 31 |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 59; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 26 and top run 32 |
 | Reset | no control output unknown after reset | passes (798 cycles after release) | `make reset-sim`, 11d69c9 |
-| Power at TT on the workload | -- | slice 59.2 mW; top 327.8 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 26 and top run 31 |
-| Size | about 110,000 cells, 29 macros | 4 x 37,001 + 29,079 = 177,083 cells placed, 29 macros | slice run 26, top run 31 (`make flat`) |
+| Power at TT on the workload | -- | slice 59.2 mW; top 327.8 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 26 and top run 32 |
+| Size | about 110,000 cells, 29 macros | 4 x 37,001 + 29,023 = 177,027 cells placed, 29 macros | slice run 26, top run 32 (`make flat`) |
 
 Sign-off's own figures for each run are in `runs/signoff.csv`, and each run's record in `runs/`
-(`runs/top-17-error-flag-tree-nodes.rst` for top run 31, `runs/top-16-apb-fix-clean-build.rst` for slice run 26; the slice's flow in
+(`runs/top-18-far-register-input-hold.rst` for top run 32, `runs/top-16-apb-fix-clean-build.rst` for slice run 26; the slice's flow in
 `runs/slice-14-grt-slew-margin.rst`, its later attempts in `runs/slice-15-eco-slew-again.rst`).
 
 ## What is closed and what is open
@@ -72,7 +74,7 @@ detailed routing at both levels (zero violations), the GDS of both levels with t
 sign-off's routing, DRC, LVS, crossings, equivalence, gate-level simulation and power checks at
 both levels, setup and hold at both levels (the hold ECO with buffers, on by default, routes to
 zero, after DRT-1231 restarts where they come), the top's port register skew, electrical checks and
-static drop (top run 31), the slice's port register skew and clock-pin slew (slice run 26), the
+static drop and clock-pin slew (top run 32), the slice's port register skew and clock-pin slew (slice run 26), the
 slice's static drop and the drop of both levels added, the clock insertion over both levels at SS, the scan shift simulation of the whole chip on the
 routed netlists, the SLVT share, the four-state reset simulation, the bus plan
 (`doc/bus_plan.rst`) and the hand-off views (`make views`).
@@ -91,39 +93,41 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   (slice run 25b: no miss on the estimate, but 14 pins and setup -119.9 ps at SS once routed, so
   not kept: `runs/slice-15-eco-slew-again.rst`). What limits it: nets whose routed wire comes out
   over 1.67 times their global route, which the ECO then routes again among the kept wires.
-- Top clocks (top run 31): one register's clock pin, `u_release.bus_valid`, stands at 137.7 ps of
-  slew at TT against 60 (the other 6,456 pass). The tree builder hung it straight on a
-  second-level node of the register tree, 108 um from that node's buffer and about 60 um east of
-  its other 20 loads, and the ECO's clock slew stage halved that net at its median, which moved ten
-  leaf and file buffers and left the register where it was. A buffer of its own in series in front
-  of it, in place of the halving and after it (`TOP_ECO_CLOCK_ISOLATE=1`, off), met DRT-1231 at a
-  neighbouring register in the ECO's routing, and after the restart setup missed by -26.6 ps at SS
-  on 11 input-port paths, so it was not kept. The remedy lies in the tree stage, before any wire is
-  routed.
 - Top levels: the slice's sign-off is OPEN.
-- Both levels, flat (top run 31 with slice run 26): setup at SS misses by -15.5 ps on 4 endpoints,
-  the slices' chain ends (the top's own sign-off meets them, +21.1 ps, with port budgets counted
-  from the top's registers), hold at FF by -17.9 ps on 291 input-port paths into the top's
-  registers, and the skew at FF is 113.0 ps against 100; the insertion at SS now passes (596.9 ps).
-  Top run 28 with slice run 24 gave -16.8 ps, -15.9 ps on 40 paths, 599.3 ps and 110.0 ps, so hold
-  at FF and the skew at FF are 2.0 and 3.0 ps worse than on top run 28. Hold at FF misses on the input ports because the
-  constraints' port budgets count from the register whose clock arrival lies nearest the mean at
-  every corner, and flat, with the slices' registers among the candidates, that register is
-  clocked at 309.5 ps at FF against 405.3 ps at the worst capture register: at FF the top's
-  registers average 389.2 ps and the slices' 347.3 ps. The ECO's pad trim matches the slices to the
-  top at SS, but the pads' delay falls more from SS to FF than the trunk's wires do, so the slices
-  come early at FF; a later aim at SS would push the SS insertion, where the slices now hold the
-  latest sinks (596.9 ps in `u_slice2`), over 600 ps. A trunk that needs no pads would match every
-  corner, and rebuilding it reruns the top from its tree stage. Earlier attempts: the trunk balanced
-  to the slices' views (top run 23), the slice's clock cells kept at their threshold (slice run 23),
-  a what-if of more clock delay ahead of slices 0 and 1 (not built), the chain ends stitched beside
-  their ports (slice run 25a, stopped), the pad trim (top run 28), and pads in LVT and RVT (top
-  run 28's trial: 111.6 ps of skew at FF).
-- Closed on top run 31: the top's hold at FF, its static drop and the insertion over both levels
-  at SS. The tree stage sizes every tree node whose loads see more than 60 ps at the slow corner on
-  its estimate (10 nodes, the register tree's second-level nodes among them, whose BUFx8 had driven
-  16 to 21 buffers over 50 x 60 um), and builds the register files' clock buffers as BUFx12f
-  centred on the nearest M5 VDD strap, before any wire is routed.
+- Both levels, flat (top run 32 with slice run 26): setup at SS misses by -15.4 ps on 4 endpoints,
+  the slices' chain ends (the top's own sign-off meets them, +21.7 ps, with port budgets counted
+  from the top's registers), hold at FF by -15.4 ps on 246 input-port paths into the top's
+  registers, and the skew at FF is 109.4 ps against 100; the insertion at SS passes (596.9 ps).
+  Top run 28 with slice run 24, the figures listed before, gave -16.8 ps, -15.9 ps on 40 paths and
+  110.0 ps. The slices come early at FF: at FF the top's registers average 391.6 ps and the slices'
+  347.3 ps, while at SS they are matched (553.9 and 549.1 ps). The slices' trees are LVT and the
+  pads on their taps are cells, while the top's tree is SLVT with long wires, so the slices' delay
+  falls more from SS to FF; even slice 0, which has no pads, is 31 ps early at FF. Hold at FF misses
+  on the input ports because the constraints' port budgets count from the register whose clock
+  arrival lies nearest the mean, and flat, with the slices' registers in the mean, that register is
+  clocked at 310.0 ps at FF against 407.6 ps at the worst capture register. The hold ECO asks 10
+  ps more hold at these inputs, and the touch-up slows the paths still short of 10 ps over that;
+  more is bounded by setup, since some of the same capture registers of `u_scoreboard.captured_data` have
+  about 22 ps of setup at SS, and the worst is now a scan input (`scan_in[1]` into
+  `u_registers.slot_limit_field[4]`), which the input hold leaves out. The skew at FF runs from
+  `u_slice3`'s earliest register (316.2 ps) to a register file's read clock (425.5 ps). A later aim
+  for the slices at SS would push the SS insertion, where the slices hold the latest sinks (596.9
+  ps in `u_slice2`), over 600 ps; matching every corner needs the slices' trees and the trunk's
+  taps to scale alike, which reruns the slice. Earlier attempts: the trunk balanced to the slices'
+  views (top run 23), the slice's clock cells kept at their threshold (slice run 23), a what-if of
+  more clock delay ahead of slices 0 and 1 (not built), the chain ends stitched beside their ports
+  (slice run 25a, stopped), the pad trim (top run 28), pads in LVT and RVT (top run 28's trial:
+  111.6 ps of skew at FF), and the register files' clock buffers fed from nearer their node (top
+  run 32's trial, later than beside their pins).
+- Closed on top run 32: the top's clock-pin slew. The tree builder had hung one register
+  (`u_release.bus_valid`) straight on a second-level node of the register tree, 108 um from that
+  node's buffer, and it stood at 137.7 ps at TT on top run 31; the tree stage now gives a
+  register farther than 60 um from such a node a buffer of its own before any wire is routed, and
+  the top's worst clock pin is at 54.6 ps. Closed on top run 31 and kept: the top's hold at FF,
+  its static drop and the insertion over both levels at SS. The tree stage sizes every tree node
+  whose loads see more than 60 ps at the slow corner on its estimate (the register tree's
+  second-level nodes among them), and builds the register files' clock buffers as BUFx12f centred
+  on the nearest M5 VDD strap, before any wire is routed.
 - Closed on slice run 24: the slice's static drop (0.407% on VSS on slice run 23, 0.331% now): the
   station tiles' root buffers stand on the M5 VSS strap from the tree stage, before any wire is
   routed, where the same move as an ECO (slice runs 20 and 22) had displaced a long net's driver.
@@ -134,11 +138,21 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   off (`SLICE_ECO_SLEW`, `SLICE_ECO_STRAP`), and hold buffers beside their far loads, which is slice run
   24's ECO; at the top, slew repair, split clock leaves and the clock pad trim on, the far-load
   split of the slew stage and the clock stage's buffer for a few slow sinks off
-  (`ECO_SLEW_SPLIT_LENGTH=0`, `TOP_ECO_CLOCK_ISOLATE=0`), which is top run 31's. The pad trim's
-  sizing of the register files' clock buffers (`flow/top/eco_clock_pads.tcl`) finds them built as
-  BUFx12f since commit c1b7981 and sizes none; it last sized them on top run 29 (commit fcb36d7).
+  (`ECO_SLEW_SPLIT_LENGTH=0`, `TOP_ECO_CLOCK_ISOLATE=0`), the hold repair asking 10 ps more hold at
+  the inputs that the top's registers capture (`flow/top/port_hold.tcl`), and the threshold
+  touch-up after it (`make top-eco-touch`), which is top run 32's. The pad trim's sizing of the
+  register files' clock buffers (`flow/top/eco_clock_pads.tcl`) finds them built as BUFx12f since
+  commit c1b7981 and sizes none; it last sized them on top run 29 (commit fcb36d7). The clock slew
+  stage's split and its buffer for a few slow sinks found nothing to do on top run 32, whose tree
+  stage gives a far register a buffer of its own; they last acted on top run 31 (commit a332c66).
+- A weakness in the hold ECO, found on top run 32 and left as it is, since mending it changes the
+  recorded runs' ECO: its last step, a delay cell for each endpoint that the repair left under
+  its margin (`flow/common/eco_hold.tcl`), selects the endpoints with `-slack_max` given in
+  seconds while the session's time unit is the picosecond, so it takes only endpoints under 0 ps,
+  not under the margin of 10 ps. On top run 32 it took none, and the touch-up's hold step
+  (`make top-eco-touch`) brought 50 of the 57 endpoints under 10 ps there.
 - `make signoff` as one target has not been run on this flow. Its steps were run by hand for slice
-  run 26 (from an empty build folder) and top run 31 (below). No release is marked.
+  run 26 (from an empty build folder) and top run 32 (below). No release is marked.
 - Size is about 58% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
   unit. The locked `cells` limits (48,000 for the slice and 28,000 for the top) are twice the
   specification's estimates of 24,000 and 14,000 and are left as locked.
@@ -161,6 +175,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 | `make slice-cts`, `make top-cts` | each level's clock tree, with setup and hold repaired at SS and FF |
 | `make slice-route`, `make top-route` | global and detailed routing, and filler cells |
 | `make slice-eco`, `make top-eco` | the timing ECO on the extracted routed database: threshold swaps with the wires kept, then the hold ECO (hold buffers, at the top also slew repair and setup sizing) with only the touched nets routed again, restarted after a DRT-1231 stop (`SLICE_ECO_HOLD=0`, `TOP_ECO_HOLD=0` leave it out) |
+| `make top-eco-touch` | the top's threshold touch-up on the hold ECO's routed database: faster thresholds on setup paths under 5 ps at SS, slower ones on hold paths under 10 ps, no cell moved and no wire changed (`TOP_ECO_TOUCH=0` leaves it out) |
 | `make slice-eco-hold-route`, `make top-eco-hold-route` | the hold ECO's routing and report alone, from its placed database |
 | `make slice-eco-hold`, `make top-eco-hold-repair` | the slice's hold ECO (extraction, repair, routing) from its swapped database; the top's repair session alone |
 | `make slice-final`, `make top-final` | each level through the ECO, the final report and GDS |
@@ -188,7 +203,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 
 Every Liberty view rests on the typical-only models of `fakeregfile_64x64`, `fakeregfile_128x64`
 and `fakeram_256x128`, so every timing figure through them is an estimate; the GDS holds those
-three macros as the kit's empty cells. On top run 31 and slice run 26 the set was built and its
+three macros as the kit's empty cells. On top run 32 and slice run 26 the set was built and its
 check passed (23 files).
 
 `build/` holds every result and is rebuilt from committed files. The slice's sign-off functional mode reads
@@ -199,14 +214,16 @@ pins, which would match no path under the case analysis, is set by the flow's fl
 instead of the shared SDC.
 
 Slice run 26 was built from an empty build folder on a 15-core machine (`make slice-final`, 1 h 58
-min to GDS). Top run 31 was built on the same machine from synthesis beside slice run 26's
-databases: `make top-place`, then `make top-final` (5 min for the tree stage, 5 for global routing,
-14 for detailed routing, 17 for the ECO and 5 for the final report and GDS), each level's `signoff
-run` with `--record` (the slice's again on the same GDS, about 26 min at 4 jobs; the top's 22 min at 14
-jobs), then `make scan-shift`, `make flat`, `make views`, `make reset-sim`, `make return-path` and
-`make bus-plan`. The flow repeats exactly at its fixed thread counts: top run 31's ECO, run again on
-a copy of its routed database, gave the same report to the hundredth of a picosecond. `make signoff`
-as one target was last run on commit a743fb9, the flow of slice run 12 and top run 14 (414 minutes,
+min to GDS), and signed off again on the same GDS with `--record` (about 26 min at 4 jobs). Top run
+32 was built on the same machine from top run 31's placement (synthesis and placement of RTL
+11d69c9, `make top-place`), beside slice run 26's databases: `make top-final` (6 min for the tree
+stage, 6 for global routing, 18 for detailed routing, 26 for the ECO with one DRT-1231 restart,
+about 4 for the touch-up and 5 for the final report and GDS), the top's `signoff run` with
+`--record` (22 min at 14 jobs), then `make flat`, `make scan-shift`, `make views` and `make
+bus-plan`; `make reset-sim` and `make return-path` run on the RTL, unchanged since 11d69c9. The
+flow repeats exactly at its fixed thread counts: top run 31's ECO, run again on a copy of its
+routed database, gave the same report to the hundredth of a picosecond. `make signoff` as one
+target was last run on commit a743fb9, the flow of slice run 12 and top run 14 (414 minutes,
 status 1 on the flat timing).
 
 ## Layout of the repository
