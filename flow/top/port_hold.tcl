@@ -12,8 +12,8 @@
 # registers the early mean does not make late.
 # The whole 28 ps cannot be given: the same capture registers of u_scoreboard.captured_data have
 # about 22 ps of setup at SS (top run 31), and a delay cell takes about 1.6 times as long at SS as at
-# FF. A trial of 25 ps in the tree stage's repair put two HB4 delay cells on mret_data[412] and took
-# the stage's setup from -15.9 to -33.8 ps at SS.
+# FF. A trial of 25 ps in the tree stage's repair put two HB4 delay cells on mret_data[412], and
+# the stage ended at -33.8 ps of setup at SS, against -21.2 ps without it.
 # Sourced in the ECO's repair session after the functional constraints (ECO_SDC_REPAIR).
 if {![info exists ::env(TOP_INPUT_HOLD_OFFSET)]} {
   error "Port hold: TOP_INPUT_HOLD_OFFSET is not set"
