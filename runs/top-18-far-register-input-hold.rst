@@ -36,9 +36,11 @@ Changes
   buffers over the threshold (up to +21.7 ps), and it moved none.
 * Hold ECO (``flow/top/port_hold.tcl``, ``TOP_ECO_INPUT_HOLD=10``): the repair asks 10 ps more
   hold at the inputs that the top's registers capture (``desc_*``, ``mreq_ready``, ``mret_*``) than
-  the constraints do. The whole 28 ps cannot be given: ``u_scoreboard.captured_data``'s capture
-  registers have about 22 ps of setup at SS, and a delay cell takes about 1.6 times as long at SS as
-  at FF.
+  the constraints do. The whole 28 ps was not asked: on top run 31 some of
+  ``u_scoreboard.captured_data``'s capture registers had about 22 ps of setup at SS
+  (``captured_data[399]``: +21.8 ps), and a delay cell takes about 1.6 times as long at SS as at
+  FF. On top run 32 that register has +45.8 ps, and the input paths' worst setup is +9.4 ps
+  (``desc_valid`` into ``u_contexts.g_context[6]``'s clock gate).
 * Threshold touch-up (``flow/common/eco_touch.tcl``, ``make top-eco-touch``), between the hold ECO
   and the final stage: setup paths under 5 ps at SS on the hold ECO's routed database get faster
   thresholds, with the clock network kept, no cell moved, no wire changed and hold guarded.

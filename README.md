@@ -107,8 +107,9 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   arrival lies nearest the mean, and flat, with the slices' registers in the mean, that register is
   clocked at 310.0 ps at FF against 407.6 ps at the worst capture register. The hold ECO asks 10
   ps more hold at these inputs, and the touch-up slows the paths still short of 10 ps over that;
-  more is bounded by setup, since some of the same capture registers of `u_scoreboard.captured_data` have
-  about 22 ps of setup at SS, and the worst is now a scan input (`scan_in[1]` into
+  more is bounded by the input paths' setup (down to +9.4 ps at SS, `desc_valid` into a context's
+  clock gate) and by what slower thresholds add without moving a cell, and the worst is now a scan
+  input (`scan_in[1]` into
   `u_registers.slot_limit_field[4]`), which the input hold leaves out. The skew at FF runs from
   `u_slice3`'s earliest register (316.2 ps) to a register file's read clock (425.5 ps). A later aim
   for the slices at SS would push the SS insertion, where the slices hold the latest sinks (596.9
