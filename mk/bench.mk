@@ -147,6 +147,13 @@ bench-latency60-fault:
 	$(call bench_fault_copy,$(LATENCY60_FAULT_BUILD),sed -i -f $(BENCH_FAULT_CASES)/slot_free_late.sed $(LATENCY60_FAULT_BUILD)/rtl/top/sgu_scoreboard.sv,2,top/sgu_scoreboard.sv)
 	$(call bench_fault_run,$(LATENCY60_FAULT_BUILD),latency60,expected at least 990)
 
+# A return-ready register that is 1 during the reset, so mret_ready rises as soon as the raw rst_n does
+RETURN_READY_FAULT_BUILD := $(BUILD)/return-ready-fault
+.PHONY: bench-return-ready-fault
+bench-return-ready-fault:
+	$(call bench_fault_copy,$(RETURN_READY_FAULT_BUILD),sed -i -f $(BENCH_FAULT_CASES)/return_ready_reset.sed $(RETURN_READY_FAULT_BUILD)/rtl/top/sgu_scoreboard.sv,2,top/sgu_scoreboard.sv)
+	$(call bench_fault_run,$(RETURN_READY_FAULT_BUILD),reset_main,mret_ready asserted at edge r+0 after rst_n rose)
+
 # Return path latency, reorder store read to bank write, in simulation
 .PHONY: return-path
 return-path:

@@ -192,6 +192,7 @@ module sgu_tb;
   bit expect_prompt_grant = 0;
   longint unsigned injected_at [$];
   longint unsigned desc_ready_fall = 0;
+  longint unsigned ready_rise [5];
   bit duplicate_probe = 0;
   int duplicate_tag = -1;
   longint unsigned duplicate_return = 0;
@@ -580,6 +581,23 @@ module sgu_tb;
         first_accept_after_reset = 0;
         window_start = 0;
         first_grant_cycle = 0;
+        foreach (ready_rise[p]) ready_rise[p] = 0;
+      end
+    end
+
+    // mret_ready and each rd<s>_ready rise at the level's edge E, r+2 or r+3, and never while the level's
+    // synchronized reset still holds it, though the raw rst_n that gates the port is already high
+    if (rst_n && high_edges > 0) begin
+      for (int p = 0; p < 5; p++) begin
+        if (ready_rise[p] == 0 && (p == 4 ? mret_ready : rd_ready[p])) begin
+          ready_rise[p] = cycle - 1;
+          if (ready_rise[p] != release_cycle + 2 && ready_rise[p] != release_cycle + 3) begin
+            longint offset = longint'(ready_rise[p]) - longint'(release_cycle);
+            fail($sformatf("%s asserted at edge r%s%0d after rst_n rose, expected r+2 or r+3",
+                           p == 4 ? "mret_ready" : $sformatf("rd%0d_ready", p), offset < 0 ? "-" : "+",
+                           offset < 0 ? -offset : offset));
+          end
+        end
       end
     end
 

@@ -168,7 +168,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 | command | what it does |
 |---|---|
 | `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the return-path measurement, the slice flow through placement, sign-off's early checks of both levels, and the floorplan and scan target check, side by side in four lanes that share 15 cores (`CI_THREADS=8 make check` takes fewer) |
-| `make bench` | sixteen testbench runs on the RTL (Verilator): the twelve of sign-off's bench, `empty_burst`, which repeats the last phase of `back_to_back` alone, and the three runs of the APB interface's own bench (`apb_split`, `apb_reset_sweep`, `apb_error_reset`), which place state inside the interface or reset it at chosen edges, as sign-off's bench must not; then any listed misses, whose failures it reports without failing (`make bench-apb-split-fault`, `make bench-apb-error-fault` and `make bench-latency60-fault` show the APB runs and latency60 failing on planted faults) |
+| `make bench` | sixteen testbench runs on the RTL (Verilator): the twelve of sign-off's bench, `empty_burst`, which repeats the last phase of `back_to_back` alone, and the three runs of the APB interface's own bench (`apb_split`, `apb_reset_sweep`, `apb_error_reset`), which place state inside the interface or reset it at chosen edges, as sign-off's bench must not; then any listed misses, whose failures it reports without failing (`make bench-apb-split-fault`, `make bench-apb-error-fault` and `make bench-latency60-fault` show the APB runs and latency60 failing on planted faults, and `make bench-return-ready-fault` shows `reset_main` failing when `mret_ready` rises with the raw `rst_n`, two edges before the top leaves reset) |
 | `make slice-bench` | the slice's own testbench, four runs with the slice driven alone |
 | `make model` | the two Murphi models of the scoreboard, with their planted faults |
 | `make return-path` | measures the cycles from each reorder read to its bank write in simulation |
