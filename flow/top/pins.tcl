@@ -42,28 +42,44 @@ proc store_band {} {
     return [list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
 }
 
-# North-edge port pins are 0.024 x 0.4 um on M5. The top's M5 supply straps run up to the core's
-# north edge, 0.332 um inside the die, so a port pin on a strap's column overlaps its end: such a
-# port moves to the nearest free M5 track that keeps M5's wide-metal spacing (0.072 um) from every strap.
+# Port pins on M5 are 0.024 x 0.4 um. The top's M5 supply straps run up to 0.332 um from the die's
+# north edge and down to 0.247 um from its south edge, so a port pin on or beside a strap's column
+# overlaps its end: such a port moves to the nearest free M5 track that keeps M5's wide-metal spacing
+# (0.072 um) from every strap.
 set north_pin_width 0.024
 set north_pin_length 0.4
 set m5 [[ord::get_db_tech] findLayer M5]
 set m5_spacing [$m5 getSpacing]
 set pin_half [expr {round($north_pin_width / 2.0 * $dbu)}]
-set pin_low [expr {[$die yMax] - round($north_pin_length * $dbu)}]
-set strap_keep {}
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-    foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-            if {[$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne "M5"} continue
-            if {[$sbox yMax] + $m5_spacing <= $pin_low} continue
-            set spacing [$m5 findV55Spacing [expr {[$sbox xMax] - [$sbox xMin]}] [expr {round($north_pin_length * $dbu)}]]
-            lappend strap_keep [list [expr {[$sbox xMin] - $spacing - $pin_half}] \
-                [expr {[$sbox xMax] + $spacing + $pin_half}]]
+
+# The x ranges, in database units, where a port pin's centre would come too near an M5 strap that
+# reaches the band from pin_low to pin_high
+# (The flow sources this file inside a procedure, so the procedure takes what it needs as arguments.)
+proc strap_keep {pin_low pin_high pin_half pin_length} {
+    set block [ord::get_db_block]
+    set m5 [[ord::get_db_tech] findLayer M5]
+    set m5_spacing [$m5 getSpacing]
+    set keep {}
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne "M5"} continue
+                if {[$sbox yMax] + $m5_spacing <= $pin_low || [$sbox yMin] - $m5_spacing >= $pin_high} continue
+                set spacing [$m5 findV55Spacing [expr {[$sbox xMax] - [$sbox xMin]}] $pin_length]
+                lappend keep [list [expr {[$sbox xMin] - $spacing - $pin_half}] \
+                    [expr {[$sbox xMax] + $spacing + $pin_half}]]
+            }
         }
     }
+    return $keep
 }
+set pin_length [expr {round($north_pin_length * $dbu)}]
+set strap_keep [strap_keep [expr {[$die yMax] - $pin_length}] [$die yMax] $pin_half $pin_length]
 if {![llength $strap_keep]} { error "pins: no M5 supply strap reaches the north edge; the strap check cannot run" }
+# On the south edge a strap that ends within 1 um of the die keeps its column too, so that the pin
+# is not left under a strap's end with no M5 path out
+set south_keep [strap_keep [$die yMin] [expr {[$die yMin] + $dbu}] $pin_half $pin_length]
+if {![llength $south_keep]} { error "pins: no M5 supply strap reaches the south edge; the strap check cannot run" }
 set m5_tracks [[$block findTrackGrid $m5] getGridX]
 if {[llength $m5_tracks] < 2} { error "pins: M5 has no vertical track grid" }
 set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
@@ -138,7 +154,7 @@ foreach slice [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b ge
     incr index
 }
 
-# Place clk at the south-east corner, midway between the last two M5 straps that reach the south edge
+# Place clk at the south-east corner, near the gap between the last two M5 straps that reach the south edge
 set edges {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     foreach swire [$net getSWires] {
@@ -150,8 +166,13 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
 }
 set edges [lsort -integer $edges]
-set clock_x [expr {([lindex $edges end-2] + [lindex $edges end-1]) / 2.0 / $dbu}]
+# The last two straps are a VSS and VDD pair 0.072 um apart, too close for a pin between them, so
+# clk takes the nearest M5 track that keeps the wide-metal spacing from both
+array set south_taken {}
+set clock_track [north_track [expr {([lindex $edges end-2] + [lindex $edges end-1]) / 2}] $m5_tracks $south_keep south_taken]
+set clock_x [expr {$clock_track / double($dbu)}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.4} -force_to_die_boundary
+puts "Placed clk at x = [format %.3f $clock_x] um on the south edge, clear of the M5 straps"
 
 # Put the system ports on the west edge: mret_* between the store's rows, where its write data
 # crosses to the channels, the descriptor and request ports north of it, and APB, resets and the
