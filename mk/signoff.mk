@@ -13,7 +13,7 @@ top-signoff: top-final
 # Both levels to GDS, the sign-off command on each, the hand-off views, then the project's own checks
 # Each step runs in a make of its own, so that the top finds the slice's final database, and a
 # failing step does not stop the others; the target fails if any step failed.
-SIGNOFF_STEPS = slice-signoff top-signoff views scan-shift reset-sim return-path flat
+SIGNOFF_STEPS = slice-signoff top-signoff edge-spacing views scan-shift reset-sim return-path flat
 
 signoff:
 	@start=$$(date +%s); status=0; \

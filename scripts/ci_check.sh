@@ -99,11 +99,13 @@ trap cancel INT TERM
 slice_lane=$!
 lanes+=("$slice_lane")
 
-# Return path, then the top's early checks once the slice is placed
+# Return path, the planted faults of the bench and the edge spacing check, then the top's early checks once the slice is placed
 # The top takes its slice views from the placed slice, so it waits for that step.
 (
   step return-path make return-path
   step bus-plan-fault make bus-plan-fault
+  step return-ready-fault make bench-return-ready-fault
+  step edge-spacing-fault make edge-spacing-fault
   if wait_for slice-place "$slice_lane"; then
     step top-early make top-early-synth EARLY_JOBS="$side_threads"
   else
@@ -123,7 +125,7 @@ lanes+=($!)
 wait
 
 # Summarize in a fixed order, with the end of each failed step's log
-names=(slice-function top-function return-path bus-plan-fault slice-place slice-early top-early
+names=(slice-function top-function return-path bus-plan-fault return-ready-fault edge-spacing-fault slice-place slice-early top-early
   slice-floorplan-targets slice-targets-fault)
 passed=0
 failed=0

@@ -93,3 +93,9 @@ reason = "rst_n is asserted asynchronously and released through the slice's own 
 top = "sgu_slice_tb"
 files = ["tb/sgu_ref_model.sv", "tb/slice/sgu_slice_tb.sv"]
 plusargs = ["+test=compaction", "+test=pointers", "+test=read_conflict", "+test=reset"]
+
+# The kit's deck measures M4 to M7 spacing by projection and reads no pin shapes, so gaps at end
+# edges and corners, and beside pins, go unmeasured: this own deck measures them in every direction
+# (make edge-spacing runs it over the whole die as well, and make edge-spacing-fault shows it failing)
+[decks]
+own = ["signoff/rules/edge_spacing.drc"]

@@ -131,3 +131,9 @@ from = ["u_main_reset_sync.sync_rst_n"]
 to = ["u_apb.u_main_reset_capture.*"]
 modes = ["func"]
 reason = "the main domain's synchronized reset clears the two stages of a reset synchronizer on pclk and is released through them; the APB state machine decides only on that synchronizer's output registered once more on pclk, so both the assertion and the release reach it on pclk edges"
+
+# The kit's deck measures M4 to M7 spacing by projection and reads no pin shapes, so gaps at end
+# edges and corners, and beside pins, go unmeasured: this own deck measures them in every direction
+# (make edge-spacing runs it over the whole die as well, and make edge-spacing-fault shows it failing)
+[decks]
+own = ["signoff/rules/edge_spacing.drc"]

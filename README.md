@@ -167,7 +167,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the return-path measurement, the slice flow through placement, sign-off's early checks of both levels, and the floorplan and scan target check, side by side in four lanes that share 15 cores (`CI_THREADS=8 make check` takes fewer) |
+| `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the return-path measurement, the planted faults of the bench's reset check and of the edge spacing check (`make bench-return-ready-fault`, `make edge-spacing-fault`), the slice flow through placement, sign-off's early checks of both levels, and the floorplan and scan target check, side by side in four lanes that share 15 cores (`CI_THREADS=8 make check` takes fewer) |
 | `make bench` | sixteen testbench runs on the RTL (Verilator): the twelve of sign-off's bench, `empty_burst`, which repeats the last phase of `back_to_back` alone, and the three runs of the APB interface's own bench (`apb_split`, `apb_reset_sweep`, `apb_error_reset`), which place state inside the interface or reset it at chosen edges, as sign-off's bench must not; then any listed misses, whose failures it reports without failing (`make bench-apb-split-fault`, `make bench-apb-error-fault` and `make bench-latency60-fault` show the APB runs and latency60 failing on planted faults, and `make bench-return-ready-fault` shows `reset_main` failing when `mret_ready` rises with the raw `rst_n`, two edges before the top leaves reset) |
 | `make slice-bench` | the slice's own testbench, four runs with the slice driven alone |
 | `make model` | the two Murphi models of the scoreboard, with their planted faults |
@@ -185,6 +185,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' final netlists (`make scan-shift-fault` shows it failing) |
 | `make reset-sim` | four-state Icarus simulation: no control output unknown after reset (`make reset-sim-fault`) |
 | `make flat` | flat timing of both levels on extracted parasitics, clock insertion and skew, IR sum, SLVT share and utilization (`make flat-fault`) |
+| `make edge-spacing` | the own deck `signoff/rules/edge_spacing.drc` over every shape of both levels' final GDS: M4 to M7 spacing measured in every direction, end edges, corners and pin shapes included, which the kit's projection checks leave out; sign-off's drc check runs the same deck as an own deck, also over the whole layout, while it reads the kit's deck on sampled windows of a large die (`make edge-spacing-fault` shows it failing on the layouts of `tests/cases/drc/edge_spacing_cases.py`) |
 | `make views` | the hand-off views of both levels in `build/views`, listed in its `MANIFEST` (`make views-fault` shows its checks failing) |
 | `make bus-plan` | the bus plan's tables (`doc/bus_plan_tables.rst`) from both sign-off runs, the flat sessions and the return path (`make bus-plan-fault`) |
 | `make mutant-proofs` | the sby proofs that the surviving mutant draws change no output (`MUTANT_PROOF_FAULT=1` shows them failing) |
@@ -236,7 +237,7 @@ status 1 on the flat timing).
 | `tb/` | testbench and reference model |
 | `model/` | Murphi models of the scoreboard |
 | `flow/` | flow settings and Tcl hooks for each level, and the SDC of each level and mode |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations, the locked limits, the pending list and the own deck (`rules/`) |
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | the run table and a record of each run that decided something |
 | `scripts/`, `tests/` | the CI sequence, the target check and its test inputs |
