@@ -162,4 +162,5 @@ model 1    top      model check    --          --          --      --          -
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst
 bench 4    top      RTL bench      --          --          --      --          --     15 runs; APB split fails on 80408f4     bench-04-apb-reset-split.rst
+bench 5    top      RTL bench      --          --          --      --          --     16 runs; ready rise after each reset     bench-05-ready-at-reset-release.rst
 =========  =======  =============  ==========  ==========  ======  ==========  =====  ======================================  ===========================
