@@ -188,9 +188,11 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
 # Mend what the repair left with a delay cell on the short path's last pin whose setup has room
 # The repair stops at an endpoint whose own setup binds (RSZ-0064), while a pin further back on the
 # short path can often take the delay. The setup room asked for is three times the hold deficit,
-# since the cell is slower at the slow corner than at the fast one.
+# since the cell is slower at the slow corner than at the fast one. Every place is chosen first, by
+# name, and the cells are inserted after, since a path object is not valid once the netlist changes.
 set delay_cells 0
 set mended [dict create]
+set chosen_pins {}
 set leftovers [find_timing_paths -path_delay min -slack_max [expr {$hold_margin * 1e-12}] \
   -group_path_count 1000 -endpoint_path_count 1]
 foreach path $leftovers {
@@ -214,6 +216,11 @@ foreach path $leftovers {
     puts "ECO hold: no place for a delay cell before $endpoint, hold slack [sta::format_time $hold_slack 2] ps"
     continue
   }
+  if {[lsearch -exact -index 0 $chosen_pins $chosen] >= 0} continue
+  lappend chosen_pins [list $chosen $endpoint $hold_slack $setup_slack]
+}
+foreach entry $chosen_pins {
+  lassign $entry chosen endpoint hold_slack setup_slack
   set location [[$block findITerm $chosen] getAvgXY]
   insert_buffer -buffer_cell $delay_cell -load_pins $chosen \
     -location [list [expr {[lindex $location 1] / 1000.0}] [expr {[lindex $location 2] / 1000.0}]] \
