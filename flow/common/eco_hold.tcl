@@ -188,27 +188,36 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
 # Mend what the repair left with a delay cell on the short path's last pin whose setup has room
 # The repair stops at an endpoint whose own setup binds (RSZ-0064), while a pin further back on the
 # short path can often take the delay. The setup room asked for is three times the hold deficit,
-# since the cell is slower at the slow corner than at the fast one. Every place is chosen first, by
-# name, and the cells are inserted after, since a path object is not valid once the netlist changes.
+# since the cell is slower at the slow corner than at the fast one. A path object is valid only until
+# the next timing query or netlist change, so the short paths are first read into names and numbers,
+# the setup at their pins is found next, and the cells are inserted last.
 set delay_cells 0
 set mended [dict create]
-set chosen_pins {}
-set leftovers [find_timing_paths -path_delay min -slack_max [expr {$hold_margin * 1e-12}] \
-  -group_path_count 1000 -endpoint_path_count 1]
-foreach path $leftovers {
+set short_paths {}
+foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_margin * 1e-12}] \
+  -group_path_count 1000 -endpoint_path_count 1] {
   set endpoint [get_full_name [get_property $path endpoint]]
   if {[dict exists $mended $endpoint]} continue
   dict set mended $endpoint 1
-  set hold_slack [$path slack]
-  set deficit [expr {$hold_margin * 1e-12 - $hold_slack}]
-  set chosen ""
+  set inputs {}
   foreach point [lrange [lreverse [get_property $path points]] 0 end-1] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin direction] eq "input"} { lappend inputs [get_full_name $pin] }
+  }
+  lappend short_paths [list $endpoint [$path slack] $inputs]
+}
+set chosen_pins {}
+foreach short_path $short_paths {
+  lassign $short_path endpoint hold_slack inputs
+  set deficit [expr {$hold_margin * 1e-12 - $hold_slack}]
+  set chosen ""
+  foreach name $inputs {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "ECO hold: pin $name of the short path to $endpoint not found" }
     set setup_path [find_timing_paths -path_delay max -through $pin -group_path_count 1]
     set setup_slack [expr {[llength $setup_path] ? [[lindex $setup_path 0] slack] : 1.0}]
     if {$setup_slack > $setup_margin * 1e-12 + 3 * $deficit} {
-      set chosen [get_full_name $pin]
+      set chosen $name
       break
     }
   }
@@ -221,7 +230,10 @@ foreach path $leftovers {
 }
 foreach entry $chosen_pins {
   lassign $entry chosen endpoint hold_slack setup_slack
-  set location [[$block findITerm $chosen] getAvgXY]
+  # The database's name of a pin can differ from the timer's (escaped brackets), so convert the pin
+  set iterm [sta::sta_to_db_pin [get_pins $chosen]]
+  if {$iterm eq "NULL" || $iterm eq ""} { error "ECO hold: pin $chosen not found in the database" }
+  set location [$iterm getAvgXY]
   insert_buffer -buffer_cell $delay_cell -load_pins $chosen \
     -location [list [expr {[lindex $location 1] / 1000.0}] [expr {[lindex $location 2] / 1000.0}]] \
     -buffer_name eco_delay_[incr delay_cells] -net_name eco_delay_net
