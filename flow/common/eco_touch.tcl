@@ -41,6 +41,17 @@ proc eco_touch_report {name} {
 }
 eco_touch_report before
 
+# Where ECO_TOUCH_GUARD_SDC is set, the hold guard below judges hold with that file sourced (the top's
+# puts the sign-off constraints back where ECO_SDC_REPAIR asks more), and the hold step after it
+# sources ECO_SDC_REPAIR again
+proc eco_touch_guard_constraints {on} {
+  if {![info exists ::env(ECO_TOUCH_GUARD_SDC)] || $::env(ECO_TOUCH_GUARD_SDC) eq ""} return
+  if {$on} { source $::env(ECO_TOUCH_GUARD_SDC) } else { source $::env(ECO_SDC_REPAIR) }
+}
+eco_touch_guard_constraints 1
+set hold_before [sta::worst_slack_cmd min]
+eco_touch_guard_constraints 0
+
 set instances_before [dict create]
 foreach inst [$block getInsts] {
   dict set instances_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -83,10 +94,15 @@ if {[llength [$block getInsts]] != [dict size $instances_before]} { error "ECO t
 puts "ECO touch: $swapped cells swapped to another threshold"
 
 # Swap back every swapped cell on a path that misses hold, round by round
+eco_touch_guard_constraints 1
+# A path counts as missing when it is under 0 ps or under the worst hold slack found before the
+# swaps (with the guard's constraints), whichever is lower.
+set hold_floor [sta::time_sta_ui [expr {min(0.0, $hold_before)}]]
+puts "ECO touch hold guard: paths under [format %.2f $hold_floor] ps count as missing hold"
 set reverted 0
 for {set round 1} {$round <= 20} {incr round} {
   set undone 0
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if {$cell eq ""} continue
@@ -105,6 +121,7 @@ for {set round 1} {$round <= 20} {incr round} {
   if {!$undone} break
 }
 if {$undone} { error "ECO touch hold guard: swaps still undone after 20 rounds" }
+eco_touch_guard_constraints 0
 
 # Hold by slower thresholds, where ECO_TOUCH_HOLD_TARGET is above 0
 # The hold ECO's repair leaves some endpoints under its margin, and the routing after it moves
@@ -114,7 +131,8 @@ if {$undone} { error "ECO touch hold guard: swaps still undone after 20 rounds" 
 # (with ECO_SDC_REPAIR's constraints, as above) has the cells of its worst hold path, from the
 # endpoint back, swapped to a slower threshold (SLVT to LVT to RVT) while the endpoint is under the
 # target; a swap is kept only while the worst setup slack stays at or above ECO_TOUCH_MARGIN ps, or
-# does not fall. Registers, macros and the clock network's cells are left as they are.
+# neither the worst setup slack nor the setup TNS falls, so that no other endpoint is taken under 0 ps.
+# Registers, macros and the clock network's cells are left as they are.
 set hold_swaps 0
 if {[info exists ::env(ECO_TOUCH_HOLD_TARGET)] && $::env(ECO_TOUCH_HOLD_TARGET) > 0} {
   set target [expr {$::env(ECO_TOUCH_HOLD_TARGET) * 1e-12}]
@@ -146,9 +164,11 @@ if {[info exists ::env(ECO_TOUCH_HOLD_TARGET)] && $::env(ECO_TOUCH_HOLD_TARGET) 
         set candidate [[ord::get_db] findMaster ${stem}${next}]
         if {$candidate eq "NULL" || [$candidate getWidth] != [$old getWidth]} break
         set setup_before [sta::worst_slack_cmd max]
+        set tns_before [sta::total_negative_slack_cmd max]
         if {![$inst swapMaster $candidate]} { error "ECO touch hold: cannot swap $name" }
         set setup_after [sta::worst_slack_cmd max]
-        if {$setup_after < $floor && $setup_after < $setup_before} {
+        set tns_after [sta::total_negative_slack_cmd max]
+        if {$setup_after < $floor && ($setup_after < $setup_before || $tns_after < $tns_before)} {
           $inst swapMaster $old
           break
         }
