@@ -357,3 +357,9 @@ top-final: $(TOP_RESULTS)/6_final.gds
 .PHONY: top-routed-picture
 top-routed-picture: $(TOP_RESULTS)/6_final.gds
 	convert $(TOP_REPORTS)/final_routing.webp.png -resize 1600x -colors 64 doc/images/sgu_top_routed.png
+
+# Close-up of the south-east corner: clk on M5 between the supply straps (scripts/corner_picture.py)
+.PHONY: top-clock-pin-picture
+top-clock-pin-picture: $(TOP_RESULTS)/6_final.gds
+	klayout -zz -r scripts/corner_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \
+	  -rd box=735.9,-0.1,737.3,1.0 -rd out=$(CURDIR)/doc/images/sgu_top_clock_pin.png

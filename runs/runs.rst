@@ -158,6 +158,14 @@ top 32a    top      touch-up       +10.1       0           +9.5    --          0
 top 32a    top      sign-off       +9.4        0           +9.5    --          0      OPEN, 28 passed (levels)                top-18-far-register-input-hold.rst
 top 32     top      touch-up       +10.1       0           +9.5    --          0      and 50 slower swaps for hold            top-18-far-register-input-hold.rst
 top 32     top      sign-off       +9.4        0           +9.5    --          0      OPEN, 28 passed (levels); recorded      top-18-far-register-input-hold.rst
+top 33     top      4_1 tree       -15.4       --          +8.0    --          --     clk clear of the straps; placed again    top-19-clock-pin-clearance.rst
+top 33     top      5_1 grt        -82.7       -661        -26.6   --          --     after the global-route repair           top-19-clock-pin-clearance.rst
+top 33     top      5_2 routed     --          --          --      --          0      8 DRT iterations, 27 minutes            top-19-clock-pin-clearance.rst
+top 33     top      hold ECO       --          --          --      --          --     stopped: signal 11, leftover step       top-19-clock-pin-clearance.rst
+top 33     top      hold ECO       -6.5        -6.5        +2.9    --          0      20 delay cells on leftover endpoints    top-19-clock-pin-clearance.rst
+top 33a    top      touch-up       -6.7        -43.1       +0.1    --          0      guard on the raised hold; not kept      top-19-clock-pin-clearance.rst
+top 33     top      touch-up       +5.2        0           -2.4    --          0      2 faster, 37 slower swaps               top-19-clock-pin-clearance.rst
+top 33     top      sign-off       +4.5        0           +7.2    --          0      OPEN, 28 passed (levels); recorded      top-19-clock-pin-clearance.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst

@@ -8,12 +8,13 @@ them into five scratchpad banks that a tensor core reads on its own 512-bit port
 ASAP7 PDK for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C: a top level, `sgu_top`, with four hardened
 instances of `sgu_slice` and 29 SRAM macros.
 
-![Routed top (top run 32): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
+![Routed top (top run 33): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
 
-The picture is the flow's final routing picture of top run 32, scaled to 1,600 pixels and 64
+The picture is the flow's final routing picture of top run 33, scaled to 1,600 pixels and 64
 colours by `make top-routed-picture`; `doc/images/sgu_slice_routed.png` is slice run 24's, scaled
-to 1,200 pixels by `make slice-routed-picture`, and `doc/images/sgu_top_placed.png` the placed
-top of top run 18.
+to 1,200 pixels by `make slice-routed-picture`, `doc/images/sgu_top_placed.png` the placed
+top of top run 18, and `doc/images/sgu_top_clock_pin.png` top run 33's south-east corner, where
+`clk` enters on M5 between the supply straps (`make top-clock-pin-picture`).
 
 **Status: not signed off.** The top is laid out on the RTL of commit 11d69c9, which keeps the
 registers' access error flag through a main reset as it keeps the read data. Its tree stage sizes
@@ -21,47 +22,52 @@ the tree's slow nodes, builds the register files' clock buffers on the M5 VDD st
 register that hangs far from an inner tree node a buffer of its own; its hold ECO asks more hold
 at the inputs that the top's registers capture, for the mean over both levels that flat timing
 counts from, and a threshold touch-up follows it (`runs/top-18-far-register-input-hold.rst`).
-Both levels route to zero violations. The slice (slice run 26, unchanged) is signed off on the same
+Top run 33 places `clk` on the nearest M5 track clear of the supply straps at the south edge,
+where top run 32's pin stood 4 nm from a VSS strap (M5.S.1), and an own deck measures M4 to M7
+spacing in every direction over the whole GDS of both levels
+(`runs/top-19-clock-pin-clearance.rst`). Both levels route to zero violations. The slice (slice
+run 26, built again from an empty build folder with the same figures) is signed off on the same
 GDS: SIGNOFF OPEN with 27 checks passed, its only open check electrical, 31 pins over the slew
-limit at SS. The top's sign-off (top run 32, on slice run 26's views) ends SIGNOFF OPEN with 28
-checks passed: setup and hold are met at every corner in both modes (setup +9.4 ps at SS, hold
-+9.5 ps at FF), every clock pin is within 54.6 ps of slew at TT, the static drop is 0.859% on VDD
-and 1.301% on VSS, and the one open check is levels, because the slice is OPEN. Flat over both
-levels the insertion at SS is 596.9 ps, setup misses by -15.4 ps at SS on the slices' chain ends,
-hold at FF by -15.4 ps on input ports into the top's registers, and the skew at FF is 109.4 ps
-against 100, within the figures listed for top run 28 (-15.9 and 110.0 ps). The figures below come
-from slice run 26 (`make slice-final`, flow of commit fee9da1) and top run 32 (`make top-final`,
-flow of commit 17d80a1), recorded in `runs/signoff.csv`.
+limit at SS. The top's sign-off (top run 33, on slice run 26's views) ends SIGNOFF OPEN with 28
+checks passed: setup and hold are met at every corner in both modes (setup +4.5 ps at SS, hold
++7.2 ps at FF), every clock pin is within 53.7 ps of slew at TT, the static drop is 0.895% on VDD
+and 0.833% on VSS, and the one open check is levels, because the slice is OPEN. Flat over both
+levels top run 33 is worse than top run 32: the insertion at SS is 609.3 ps against 600 and the
+skew at SS 102.3 ps against 100 (both passed on top run 32: 596.9 and 81.6 ps), the skew at FF
+134.7 ps (109.4), hold at FF misses by -21.2 ps on input ports into the top's registers (-15.4),
+and setup by -13.1 ps at SS on the slices' chain ends (-15.4). The figures below come from slice
+run 26 (`make slice-final`, built again with the flow of commit 68a8508) and top run 33 (`make
+top-final`, flow of commit 6920b30), recorded in `runs/signoff.csv`.
 
 ## Targets and results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +4.1 ps at SS, +119.8 at TT, +187.3 at FF; hold +8.8 ps at FF, +17.0 at TT, +23.8 at SS, both modes; every slack item passes (the same as slice run 24) | slice run 26, fee9da1 |
-| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +9.4 ps at SS (desc_valid to a context's clock gate enable), +142.1 at TT, +189.1 at FF; output setup +21.7 ps at SS (a slice's chain end, scan_out[20]); hold +9.5 ps at FF, +17.2 at TT, +32.2 at SS, both modes | top run 32, 11d69c9 |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +4.5 ps at SS (mret_tag[1] to u_scoreboard.error_tag[1]), +142.6 at TT, +189.1 at FF; output setup +20.9 ps at SS (a slice's chain end, scan_out[16]); hold +7.2 ps at FF, +18.0 at TT, +31.2 at SS, both modes | top run 33, 11d69c9 |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 (sign-off's bench figure; `make bench` counts 993); latency60 1000, held to at least 990 | bench runs workload and latency60, 11d69c9 |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, 11d69c9 |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 32 (RTL 11d69c9) and slice run 26 |
-| Mutants | at least 85% | top 93.3% of all draws (28 of 30 caught; survivors 27 and 30) and 95% of control draws (survivor 94); all three survivors are proved equivalent by `make mutant-proofs`, which sign-off does not count; slice 100% | sign-off's mutant check, top run 32 (RTL 11d69c9) and slice run 26 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 33 (RTL 11d69c9) and slice run 26 |
+| Mutants | at least 85% | top 93.3% of all draws (28 of 30 caught; survivors 27 and 30) and 95% of control draws (survivor 94); all three survivors are proved equivalent by `make mutant-proofs`, which sign-off does not count; slice 100% | sign-off's mutant check, top run 33 (RTL 11d69c9) and slice run 26 |
 | Slice utilization (cells and taps over core less macros) | 52% | 51.5% at the floorplan (73.7% counting macros); 58.9% as routed | `make flat`, slice run 26 |
-| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 32's floorplan (unchanged since top run 21) |
-| SLVT share | <= 35% of cells | slice 0.44%, top 12.75%, chip 2.46% | `make flat`, slice run 26 and top run 32 |
+| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 33's floorplan (unchanged since top run 21) |
+| SLVT share | <= 35% of cells | slice 0.44%, top 12.30%, chip 2.40% | `make flat`, slice run 26 and top run 33 |
 | Static IR drop, slice share | <= 0.4% | 0.331% (VSS), 0.328% (VDD): passes | slice run 26, sign-off |
-| Static IR drop, top share | <= 1.6% | 1.301% (VSS, at a register file's clock buffer), 0.859% (VDD): passes | top run 32, sign-off |
-| Static IR drop, both levels added | <= 2% | 0.331% + 1.301% = 1.632% | `make flat`, slice run 26 and top run 32 |
-| Flat timing, both levels, extracted | slack >= 0 | func SS setup -15.4 ps on 4 endpoints (the slices' chain ends, scan_out[8] first); met at TT (+87.1) and FF; hold at FF -15.4 ps on 246 endpoints, input ports into the top's registers (scan_in[1] and mret_data first; top run 28: -15.9 ps on 40), met at SS (+23.8) and TT (+17.0); shift setup met | `make flat`, slice run 26 and top run 32 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 596.9 and 81.6 ps at SS (both pass); 479.1 and 90.5 ps at TT; 425.5 and 109.4 ps at FF (skew fails; top run 28: 110.0) | `make flat`, slice run 26 and top run 32 |
-| Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 54.6 ps; both pass | sign-off, slice run 26 and top run 32 |
-| Port register skew | <= 47.2 ps | slice 46.8 ps at SS; top 25.4 ps; both pass | sign-off, slice run 26 and top run 32 |
-| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass | slice run 26, top run 32 |
+| Static IR drop, top share | <= 1.6% | 0.895% (VDD, at a register file's clock buffer), 0.833% (VSS): passes | top run 33, sign-off |
+| Static IR drop, both levels added | <= 2% | 0.331% + 0.895% = 1.226% | `make flat`, slice run 26 and top run 33 |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -13.1 ps on 4 endpoints (the slices' chain ends, scan_out[16] first); met at TT (+89.2) and FF; hold at FF -21.2 ps on 212 endpoints, input ports into the top's registers (mret_tag[2] into u_scoreboard.error_tag[2] first; top run 32: -15.4 ps on 246), met at SS (+23.8) and TT (+17.0); shift setup met | `make flat`, slice run 26 and top run 33 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 609.3 and 102.3 ps at SS (both fail; top run 32: 596.9 and 81.6, both passing); 502.0 and 116.2 ps at TT; 448.6 and 134.7 ps at FF (skew fails; top run 32: 109.4) | `make flat`, slice run 26 and top run 33 |
+| Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 53.7 ps; both pass | sign-off, slice run 26 and top run 33 |
+| Port register skew | <= 47.2 ps | slice 46.8 ps at SS; top 42.1 ps at FF; both pass | sign-off, slice run 26 and top run 33 |
+| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass; the own deck `signoff/rules/edge_spacing.drc` (M4 to M7 spacing in every direction, pin shapes included) finds no marker over the whole GDS of either level, while sign-off reads the kit's deck on sampled windows only (the top: 178 of 888) | slice run 26, top run 33 |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) | both floorplans, unchanged since slice run 4 and top run 14 |
 | Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 59; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 26 and top run 32 |
 | Reset | no control output unknown after reset | passes (798 cycles after release) | `make reset-sim`, 11d69c9 |
-| Power at TT on the workload | -- | slice 59.2 mW; top 327.8 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 26 and top run 32 |
-| Size | about 110,000 cells, 29 macros | 4 x 37,001 + 29,023 = 177,027 cells placed, 29 macros | slice run 26, top run 32 (`make flat`) |
+| Power at TT on the workload | -- | slice 59.2 mW; top 327.8 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 26 and top run 33 |
+| Size | about 110,000 cells, 29 macros | 4 x 37,001 + 29,265 = 177,269 cells placed, 29 macros | slice run 26, top run 33 (`make flat`) |
 
 Sign-off's own figures for each run are in `runs/signoff.csv`, and each run's record in `runs/`
-(`runs/top-18-far-register-input-hold.rst` for top run 32, `runs/top-16-apb-fix-clean-build.rst` for slice run 26; the slice's flow in
+(`runs/top-19-clock-pin-clearance.rst` for top run 33, `runs/top-18-far-register-input-hold.rst` for top run 32, `runs/top-16-apb-fix-clean-build.rst` for slice run 26; the slice's flow in
 `runs/slice-14-grt-slew-margin.rst`, its later attempts in `runs/slice-15-eco-slew-again.rst`).
 
 ## What is closed and what is open
@@ -74,8 +80,8 @@ detailed routing at both levels (zero violations), the GDS of both levels with t
 sign-off's routing, DRC, LVS, crossings, equivalence, gate-level simulation and power checks at
 both levels, setup and hold at both levels (the hold ECO with buffers, on by default, routes to
 zero, after DRT-1231 restarts where they come), the top's port register skew, electrical checks and
-static drop and clock-pin slew (top run 32), the slice's port register skew and clock-pin slew (slice run 26), the
-slice's static drop and the drop of both levels added, the clock insertion over both levels at SS, the scan shift simulation of the whole chip on the
+static drop and clock-pin slew (top run 33), the slice's port register skew and clock-pin slew (slice run 26), the
+slice's static drop and the drop of both levels added, the scan shift simulation of the whole chip on the
 routed netlists, the SLVT share, the four-state reset simulation, the bus plan
 (`doc/bus_plan.rst`) and the hand-off views (`make views`).
 
@@ -94,38 +100,37 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   not kept: `runs/slice-15-eco-slew-again.rst`). What limits it: nets whose routed wire comes out
   over 1.67 times their global route, which the ECO then routes again among the kept wires.
 - Top levels: the slice's sign-off is OPEN.
-- Both levels, flat (top run 32 with slice run 26): setup at SS misses by -15.4 ps on 4 endpoints,
-  the slices' chain ends (the top's own sign-off meets them, +21.7 ps, with port budgets counted
-  from the top's registers), hold at FF by -15.4 ps on 246 input-port paths into the top's
-  registers, and the skew at FF is 109.4 ps against 100; the insertion at SS passes (596.9 ps).
-  Top run 28 with slice run 24, the figures listed before, gave -16.8 ps, -15.9 ps on 40 paths and
-  110.0 ps. The slices come early at FF: at FF the top's registers average 391.6 ps and the slices'
-  347.3 ps, while at SS they are matched (553.9 and 549.1 ps). The slices' trees are LVT and the
-  pads on their taps are cells, while the top's tree is SLVT with long wires, so the slices' delay
-  falls more from SS to FF; even slice 0, which has no pads, is 31 ps early at FF. Hold at FF misses
-  on the input ports because the constraints' port budgets count from the register whose clock
-  arrival lies nearest the mean, and flat, with the slices' registers in the mean, that register is
-  clocked at 310.0 ps at FF against 407.6 ps at the worst capture register. The hold ECO asks 10
-  ps more hold at these inputs, and the touch-up slows the paths still short of 10 ps over that;
-  more is bounded by the input paths' setup (down to +9.4 ps at SS, `desc_valid` into a context's
-  clock gate) and by what slower thresholds add without moving a cell, and the worst is now a scan
-  input (`scan_in[1]` into
-  `u_registers.slot_limit_field[4]`), which the input hold leaves out. The skew at FF runs from
-  `u_slice3`'s earliest register (316.2 ps) to a register file's read clock (425.5 ps). A later aim
-  for the slices at SS would push the SS insertion, where the slices hold the latest sinks (596.9
-  ps in `u_slice2`), over 600 ps; matching every corner needs the slices' trees and the trunk's
-  taps to scale alike, which reruns the slice. Earlier attempts: the trunk balanced to the slices'
-  views (top run 23), the slice's clock cells kept at their threshold (slice run 23), a what-if of
-  more clock delay ahead of slices 0 and 1 (not built), the chain ends stitched beside their ports
-  (slice run 25a, stopped), the pad trim (top run 28), pads in LVT and RVT (top run 28's trial:
-  111.6 ps of skew at FF), and the register files' clock buffers fed from nearer their node (top
-  run 32's trial, later than beside their pins).
+- Both levels, flat (top run 33 with slice run 26): setup at SS misses by -13.1 ps on 4 endpoints,
+  the slices' chain ends (the top's own sign-off meets them, +20.9 ps, with port budgets counted
+  from the top's registers); hold at FF by -21.2 ps on 212 input-port paths into the top's
+  registers; the insertion at SS is 609.3 ps against 600 and the skew 102.3 ps against 100, and the
+  skew at FF 134.7 ps. Top run 32, the figures listed before, gave -15.4 ps, -15.4 ps on 246 paths,
+  596.9 and 81.6 ps at SS (both passing) and 109.4 ps at FF. Top run 33 was placed again after the
+  clock pin moved, and its register tree came out about 10 ps later at SS: the latest sinks are
+  the top's `u_release.bus_valid` (609.3 ps) and register file `g_part[3]`'s read clock (607.1
+  ps); no further layout was run. The slices come early at FF: at FF the top's clock pins average
+  387.1 ps and the slices' 345.3 ps, while at SS they are matched (547.4 and 545.4 ps). The slices'
+  trees are LVT and the pads on their taps are cells, while the top's tree is SLVT with long wires,
+  so the slices' delay falls more from SS to FF. Hold at FF misses on the input ports because the
+  constraints' port budgets count from the register whose clock arrival lies nearest the mean, and
+  flat the slices' registers are in that mean. The hold ECO asks 10 ps more hold at these inputs,
+  and the touch-up slows the paths still short of 10 ps over that, but on top run 33 the worst,
+  `mret_tag[2]` into `u_scoreboard.error_tag[2]`, is also the top's setup limit (+4.5 ps at SS):
+  the touch-up made it faster for setup within the sign-off constraints' hold (+7.2 ps at FF at the
+  top alone). Matching every corner needs the slices' trees and the trunk's taps to scale alike,
+  which reruns the slice. Earlier attempts: the trunk balanced to the slices' views (top run 23),
+  the slice's clock cells kept at their threshold (slice run 23), a what-if of more clock delay
+  ahead of slices 0 and 1 (not built), the chain ends stitched beside their ports (slice run 25a,
+  stopped), the pad trim (top run 28), pads in LVT and RVT (top run 28's trial: 111.6 ps of skew at
+  FF), the register files' clock buffers fed from nearer their node (top run 32's trial, later than
+  beside their pins), and top run 32's far-register buffer and input hold.
 - Closed on top run 32: the top's clock-pin slew. The tree builder had hung one register
   (`u_release.bus_valid`) straight on a second-level node of the register tree, 108 um from that
   node's buffer, and it stood at 137.7 ps at TT on top run 31; the tree stage now gives a
   register farther than 60 um from such a node a buffer of its own before any wire is routed, and
-  the top's worst clock pin is at 54.6 ps. Closed on top run 31 and kept: the top's hold at FF,
-  its static drop and the insertion over both levels at SS. The tree stage sizes every tree node
+  the top's worst clock pin is at 54.6 ps (53.7 ps on top run 33). Closed on top run 31 and kept:
+  the top's hold at FF and its static drop; the insertion over both levels at SS, closed on top
+  runs 31 and 32, misses again on top run 33 (above). The tree stage sizes every tree node
   whose loads see more than 60 ps at the slow corner on its estimate (the register tree's
   second-level nodes among them), and builds the register files' clock buffers as BUFx12f centred
   on the nearest M5 VDD strap, before any wire is routed.
@@ -141,19 +146,21 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   split of the slew stage and the clock stage's buffer for a few slow sinks off
   (`ECO_SLEW_SPLIT_LENGTH=0`, `TOP_ECO_CLOCK_ISOLATE=0`), the hold repair asking 10 ps more hold at
   the inputs that the top's registers capture (`flow/top/port_hold.tcl`), and the threshold
-  touch-up after it (`make top-eco-touch`), which is top run 32's. The pad trim's sizing of the
+  touch-up after it (`make top-eco-touch`, its hold guard judged on the sign-off constraints with
+  `flow/top/port_hold_off.tcl`), which is top run 33's. The pad trim's sizing of the
   register files' clock buffers (`flow/top/eco_clock_pads.tcl`) finds them built as BUFx12f since
   commit c1b7981 and sizes none; it last sized them on top run 29 (commit fcb36d7). The clock slew
-  stage's split and its buffer for a few slow sinks found nothing to do on top run 32, whose tree
+  stage's split and its buffer for a few slow sinks found nothing to do on top runs 32 and 33, whose tree
   stage gives a far register a buffer of its own; they last acted on top run 31 (commit a332c66).
 - A weakness in the hold ECO, found on top run 32 and left as it is, since mending it changes the
   recorded runs' ECO: its last step, a delay cell for each endpoint that the repair left under
   its margin (`flow/common/eco_hold.tcl`), selects the endpoints with `-slack_max` given in
   seconds while the session's time unit is the picosecond, so it takes only endpoints under 0 ps,
-  not under the margin of 10 ps. On top run 32 it took none, and the touch-up's hold step
-  (`make top-eco-touch`) brought 50 of the 57 endpoints under 10 ps there.
+  not under the margin of 10 ps. On top run 32 it took none; on top run 33 it put delay cells on
+  20 endpoints under 0 ps, and the touch-up's hold step (`make top-eco-touch`) brought 15 of the 36
+  endpoints under 10 ps (with the raised input hold) there.
 - `make signoff` as one target has not been run on this flow. Its steps were run by hand for slice
-  run 26 (from an empty build folder) and top run 32 (below). No release is marked.
+  run 26 and top run 33, both from an empty build folder (below). No release is marked.
 - Size is about 58% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
   unit. The locked `cells` limits (48,000 for the slice and 28,000 for the top) are twice the
   specification's estimates of 24,000 and 14,000 and are left as locked.
@@ -215,13 +222,14 @@ flow leaves it free so that it also repairs the shift paths. The top's reads
 pins, which would match no path under the case analysis, is set by the flow's floorplan hook
 instead of the shared SDC.
 
-Slice run 26 was built from an empty build folder on a 15-core machine (`make slice-final`, 1 h 58
-min to GDS), and signed off again on the same GDS with `--record` (about 26 min at 4 jobs). Top run
-32 was built on the same machine from top run 31's placement (synthesis and placement of RTL
-11d69c9, `make top-place`), beside slice run 26's databases: `make top-final` (6 min for the tree
-stage, 6 for global routing, 18 for detailed routing, 26 for the ECO with one DRT-1231 restart,
-about 4 for the touch-up and 5 for the final report and GDS), the top's `signoff run` with
-`--record` (22 min at 14 jobs), then `make flat`, `make scan-shift`, `make views` and `make
+Top run 33 and slice run 26 were built from an empty build folder on a 15-core machine. `make
+slice-final` (flow of commit 68a8508, about 1 h 55 min to GDS) gave the same sign-off figures as
+slice run 26's first build, and its `signoff run --record` (about 33 min at 4 jobs) left
+`runs/signoff.csv` unchanged. `make top-place` ran beside it, and `make top-final` once the slice's
+GDS was there (14 min for the tree stage, 8 for global routing, 27 for detailed routing, about 30
+for the ECO and 4 for the touch-up, each run again after the flow changes listed in
+`runs/top-19-clock-pin-clearance.rst`, and 5 for the final report and GDS), then the top's `signoff
+run` with `--record` (25 min at 12 jobs), `make flat`, `make scan-shift`, `make views` and `make
 bus-plan`; `make reset-sim` and `make return-path` run on the RTL, unchanged since 11d69c9. The
 flow repeats exactly at its fixed thread counts: top run 31's ECO, run again on a copy of its
 routed database, gave the same report to the hundredth of a picosecond. `make signoff` as one
