@@ -26,5 +26,6 @@ help:
 	@echo "make reset-sim      four-state reset simulation of the control outputs (Icarus)"
 	@echo "make flat           flat timing, clock insertion and skew, IR sum, SLVT share, utilization"
 	@echo "make bus-plan       bus plan tables from the sign-off databases, flat timing and return path"
+	@echo "make edge-spacing   the own deck of M4 to M7 spacing in every direction over both final GDS"
 	@echo "make views          the hand-off views in build/views, checked against their manifest"
 	@echo "make check          the CI test command"

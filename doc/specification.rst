@@ -657,18 +657,19 @@ it, and leaves 30 ps of the 600 ps for the spread of the levels' means.
      -
    * - total
      - 600 ps
-     - 596.9 ps
+     - 609.3 ps
 
 The measured column is top run 21 at its tree stage (clock wires estimated on
 M5, with the slices' latency from slice run 14's tree database), except the
-total, which is the flat figure of top run 32 with slice run 26 on extracted
-wires (skew 81.6 ps, the latest sink in ``u_slice2``'s banks). At TT and FF the
-insertion is 479.1 and 425.5 ps, 0.80 and 0.71 of SS. The levels do not scale
-alike: the slices' trees are LVT and the pads on their taps are cells, while the
-top's tree is SLVT with long wires, so matched at SS by the ECO's trim of the
-tap pads (the top's registers average 553.9 ps, the slices' 549.1 ps), the
-slices come early at FF (391.6 against 347.3 ps), and the skew over both levels
-is 109.4 ps at FF against 81.6 ps at SS. The trunk is a chain from the port
+total, which is the flat figure of top run 33 with slice run 26 on extracted
+wires (skew 102.3 ps, the latest sink the top's ``u_release.bus_valid``), over
+the limit; top run 32 gave 596.9 ps, with its latest sink in ``u_slice2``'s
+banks. At TT and FF the insertion is 502.0 and 448.6 ps, 0.82 and 0.74 of SS.
+The levels do not scale alike: the slices' trees are LVT and the pads on their
+taps are cells, while the top's tree is SLVT with long wires, so matched at SS
+by the ECO's trim of the tap pads (the top's clock pins average 547.4 ps, the
+slices' 545.4 ps), the slices come early at FF (387.1 against 345.3 ps), and
+the skew over both levels is 134.7 ps at FF against 102.3 ps at SS. The trunk is a chain from the port
 west along the corridor, one ``BUFx16f`` (SLVT) below each slice's clock pin
 and none between, on a rule of double width and spacing, with a slice's tap at
 each trunk buffer and the top's root at the region's south-east corner.
@@ -717,10 +718,10 @@ whose tree read the slices' latency from the routed slice, slice 0's unpadded
 tap set the target and the top's root got 2 pad buffers (617.7 ps target at the
 top's registers on the estimate). Routed, each pad is slower than its estimate,
 so the top's ECO trims the pads on the extracted trunk
-(``flow/top/eco_clock_pads.tcl``): on top run 32 it took 1, 2 and 3 pads out of
-slices 1 to 3's taps and resized three more, and slices 1 to 3 came within 5.7
-ps of its aim, 4 ps before the top's mean of 516.3 ps at SS on the session's
-extracted wires (slice 0, which has no pads, 8.5 ps before the mean).
+(``flow/top/eco_clock_pads.tcl``): on top run 33 it took 1, 2 and 3 pads out of
+slices 1 to 3's taps and resized three more, and slices 1 to 3's registers came
+2.2 to 6.9 ps before the top's mean of 510.0 ps at SS on the session's extracted
+wires (slice 0, which has no pads, 5.7 ps before the mean).
 
 Clock gates are ``ICGx*`` cells behind the project's wrapper, with their test
 enable on ``scan_en``, and gate every pipeline stage, the release register and

@@ -85,12 +85,13 @@ setup at SS                            -15.4 ps, 4      -13.1 ps, 4
 hold at FF                             -15.4 ps, 246    -21.2 ps, 212
 insertion at SS                        596.9 ps         609.3 ps
 skew at SS                             81.6 ps          102.3 ps
+skew at TT                             90.5 ps          116.2 ps
 skew at FF                             109.4 ps         134.7 ps
 IR drop, both levels added             1.632%           1.226%
 =====================================  ===============  ===============
 
 Top run 33 is worse than top run 32 on flat hold and on the clock: the insertion and the skew at
-SS, which passed on top run 32, now miss (pending row ``clock_insertion_skew``). The latest sinks
+SS and the skew at TT, which passed on top run 32, now miss (pending row ``clock_insertion_skew``). The latest sinks
 are the top's: ``u_release.bus_valid`` at 609.3 ps and register file ``g_part[3]``'s read clock
 at 607.1 ps at SS, so the top's register tree as placed again is about 10 ps later than top run
 32's; the slices are unchanged. The worst flat hold path is the one that the touch-up made faster

@@ -33,8 +33,8 @@ checks passed: setup and hold are met at every corner in both modes (setup +4.5 
 +7.2 ps at FF), every clock pin is within 53.7 ps of slew at TT, the static drop is 0.895% on VDD
 and 0.833% on VSS, and the one open check is levels, because the slice is OPEN. Flat over both
 levels top run 33 is worse than top run 32: the insertion at SS is 609.3 ps against 600 and the
-skew at SS 102.3 ps against 100 (both passed on top run 32: 596.9 and 81.6 ps), the skew at FF
-134.7 ps (109.4), hold at FF misses by -21.2 ps on input ports into the top's registers (-15.4),
+skew at SS 102.3 ps against 100 (both passed on top run 32: 596.9 and 81.6 ps), the skew at TT
+116.2 ps (90.5, passing) and at FF 134.7 ps (109.4), hold at FF misses by -21.2 ps on input ports into the top's registers (-15.4),
 and setup by -13.1 ps at SS on the slices' chain ends (-15.4). The figures below come from slice
 run 26 (`make slice-final`, built again with the flow of commit 68a8508) and top run 33 (`make
 top-final`, flow of commit 6920b30), recorded in `runs/signoff.csv`.
@@ -56,12 +56,12 @@ top-final`, flow of commit 6920b30), recorded in `runs/signoff.csv`.
 | Static IR drop, top share | <= 1.6% | 0.895% (VDD, at a register file's clock buffer), 0.833% (VSS): passes | top run 33, sign-off |
 | Static IR drop, both levels added | <= 2% | 0.331% + 0.895% = 1.226% | `make flat`, slice run 26 and top run 33 |
 | Flat timing, both levels, extracted | slack >= 0 | func SS setup -13.1 ps on 4 endpoints (the slices' chain ends, scan_out[16] first); met at TT (+89.2) and FF; hold at FF -21.2 ps on 212 endpoints, input ports into the top's registers (mret_tag[2] into u_scoreboard.error_tag[2] first; top run 32: -15.4 ps on 246), met at SS (+23.8) and TT (+17.0); shift setup met | `make flat`, slice run 26 and top run 33 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 609.3 and 102.3 ps at SS (both fail; top run 32: 596.9 and 81.6, both passing); 502.0 and 116.2 ps at TT; 448.6 and 134.7 ps at FF (skew fails; top run 32: 109.4) | `make flat`, slice run 26 and top run 33 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 609.3 and 102.3 ps at SS (both fail; top run 32: 596.9 and 81.6, both passing); 502.0 and 116.2 ps at TT (skew fails; top run 32: 90.5); 448.6 and 134.7 ps at FF (skew fails; top run 32: 109.4) | `make flat`, slice run 26 and top run 33 |
 | Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 53.7 ps; both pass | sign-off, slice run 26 and top run 33 |
 | Port register skew | <= 47.2 ps | slice 46.8 ps at SS; top 42.1 ps at FF; both pass | sign-off, slice run 26 and top run 33 |
 | Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass; the own deck `signoff/rules/edge_spacing.drc` (M4 to M7 spacing in every direction, pin shapes included) finds no marker over the whole GDS of either level, while sign-off reads the kit's deck on sampled windows only (the top: 178 of 888) | slice run 26, top run 33 |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) | both floorplans, unchanged since slice run 4 and top run 14 |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 59; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 26 and top run 32 |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 59; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 26 and top run 33 |
 | Reset | no control output unknown after reset | passes (798 cycles after release) | `make reset-sim`, 11d69c9 |
 | Power at TT on the workload | -- | slice 59.2 mW; top 327.8 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 26 and top run 33 |
 | Size | about 110,000 cells, 29 macros | 4 x 37,001 + 29,265 = 177,269 cells placed, 29 macros | slice run 26, top run 33 (`make flat`) |
@@ -104,8 +104,9 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   the slices' chain ends (the top's own sign-off meets them, +20.9 ps, with port budgets counted
   from the top's registers); hold at FF by -21.2 ps on 212 input-port paths into the top's
   registers; the insertion at SS is 609.3 ps against 600 and the skew 102.3 ps against 100, and the
-  skew at FF 134.7 ps. Top run 32, the figures listed before, gave -15.4 ps, -15.4 ps on 246 paths,
-  596.9 and 81.6 ps at SS (both passing) and 109.4 ps at FF. Top run 33 was placed again after the
+  skew 116.2 ps at TT and 134.7 ps at FF. Top run 32, the figures listed before, gave -15.4 ps,
+  -15.4 ps on 246 paths, 596.9 and 81.6 ps at SS (both passing), 90.5 ps at TT (passing) and 109.4
+  ps at FF. Top run 33 was placed again after the
   clock pin moved, and its register tree came out about 10 ps later at SS: the latest sinks are
   the top's `u_release.bus_valid` (609.3 ps) and register file `g_part[3]`'s read clock (607.1
   ps); no further layout was run. The slices come early at FF: at FF the top's clock pins average
@@ -212,7 +213,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 
 Every Liberty view rests on the typical-only models of `fakeregfile_64x64`, `fakeregfile_128x64`
 and `fakeram_256x128`, so every timing figure through them is an estimate; the GDS holds those
-three macros as the kit's empty cells. On top run 32 and slice run 26 the set was built and its
+three macros as the kit's empty cells. On top run 33 and slice run 26 the set was built and its
 check passed (23 files).
 
 `build/` holds every result and is rebuilt from committed files. The slice's sign-off functional mode reads
