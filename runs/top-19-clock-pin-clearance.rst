@@ -69,7 +69,9 @@ ps at FF; output setup +20.9 ps (``u_slice2/scan_out[3]`` to ``scan_out[16]``); 
 ps (``mret_tag[2]`` into ``u_scoreboard.error_tag[2]``), +18.0 ps at TT, +31.2 ps at SS; clock-pin
 slew 53.7 ps at TT; port register skew 42.1 ps at FF (limit 47.2); static drop 0.895% on VDD and
 0.833% on VSS; 327.8 mW; 29,265 cells. The own deck ``own/edge_spacing`` passed over the whole
-GDS, as it did on the slice's. ``make edge-spacing`` found no marker on either level, and ``make
+GDS, as it did on the slice's. Sign-off's drc check alone with another draw of windows
+(``--only drc --seed 4``, its own folder) also passed: 178 windows, no marker outside the rules
+that stock blocks break. ``make edge-spacing`` found no marker on either level, and ``make
 edge-spacing-top-fault``, which draws the old pin back into a copy of the top's GDS, found it::
 
     M5.S.1.any at (736.462, 0.324) um: (736.464,0.22325;736.464,0.4)|(736.46,0.42375;736.46,0.247)
