@@ -201,7 +201,7 @@ TOP_LATE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/late.mk \
 .PHONY: top-cts top-grt
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCKED_ABSTRACT)/sgu_slice_ss.lib FORCE
 	$(call top_stamp,$(TOP_STAMPS)/place $(TOP_STAMPS)/abstract-clocked flow/top/late.mk \
-		$(addprefix flow/top/,cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_arrival.tcl clock_tree_slew.tcl) \
+		$(addprefix flow/top/,cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_arrival.tcl clock_tree_slew.tcl clock_tree_groups.tcl) \
 		$(addprefix flow/common/,macro_clock.tcl eco_clock_slew.tcl eco_slew.tcl eco_strap_move.tcl) flow/sdc/sgu_top_func.sdc,$(TOP_LATE_DONT_USE))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
@@ -318,17 +318,18 @@ top-eco-hold-repair:
 top-eco: $(TOP_RESULTS)/5_route.odb
 
 # Threshold touch-up on the hold ECO's routed database (flow/common/eco_touch.tcl): setup paths under
-# 5 ps at SS on its own extraction get faster thresholds where hold allows (judged with the sign-off
-# constraints, flow/top/port_hold_off.tcl), then hold paths under 10 ps (with the input hold of
-# flow/top/port_hold.tcl) slower ones where setup allows, with no cell
-# moved and no wire changed; the swaps are applied to 5_8_eco_held.odb, which the ECO's recipe keeps, and the
-# result is 5_route.odb again. TOP_ECO_TOUCH=0 leaves the hold ECO's database as it is.
+# 5 ps at SS on its own extraction get faster thresholds where hold allows, then hold paths under
+# 10 ps slower ones where setup allows, with no cell moved and no wire changed; the swaps are applied
+# to 5_8_eco_held.odb, which the ECO's recipe keeps, and the result is 5_route.odb again.
+# TOP_ECO_TOUCH=0 leaves the hold ECO's database as it is.
+# Both steps judge hold with the input hold that flow/top/port_hold.tcl asks for the flat timing
+# over both levels, as the hold ECO does, so that a faster threshold cannot spend it.
 TOP_ECO_TOUCH ?= 1
-TOP_ECO_TOUCH_ARGS = ECO_TOUCH_MARGIN=5 ECO_TOUCH_HOLD_TARGET=10 ECO_TOUCH_GUARD_SDC=$(CURDIR)/flow/top/port_hold_off.tcl
+TOP_ECO_TOUCH_ARGS = ECO_TOUCH_MARGIN=5 ECO_TOUCH_HOLD_TARGET=10
 TOP_ECO_TOUCH_RUN = $(TOP_FINAL_ORFS) $(TOP_ECO_ARGS) $(TOP_ECO_HOLD_ARGS) $(TOP_ECO_TOUCH_ARGS) run
 
 $(TOP_STAMPS)/touch: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call top_stamp,$(TOP_STAMPS)/eco $(if $(filter 1,$(TOP_ECO_TOUCH)),$(addprefix flow/common/,eco_touch.tcl eco_touch_apply.tcl eco_common.tcl eco_hold_common.tcl) flow/top/port_hold_off.tcl),$(TOP_ECO_TOUCH) $(TOP_ECO_TOUCH_ARGS))
+	$(call top_stamp,$(TOP_STAMPS)/eco $(if $(filter 1,$(TOP_ECO_TOUCH)),$(addprefix flow/common/,eco_touch.tcl eco_touch_apply.tcl eco_common.tcl eco_hold_common.tcl) flow/top/port_hold.tcl),$(TOP_ECO_TOUCH) $(TOP_ECO_TOUCH_ARGS))
 
 $(TOP_RESULTS)/5_9_eco_touch.done: $(TOP_STAMPS)/touch
 	test -f $(TOP_RESULTS)/5_8_eco_held.odb

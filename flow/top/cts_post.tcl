@@ -15,6 +15,9 @@ source [file dirname [info script]]/clock_tree_slew.tcl
 # Late register files fed one level up the tree
 clock_files_balance $::env(TOP_FILE_CLOCK_LATE)
 
+# A node's far loads regrouped under a buffer of their own (clock_tree_groups.tcl)
+source [file dirname [info script]]/clock_tree_groups.tcl
+
 # Supply drop: centre the register files' clock buffers on the nearest M5 VDD strap
 # Top run 29 peaked at 1.642% on VDD, against 1.6%, at the clock buffer of a register file's read
 # clock, which the ECO had sized to BUFx12f with the other 17: each drew 22 to 31 uW, and stood

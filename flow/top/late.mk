@@ -48,6 +48,13 @@ export TOP_TREE_SINK_BUFFER   = BUFx4_ASAP7_75t_SL
 # A register file whose clock comes later than the top's mean by more than this (ps, slow corner,
 # placement estimate) is fed one level up the tree (clock_files_balance in clock_trunk.tcl)
 export TOP_FILE_CLOCK_LATE    = 15
+# A node's loads whose clock comes more than this (ps, slow corner, placement estimate) after its
+# earliest load's go to a buffer of their own where that brings the top's latest sink nearer the
+# top's mean (clock_tree_groups.tcl)
+export TOP_TREE_GROUP_SPREAD  = 15
+export TOP_TREE_GROUP_SLEW_ROOM = 5
+export TOP_TREE_GROUP_SLOW_ROOM = 6
+export TOP_TREE_GROUP_PASSES  = 3
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 
