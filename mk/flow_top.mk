@@ -345,8 +345,26 @@ $(TOP_RESULTS)/5_9_eco_touch.done: $(TOP_STAMPS)/touch
 .PHONY: top-eco-touch
 top-eco-touch: $(TOP_RESULTS)/5_9_eco_touch.done
 
-$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_9_eco_touch.done FORCE
-	$(call top_stamp,$(TOP_STAMPS)/touch flow/top/final_pre.tcl)
+# Routing repair on the touched-up database (flow/common/eco_route_repair.tcl): each net listed in
+# flow/top/route_repair.txt is routed again with a box blocked on one layer, where sign-off's routing
+# check found a fault that the router's own check passed. The router may move wires near it to
+# clear what it finds there. TOP_ROUTE_REPAIR= (empty) leaves it out.
+TOP_ROUTE_REPAIR ?= $(CURDIR)/flow/top/route_repair.txt
+
+$(TOP_STAMPS)/repair: $(TOP_RESULTS)/5_9_eco_touch.done FORCE
+	$(call top_stamp,$(TOP_STAMPS)/touch flow/common/eco_route_repair.tcl $(TOP_ROUTE_REPAIR),$(notdir $(TOP_ROUTE_REPAIR)))
+
+$(TOP_RESULTS)/5_9_route_repair.done: $(TOP_STAMPS)/repair
+	rm -f $@
+	$(if $(TOP_ROUTE_REPAIR),$(TOP_FINAL_ORFS) ECO_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_route_repair.tcl RUN_LOG_NAME_STEM=5_9_route_repair)
+	touch $@
+
+.PHONY: top-route-repair
+top-route-repair: $(TOP_RESULTS)/5_9_route_repair.done
+
+$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_9_route_repair.done FORCE
+	$(call top_stamp,$(TOP_STAMPS)/repair flow/top/final_pre.tcl)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 	$(TOP_FINAL_ORFS) clean_finish
