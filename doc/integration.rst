@@ -6,7 +6,7 @@ four slices inside. It sits between the shader core's L1, which its west edge
 faces, and the tensor cores, which read it through the four ports on its north
 edge. This document lists what you must provide and what you may assume. The
 ports, their budgets and their behaviour are in the interface specification.
-Figures name the runs that made them: top run 33 with slice run 26.
+Figures name the runs that made them: top run 34 with slice run 26.
 
 Clock
 -----
@@ -26,23 +26,22 @@ registers are clocked at that time.
      - Earliest to latest sink
      - Skew over both levels
    * - SS
-     - 510.1 ps
-     - 507.0 to 609.3 ps
-     - 102.3 ps
+     - 502.9 ps
+     - 499.0 to 592.2 ps
+     - 93.2 ps
    * - TT
-     - 411.5 ps
-     - 385.8 to 502.0 ps
-     - 116.2 ps
+     - 404.8 ps
+     - 376.3 to 469.2 ps
+     - 92.9 ps
    * - FF
-     - 361.4 ps
-     - 313.9 to 448.6 ps
-     - 134.7 ps
+     - 354.8 ps
+     - 306.1 to 403.7 ps
+     - 97.6 ps
 
 The means are sign-off's at the top's 1,743 port registers; the spread and skew
 come from the flat script over both levels. The specification's limits are
-600 ps of insertion and 100 ps of skew, so the block misses the insertion at SS
-and the skew at every corner (see Known misses); the spread is the late
-arrivals'.
+600 ps of insertion and 100 ps of skew; the block meets both at every corner.
+The spread is the late arrivals'.
 
 ``pclk`` is a 5 ns clock on the west edge, asynchronous to ``clk``. Every
 crossing between the two is inside the block.
@@ -144,15 +143,15 @@ netlists. The 12 flops of the reset synchronizers are off the chains.
 Power
 -----
 
-The block draws 327.8 mW in all at TT on the workload, 59.2 mW of it in each
+The block draws 327.5 mW in all at TT on the workload, 59.2 mW of it in each
 slice (sign-off's power check; each slice counts with its own run's figure). The models' power is an estimate: the kit gives the
 register files and scratchpads one typical view each. The top carries power on
 an M8 and M9 mesh and signals on M1 to M7, with ``VDD`` and ``VSS`` pins on M9.
 
 The IR budget of 2% a rail is shared as 1.6% for the top and 0.4% for each
 slice. Sign-off feeds each level over its top-layer supply pins. The top
-measured 0.895% on VDD and 0.833% on VSS (top run 33), within its share, and
-a slice 0.331% (slice run 26), 1.226% added, within the budget. The bump sites are yours: the figures assume supply at
+measured 0.859% on VDD and 0.833% on VSS (top run 34), within its share, and
+a slice 0.331% (slice run 26), 1.190% added, within the budget. The bump sites are yours: the figures assume supply at
 every top-layer pin, which a bump pitch of about 50 um on M9 approaches.
 
 Hand-off views
@@ -171,18 +170,14 @@ Known misses
 
 The block is not signed off. These misses stand, each with its figure:
 
-* Setup, flat: -13.1 ps at SS on 4 endpoints, the slices' chain ends
-  (``scan_out[16]`` first), which the functional mode times at half the period.
-  The top's own sign-off meets them (+20.9 ps).
-* Hold, flat: -21.2 ps at FF on 212 paths from input ports (``mret_tag``,
-  ``desc_data``, ``mret_data``) into the top's registers. The constraints count
-  the input budgets from the register whose clock arrival lies nearest the
-  mean, and flat the slices' registers, which come early at FF, are in the mean.
-* Clock: insertion 609.3 ps at SS against 600, and skew 102.3 ps at SS, 116.2
-  ps at TT and 134.7 ps at FF against 100, between the slices' earliest
-  registers and the top's latest sinks (``u_release.bus_valid`` and a register
-  file's read clock). The port registers spread 46.8 ps at SS in each slice and
-  42.1 ps at the top, against 47.2.
+* Setup, flat: -19.5 ps at SS on 4 endpoints, the slices' chain ends
+  (``scan_out[12]`` first), which the functional mode times at half the period,
+  and one read-port address into a slice's banks. The top's own sign-off meets
+  them.
+* Hold, flat: -6.8 ps at FF on 101 paths from input ports (``mret_data``,
+  ``desc_data``) into the top's registers. The constraints count the input
+  budgets from the register whose clock arrival lies nearest the mean, and flat
+  the slices' registers, which come early at FF, are in the mean.
 * Slew: 31 pins in each slice over the 320 ps limit at SS (14 at TT and FF),
   among them nine ``bout_data`` ports of the feedthrough to the east edge and
   ``scan_out[3]``. Capacitance is within its limits. The top has none over.

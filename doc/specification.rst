@@ -657,19 +657,21 @@ it, and leaves 30 ps of the 600 ps for the spread of the levels' means.
      -
    * - total
      - 600 ps
-     - 609.3 ps
+     - 592.2 ps
 
 The measured column is top run 21 at its tree stage (clock wires estimated on
 M5, with the slices' latency from slice run 14's tree database), except the
-total, which is the flat figure of top run 33 with slice run 26 on extracted
-wires (skew 102.3 ps, the latest sink the top's ``u_release.bus_valid``), over
-the limit; top run 32 gave 596.9 ps, with its latest sink in ``u_slice2``'s
-banks. At TT and FF the insertion is 502.0 and 448.6 ps, 0.82 and 0.74 of SS.
-The levels do not scale alike: the slices' trees are LVT and the pads on their
-taps are cells, while the top's tree is SLVT with long wires, so matched at SS
-by the ECO's trim of the tap pads (the top's clock pins average 547.4 ps, the
-slices' 545.4 ps), the slices come early at FF (387.1 against 345.3 ps), and
-the skew over both levels is 134.7 ps at FF against 102.3 ps at SS. The trunk is a chain from the port
+total, which is the flat figure of top run 34 with slice run 26 on extracted
+wires (skew 93.2 ps, the latest sink ``u_slice0/u_banks/address[22]$_DFF_P_/CLK``). At TT and FF the insertion is
+469.2 and 403.7 ps. The levels do not scale alike: the slices' trees are LVT and
+the pads on their taps are cells, while the top's tree is SLVT with long wires,
+so matched at SS by the ECO's trim of the tap pads, the slices come early at FF,
+and the skew over both levels is 97.6 ps at FF against 93.2 ps at SS. The
+top's tree stage therefore hangs a node's far loads, whose clock would come
+over long wires, on a buffer of their own standing among them
+(``flow/top/clock_tree_groups.tcl``): on top run 34 it did so at three nodes of
+the register tree, and the top's latest sink came from 47.2 to 23.0 ps after
+the top's mean at the fast corner on the stage's estimate. The trunk is a chain from the port
 west along the corridor, one ``BUFx16f`` (SLVT) below each slice's clock pin
 and none between, on a rule of double width and spacing, with a slice's tap at
 each trunk buffer and the top's root at the region's south-east corner.
@@ -718,10 +720,10 @@ whose tree read the slices' latency from the routed slice, slice 0's unpadded
 tap set the target and the top's root got 2 pad buffers (617.7 ps target at the
 top's registers on the estimate). Routed, each pad is slower than its estimate,
 so the top's ECO trims the pads on the extracted trunk
-(``flow/top/eco_clock_pads.tcl``): on top run 33 it took 1, 2 and 3 pads out of
-slices 1 to 3's taps and resized three more, and slices 1 to 3's registers came
-2.2 to 6.9 ps before the top's mean of 510.0 ps at SS on the session's extracted
-wires (slice 0, which has no pads, 5.7 ps before the mean).
+(``flow/top/eco_clock_pads.tcl``): on top run 34 it took 1, 3 and 4 pads out of
+slices 1 to 3's taps and resized one more, and slices 1 to 3's registers came
+2.9 to 9.6 ps before the top's mean of 502.9 ps at SS on the session's extracted
+wires (slice 0, which has no pads, 1.4 ps after the mean).
 
 Clock gates are ``ICGx*`` cells behind the project's wrapper, with their test
 enable on ``scan_en``, and gate every pipeline stage, the release register and

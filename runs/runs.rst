@@ -166,6 +166,14 @@ top 33     top      hold ECO       -6.5        -6.5        +2.9    --          0
 top 33a    top      touch-up       -6.7        -43.1       +0.1    --          0      guard on the raised hold; not kept      top-19-clock-pin-clearance.rst
 top 33     top      touch-up       +5.2        0           -2.4    --          0      2 faster, 37 slower swaps               top-19-clock-pin-clearance.rst
 top 33     top      sign-off       +4.5        0           +7.2    --          0      OPEN, 28 passed (levels); recorded      top-19-clock-pin-clearance.rst
+top 34     top      4_1 tree       -15.4       -60         +5.5    --          --     3 tree nodes' far loads regrouped       top-20-clock-tree-groups.rst
+top 34     top      5_1 grt        -77.4       -1,009      -0.6    --          --     after the global-route repair           top-20-clock-tree-groups.rst
+top 34     top      5_2 routed     --          --          --      --          0      18 minutes                              top-20-clock-tree-groups.rst
+top 34     top      hold ECO       -6.4        -35.0       +9.8    --          0      8 pads out; 23 hold buffers             top-20-clock-tree-groups.rst
+top 34     top      touch-up       +8.8        0           +9.8    --          0      6 faster, 2 slower swaps                top-20-clock-tree-groups.rst
+top 34t    top      sign-off       +8.6        0           +9.8    --          0      routing and drc: one M4 spacing fault   top-20-clock-tree-groups.rst
+top 34     top      route repair   --          --          --      --          0      one net routed again, 4 iterations      top-20-clock-tree-groups.rst
+top 34     top      sign-off       +8.6        0           +9.8    --          0      OPEN, 28 passed (levels); recorded      top-20-clock-tree-groups.rst
 model 1    top      model check    --          --          --      --          --     4 slots                                 model-01-scoreboard.rst
 bench 1    both     RTL bench      --          --          --      --          --     12 runs, 6.8 s                          bench-01-workload.rst
 bench 2    both     mutants        --          --          --      --          --     top 28 of 30, slice 30 of 30            bench-02-mutants.rst

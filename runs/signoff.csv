@@ -14,16 +14,16 @@ sgu_slice,synth_cells,33784
 sgu_slice,timed_endpoints,23270
 sgu_slice,wire_length_um,381682
 sgu_top,bench_lines_per_kcycle,995
-sgu_top,cell_area_um2,4585.16
+sgu_top,cell_area_um2,4529.55
 sgu_top,core_area_um2,86078
 sgu_top,die_area_um2,86523.3
 sgu_top,excepted_endpoints,374
 sgu_top,exceptions,20
-sgu_top,hold_slack_ns,0.007186
+sgu_top,hold_slack_ns,0.00979
 sgu_top,max_delays_ns,1.858
 sgu_top,period_ns,0.943
-sgu_top,power_mw,327.835
-sgu_top,setup_slack_ns,0.004534
+sgu_top,power_mw,327.494
+sgu_top,setup_slack_ns,0.008561
 sgu_top,synth_cells,21480
 sgu_top,timed_endpoints,36262
-sgu_top,wire_length_um,318652
+sgu_top,wire_length_um,316384

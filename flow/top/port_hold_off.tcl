@@ -1,10 +1,10 @@
-# Top touch-up: the sign-off constraints' minimum input delay back at the inputs that port_hold.tcl raises
+# Top touch-up guard: the sign-off constraints' minimum input delay back at the inputs that port_hold.tcl raises
 #
-# The touch-up (flow/common/eco_touch.tcl) judges its hold guard with this file sourced
-# (ECO_TOUCH_GUARD_SDC), so that a faster threshold on an input path may use the hold that
-# port_hold.tcl asks beyond the constraints, but not the constraints' own. Its hold step then
-# sources port_hold.tcl again. The ports and reference are port_hold.tcl's, and the value is the
-# functional SDC's minimum input delay at these ports (0 ps).
+# No target reads this file. Top run 33's touch-up (commit 6920b30) judged its hold guard with it
+# sourced (ECO_TOUCH_GUARD_SDC of flow/common/eco_touch.tcl), so that a faster threshold on an input
+# path could use the hold that port_hold.tcl asks beyond the constraints; the touch-up now judges
+# hold with port_hold.tcl's input hold. The ports and reference are port_hold.tcl's, and the value
+# is the functional SDC's minimum input delay at these ports (0 ps).
 set port_hold_inputs [get_ports {desc_valid desc_data[*] mreq_ready mret_valid mret_tag[*] mret_data[*]}]
 if {[llength $port_hold_inputs] == 0} {
   error "Port hold off: no input port found"

@@ -8,66 +8,67 @@ them into five scratchpad banks that a tensor core reads on its own 512-bit port
 ASAP7 PDK for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C: a top level, `sgu_top`, with four hardened
 instances of `sgu_slice` and 29 SRAM macros.
 
-![Routed top (top run 33): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
+![Routed top (top run 34): the top region at the west end, the four slices east of it on the clock corridor, the read ports along the north edge](doc/images/sgu_top_routed.png)
 
-The picture is the flow's final routing picture of top run 33, scaled to 1,600 pixels and 64
+The picture is the flow's final routing picture of top run 34, scaled to 1,600 pixels and 64
 colours by `make top-routed-picture`; `doc/images/sgu_slice_routed.png` is slice run 24's, scaled
 to 1,200 pixels by `make slice-routed-picture`, `doc/images/sgu_top_placed.png` the placed
-top of top run 18, and `doc/images/sgu_top_clock_pin.png` top run 33's south-east corner, where
+top of top run 18, and `doc/images/sgu_top_clock_pin.png` top run 34's south-east corner, where
 `clk` enters on M5 between the supply straps (`make top-clock-pin-picture`).
 
 **Status: not signed off.** The top is laid out on the RTL of commit 11d69c9, which keeps the
 registers' access error flag through a main reset as it keeps the read data. Its tree stage sizes
-the tree's slow nodes, builds the register files' clock buffers on the M5 VDD straps and gives a
-register that hangs far from an inner tree node a buffer of its own; its hold ECO asks more hold
-at the inputs that the top's registers capture, for the mean over both levels that flat timing
-counts from, and a threshold touch-up follows it (`runs/top-18-far-register-input-hold.rst`).
-Top run 33 places `clk` on the nearest M5 track clear of the supply straps at the south edge,
-where top run 32's pin stood 4 nm from a VSS strap (M5.S.1), and an own deck measures M4 to M7
-spacing in every direction over the whole GDS of both levels
-(`runs/top-19-clock-pin-clearance.rst`). Both levels route to zero violations. The slice (slice
-run 26, built again from an empty build folder with the same figures) is signed off on the same
-GDS: SIGNOFF OPEN with 27 checks passed, its only open check electrical, 31 pins over the slew
-limit at SS. The top's sign-off (top run 33, on slice run 26's views) ends SIGNOFF OPEN with 28
-checks passed: setup and hold are met at every corner in both modes (setup +4.5 ps at SS, hold
-+7.2 ps at FF), every clock pin is within 53.7 ps of slew at TT, the static drop is 0.895% on VDD
-and 0.833% on VSS, and the one open check is levels, because the slice is OPEN. Flat over both
-levels top run 33 is worse than top run 32: the insertion at SS is 609.3 ps against 600 and the
-skew at SS 102.3 ps against 100 (both passed on top run 32: 596.9 and 81.6 ps), the skew at TT
-116.2 ps (90.5, passing) and at FF 134.7 ps (109.4), hold at FF misses by -21.2 ps on input ports into the top's registers (-15.4),
-and setup by -13.1 ps at SS on the slices' chain ends (-15.4). The figures below come from slice
-run 26 (`make slice-final`, built again with the flow of commit 68a8508) and top run 33 (`make
-top-final`, flow of commit 6920b30), recorded in `runs/signoff.csv`.
+the tree's slow nodes, builds the register files' clock buffers on the M5 VDD straps, gives a
+register that hangs far from an inner tree node a buffer of its own, and hangs a node's far loads
+on a buffer of their own (`flow/top/clock_tree_groups.tcl`); its hold ECO asks more hold at the
+inputs that the top's registers capture, for the mean over both levels that flat timing counts
+from, and the threshold touch-up after it judges hold with that input hold too. A routing repair
+stage then routes again a net that sign-off's routing check found too close to a supply via
+(`runs/top-20-clock-tree-groups.rst`). `clk` stands on the nearest M5 track clear of the supply
+straps at the south edge, and an own deck measures M4 to M7 spacing in every direction over the
+whole GDS of both levels. Both levels route to zero violations. The slice (slice run 26) is signed
+off on the same GDS: SIGNOFF OPEN with 27 checks passed, its only open check electrical, 31 pins
+over the slew limit at SS. The top's sign-off (top run 34, on slice run 26's views) ends SIGNOFF
+OPEN with 28 checks passed: setup and hold are met at every corner in both modes (setup
++8.6 ps at SS, hold +9.8 ps at FF), every clock pin is within 45.5 ps of slew at TT, the
+static drop is 0.859% on VDD and 0.833% on VSS, and the one open check is levels, because the
+slice is OPEN. Flat over both levels the clock insertion and skew are within their limits at every
+corner (592.2 ps and 93.2 ps at SS, 92.9 ps of skew at TT, 97.6 ps at FF); hold at FF misses by
+-6.8 ps on input ports into the top's registers and setup by -19.5 ps at SS on the slices' chain
+ends. The slice's figures come from slice run 26 as built by `make slice-final` on commit
+7480ff3, whose hold ECO script the final commit keeps (its result equals slice run 26's first
+build byte for byte), and the top's from top run 34 (`make top-final` on commit b006884), both recorded
+in `runs/signoff.csv`.
 
 ## Targets and results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | Main clock, slice, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +4.1 ps at SS, +119.8 at TT, +187.3 at FF; hold +8.8 ps at FF, +17.0 at TT, +23.8 at SS, both modes; every slack item passes (the same as slice run 24) | slice run 26, fee9da1 |
-| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +4.5 ps at SS (mret_tag[1] to u_scoreboard.error_tag[1]), +142.6 at TT, +189.1 at FF; output setup +20.9 ps at SS (a slice's chain end, scan_out[16]); hold +7.2 ps at FF, +18.0 at TT, +31.2 at SS, both modes | top run 33, 11d69c9 |
+| Main clock, top, routed and extracted (sign-off) | 943 ps, slack >= 0 | setup +8.6 ps at SS (mreq_ready to u_scoreboard.issued[54]), +135.1 at TT, +190.9 at FF; output setup +15.2 ps at SS (a slice's chain end, scan_out[8]); hold +9.8 ps at FF, +17.1 at TT, +28.8 at SS, both modes | top run 34, 11d69c9 |
 | Sustained rate | >= 990 lines per 1000 cycles | 995 (sign-off's bench figure; `make bench` counts 993); latency60 1000, held to at least 990 | bench runs workload and latency60, 11d69c9 |
 | Return path, reorder read to farthest bank write | <= 12 cycles | 11 (slices 0 to 3: 8, 9, 10, 11) | `make return-path`, 11d69c9 |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 33 (RTL 11d69c9) and slice run 26 |
-| Mutants | at least 85% | top 93.3% of all draws (28 of 30 caught; survivors 27 and 30) and 95% of control draws (survivor 94); all three survivors are proved equivalent by `make mutant-proofs`, which sign-off does not count; slice 100% | sign-off's mutant check, top run 33 (RTL 11d69c9) and slice run 26 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | sign-off's coverage check, top run 34 (RTL 11d69c9) and slice run 26 |
+| Mutants | at least 85% | top 93.3% of all draws (28 of 30 caught; survivors 27 and 30) and 95% of control draws (survivor 94); all three survivors are proved equivalent by `make mutant-proofs`, which sign-off does not count; slice 100% | sign-off's mutant check, top run 34 (RTL 11d69c9) and slice run 26 |
 | Slice utilization (cells and taps over core less macros) | 52% | 51.5% at the floorplan (73.7% counting macros); 58.9% as routed | `make flat`, slice run 26 |
-| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 33's floorplan (unchanged since top run 21) |
-| SLVT share | <= 35% of cells | slice 0.44%, top 12.30%, chip 2.40% | `make flat`, slice run 26 and top run 33 |
+| Channels between slices | <= 12 um | 11.664 um between slices, 11.772 um from the top region to slice 0 | top run 34's floorplan (unchanged since top run 21) |
+| SLVT share | <= 35% of cells | slice 0.44%, top 12.89%, chip 2.46% | `make flat`, slice run 26 and top run 34 |
 | Static IR drop, slice share | <= 0.4% | 0.331% (VSS), 0.328% (VDD): passes | slice run 26, sign-off |
-| Static IR drop, top share | <= 1.6% | 0.895% (VDD, at a register file's clock buffer), 0.833% (VSS): passes | top run 33, sign-off |
-| Static IR drop, both levels added | <= 2% | 0.331% + 0.895% = 1.226% | `make flat`, slice run 26 and top run 33 |
-| Flat timing, both levels, extracted | slack >= 0 | func SS setup -13.1 ps on 4 endpoints (the slices' chain ends, scan_out[16] first); met at TT (+89.2) and FF; hold at FF -21.2 ps on 212 endpoints, input ports into the top's registers (mret_tag[2] into u_scoreboard.error_tag[2] first; top run 32: -15.4 ps on 246), met at SS (+23.8) and TT (+17.0); shift setup met | `make flat`, slice run 26 and top run 33 |
-| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 609.3 and 102.3 ps at SS (both fail; top run 32: 596.9 and 81.6, both passing); 502.0 and 116.2 ps at TT (skew fails; top run 32: 90.5); 448.6 and 134.7 ps at FF (skew fails; top run 32: 109.4) | `make flat`, slice run 26 and top run 33 |
-| Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 53.7 ps; both pass | sign-off, slice run 26 and top run 33 |
-| Port register skew | <= 47.2 ps | slice 46.8 ps at SS; top 42.1 ps at FF; both pass | sign-off, slice run 26 and top run 33 |
-| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass; the own deck `signoff/rules/edge_spacing.drc` (M4 to M7 spacing in every direction, pin shapes included) finds no marker over the whole GDS of either level, while sign-off reads the kit's deck on sampled windows only (the top: 178 of 888) | slice run 26, top run 33 |
+| Static IR drop, top share | <= 1.6% | 0.859% (VDD, at a register file), 0.833% (VSS): passes | top run 34, sign-off |
+| Static IR drop, both levels added | <= 2% | 0.331% + 0.859% = 1.190% | `make flat`, slice run 26 and top run 34 |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -19.5 ps on 4 endpoints (the slices' chain ends, scan_out[12] first, and rd2_addr[8] into slice 2's banks; top run 33: -13.1 ps on 4); met at TT and FF; hold at FF -6.8 ps on 101 endpoints, input ports into the top's registers (mret_data[217] into u_scoreboard.captured_data[217] first; the figure listed before, -15.9 ps, is met), met at SS and TT; shift setup met | `make flat`, slice run 26 and top run 34 |
+| Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 592.2 and 93.2 ps at SS, 469.2 and 92.9 ps at TT, 403.7 and 97.6 ps at FF: all pass | `make flat`, slice run 26 and top run 34 |
+| Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 45.5 ps; both pass | sign-off, slice run 26 and top run 34 |
+| Port register skew | <= 47.2 ps | slice 46.8 ps at SS; top 22.2 ps at SS; both pass | sign-off, slice run 26 and top run 34 |
+| Routing, DRC, LVS | no violations | both levels: 0 router violations, sign-off's routing, DRC and LVS checks pass; the own deck `signoff/rules/edge_spacing.drc` (M4 to M7 spacing in every direction, pin shapes included) finds no marker over the whole GDS of either level, while sign-off reads the kit's deck on sampled windows only (the top: 178 of 888); on the top after the routing repair stage, which routes again one net that sign-off found too close to a supply via | slice run 26, top run 34 |
 | Die | -- | slice 148.176 x 104.0 um (15,410 um2); top 739.692 x 116.972 um (86,523 um2) | both floorplans, unchanged since slice run 4 and top run 14 |
-| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 59; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 26 and top run 33 |
+| Scan | every functional flop on a chain | slice 4 chains of 1,237 to 1,238 flops; top 4 clk chains of 1,597 and one pclk chain of 59; the shift simulation of the whole chip passes on the routed netlists (21 chains); the 2 + 10 reset synchronizer flops with an asynchronous reset are off the chains | `make scan-shift`, slice run 26 and top run 34 |
 | Reset | no control output unknown after reset | passes (798 cycles after release) | `make reset-sim`, 11d69c9 |
-| Power at TT on the workload | -- | slice 59.2 mW; top 327.8 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 26 and top run 33 |
-| Size | about 110,000 cells, 29 macros | 4 x 37,001 + 29,265 = 177,269 cells placed, 29 macros | slice run 26, top run 33 (`make flat`) |
+| Power at TT on the workload | -- | slice 59.2 mW; top 327.5 mW with its four slices; the SRAMs' share rests on their typical-only models | sign-off, slice run 26 and top run 34 |
+| Size | about 110,000 cells, 29 macros | 4 x 37,001 + 28,727 = 176,731 cells placed, 29 macros | slice run 26, top run 34 (`make flat`) |
 
 Sign-off's own figures for each run are in `runs/signoff.csv`, and each run's record in `runs/`
-(`runs/top-19-clock-pin-clearance.rst` for top run 33, `runs/top-18-far-register-input-hold.rst` for top run 32, `runs/top-16-apb-fix-clean-build.rst` for slice run 26; the slice's flow in
+(`runs/top-20-clock-tree-groups.rst` for top run 34, `runs/top-19-clock-pin-clearance.rst` for top run 33, `runs/top-16-apb-fix-clean-build.rst` for slice run 26; the slice's flow in
 `runs/slice-14-grt-slew-margin.rst`, its later attempts in `runs/slice-15-eco-slew-again.rst`).
 
 ## What is closed and what is open
@@ -80,7 +81,7 @@ detailed routing at both levels (zero violations), the GDS of both levels with t
 sign-off's routing, DRC, LVS, crossings, equivalence, gate-level simulation and power checks at
 both levels, setup and hold at both levels (the hold ECO with buffers, on by default, routes to
 zero, after DRT-1231 restarts where they come), the top's port register skew, electrical checks and
-static drop and clock-pin slew (top run 33), the slice's port register skew and clock-pin slew (slice run 26), the
+static drop and clock-pin slew (top run 34), the clock insertion and skew over both levels at every corner (top run 34), the slice's port register skew and clock-pin slew (slice run 26), the
 slice's static drop and the drop of both levels added, the scan shift simulation of the whole chip on the
 routed netlists, the SLVT share, the four-state reset simulation, the bus plan
 (`doc/bus_plan.rst`) and the hand-off views (`make views`).
@@ -100,38 +101,34 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   not kept: `runs/slice-15-eco-slew-again.rst`). What limits it: nets whose routed wire comes out
   over 1.67 times their global route, which the ECO then routes again among the kept wires.
 - Top levels: the slice's sign-off is OPEN.
-- Both levels, flat (top run 33 with slice run 26): setup at SS misses by -13.1 ps on 4 endpoints,
-  the slices' chain ends (the top's own sign-off meets them, +20.9 ps, with port budgets counted
-  from the top's registers); hold at FF by -21.2 ps on 212 input-port paths into the top's
-  registers; the insertion at SS is 609.3 ps against 600 and the skew 102.3 ps against 100, and the
-  skew 116.2 ps at TT and 134.7 ps at FF. Top run 32, the figures listed before, gave -15.4 ps,
-  -15.4 ps on 246 paths, 596.9 and 81.6 ps at SS (both passing), 90.5 ps at TT (passing) and 109.4
-  ps at FF. Top run 33 was placed again after the
-  clock pin moved, and its register tree came out about 10 ps later at SS: the latest sinks are
-  the top's `u_release.bus_valid` (609.3 ps) and register file `g_part[3]`'s read clock (607.1
-  ps); no further layout was run. The slices come early at FF: at FF the top's clock pins average
-  387.1 ps and the slices' 345.3 ps, while at SS they are matched (547.4 and 545.4 ps). The slices'
-  trees are LVT and the pads on their taps are cells, while the top's tree is SLVT with long wires,
-  so the slices' delay falls more from SS to FF. Hold at FF misses on the input ports because the
-  constraints' port budgets count from the register whose clock arrival lies nearest the mean, and
-  flat the slices' registers are in that mean. The hold ECO asks 10 ps more hold at these inputs,
-  and the touch-up slows the paths still short of 10 ps over that, but on top run 33 the worst,
-  `mret_tag[2]` into `u_scoreboard.error_tag[2]`, is also the top's setup limit (+4.5 ps at SS):
-  the touch-up made it faster for setup within the sign-off constraints' hold (+7.2 ps at FF at the
-  top alone). Matching every corner needs the slices' trees and the trunk's taps to scale alike,
-  which reruns the slice. Earlier attempts: the trunk balanced to the slices' views (top run 23),
-  the slice's clock cells kept at their threshold (slice run 23), a what-if of more clock delay
-  ahead of slices 0 and 1 (not built), the chain ends stitched beside their ports (slice run 25a,
-  stopped), the pad trim (top run 28), pads in LVT and RVT (top run 28's trial: 111.6 ps of skew at
-  FF), the register files' clock buffers fed from nearer their node (top run 32's trial, later than
-  beside their pins), and top run 32's far-register buffer and input hold.
+- Both levels, flat (top run 34 with slice run 26): setup at SS misses by -19.5 ps on 4
+  endpoints, the slices' chain ends and one read-port address into slice 2's banks (the top's own
+  sign-off meets them, with port budgets counted from the top's registers; top run 33: -13.1 ps on
+  4); hold at FF by -6.8 ps on 101 input-port paths into the top's registers (top run 33:
+  -21.2 ps on 212; the figure listed before this layout, -15.9 ps, is met). The slices come early
+  at FF: their trees are LVT and the pads on their taps are cells, while the top's tree is SLVT
+  with long wires, so the slices' delay falls more from SS to FF, and matched at SS by the ECO's
+  pad trim they are earlier than the top's registers at FF. Hold at FF misses on the input ports
+  because the constraints' port budgets count from the register whose clock arrival lies nearest
+  the mean, and flat the slices' registers are in that mean. The hold ECO asks 10 ps more hold at
+  these inputs and the touch-up keeps it. Matching every corner needs the slices' trees and the
+  trunk's taps to scale alike, which reruns the slice. Earlier attempts: the trunk balanced to the
+  slices' views (top run 23), the slice's clock cells kept at their threshold (slice run 23), a
+  what-if of more clock delay ahead of slices 0 and 1 (not built), the chain ends stitched beside
+  their ports (slice run 25a, stopped), the pad trim (top run 28), pads in LVT and RVT (top run
+  28's trial), and top runs 32 to 34's input hold, touch-up and tree changes.
+- Closed on top run 34: the clock insertion and skew over both levels, which top run 33 missed
+  at SS and TT (609.3 and 102.3 ps, 116.2 ps) and took to 134.7 ps at FF. The tree stage now hangs
+  a node's far loads on a buffer of their own standing among them (`flow/top/clock_tree_groups.tcl`):
+  top run 33's latest sinks were the register tree's far loads, whose clock came over long wires
+  from their nodes, and a wire's delay falls less from SS to FF than a buffer's. Flat, the latest
+  sink is now a slice's at SS and TT and the top's `u_scoreboard.g_slot[6]` at FF.
 - Closed on top run 32: the top's clock-pin slew. The tree builder had hung one register
   (`u_release.bus_valid`) straight on a second-level node of the register tree, 108 um from that
   node's buffer, and it stood at 137.7 ps at TT on top run 31; the tree stage now gives a
   register farther than 60 um from such a node a buffer of its own before any wire is routed, and
-  the top's worst clock pin is at 54.6 ps (53.7 ps on top run 33). Closed on top run 31 and kept:
-  the top's hold at FF and its static drop; the insertion over both levels at SS, closed on top
-  runs 31 and 32, misses again on top run 33 (above). The tree stage sizes every tree node
+  the top's worst clock pin is at 54.6 ps (45.5 ps on top run 34). Closed on top run 31 and kept:
+  the top's hold at FF and its static drop. The tree stage sizes every tree node
   whose loads see more than 60 ps at the slow corner on its estimate (the register tree's
   second-level nodes among them), and builds the register files' clock buffers as BUFx12f centred
   on the nearest M5 VDD strap, before any wire is routed.
@@ -146,9 +143,11 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   24's ECO; at the top, slew repair, split clock leaves and the clock pad trim on, the far-load
   split of the slew stage and the clock stage's buffer for a few slow sinks off
   (`ECO_SLEW_SPLIT_LENGTH=0`, `TOP_ECO_CLOCK_ISOLATE=0`), the hold repair asking 10 ps more hold at
-  the inputs that the top's registers capture (`flow/top/port_hold.tcl`), and the threshold
-  touch-up after it (`make top-eco-touch`, its hold guard judged on the sign-off constraints with
-  `flow/top/port_hold_off.tcl`), which is top run 33's. The pad trim's sizing of the
+  the inputs that the top's registers capture (`flow/top/port_hold.tcl`), the threshold
+  touch-up after it (`make top-eco-touch`, its hold guard judged with that input hold), and the
+  routing repair stage (`make top-route-repair`, `flow/top/route_repair.txt`), which is top run
+  34's. `flow/top/port_hold_off.tcl`, which put the touch-up's hold guard back on the sign-off
+  constraints, ran on top run 33 (commit 6920b30) and no target reads it now. The pad trim's sizing of the
   register files' clock buffers (`flow/top/eco_clock_pads.tcl`) finds them built as BUFx12f since
   commit c1b7981 and sizes none; it last sized them on top run 29 (commit fcb36d7). The clock slew
   stage's split and its buffer for a few slow sinks found nothing to do on top runs 32 and 33, whose tree
@@ -157,11 +156,17 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   recorded runs' ECO: its last step, a delay cell for each endpoint that the repair left under
   its margin (`flow/common/eco_hold.tcl`), selects the endpoints with `-slack_max` given in
   seconds while the session's time unit is the picosecond, so it takes only endpoints under 0 ps,
-  not under the margin of 10 ps. On top run 32 it took none; on top run 33 it put delay cells on
-  20 endpoints under 0 ps, and the touch-up's hold step (`make top-eco-touch`) brought 15 of the 36
-  endpoints under 10 ps (with the raised input hold) there.
+  not under the margin of 10 ps. On top run 34 it took none (the repair left no endpoint under
+  0 ps), and the touch-up's hold step (`make top-eco-touch`) brought 2 of the 6 endpoints under
+  10 ps (with the raised input hold) to 10 ps.
+- The top's stage stamps hash the slice's SPEF, whose first lines carry the date it was written:
+  running the slice's ECO again with an equal result makes the top's flow run again from its tree
+  stage. For top run 34 the slice's SPEF with slice run 26's date was put back after its ECO ran
+  again (the file is otherwise equal byte for byte). The stamps also hold the work folder's path
+  in the ECO's settings, so a top built in another folder (`TOP_WORK=`) runs its ECO again when
+  moved into `build/top`.
 - `make signoff` as one target has not been run on this flow. Its steps were run by hand for slice
-  run 26 and top run 33, both from an empty build folder (below). No release is marked.
+  run 26 and top run 34 (below). No release is marked.
 - Size is about 58% over the 110,000-cell estimate; `doc/specification.rst` gives the counts by
   unit. The locked `cells` limits (48,000 for the slice and 28,000 for the top) are twice the
   specification's estimates of 24,000 and 14,000 and are left as locked.
@@ -185,9 +190,10 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 | `make slice-route`, `make top-route` | global and detailed routing, and filler cells |
 | `make slice-eco`, `make top-eco` | the timing ECO on the extracted routed database: threshold swaps with the wires kept, then the hold ECO (hold buffers, at the top also slew repair and setup sizing) with only the touched nets routed again, restarted after a DRT-1231 stop (`SLICE_ECO_HOLD=0`, `TOP_ECO_HOLD=0` leave it out) |
 | `make top-eco-touch` | the top's threshold touch-up on the hold ECO's routed database: faster thresholds on setup paths under 5 ps at SS, slower ones on hold paths under 10 ps, no cell moved and no wire changed (`TOP_ECO_TOUCH=0` leaves it out) |
+| `make top-route-repair` | the top's routing repair after the touch-up: each net in `flow/top/route_repair.txt` routed again with a box blocked on one layer, where sign-off's routing check found a fault beside a supply via that the router's own check passed (`TOP_ROUTE_REPAIR=` leaves it out) |
 | `make slice-eco-hold-route`, `make top-eco-hold-route` | the hold ECO's routing and report alone, from its placed database |
 | `make slice-eco-hold`, `make top-eco-hold-repair` | the slice's hold ECO (extraction, repair, routing) from its swapped database; the top's repair session alone |
-| `make slice-final`, `make top-final` | each level through the ECO, the final report and GDS |
+| `make slice-final`, `make top-final` | each level through the ECO (at the top also the touch-up and the routing repair), the final report and GDS |
 | `make slice-early`, `make top-early` | sign-off's constraint and tap checks on the placed database or netlist |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the checks below |
 | `make scan-shift` | shifts a pattern through every scan chain of both levels' final netlists (`make scan-shift-fault` shows it failing) |
@@ -213,7 +219,7 @@ need the Debian package `rumur`, and `make slice-routed-picture` needs ImageMagi
 
 Every Liberty view rests on the typical-only models of `fakeregfile_64x64`, `fakeregfile_128x64`
 and `fakeram_256x128`, so every timing figure through them is an estimate; the GDS holds those
-three macros as the kit's empty cells. On top run 33 and slice run 26 the set was built and its
+three macros as the kit's empty cells. On top run 34 and slice run 26 the set was built and its
 check passed (23 files).
 
 `build/` holds every result and is rebuilt from committed files. The slice's sign-off functional mode reads
@@ -223,19 +229,20 @@ flow leaves it free so that it also repairs the shift paths. The top's reads
 pins, which would match no path under the case analysis, is set by the flow's floorplan hook
 instead of the shared SDC.
 
-Top run 33 and slice run 26 were built from an empty build folder on a 15-core machine. `make
-slice-final` (flow of commit 68a8508, about 1 h 55 min to GDS) gave the same sign-off figures as
-slice run 26's first build, and its `signoff run --record` (about 33 min at 4 jobs) left
-`runs/signoff.csv` unchanged. `make top-place` ran beside it, and `make top-final` once the slice's
-GDS was there (14 min for the tree stage, 8 for global routing, 27 for detailed routing, about 30
-for the ECO and 4 for the touch-up, each run again after the flow changes listed in
-`runs/top-19-clock-pin-clearance.rst`, and 5 for the final report and GDS), then the top's `signoff
-run` with `--record` (25 min at 12 jobs), `make flat`, `make scan-shift`, `make views` and `make
-bus-plan`; `make reset-sim` and `make return-path` run on the RTL, unchanged since 11d69c9. The
-flow repeats exactly at its fixed thread counts: top run 31's ECO, run again on a copy of its
-routed database, gave the same report to the hundredth of a picosecond. `make signoff` as one
-target was last run on commit a743fb9, the flow of slice run 12 and top run 14 (414 minutes,
-status 1 on the flat timing).
+Slice run 26 and top run 33 were built from an empty build folder on a 15-core machine (`make
+slice-final`, about 1 h 55 min to GDS). For top run 34 the slice's ECO ran again with the final
+commit's hold ECO script (commit 7480ff3's flow, about 50 minutes) and gave slice run 26 byte for
+byte; its `signoff run --record` (33 min at 4 jobs) left `runs/signoff.csv` unchanged. The top
+kept top run 33's placement and ran `make top-final` from the tree stage (14 min for the tree
+stage, 8 for global routing, 18 for detailed routing, about 35 for the ECO, 5 for the touch-up,
+about 20 for the routing repair and 6 for the final report and GDS), first in a work folder of its
+own and then again in the build folder from the ECO on, which gave the same databases byte for
+byte; the touch-up, routing repair and final stages then ran on commit b006884
+(`runs/top-20-clock-tree-groups.rst`). Then the top's `signoff run` with `--record`, `make flat`,
+`make scan-shift`, `make views` and `make bus-plan`; `make reset-sim` and `make return-path` run
+on the RTL, unchanged since 11d69c9. The flow repeats exactly at its fixed thread counts. `make
+signoff` as one target was last run on commit a743fb9, the flow of slice run 12 and top run 14
+(414 minutes, status 1 on the flat timing).
 
 ## Layout of the repository
 
