@@ -56,7 +56,7 @@ in `runs/signoff.csv`.
 | Static IR drop, slice share | <= 0.4% | 0.331% (VSS), 0.328% (VDD): passes | slice run 26, sign-off |
 | Static IR drop, top share | <= 1.6% | 0.859% (VDD, at a register file), 0.833% (VSS): passes | top run 34, sign-off |
 | Static IR drop, both levels added | <= 2% | 0.331% + 0.859% = 1.190% | `make flat`, slice run 26 and top run 34 |
-| Flat timing, both levels, extracted | slack >= 0 | func SS setup -19.5 ps on 4 endpoints (the slices' chain ends, scan_out[12] first, and rd2_addr[8] into slice 2's banks; top run 33: -13.1 ps on 4); met at TT and FF; hold at FF -6.8 ps on 101 endpoints, input ports into the top's registers (mret_data[217] into u_scoreboard.captured_data[217] first; the figure listed before, -15.9 ps, is met), met at SS and TT; shift setup met | `make flat`, slice run 26 and top run 34 |
+| Flat timing, both levels, extracted | slack >= 0 | func SS setup -19.5 ps on 4 endpoints (the slices' chain ends, scan_out[12] first, and rd2_addr[8] into slice 2's banks; top run 33: -13.1 ps on 4); met at TT and FF; hold at FF -6.8 ps on 101 endpoints, input ports into the top's registers (mret_data[217] into u_scoreboard.captured_data[217] first; within the figure listed before, -15.9 ps), met at SS and TT; shift setup met | `make flat`, slice run 26 and top run 34 |
 | Clock insertion delay, skew over both levels | <= 600 ps, <= 100 ps | 592.2 and 93.2 ps at SS, 469.2 and 92.9 ps at TT, 403.7 and 97.6 ps at FF: all pass | `make flat`, slice run 26 and top run 34 |
 | Clock-pin slew (TT) | <= 60 ps | slice 34.3 ps; top 45.5 ps; both pass | sign-off, slice run 26 and top run 34 |
 | Port register skew | <= 47.2 ps | slice 46.8 ps at SS; top 22.2 ps at SS; both pass | sign-off, slice run 26 and top run 34 |
@@ -105,7 +105,7 @@ Open, each listed in `signoff/pending`, with the attempts made on each:
   endpoints, the slices' chain ends and one read-port address into slice 2's banks (the top's own
   sign-off meets them, with port budgets counted from the top's registers; top run 33: -13.1 ps on
   4); hold at FF by -6.8 ps on 101 input-port paths into the top's registers (top run 33:
-  -21.2 ps on 212; the figure listed before this layout, -15.9 ps, is met). The slices come early
+  -21.2 ps on 212; within the figure listed before this layout, -15.9 ps). The slices come early
   at FF: their trees are LVT and the pads on their taps are cells, while the top's tree is SLVT
   with long wires, so the slices' delay falls more from SS to FF, and matched at SS by the ECO's
   pad trim they are earlier than the top's registers at FF. Hold at FF misses on the input ports
